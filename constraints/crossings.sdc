@@ -1,0 +1,40 @@
+# =============================================================================
+# crossings.sdc
+# Bounds on clock crossings and asynchronous resets
+# =============================================================================
+
+# Both bounds are one core period, measured from the launching register's
+# clock pin (or the reset port) without clock latency. Clock groups or full
+# false paths would leave these paths unbounded.
+set crossing_bound $clk_period
+
+# -----------------------------------------------------------------------------
+# clk and cfg_clk
+# -----------------------------------------------------------------------------
+
+# Register requests cross into clk through two-flop synchronizers, with the
+# request data held until the four-phase handshake completes. The bound keeps
+# the held bits within one core cycle of the request flag.
+set_max_delay -ignore_clock_latency $crossing_bound -from [must_clocks cfg_clk] -to [must_clocks clk]
+
+# The acknowledge and read data return the same way, into cfg_clk.
+set_max_delay -ignore_clock_latency $crossing_bound -from [must_clocks clk] -to [must_clocks cfg_clk]
+
+# Hold has no meaning between asynchronous clocks, since the synchronizer
+# absorbs any capture edge. Setup stays bounded by the lines above.
+set_false_path -hold -from [must_clocks cfg_clk] -to [must_clocks clk]
+
+# Same reason, opposite direction.
+set_false_path -hold -from [must_clocks clk] -to [must_clocks cfg_clk]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# rst_n and cfg_rst_n are asserted asynchronously and enter reset_sync in their
+# own domain, and they force the valid, ready and acknowledge outputs low. The
+# bound keeps that fanout inside one core cycle.
+set_max_delay -ignore_clock_latency $crossing_bound -from [must_ports rst_n cfg_rst_n]
+
+# An asynchronous input has no capture edge to hold against.
+set_false_path -hold -from [must_ports rst_n cfg_rst_n]

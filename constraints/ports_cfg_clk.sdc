@@ -1,0 +1,14 @@
+# =============================================================================
+# ports_cfg_clk.sdc
+# Port delays of the register port on cfg_clk
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+set config [at_mean_arrival cfg_clk]
+
+set register_inputs  [must_ports reg_req reg_write reg_addr* reg_wdata*]
+set register_outputs [must_ports reg_ack reg_rdata* reg_err]
+set_input_delay  {*}$config -max $register_delay $register_inputs
+set_input_delay  {*}$config -min 0               $register_inputs
+set_output_delay {*}$config -max $register_delay $register_outputs
+set_output_delay {*}$config -min 0               $register_outputs

@@ -1,0 +1,11 @@
+# =============================================================================
+# setrc.tcl
+# Layer parasitics, with M8 and M9 for the grid
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis
+# (PSM-0021). These are the extraction rules' sheet values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
