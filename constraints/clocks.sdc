@@ -5,7 +5,7 @@
 
 # Units are ps and fF from the ASAP7 Liberty. A macro view read first would
 # switch them to ns and pF, and every figure below would be off by 1000.
-if {[sta::unit_scale time] != 1e-12 || [sta::unit_scale capacitance] != 1e-15} {
+if {[sta::unit_scale_suffix time] ne "1ps" || [sta::unit_scale_suffix capacitance] ne "1fF"} {
   error "SDC: expected ps and fF, the first Liberty read sets other units"
 }
 

@@ -237,15 +237,15 @@ A received TLP with TD = 0 is taken as an ECRC failure.
 The block acts on the received TLPs of the following table. Fmt and Type are
 given as in the PCIe base specification.
 
-=============================== ====================== ===============================================
-TLP                             Fmt, Type              Action
-=============================== ====================== ===============================================
-MWr, 32 or 64-bit address       010 or 011, 0 0000     AXI write, or a mailbox message in the window
-MRd, 32 or 64-bit address       000 or 001, 0 0000     AXI reads and completions
-Cpl, CplD                       000 or 010, 0 1010     Completion of an MMIO read
-Other non-posted requests       (MRdLk, IO, Cfg, AtomicOp)  Completion with UR status, in order
-Other posted (Msg, MsgD)        0x1 0xxx, 1 0rrr       Dropped and counted
-=============================== ====================== ===============================================
+=============================== ============================ ===============================================
+TLP                             Fmt, Type                    Action
+=============================== ============================ ===============================================
+MWr, 32 or 64-bit address       010 or 011, 0 0000           AXI write, or a mailbox message in the window
+MRd, 32 or 64-bit address       000 or 001, 0 0000           AXI reads and completions
+Cpl, CplD                       000 or 010, 0 1010           Completion of an MMIO read
+Other non-posted requests       MRdLk, IO, Cfg, AtomicOp     Completion with UR status, in order
+Other posted requests           Msg, MsgD                    Dropped and counted
+=============================== ============================ ===============================================
 
 A TLP that fails its ECRC check is dropped and counted on its stream. It is
 not issued on AXI, no completion is sent for it, and no tag is matched from
@@ -425,7 +425,7 @@ A mailbox message and a later posted write             Order is free (writes nev
 An MMIO read and a completion on the transmit stream   Leave in the order of entry into the outbound queue
 An MMIO write and an MMIO read on the subordinate      Order is free between the AW and AR channels
 Two bursts on one subordinate channel                  TLPs leave in the order of acceptance
-A register write to the stream table and a TLP in flight  TLPs parsed before the write use the old entry
+A stream-table write and a TLP in flight               TLPs whose first beat was accepted before the write use the old entry
 ====================================================== =========================================================================
 
 5 Flow control

@@ -1,0 +1,61 @@
+# =============================================================================
+# Makefile
+# Models, simulation, flow and sign-off of pcie_rp_txn
+# =============================================================================
+
+SHELL      := /bin/bash
+CONFIG     := signoff/pcie_rp_txn.toml
+NUM_CORES  ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
+
+.PHONY: all model model-test sim mutants coverage early check-floorplan ci signoff clean
+
+all: sim
+
+-include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Models
+# -----------------------------------------------------------------------------
+
+model:
+	bash model/run_models.sh
+
+model-test:
+	$(PYTHON_EXE) -m pytest -q tests/model
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+sim:
+	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/sim
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j 4 --out build/signoff/coverage
+
+# -----------------------------------------------------------------------------
+# Checks on the placed database
+# -----------------------------------------------------------------------------
+
+early: place-gp
+	signoff run $(CONFIG) --early $(PLACED_GP_ODB) -j 4 --out build/signoff/early
+
+check-floorplan: place-gp
+	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_GP_ODB)
+
+# -----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# -----------------------------------------------------------------------------
+
+ci: model-test sim place-gp early check-floorplan
+
+signoff:
+	signoff run $(CONFIG) -j $(NUM_CORES)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,128 @@
+=========================
+pcie_rp_txn design review
+=========================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. The findings are listed in the following
+table with the fix adopted and the test or run that covers each. Severity is
+high where data or order is lost, medium where a bound or a rate is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - An 8-beat write has issued AW when beat 5 shows a double-bit error. The burst cannot be withdrawn, and a damaged last flag or strobe would break WLAST or write outside the TLP.
+     - AWLEN and WLAST come from the header. The bad beat and the rest of the burst leave with WSTRB 0, and the error is counted. A mailbox word with a double-bit error discards its message.
+     - Bench run ``ecc``: double-bit error in a mid-burst posted beat and in a mailbox word
+   * - DR-2
+     - high
+     - A bad kind or length word in a posted header makes ``order_point`` skip the wrong number of beats, so every later write carries the wrong data.
+     - Kind, beat count and stream are kept in two words in different macros, and a clean copy is used. Both bad stops ``order_point`` with a fatal error until reset.
+     - Bench run ``ecc``: one and both control copies corrupted
+   * - DR-3
+     - high
+     - ``rst_n`` pulses after three of eight W beats. The next write completes the old burst in the NoC and a stale BID frees a new entry.
+     - ``rst_n`` resets the whole core clock domain, including the link layer's transaction side and the NoC port. ``rx_parse`` drops beats until ``rx_sop``.
+     - Bench run ``reset``: ``rst_n`` alone in mid-traffic, access in the first cycle after
+   * - DR-4
+     - medium
+     - ``rst_n`` falls just before an edge with ``rx_valid`` high. ``rx_ready`` is a flop that still holds 1, so the beat is taken on the edge that resets ``rx_port``.
+     - Every valid and ready output and ``reg_ack`` is forced low by the asynchronously asserted reset of its domain.
+     - Bench assertion in run ``reset``, both resets
+   * - DR-5
+     - medium
+     - A requester moves from stream 3 to stream 5 while its writes are in flight. Its window message is tagged stream 5 and released at once.
+     - A stream-table write records the allocation pointer. Until the tracker passes it, mailbox fences wait for every stream.
+     - Bench run ``ordering``: table rewrite under traffic
+   * - DR-6
+     - high
+     - A 4 KB read reserves all 128 completion data beats, so reads serialize and transmit runs at 35 to 82%.
+     - Each read is split into ARs of at most 256 bytes at completion boundaries, each reserving its own beats.
+     - Bench run ``workload``: 4 KB reads, ``tx_throughput_pct``
+   * - DR-7
+     - medium
+     - Full transmit rate depends on an unstated AXI read latency: at 250 cycles it halves.
+     - Full rate is specified for read latency up to 110 cycles, and the bench's memory keeps to it.
+     - Bench run ``workload`` at 110 cycles and a run at 250 cycles, reported as a figure
+   * - DR-8
+     - medium
+     - A 64-byte write-combined MMIO store (AWLEN 7) was answered with SLVERR.
+     - INCR bursts are split into one TLP per beat, in order, with one B after the last beat and R beats in order.
+     - Bench run ``mmio``: bursts of 1, 2 and 8 beats
+   * - DR-9
+     - medium
+     - A window message waits on ``mbx_ready`` low while a later completion from the same device retires its fence at once.
+     - Read and completion fences also wait until every earlier mailbox message has left the port. The count of departed     a messages returns east through the station.
+     - Bench run ``ordering``: ``mbx_ready`` low with later completion and DMA read
+   * - DR-10
+     - medium
+     - The last outstanding B and the window write's last beat arrive at the same edge. The plan gave ``mbx_valid`` at edge 9 against a bound of 7.
+     - The mailbox fence is compared in the cycle in which ``order_point`` takes the marker, and a message enters the staging registers directly when the queue is empty.
+     - Bench run ``latency``: ``mailbox_latency_cycles`` is the worst case
+   * - DR-11
+     - high
+     - With 10 um channels both macro rows came to 305 um against a core of 270 um, and the south row's read pins sat 22 to 25 um from the band.
+     - South row placed MX and R180 with read pins facing the band, 5 um channels, positions recomputed.
+     - Floorplan check in CI, placed density and hold-buffer count in the placement record
+   * - DR-12
+     - medium
+     - A cut through both macro rows leaves about 850 M4 and 1,690 M6 tracks for about 1,500 bus wires.
+     - The 128x64 groups of the two rows are staggered, the bus plan counts each cut by layer, M6 over the rows is kept for signals.
+     - Per-cut track count in the bus plan, global route overflow at each cut
+
+2 Findings from a second reading of the plan
+============================================
+
+A second reading of the plan and the requirements found the cases of the
+following table. Each changed the architecture, so each is reflected in the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - high
+     - Two posted writes to one address leave with AWIDs 0 and 1. AXI sets no order between IDs, so memory may end with the earlier value.
+     - All posted writes use AWID 0, so the NoC applies them and returns their responses in order. The tracker frees entries in order.
+     - Bench run ``ordering``: the bench's memory reorders writes of different IDs
+   * - DR-14
+     - high
+     - An MMIO read waits at the head of the outbound queue for a non-posted credit. Completions queue behind it, inbound reads then fill the NP queue and block the completion that would free the credit.
+     - Credits by class on both link ports. An MMIO request enters the outbound queue only with its transmit credit, and the receive side advertises only real queue space.
+     - Bench run ``mmio``: MMIO read without a non-posted credit while DMA reads arrive
+   * - DR-15
+     - medium
+     - A requester changes stream while its writes still wait for ``m_axi_awready``. The pointer recorded at the register write lies before them, so its next window message is released before their responses.
+     - The stream-table write puts a marker into the posted header queue. ``order_point`` records the allocation pointer when it takes the marker.
+     - Bench run ``ordering``: table change with ``m_axi_awready`` low
+   * - DR-16
+     - medium
+     - An MMIO read times out while its completion waits behind a fence. The tag is reused, and the late completion returns old data to the new read with OKAY.
+     - A timed-out tag is kept out of use until its late completion is discarded or the block is reset. With no usable tag, reads are answered with SLVERR.
+     - Bench run ``mmio``: late completion after a timeout and tag reuse
+   * - DR-17
+     - high
+     - A double-bit error in a header word that holds address bits: the clean control copy lets the write issue with a damaged address.
+     - The clean control copy is used only to keep order and drain data. Any entry with an uncorrectable header word is dropped and flagged.
+     - Bench run ``ecc``: double-bit error in a header word without a control copy
+   * - DR-18
+     - high
+     - A read fails ECRC after a header bit flip that changed its tag. The UR completion ends the requester's good read of that tag.
+     - No completion is sent and no tag is matched for a TLP that failed ECRC. Its requester's timeout ends it.
+     - Bench run ``ecrc``: header bit flip in a read and in a completion

@@ -1,0 +1,235 @@
+=====================
+pcie_rp_txn datasheet
+=====================
+
+1 Design
+========
+
+``pcie_rp_txn`` is the transaction and ordering block of one PCIe Gen5 x8
+root port of the zonal gateway. It is hardened flat in ASAP7 at 1.0 GHz, with
+about 50,000 standard cells and 23 register-file macros. The data link layer
+lies to the west, the memory NoC to the east and the safety island beyond the
+southwest corner.
+
+Inbound TLPs arrive on a 256-bit stream, have their ECRC checked, are stored
+in SEC-DED protected queues, and leave in PCIe order. Posted writes become
+AXI4 write bursts, read requests become AXI4 reads whose data returns as
+completions, and completions for host MMIO reads return on a 64-bit AXI4
+subordinate. Completions and host MMIO requests leave on a 256-bit stream
+with ECRC generated. A posted write into the safety-island window becomes a
+64-bit mailbox message, which leaves only after every earlier posted write of
+its stream has its write response.
+
+The ports, TLP formats, registers and the behaviour seen at the ports are
+given in the interface specification. This datasheet gives the structure,
+the queues, the ordering machinery, the pipelines and the conditions under
+which the rates and latencies hold.
+
+2 Clocks, resets and scan
+=========================
+
+2.1 Clocks
+----------
+
+The block has the two clocks of the following table. They are asynchronous
+to each other, and the only crossing between them is the register access.
+
+=========== ========= ======================================================
+Clock       Period    Domain
+=========== ========= ======================================================
+``clk``     1.0 ns    Every unit and every port except the register port
+``cfg_clk`` 5.0 ns    ``reg_port``, the ``cfg_clk`` side of the register access
+=========== ========= ======================================================
+
+``clk`` enters at the centre of the north edge and drives about 14,000
+registers and the 46 clock pins of the macros. The macros' read and write
+clocks are balanced with the registers that capture their read data and
+drive their inputs. ``cfg_clk`` has a small tree beside the register port.
+
+2.2 Resets
+----------
+
+Each reset is synchronized in its own domain by ``reset_sync``, which asserts
+asynchronously and releases on the second edge. Functional registers use the
+synchronized reset synchronously, because the kit's scan flops have no
+asynchronous reset. Every valid and ready output, the credit outputs and
+``reg_ack`` are also ANDed with their domain's reset pin, so no port takes a
+transfer on the first edge of a reset.
+
+A reset of ``clk``'s domain alone clears every queue, the tracker, the fences,
+the tags, the counters and the registers. The data link layer and the NoC
+port are reset with it, because AXI has no one-sided reset, and ``rx_parse``
+drops beats until the first ``rx_sop`` after it. The register port keeps
+running and holds a request unacknowledged until the core leaves reset.
+
+A reset of ``cfg_clk``'s domain alone clears the register port's request
+register and handshake. The core and its registers keep running and keep
+their values. An access caught in the crossing completes its core side or
+never starts it, and is not acknowledged.
+
+2.3 Scan
+--------
+
+Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, one for
+each wide register bank, with the test enable on ``scan_en``. Scan flops are
+swapped in after synthesis and stitched into eight chains by location.
+``scan_mode`` bypasses the reset synchronizers. A chain that changes clock
+does so through a lockup latch, and no chain ends on a synchronizer's first
+stage. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift``
+``scan_mode`` is 1, ``scan_en`` is free and both clocks run at 10 ns.
+
+3 Units
+=======
+
+The units are listed in the following table in data-flow order. Each is one
+module, or a few, in files of their own.
+
+=================== =================================================================== ==============
+Unit                Function                                                            Region
+=================== =================================================================== ==============
+``rx_port``         Receive port registers, skid buffer and receive credit returns      west
+``rx_parse``        Header decode, stream lookup, window match, payload realignment     west
+``ecrc_check``      ECRC of every received TLP                                          west
+``queue_ram``       FIFO around one to five macros, SEC-DED, flop head stage            each macro group
+``order_point``     Posted header queue in order, AW and W, tracker, fences             east
+``write_tracker``   ``TRACKER_ENTRIES`` outstanding writes in issue order               east
+``read_issue``      AR issue after the fence, 256-byte pieces, completion space         east
+``cpl_build``       Completion headers and data from AXI R beats                        east
+``mmio``            AXI4 subordinate to MWr and MRd, tags, timeout, R data              north centre
+``tx_build``        Outbound TLPs, payload shift, ``ecrc_gen``, transmit port           west
+``mbx_port``        Mailbox queue, release count, staging registers                     southwest
+``reg_port``        Register port on ``cfg_clk``, four-phase crossing                   north centre
+``reg_file``        Registers, stream table and counters on ``clk``                     north centre
+=================== =================================================================== ==============
+
+4 Queues
+========
+
+4.1 Macros
+----------
+
+The 23 macros hold the queues of the following table. Every macro is a
+1R1W register file of the kit, read 218 ps after its clock edge, with both
+ports on ``clk`` and the write mask tied high. Each 64-bit word is an
+extended Hamming (64,57) code word, so an entry of *n* macros carries
+57 *n* payload bits.
+
+========================== ================ =========== ======= ========================================================
+Queue                      Instance         Macros      Depth   Entry
+========================== ================ =========== ======= ========================================================
+Posted data                ``u_pdata_q``    5 x 128x64  128     One AXI-aligned beat: data, valid dwords, first and last byte enables, first and last flags
+Completion data            ``u_cdata_q``    5 x 128x64  128     One AXI R beat: data, valid dwords, poison, last flag
+Posted header              ``u_phdr_q``     3 x 64x64   64      Write, drain or marker, with kind, beat count, stream and address
+Non-posted header          ``u_nphdr_q``    3 x 64x64   64      Read or unsupported request
+Inbound completion header  ``u_cplhdr_q``   3 x 64x64   64      Completion with up to 8 bytes of data
+Outbound header            ``u_ohdr_q``     3 x 64x64   64      Completion, or MMIO request with up to 8 bytes of data
+Mailbox                    ``u_mbx_q``      1 x 128x64  64      Two words: message and stream
+========================== ================ =========== ======= ========================================================
+
+Each queue writes its entries at consecutive addresses from 0 after reset,
+and wraps at its depth. Word *i* of an entry is held by macro *i*. Mailbox
+message *k* is held at addresses 2k and 2k+1.
+
+4.2 Header entries
+------------------
+
+A header entry has three words. Kind, beat count and stream are held in
+words 0 and 1, which lie in different macros. The rest of the entry, the
+body, fills the remaining 46 bits of words 0 and 1 and all of word 2. The
+bodies are given in the block's package (``pcie_rp_pkg``) as packed
+structures.
+
+4.3 Uncorrectable errors
+------------------------
+
+A single-bit error is corrected and counted in ``ECC_CORR``. A double-bit
+error is counted in ``ECC_UNCORR`` and handled as the following table states.
+
+=============================================== ===========================================================================================
+Where                                           Action
+=============================================== ===========================================================================================
+Posted data beat, after its AW has left         AWLEN and WLAST come from the header. The bad beat and the rest of the burst leave with WSTRB 0.
+Completion data beat                            The completion leaves with EP set.
+Header entry, one word bad, one control copy    The entry is dropped. The clean copy is used to keep order and to drain its data beats.
+clean
+Posted header, both control copies bad          ``order_point`` stops and ``STATUS.FATAL`` is set until ``rst_n``.
+Non-posted or inbound completion header bad     The request or completion is dropped. A lost MMIO read ends by its timeout.
+Outbound header, one control copy clean         The TLP is not sent, and its data beats are drained.
+Mailbox word                                    The message is discarded and counted as departed.
+=============================================== ===========================================================================================
+
+5 Ordering
+==========
+
+5.1 Posted header queue
+-----------------------
+
+Every received TLP that passes its ECRC check takes one posted header entry
+in receive order. A write entry issues AW and W. Any other entry is a marker
+for its item (a read, an inbound completion or a mailbox message) and carries
+its stream. A write to the stream table adds a table marker between the last
+TLP looked up with the old table and the first looked up with the new one. A
+write that failed its ECRC check, or was dropped after its beats were
+written, leaves a drain entry whose beats ``order_point`` discards.
+
+5.2 Write tracker
+-----------------
+
+All posted writes leave with AWID 0, so the NoC applies them and returns
+their responses in order. The tracker is a circular FIFO of
+``TRACKER_ENTRIES`` entries, allocated in issue order and freed in the same
+order, one entry for each B. Allocation stalls while the tracker is full. Each
+entry records the write's stream and address, and its sequence number is the
+entry index with one wrap bit.
+
+5.3 Fences
+----------
+
+A marker records the tracker's allocation pointer in a fence FIFO of its
+kind. A read or completion fence also records the number of mailbox markers
+taken before it. It retires, in order within its kind, when every write
+allocated before its pointer has been freed and that many mailbox messages
+have left the mailbox port, accepted or discarded. No read or completion
+therefore passes an earlier posted write of any stream, or an earlier
+mailbox message.
+
+A mailbox fence retires, in order, when no busy entry of its own stream lies
+before its pointer. While a table marker's pointer has not been passed by
+the oldest busy entry, a mailbox fence also waits until every write before
+that pointer has been freed. The mailbox fence is compared in the cycle in
+which ``order_point`` takes the marker, so a message whose writes are already
+complete is released at once.
+
+Retirement releases the read to ``read_issue``, the completion to ``mmio``,
+or the message to ``mbx_port``. Writes never wait for markers.
+
+5.4 Receive credits
+-------------------
+
+Every received TLP takes one posted header entry, so the receive credits of
+the three classes together stay below the queue's 64 entries. Posted credits
+are limited to 14 so that 14 writes of 9 beats fit in the 128-beat posted
+data queue. The credits and their return points are given in the interface
+specification.
+
+6 Throughput
+============
+
+The block accepts one beat a cycle on the receive stream and sends one beat
+a cycle on the transmit stream under the conditions of this section.
+
+A 256-byte write takes nine beats and holds a tracker entry for its response
+time plus about 12 cycles (AW to the last W beat, and B to the free). The
+tracker therefore sustains full rate while write responses return within the
+times of the following table.
+
+=================== =================== ===========================
+``TRACKER_ENTRIES`` Window of entries   Write response time for full rate
+=================== =================== ===========================
+32                  288 cycles          250 cycles
+16                  144 cycles          125 cycles
+=================== =================== ===========================
+
+Completion data space is reserved from the AR to the read-out of each beat.
+The 128 beats cover sixteen 256-byte ARs, which take 144 transmit cycles, so
+full transmit rate holds while the AXI read latency stays within 110 cycles.
