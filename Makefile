@@ -23,7 +23,7 @@ model:
 	bash model/run_models.sh
 
 model-test:
-	$(PYTHON_EXE) -m pytest -q tests/model
+	PYTHONPYCACHEPREFIX=build/model/pycache $(PYTHON_EXE) -m pytest -q -o cache_dir=build/model/pytest_cache tests/model
 
 # -----------------------------------------------------------------------------
 # Simulation

@@ -244,16 +244,23 @@ MWr, 32 or 64-bit address       010 or 011, 0 0000           AXI write, or a mai
 MRd, 32 or 64-bit address       000 or 001, 0 0000           AXI reads and completions
 Cpl, CplD                       000 or 010, 0 1010           Completion of an MMIO read
 Other non-posted requests       MRdLk, IO, Cfg, AtomicOp     Completion with UR status, in order
-Other posted requests           Msg, MsgD                    Dropped and counted
+Other posted requests           001 or 011, 1 0rrr (Msg)     Dropped and counted
 =============================== ============================ ===============================================
+
+Any TLP with a Fmt and Type not in the table, or whose size on the stream does
+not match its header's Length, is dropped and counted in ``UNSUPPORTED``,
+without a completion.
 
 A TLP that fails its ECRC check is dropped and counted on its stream. It is
 not issued on AXI, no completion is sent for it, and no tag is matched from
 its header, because the header itself cannot be trusted. A request that was
 dropped this way is ended by its requester's completion timeout.
 
-A received MWr with EP = 1 is dropped and counted. A received completion with
-EP = 1 returns SLVERR on the subordinate.
+A received TLP with EP = 1 is counted in ``POISONED``. A poisoned MWr is
+dropped, a poisoned completion returns SLVERR on the subordinate, and any
+other poisoned TLP is handled as if EP were 0. Each dropped TLP is counted in
+one counter only, the first that applies of ``ECRC_ERR``, ``POISONED``,
+``UNSUPPORTED`` and ``WIN_DROP``.
 
 Memory requests may carry from 1 to 1024 dwords and must not cross a 4 KB
 boundary. A posted write carries at most 256 bytes (the maximum payload
@@ -346,9 +353,10 @@ address handshake to the first data beat, is at most 110 cycles.
 ------------------------
 
 A non-posted request other than MRd is answered with a Cpl of status 001
-(unsupported request) and Byte Count 4, with the fields of section 4.3, in the
-same order as the completions of MRd requests received before and after it.
-Its payload, if any, is dropped.
+(unsupported request), Byte Count 4 and Lower Address 0, with the other fields
+of section 4.3. It waits for earlier posted writes and mailbox messages as an
+MRd does, and its completion keeps its place among the completions of MRd
+requests received before and after it. Its payload, if any, is dropped.
 
 4.5 MMIO writes
 ---------------
@@ -380,8 +388,8 @@ Each beat of an AXI read burst becomes one MRd TLP, in order, with the
 address rule of section 4.5. The TLP reads the bytes of the beat:
 length 1 if they lie in one dword (first byte enables set for the beat's
 bytes), else length 2 with first and last byte enables for the beat's bytes
-in each dword. Requester ID is ``OWN_ID``, and the tag is one of 16 (0 to
-15). A TLP is taken into the outbound queue only when the block holds a
+in each dword. Requester ID is ``OWN_ID``, and the tag is the lowest free one
+of 16 (0 to 15). A TLP is taken into the outbound queue only when the block holds a
 non-posted transmit credit and a free tag.
 
 R beats return in order, with the RID of the burst and ``s_axi_rlast`` on
@@ -390,10 +398,16 @@ byte lanes, or SLVERR with data 0 when:
 
 - the completion has a status other than successful, or EP = 1;
 - the completion's Length does not match the request;
-- no completion arrived within ``CPL_TIMEOUT`` cycles of the TLP entering the outbound queue.
+- no completion was delivered to the subordinate (after the fence of section
+  4.7) within ``CPL_TIMEOUT`` cycles of the TLP entering the outbound queue,
+  give or take two cycles. A new value of ``CPL_TIMEOUT`` applies to reads
+  sent after the write, and values below 16 are taken as 16.
+
+Byte lanes outside the beat read 0. B responses leave in the order in which
+the AW bursts were accepted, SLVERR ones included.
 
 A tag whose read timed out stays out of use until a completion carrying it
-arrives (which is then discarded) or ``rst_n`` is asserted. When all 16 tags
+is delivered (and discarded without being counted) or ``rst_n`` is asserted. When all 16 tags
 are out of use this way, read beats are answered with SLVERR at once and no
 TLP is sent.
 
@@ -447,6 +461,9 @@ Non-posted     32          One non-posted request                               
 Completion     16          One completion with up to 8 bytes of payload          Its completion queue entry is freed, or it was dropped
 ============== =========== ===================================================== =======================================
 
+A TLP that fails its ECRC check returns a credit of the class that its
+received header names, as the data link layer charged it.
+
 The initial credits are sized so that the posted header queue, which takes
 one entry for every received TLP, cannot overflow (14 + 32 + 16 is below 64),
 and the posted data queue holds 14 writes of 9 beats.
@@ -457,7 +474,7 @@ and the posted data queue holds 14 writes of 9 beats.
 Completions need no transmit credit. An MMIO MWr needs a posted credit and an
 MMIO MRd a non-posted credit, each granted by one pulse on ``tx_credit_p`` or
 ``tx_credit_np``. The block holds no credit after ``rst_n``, and counts up to
-255 of each class. Because a TLP enters the outbound queue only with its
+255 of each class. Further pulses are lost. Because a TLP enters the outbound queue only with its
 credit, the data link layer must never hold ``tx_ready`` low for a missing
 credit, and a completion never waits behind a blocked request.
 
@@ -479,8 +496,9 @@ crosses into ``clk`` and back, so it takes about 4 ``cfg_clk`` cycles.
 ----------------
 
 The registers are listed in the following table. Addresses are byte
-addresses. Counters are 16 bits, saturate at 0xFFFF, and are cleared by a
-write of any value.
+addresses. Counters (access WC) are 16 bits, read-only, saturate at 0xFFFF,
+and are cleared by a write of any value. ``AXI_ERR`` counts each B and each R
+beat with a response other than OKAY. Unused bits read 0.
 
 ========= ================ ====== ============ ==============================================================
 Address   Name             Access Reset        Description
@@ -495,15 +513,15 @@ Address   Name             Access Reset        Description
 0x0020    ``WIN_CTRL``     RW     0x00000000   Bit 0: window enable
 0x0024    ``CPL_TIMEOUT``  RW     0x00004000   Bits [23:0]: MMIO completion timeout in ``clk`` cycles, at least 16
 0x0040+4s ``STREAM[s]``    RW     0x00000000   Stream table entry s (0 to 15), section 6.3
-0x0080+4s ``ECRC_ERR[s]``  RC     0            ECRC failures on stream s
-0x00C0    ``ECC_CORR``     RC     0            Single-bit errors corrected, every queue
-0x00C4    ``ECC_UNCORR``   RC     0            Double-bit errors, every queue
-0x00C8    ``WIN_DROP``     RC     0            Window writes dropped for their length or alignment
-0x00CC    ``UNSUPPORTED``  RC     0            Dropped posted TLPs of an unsupported kind, UR completions sent
-0x00D0    ``CPL_TIMEOUTS`` RC     0            MMIO reads ended by the completion timeout
-0x00D4    ``CPL_UNEXPECT`` RC     0            Inbound completions dropped for their tag or requester ID
-0x00D8    ``AXI_ERR``      RC     0            B or R responses other than OKAY
-0x00DC    ``POISONED``     RC     0            Received TLPs with EP = 1
+0x0080+4s ``ECRC_ERR[s]``  WC     0            ECRC failures on stream s
+0x00C0    ``ECC_CORR``     WC     0            Single-bit errors corrected, every queue
+0x00C4    ``ECC_UNCORR``   WC     0            Double-bit errors, every queue
+0x00C8    ``WIN_DROP``     WC     0            Window writes dropped for their length or alignment
+0x00CC    ``UNSUPPORTED``  WC     0            Dropped posted TLPs of an unsupported kind, UR completions sent
+0x00D0    ``CPL_TIMEOUTS`` WC     0            MMIO reads ended by the completion timeout
+0x00D4    ``CPL_UNEXPECT`` WC     0            Inbound completions dropped for their tag or requester ID
+0x00D8    ``AXI_ERR``      WC     0            B or R responses other than OKAY
+0x00DC    ``POISONED``     WC     0            Received TLPs with EP = 1
 ========= ================ ====== ============ ==============================================================
 
 An address hits the window when it is at or above 4 GB or not, as its bits
@@ -524,7 +542,9 @@ Bits   Field          Description
 ====== ============== ============================================
 
 A write to any ``STREAM`` register takes effect for TLPs whose first beat is
-accepted after the write is acknowledged. Mailbox messages received after
+accepted after the write is acknowledged. A TLP whose first beat is accepted
+while the write is in progress may use either value, and is ordered by the
+value that it used. Mailbox messages received after
 the write wait for every earlier posted write of every stream (section 4.2).
 
 6.4 Status
@@ -535,9 +555,9 @@ the write wait for every earlier posted write of every stream (section 4.2).
 ====== ================ ====== ==============================================================
 Bit    Name             Access Description
 ====== ================ ====== ==============================================================
-0      ``FATAL``        RO     Both control copies of a posted header entry were uncorrectable. The block has stopped issuing posted writes; cleared only by ``rst_n``.
+0      ``FATAL``        RO     Both control copies of a posted or outbound header entry were uncorrectable, and the queue has stopped. Cleared only by ``rst_n``.
 1      ``HDR_DROP``     W1C    A queue entry with an uncorrectable header word was dropped
-2      ``DATA_UNCORR``  W1C    An uncorrectable error in a data queue
+2      ``DATA_UNCORR``  W1C    An uncorrectable error in a data queue or a mailbox word
 ====== ================ ====== ==============================================================
 
 7 Reset

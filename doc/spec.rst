@@ -145,18 +145,21 @@ structures.
 A single-bit error is corrected and counted in ``ECC_CORR``. A double-bit
 error is counted in ``ECC_UNCORR`` and handled as the following table states.
 
-=============================================== ===========================================================================================
-Where                                           Action
-=============================================== ===========================================================================================
-Posted data beat, after its AW has left         AWLEN and WLAST come from the header. The bad beat and the rest of the burst leave with WSTRB 0.
-Completion data beat                            The completion leaves with EP set.
-Header entry, one word bad, one control copy    The entry is dropped. The clean copy is used to keep order and to drain its data beats.
-clean
-Posted header, both control copies bad          ``order_point`` stops and ``STATUS.FATAL`` is set until ``rst_n``.
-Non-posted or inbound completion header bad     The request or completion is dropped. A lost MMIO read ends by its timeout.
-Outbound header, one control copy clean         The TLP is not sent, and its data beats are drained.
-Mailbox word                                    The message is discarded and counted as departed.
-=============================================== ===========================================================================================
+============================================= ================================================================================================
+Where                                         Action
+============================================= ================================================================================================
+Posted data beat, after its AW has left       AWLEN and WLAST come from the header. The bad beat and the rest of the burst leave with WSTRB 0.
+Completion data beat                          The completion leaves with EP set.
+Posted write entry, one control copy clean    The write is dropped. The clean copy gives its beat count, and its data beats are drained.
+Posted marker entry, one control copy clean   The marker is used. A marker needs only its control copy.
+Non-posted or inbound completion header       The request or completion is dropped. A lost MMIO read ends by its timeout.
+Outbound header, one control copy clean       The TLP is not sent, and its data beats are drained.
+Posted or outbound header, both copies bad    The queue stops and ``STATUS.FATAL`` is set until ``rst_n``.
+Mailbox word                                  The message is discarded and counted as departed.
+============================================= ================================================================================================
+
+Every dropped entry sets ``STATUS.HDR_DROP``, and every uncorrectable data word
+or mailbox word sets ``STATUS.DATA_UNCORR``.
 
 5 Ordering
 ==========
