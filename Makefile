@@ -42,17 +42,17 @@ coverage:
 # Checks on the placed database
 # -----------------------------------------------------------------------------
 
-early: place-gp
-	signoff run $(CONFIG) --early $(PLACED_GP_ODB) -j 4 --out build/signoff/early
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) -j 4 --out build/signoff/early
 
-check-floorplan: place-gp
-	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_GP_ODB)
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_ODB)
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test sim place-gp early check-floorplan
+ci: model-test sim place early check-floorplan
 
 signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES)

@@ -3,10 +3,9 @@
 # Bounds on clock crossings and asynchronous resets
 # =============================================================================
 
-# Both bounds are one core period, measured from the launching register's
-# clock pin (or the reset port) without clock latency. Clock groups or full
-# false paths would leave these paths unbounded.
-set crossing_bound $clk_period
+# Every bound is measured from the launching register's clock pin (or the
+# reset port) without clock latency. Clock groups or full false paths would
+# leave these paths unbounded.
 
 # -----------------------------------------------------------------------------
 # clk and cfg_clk
@@ -15,10 +14,10 @@ set crossing_bound $clk_period
 # Register requests cross into clk through two-flop synchronizers, with the
 # request data held until the four-phase handshake completes. The bound keeps
 # the held bits within one core cycle of the request flag.
-set_max_delay -ignore_clock_latency $crossing_bound -from [must_clocks cfg_clk] -to [must_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [must_clocks cfg_clk] -to [must_clocks clk]
 
 # The acknowledge and read data return the same way, into cfg_clk.
-set_max_delay -ignore_clock_latency $crossing_bound -from [must_clocks clk] -to [must_clocks cfg_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [must_clocks clk] -to [must_clocks cfg_clk]
 
 # Hold has no meaning between asynchronous clocks, since the synchronizer
 # absorbs any capture edge. Setup stays bounded by the lines above.
@@ -31,10 +30,13 @@ set_false_path -hold -from [must_clocks clk] -to [must_clocks cfg_clk]
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_n and cfg_rst_n are asserted asynchronously and enter reset_sync in their
-# own domain, and they force the valid, ready and acknowledge outputs low. The
-# bound keeps that fanout inside one core cycle.
-set_max_delay -ignore_clock_latency $crossing_bound -from [must_ports rst_n cfg_rst_n]
+# rst_n is asserted asynchronously, enters reset_sync and forces the valid
+# and ready outputs on clk low. The bound keeps that fanout within one period
+# of its own clock.
+set_max_delay -ignore_clock_latency $clk_period -from [must_ports rst_n]
+
+# cfg_rst_n does the same for the register port, within one cfg_clk period.
+set_max_delay -ignore_clock_latency $cfg_clk_period -from [must_ports cfg_rst_n]
 
 # An asynchronous input has no capture edge to hold against.
 set_false_path -hold -from [must_ports rst_n cfg_rst_n]

@@ -17,6 +17,7 @@ set link_delay        350
 set manager_delay     450
 set subordinate_delay 500
 set mailbox_delay     650
+set reset_delay       0
 set scan_delay        [expr {0.3 * $clk_period}]
 set register_delay    2500
 source constraints/ports_clk.sdc

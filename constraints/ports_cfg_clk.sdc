@@ -6,6 +6,11 @@
 source /opt/signoff/sdc.tcl
 set config [at_mean_arrival cfg_clk]
 
+# Configuration reset, asynchronous like rst_n and bounded the same way.
+set_input_delay {*}$config -max $reset_delay [must_ports cfg_rst_n]
+set_input_delay {*}$config -min 0            [must_ports cfg_rst_n]
+
+# Register port
 set register_inputs  [must_ports reg_req reg_write reg_addr* reg_wdata*]
 set register_outputs [must_ports reg_ack reg_rdata* reg_err]
 set_input_delay  {*}$config -max $register_delay $register_inputs

@@ -11,6 +11,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # -----------------------------------------------------------------------------
+# Core reset
+# -----------------------------------------------------------------------------
+
+# rst_n is asynchronous and bounded in crossings.sdc. The delay gives it a
+# clocked arrival, without which check_setup counts its endpoints as
+# unconstrained even though the bound covers them.
+set_input_delay {*}$core -max $reset_delay [must_ports rst_n]
+set_input_delay {*}$core -min 0            [must_ports rst_n]
+
+# -----------------------------------------------------------------------------
 # Receive and transmit streams, west
 # -----------------------------------------------------------------------------
 set link_inputs  [must_ports rx_valid rx_data* rx_sop rx_eop rx_dwen* tx_ready tx_credit_p tx_credit_np]

@@ -15,6 +15,7 @@ set link_delay        [expr {0.3 * $clk_period}]
 set manager_delay     [expr {0.3 * $clk_period}]
 set subordinate_delay [expr {0.3 * $clk_period}]
 set mailbox_delay     [expr {0.3 * $clk_period}]
+set reset_delay       [expr {0.3 * $clk_period}]
 set scan_delay        [expr {0.3 * $clk_period}]
 set register_delay    [expr {0.3 * $cfg_clk_period}]
 source constraints/ports_clk.sdc

@@ -40,11 +40,7 @@ place:
 	$(ORFS) place
 
 # -----------------------------------------------------------------------------
-# Floorplan check of the placed database
+# Databases for the checks
 # -----------------------------------------------------------------------------
-.PHONY: check-floorplan
-
-check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py \
-	  --odb $(FLOW_RESULTS)/$(if $(PLACED_STAGE),$(PLACED_STAGE),3_3_place_gp).odb \
-	  --config $(FLOW_CONFIG)
+PLACED_GP_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
