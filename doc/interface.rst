@@ -569,8 +569,8 @@ While ``rst_n`` is low, ``rx_ready``, ``tx_valid``, ``m_axi_awvalid``,
 ``s_axi_rvalid``, ``mbx_valid`` and the credit outputs are 0, forced by the
 reset asynchronously from the edge at which it falls. While ``cfg_rst_n`` is
 low, ``reg_ack`` is 0 the same way. Each reset is released synchronously
-within its domain, two edges after the pin rises, and the first transfer can
-complete on the third edge.
+within its domain, two edges after the pin rises. A port may then take its
+first transfer from the fourth edge after the pin rises.
 
 ``rst_n`` resets every queue, counter and register on ``clk``, including the
 register file. The data link layer and the NoC port are reset with it, so no
@@ -581,8 +581,10 @@ is held, unacknowledged, until the core leaves reset.
 ``cfg_rst_n`` resets only the register port's ``cfg_clk`` side. The core and
 its registers keep running. A register access caught in the crossing by
 ``cfg_rst_n`` either takes effect entirely or not at all, and is not
-acknowledged. One caught by ``rst_n`` is completed after the core leaves
-reset, with the values that the reset left.
+acknowledged. One caught by ``rst_n`` is performed in the core either
+before the reset, which then clears what it wrote and leaves the read data
+from before the reset, or after the core leaves reset, with the values that
+the reset left. Either way it is acknowledged once.
 
 8 Latency
 =========

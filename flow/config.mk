@@ -76,7 +76,7 @@ export DIE_AREA  = 0 0 \
 # Pins are placed at the floorplan step, which also skips the stock IO placer.
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/check_timing_setup.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/post_floorplan.tcl
 
 # Rows are cut this far around every macro (um). The 5 um pin channels keep
 # about 3.9 um of rows for hold buffers.
@@ -105,7 +105,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_timing_setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 
 # -----------------------------------------------------------------------------
