@@ -73,8 +73,12 @@ foreach inst [$block getInsts] {
   if {[$master getName] ne [dict get $queue_masters $queue]} {
     error "macros: $name is a [$master getName], $queue holds [dict get $queue_masters $queue]"
   }
+  # the mailbox queue is one macro without a bank loop
   if {![regexp {g_bank\\?\[(\d+)\\?\]} $name -> bank]} {
-    error "macros: no bank index in $name"
+    if {$queue ne "u_mbx_q"} {
+      error "macros: no bank index in $name"
+    }
+    set bank 0
   }
   if {[dict exists $found $queue,$bank]} {
     error "macros: $queue bank $bank appears twice"

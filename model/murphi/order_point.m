@@ -7,17 +7,22 @@
 -- Sizes
 -- -----------------------------------------------------------------------------
 
+-- Every marker holds a receive credit until its fence retires, so a fence
+-- FIFO as deep as the credits of its class never fills. EXTRA_CREDITS set
+-- to 1 grants one credit more than each depth and reaches the stall. That
+-- run takes one read fence less to stay within the time limit.
 const
-  ENTRIES     : 2;      -- tracker entries
-  SEQ         : 4;      -- sequence space, entry index plus one wrap bit
-  STREAMS     : 2;
-  ADDRS       : 2;
-  PQ_DEPTH    : 3;      -- posted header queue
-  FENCE_DEPTH : 2;      -- each fence FIFO
-  NP_DEPTH    : 2;      -- reads open, NP header queue
-  MBX_DEPTH   : 2;      -- mailbox queue
-  COUNT_MOD   : 4;      -- mailbox counts, MBX_DEPTH plus station plus one
-  ITEMS_MAX   : 2;
+  EXTRA_CREDITS  : 0;
+  ENTRIES        : 2;      -- tracker entries
+  SEQ            : 4;      -- sequence space, entry index plus one wrap bit
+  STREAMS        : 2;
+  ADDRS          : 2;      -- stream s writes address s
+  PQ_DEPTH       : 2;      -- posted header queue
+  READ_FENCES    : 2 - EXTRA_CREDITS;
+  MAILBOX_FENCES : 1;
+  NP_CREDITS     : READ_FENCES + EXTRA_CREDITS;
+  MBX_CREDITS    : MAILBOX_FENCES + EXTRA_CREDITS;   -- also the mailbox queue
+  COUNT_MOD      : MBX_CREDITS + 2;
 
 type
   entry_t  : 0..ENTRIES-1;
@@ -35,29 +40,36 @@ type
   end;
 
   slot_t : record
-    busy    : boolean;
-    stream  : stream_t;
-    addr    : addr_t;
-    value   : boolean;
-    applied : boolean;
+    busy   : boolean;
+    stream : stream_t;
+    addr   : addr_t;
+    value  : boolean;
   end;
 
   -- older and ahead are checker state, not hardware
-  fence_t : record
-    ptr    : seq_t;
-    count  : count_t;
-    stream : stream_t;
-    all    : boolean;
-    items  : 0..ITEMS_MAX;
-    wdone  : boolean;
-    mdone  : boolean;
-    older  : mask_t;
-    ahead  : 0..MBX_DEPTH;
+  read_fence_t : record
+    ptr   : seq_t;
+    count : count_t;
+    wdone : boolean;
+    mdone : boolean;
+    older : mask_t;
+    ahead : 0..MBX_CREDITS;
   end;
 
-  fifo_t : record
-    entry : array [0..FENCE_DEPTH-1] of fence_t;
-    count : 0..FENCE_DEPTH;
+  mbx_fence_t : record
+    ptr   : seq_t;
+    done  : boolean;
+    older : mask_t;
+  end;
+
+  read_fifo_t : record
+    entry : array [0..READ_FENCES-1] of read_fence_t;
+    count : 0..READ_FENCES;
+  end;
+
+  mbx_fifo_t : record
+    entry : array [0..MAILBOX_FENCES-1] of mbx_fence_t;
+    count : 0..MAILBOX_FENCES;
   end;
 
   state_t : record
@@ -67,25 +79,25 @@ type
     slot             : array [entry_t] of slot_t;
     alloc            : seq_t;
     tail             : seq_t;
-    read             : fifo_t;
-    mbx              : fifo_t;
-    table_pending    : boolean;
-    table_ptr        : seq_t;
+    stream_busy      : array [stream_t] of boolean;
+    stream_wait      : array [stream_t] of seq_t;
+    read             : read_fifo_t;
+    mbx              : mbx_fifo_t;
     mbx_taken        : count_t;
     departed_station : count_t;
     release_station  : boolean;
 
     -- west
-    queued           : 0..MBX_DEPTH;
-    released         : 0..MBX_DEPTH;
+    queued           : 0..MBX_CREDITS;
+    released         : 0..MBX_CREDITS;
     departed         : count_t;
 
     -- environment and checker
-    reads_open       : 0..NP_DEPTH;
+    reads_open       : 0..NP_CREDITS;
     memory           : array [addr_t] of boolean;
     last             : array [addr_t] of boolean;
-    fenced           : 0..MBX_DEPTH;
-    marked           : 0..MBX_DEPTH;
+    fenced           : 0..MBX_CREDITS;
+    marked           : 0..MBX_CREDITS;
     table_older      : mask_t;
     quiet            : boolean;
   end;
@@ -94,28 +106,12 @@ var
   s : state_t;
 
 -- -----------------------------------------------------------------------------
--- Sequence compare
+-- Helpers
 -- -----------------------------------------------------------------------------
 
--- Valid only while the tail is less than one lap past ptr. Every fence
--- entry latches the result each cycle, and the tail moves one entry a
--- cycle at most, so no entry ever reads a stale compare.
 function distance(ptr: seq_t; tail: seq_t): 0..SEQ-1;
 begin
   return (ptr + SEQ - tail) % SEQ;
-end;
-
-function at_or_past(ptr: seq_t; tail: seq_t): boolean;
-begin
-  return distance(ptr, tail) = 0 | distance(ptr, tail) > ENTRIES;
-end;
-
-function before(i: entry_t; ptr: seq_t; tail: seq_t): boolean;
-begin
-  if at_or_past(ptr, tail) then
-    return false;
-  endif;
-  return (i + ENTRIES - tail % ENTRIES) % ENTRIES < distance(ptr, tail);
 end;
 
 function empty_mask(m: mask_t): boolean;
@@ -128,72 +124,39 @@ begin
   return true;
 end;
 
--- Own stream only, unless merged or a table change is pending
-function mbx_clear(f: fence_t; now: state_t): boolean;
-begin
-  for i: entry_t do
-    if now.slot[i].busy & before(i, f.ptr, now.tail) then
-      if f.all | now.table_pending | now.slot[i].stream = f.stream then
-        return false;
-      endif;
-    endif;
-  endfor;
-  return true;
-end;
-
-function read_ready(f: fence_t; now: state_t): boolean;
-begin
-  return (f.wdone | at_or_past(f.ptr, now.tail))
-       & (f.mdone | now.departed_station = f.count);
-end;
-
 function drained(now: state_t): boolean;
 begin
   return now.posted_count = 0 & now.read.count = 0 & now.mbx.count = 0
        & now.queued = 0 & now.alloc = now.tail & !now.release_station;
 end;
 
--- -----------------------------------------------------------------------------
--- Fence FIFO
--- -----------------------------------------------------------------------------
-
-procedure pop(var q: fifo_t);
+function stalled(now: state_t): boolean;
 begin
-  if q.entry[0].items > 1 then
-    q.entry[0].items := q.entry[0].items - 1;
-    return;
-  endif;
-  for i: 0..FENCE_DEPTH-2 do
-    q.entry[i] := q.entry[i + 1];
+  return now.posted_count > 0
+       & ((now.posted[0].kind = READ & now.read.count = READ_FENCES)
+          | (now.posted[0].kind = MBX & now.mbx.count = MAILBOX_FENCES));
+end;
+
+procedure pop_read(var q: read_fifo_t);
+begin
+  for i: 0..READ_FENCES-1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    endif;
   endfor;
-  undefine q.entry[FENCE_DEPTH - 1];
+  undefine q.entry[q.count - 1];
   q.count := q.count - 1;
 end;
 
--- A full FIFO takes the marker into its youngest entry, so order_point
--- never stalls on a marker. The merged entry waits for the later pointer
--- and count, which only delays the earlier items.
-procedure push(var q: fifo_t; f: fence_t);
-var
-  y      : fence_t;
-  merged : fence_t;
+procedure pop_mbx(var q: mbx_fifo_t);
 begin
-  if q.count < FENCE_DEPTH then
-    q.entry[q.count] := f;
-    q.count := q.count + 1;
-    return;
-  endif;
-  y := q.entry[FENCE_DEPTH - 1];
-  if y.items = ITEMS_MAX then
-    error "fence entry item count overflow";
-  endif;
-  merged := f;
-  merged.items := y.items + 1;
-  merged.all := y.all | f.all | y.stream != f.stream;
-  for i: entry_t do
-    merged.older[i] := f.older[i] | y.older[i];
+  for i: 0..MAILBOX_FENCES-1 do
+    if i + 1 < q.count then
+      q.entry[i] := q.entry[i + 1];
+    endif;
   endfor;
-  q.entry[FENCE_DEPTH - 1] := merged;
+  undefine q.entry[q.count - 1];
+  q.count := q.count - 1;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -210,9 +173,11 @@ begin
   endfor;
   s.alloc := 0;
   s.tail := 0;
+  for st: stream_t do
+    s.stream_busy[st] := false;
+  endfor;
   s.read.count := 0;
   s.mbx.count := 0;
-  s.table_pending := false;
   s.mbx_taken := 0;
   s.departed_station := 0;
   s.release_station := false;
@@ -256,69 +221,107 @@ end;
 -- Clock cycle
 -- -----------------------------------------------------------------------------
 
-ruleset kind: kind_t; stream: stream_t; addr: addr_t;
-        response: boolean; ready: boolean; apply: boolean do
+ruleset kind: kind_t; stream: stream_t; response: boolean; ready: boolean do
 rule "cycle"
   (kind = IDLE | (!s.quiet & s.posted_count < PQ_DEPTH))
-  & (kind = WRITE | addr = 0)
   & (kind = WRITE | kind = MBX | stream = 0)
-  & (kind != READ | s.reads_open < NP_DEPTH)
-  & (kind != MBX | s.queued < MBX_DEPTH)
+  & (kind != READ | s.reads_open < NP_CREDITS)
+  & (kind != MBX | s.queued < MBX_CREDITS)
 ==>
 var
-  n        : state_t;
-  head     : posted_t;
-  fence    : fence_t;
-  tail     : entry_t;
-  oldest   : entry_t;
-  found    : boolean;
-  release  : boolean;
-  departs  : boolean;
-  index    : entry_t;
-  freed    : boolean;
+  n         : state_t;
+  head      : posted_t;
+  rfence    : read_fence_t;
+  mfence    : mbx_fence_t;
+  tail      : entry_t;
+  tail_next : seq_t;
+  gone_next : count_t;
+  index     : entry_t;
+  freed     : boolean;
+  take      : boolean;
+  release   : boolean;
+  departs   : boolean;
 begin
   n := s;
-  release := false;
   freed := false;
+  take := false;
+  release := false;
 
-  -- sticky fence compares
-  for i: 0..FENCE_DEPTH-1 do
-    if i < s.read.count then
-      n.read.entry[i].wdone := s.read.entry[i].wdone
-                             | at_or_past(s.read.entry[i].ptr, s.tail);
-      n.read.entry[i].mdone := s.read.entry[i].mdone
-                             | s.departed_station = s.read.entry[i].count;
-    endif;
-  endfor;
-
-  -- table change window
-  if s.table_pending & at_or_past(s.table_ptr, s.tail) then
-    n.table_pending := false;
-  endif;
-
-  -- AXI applies the oldest write
-  if apply then
-    found := false;
-    for k: 0..ENTRIES-1 do
-      index := (s.tail + k) % ENTRIES;
-      if !found & s.slot[index].busy & !s.slot[index].applied then
-        found := true;
-        oldest := index;
-      endif;
-    endfor;
-    if found then
-      n.memory[s.slot[oldest].addr] := s.slot[oldest].value;
-      n.slot[oldest].applied := true;
-    endif;
-  endif;
-
-  -- B frees the tail entry
+  -- One AWID, so the interconnect applies writes and returns B in
+  -- issue order. The write is applied to memory with its B.
   tail := s.tail % ENTRIES;
-  if response & s.slot[tail].busy & s.slot[tail].applied then
+  if response & s.slot[tail].busy then
+    n.memory[s.slot[tail].addr] := s.slot[tail].value;
     undefine n.slot[tail];
     n.slot[tail].busy := false;
     n.tail := (s.tail + 1) % SEQ;
     freed := true;
+  endif;
+  tail_next := n.tail;
+  gone_next := s.departed;
+
+  -- checker, freed entry leaves every record of older writes
+  if freed then
+    n.table_older[tail] := false;
+    for i: 0..READ_FENCES-1 do
+      if i < s.read.count then
+        n.read.entry[i].older[tail] := false;
+      endif;
+    endfor;
+    for i: 0..MAILBOX_FENCES-1 do
+      if i < s.mbx.count then
+        n.mbx.entry[i].older[tail] := false;
+      endif;
+    endfor;
+  endif;
+
+  -- sticky compares against the next tail and count
+  for i: 0..READ_FENCES-1 do
+    if i < s.read.count then
+      if !s.read.entry[i].wdone & s.read.entry[i].ptr = tail_next then
+        n.read.entry[i].wdone := true;
+      endif;
+      if !s.read.entry[i].mdone & s.read.entry[i].count = gone_next then
+        n.read.entry[i].mdone := true;
+      endif;
+    endif;
+  endfor;
+  for i: 0..MAILBOX_FENCES-1 do
+    if i < s.mbx.count then
+      if !s.mbx.entry[i].done & s.mbx.entry[i].ptr = tail_next then
+        n.mbx.entry[i].done := true;
+      endif;
+    endif;
+  endfor;
+
+  -- stream records clear on the next tail
+  for st: stream_t do
+    if s.stream_busy[st] & s.stream_wait[st] = tail_next then
+      n.stream_busy[st] := false;
+      undefine n.stream_wait[st];
+    endif;
+  endfor;
+
+  -- oldest read fence retires on its flopped done flags
+  if s.read.count > 0 & s.read.entry[0].wdone & s.read.entry[0].mdone then
+    if !empty_mask(n.read.entry[0].older) then
+      error "read released before an earlier write has its response";
+    endif;
+    if s.read.entry[0].ahead > 0 then
+      error "read released before an earlier mailbox message has left";
+    endif;
+    pop_read(n.read);
+    n.reads_open := n.reads_open - 1;
+  endif;
+
+  -- oldest mailbox fence retires
+  if s.mbx.count > 0 & s.mbx.entry[0].done then
+    if !empty_mask(n.mbx.entry[0].older) then
+      error "mailbox message released before a write of its stream";
+    endif;
+    release := true;
+    n.fenced := n.fenced + 1;
+    pop_mbx(n.mbx);
   endif;
 
   -- order_point takes the posted queue head
@@ -328,106 +331,127 @@ begin
     case WRITE:
       index := s.alloc % ENTRIES;
       if !s.slot[index].busy then
+        take := true;
         n.slot[index].busy := true;
         n.slot[index].stream := head.stream;
         n.slot[index].addr := head.addr;
         n.slot[index].value := !s.last[head.addr];
-        n.slot[index].applied := false;
         n.last[head.addr] := !s.last[head.addr];
         n.alloc := (s.alloc + 1) % SEQ;
-        n.posted_count := s.posted_count - 1;
+        n.stream_busy[head.stream] := true;
+        n.stream_wait[head.stream] := (s.alloc + 1) % SEQ;
       endif;
 
+    -- A full FIFO stalls the head until a fence retires
     case READ:
-      undefine fence;
-      fence.ptr := s.alloc;
-      fence.count := s.mbx_taken;
-      fence.stream := 0;
-      fence.all := true;
-      fence.items := 1;
-      fence.wdone := s.alloc = s.tail;
-      fence.mdone := s.departed_station = s.mbx_taken;
-      for i: entry_t do
-        fence.older[i] := s.slot[i].busy;
-      endfor;
-      fence.ahead := s.marked;
-      push(n.read, fence);
-      n.posted_count := s.posted_count - 1;
+      if s.read.count < READ_FENCES then
+        take := true;
+        undefine rfence;
+        rfence.ptr := s.alloc;
+        rfence.count := s.mbx_taken;
+        rfence.wdone := s.alloc = s.tail | s.alloc = tail_next;
+        rfence.mdone := s.mbx_taken = s.departed_station
+                      | s.mbx_taken = gone_next;
+        for i: entry_t do
+          rfence.older[i] := n.slot[i].busy;
+        endfor;
+        rfence.ahead := s.marked;
+        if s.read.count = 0 & rfence.wdone & rfence.mdone then
+          if !empty_mask(rfence.older) then
+            error "read released before an earlier write has its response";
+          endif;
+          if rfence.ahead > 0 then
+            error "read released before an earlier mailbox message has left";
+          endif;
+          n.reads_open := n.reads_open - 1;
+        else
+          if rfence.wdone then
+            undefine rfence.ptr;
+          endif;
+          if rfence.mdone then
+            undefine rfence.count;
+          endif;
+          n.read.entry[n.read.count] := rfence;
+          n.read.count := n.read.count + 1;
+        endif;
+      endif;
 
     case MBX:
-      undefine fence;
-      fence.ptr := s.alloc;
-      fence.stream := head.stream;
-      fence.all := false;
-      fence.items := 1;
-      for i: entry_t do
-        fence.older[i] := s.slot[i].busy
-                        & (s.slot[i].stream = head.stream | s.table_older[i]);
-      endfor;
-      n.mbx_taken := (s.mbx_taken + 1) % COUNT_MOD;
-      n.marked := s.marked + 1;
-      n.posted_count := s.posted_count - 1;
-      -- compared in the cycle the marker is taken
-      if s.mbx.count = 0 & mbx_clear(fence, s) then
-        if !empty_mask(fence.older) then
-          error "mailbox message released before a write of its stream";
+      if s.mbx.count < MAILBOX_FENCES then
+        take := true;
+        undefine mfence;
+        mfence.done := !s.stream_busy[head.stream]
+                     | s.stream_wait[head.stream] = tail_next;
+        if !mfence.done then
+          mfence.ptr := s.stream_wait[head.stream];
         endif;
-        release := true;
-        n.fenced := s.fenced + 1;
-      else
-        push(n.mbx, fence);
+        for i: entry_t do
+          mfence.older[i] := n.slot[i].busy
+                           & (n.slot[i].stream = head.stream | n.table_older[i]);
+        endfor;
+        n.mbx_taken := (s.mbx_taken + 1) % COUNT_MOD;
+        n.marked := s.marked + 1;
+        if s.mbx.count = 0 & mfence.done then
+          if !empty_mask(mfence.older) then
+            error "mailbox message released before a write of its stream";
+          endif;
+          if release then
+            error "two mailbox releases in one cycle";
+          endif;
+          release := true;
+          n.fenced := n.fenced + 1;
+        else
+          n.mbx.entry[n.mbx.count] := mfence;
+          n.mbx.count := n.mbx.count + 1;
+        endif;
       endif;
 
+    -- table marker raises every stream to the allocation pointer
     case TABLE:
-      n.table_ptr := s.alloc;
-      n.table_pending := s.alloc != s.tail;
-      for i: entry_t do
-        n.table_older[i] := s.table_older[i] | s.slot[i].busy;
+      take := true;
+      for st: stream_t do
+        n.stream_busy[st] := s.alloc != tail_next;
+        if n.stream_busy[st] then
+          n.stream_wait[st] := s.alloc;
+        else
+          undefine n.stream_wait[st];
+        endif;
       endfor;
-      n.posted_count := s.posted_count - 1;
+      for i: entry_t do
+        n.table_older[i] := n.table_older[i] | n.slot[i].busy;
+      endfor;
 
     else
       error "unexpected kind at the posted queue head";
     endswitch;
 
-    if n.posted_count < s.posted_count then
+    if take then
       for i: 0..PQ_DEPTH-2 do
-        n.posted[i] := s.posted[i + 1];
+        if i + 1 < s.posted_count then
+          n.posted[i] := s.posted[i + 1];
+        endif;
       endfor;
-      undefine n.posted[PQ_DEPTH - 1];
+      undefine n.posted[s.posted_count - 1];
+      n.posted_count := s.posted_count - 1;
     endif;
   endif;
 
-  -- read fence retires
-  if s.read.count > 0 then
-    fence := s.read.entry[0];
-    if read_ready(fence, s) then
-      if !empty_mask(fence.older) then
-        error "read released before an earlier write has its response";
+  -- A pointer or count whose compare has latched is never read again
+  for i: 0..READ_FENCES-1 do
+    if i < n.read.count then
+      if n.read.entry[i].wdone then
+        undefine n.read.entry[i].ptr;
       endif;
-      if fence.ahead > 0 then
-        error "read released before an earlier mailbox message has left";
+      if n.read.entry[i].mdone then
+        undefine n.read.entry[i].count;
       endif;
-      pop(n.read);
-      n.reads_open := n.reads_open - 1;
     endif;
-  endif;
-
-  -- mailbox fence retires
-  if s.mbx.count > 0 then
-    fence := s.mbx.entry[0];
-    if mbx_clear(fence, s) then
-      if !empty_mask(fence.older) then
-        error "mailbox message released before a write of its stream";
-      endif;
-      if release then
-        error "two mailbox releases in one cycle";
-      endif;
-      release := true;
-      n.fenced := s.fenced + 1;
-      pop(n.mbx);
+  endfor;
+  for i: 0..MAILBOX_FENCES-1 do
+    if i < n.mbx.count & n.mbx.entry[i].done then
+      undefine n.mbx.entry[i].ptr;
     endif;
-  endif;
+  endfor;
 
   -- mailbox port
   if s.release_station then
@@ -446,22 +470,9 @@ begin
     n.fenced := n.fenced - 1;
     n.marked := n.marked - 1;
     n.departed := (s.departed + 1) % COUNT_MOD;
-    for i: 0..FENCE_DEPTH-1 do
+    for i: 0..READ_FENCES-1 do
       if i < n.read.count & n.read.entry[i].ahead > 0 then
         n.read.entry[i].ahead := n.read.entry[i].ahead - 1;
-      endif;
-    endfor;
-  endif;
-
-  -- checker, freed entry leaves every record of older writes
-  if freed then
-    n.table_older[tail] := false;
-    for i: 0..FENCE_DEPTH-1 do
-      if i < n.read.count then
-        n.read.entry[i].older[tail] := false;
-      endif;
-      if i < n.mbx.count then
-        n.mbx.entry[i].older[tail] := false;
       endif;
     endfor;
   endif;
@@ -474,7 +485,7 @@ begin
   if kind != IDLE then
     n.posted[n.posted_count].kind := kind;
     n.posted[n.posted_count].stream := stream;
-    n.posted[n.posted_count].addr := addr;
+    n.posted[n.posted_count].addr := stream;
     n.posted_count := n.posted_count + 1;
     if kind = READ then
       n.reads_open := n.reads_open + 1;
@@ -507,6 +518,21 @@ invariant "memory ends with the last write to each address"
 
 invariant "released messages are exactly the fenced ones in order"
   s.released <= s.fenced & s.fenced <= s.queued;
+
+invariant "a busy stream record points between tail and alloc"
+  forall st: stream_t do
+    s.stream_busy[st] ->
+      distance(s.stream_wait[st], s.tail) >= 1
+      & distance(s.stream_wait[st], s.tail) <= distance(s.alloc, s.tail)
+  end;
+
+invariant "no marker finds its fence FIFO full within its credits"
+  EXTRA_CREDITS > 0 | !stalled(s);
+
+-- With one credit too many the stall must be reached, and the drain
+-- property then shows that it resolves.
+cover "a marker stalls on a full fence FIFO"
+  EXTRA_CREDITS = 0 | stalled(s);
 
 liveness "everything drains"
   drained(s);

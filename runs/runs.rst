@@ -1,0 +1,13 @@
+Runs
+====
+
+Each run of the flow is listed in the following table. WNS and TNS are setup
+figures at the slow corner, hold the worst hold slack at the fast corner,
+and overflow the global-route overflow. A dash marks a figure that the
+stage reached does not give.
+
+===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
+Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area um2   Record
+===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
+001   cde0895  synthesis      \-        \-        \-        \-       \-    25,801     First synthesis and the tracker size
+===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
