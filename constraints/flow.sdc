@@ -3,12 +3,16 @@
 # Implementation constraints, functional with scan left free
 # =============================================================================
 
-# The flow times one mode. Leaving scan_en and scan_mode free adds the shift
-# and reset-bypass paths to the functional ones, so hold repair covers both.
+# The flow times one mode. Leaving scan_en free adds the shift paths to the
+# functional ones, so hold repair covers both.
 
 set clk_period     1000
 set cfg_clk_period 5000
 source constraints/clocks.sdc
+
+# scan_mode is static in every mode, so its path through the reset bypass
+# into every register's reset is never timed at speed.
+set_case_analysis 0 [must_ports scan_mode]
 
 set link_delay        350
 set manager_delay     450

@@ -62,8 +62,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Core and die in um. The die margin is 8 rows and 40 sites, so the core and
 # the M4 pin tracks of the macros share one origin.
-export CORE_WIDTH  ?= 270
-export CORE_HEIGHT ?= 108
+export CORE_WIDTH  ?= 359.1
+export CORE_HEIGHT ?= 143.64
 export DIE_MARGIN  ?= 2.16
 
 export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) \

@@ -10,4 +10,5 @@ stage reached does not give.
 Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area um2   Record
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
 001   cde0895  synthesis      \-        \-        \-        \-       \-    25,801     First synthesis and the tracker size
+002   cde0895  placement      -54.8     -4.16     \-        \-       \-    28,102     First placement on the sized core
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================

@@ -151,7 +151,9 @@ def main():
         name = inst.getName()
         owners = [queue for queue in queues if queue in name]
         bank = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
-        key = (owners[0], int(bank.group(1))) if len(owners) == 1 and bank else None
+        # the mailbox queue is one macro without a bank loop
+        index = int(bank.group(1)) if bank else 0 if owners == ["u_mbx_q"] else None
+        key = (owners[0], index) if len(owners) == 1 and index is not None else None
         if key not in macro_plan:
             failures.append(f"{name} is not in the macro plan")
             continue
@@ -255,6 +257,8 @@ def main():
     else:
         chains = trace_chains(block)
         print(f"scan chains: {len(chains)} complete")
+        for scan_in, scan_out, length in chains:
+            print(f"  {scan_in} to {scan_out}: {length} flops")
         if len(chains) != SCAN_CHAINS:
             failures.append(f"{len(chains)} complete scan chains, planned {SCAN_CHAINS}")
 
@@ -267,6 +271,36 @@ def main():
 
 
 # Follows scan data through SI pins, buffers, inverters and lockup latches.
+# Repair buffers can sit on a stage's output beside functional loads, so each
+# step searches the buffer tree of the net for the next SI or latch input.
+def next_stage(net):
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop(0)
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        if any(term.getName().startswith("scan_out") for term in current.getBTerms()):
+            return current, False
+        repeaters = []
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
+            if not outputs:
+                continue
+            if (master.startswith("SDF") and pin == "SI") or (master.startswith("DLL") and pin == "D"):
+                return outputs[0].getNet(), master.startswith("SDF")
+            if len([term for term in inst.getITerms() if term.isInputSignal()]) == 1:
+                repeaters.append(outputs[0].getNet())
+        frontier.extend(repeaters)
+    return None, False
+
+
 def trace_chains(block):
     chains = []
     for bterm in block.getBTerms():
@@ -281,20 +315,8 @@ def trace_chains(block):
             if ends:
                 chains.append((bterm.getName(), ends[0].getName(), length))
                 break
-            next_net = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                master = iterm.getInst().getMaster().getName()
-                pin = iterm.getMTerm().getName()
-                single_input = len([term for term in iterm.getInst().getITerms() if term.isInputSignal()]) == 1
-                if (master.startswith("SDF") and pin == "SI") or single_input:
-                    outputs = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
-                    if outputs:
-                        next_net = outputs[0].getNet()
-                        length += master.startswith("SDF")
-                        break
-            net = next_net
+            net, is_flop = next_stage(net)
+            length += is_flop
     return chains
 
 
