@@ -8,6 +8,7 @@ module cpl_build
 (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
 
   // completion context from read_issue
   input  logic                   context_valid,
@@ -111,10 +112,29 @@ module cpl_build
   assign context_bypass = head_load && (context_stored == 7'd0) && context_valid;
   assign context_store  = context_valid && !context_bypass;
 
-  always_ff @(posedge clk) begin
-    if (context_store) begin
-      context_slot[context_write_index] <= context_in;
+  // one clock gate per entry
+  for (genvar slot = 0; slot < CONTEXTS; slot++) begin : g_context
+    logic     slot_write;
+    logic     slot_clock;
+    context_t slot_entry;
+
+    assign slot_write = context_store && context_write_index == 6'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_entry <= context_in;
     end
+
+    assign context_slot[slot] = slot_entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (context_fetch) begin
       head <= context_slot[context_read_index];
     end else if (context_bypass) begin
@@ -192,10 +212,17 @@ module cpl_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      cdata_write_data <= DATA_BITS'(beat_out);
-    end
+  logic beat_clock;
+
+  clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    cdata_write_data <= DATA_BITS'(beat_out);
   end
 
   // ===========================================================================

@@ -9,6 +9,7 @@ module mmio
   input  logic         clk,
   input  logic         reset_n,
   input  logic         port_reset_n,
+  input  logic         scan_en,
 
   // AXI4 subordinate, write address
   input  logic         s_axi_awvalid,
@@ -891,17 +892,36 @@ module mmio
       end
       if (capture_hit[t]) begin
         tag_error[t] <= cpl2_failed | (tag_two[t] ? !cpl2_length_two : !cpl2_length_one);
-        if (tag_upper[t]) begin
-          tag_data[t] <= {cpl2_data[31:0], 32'd0};
-        end else if (tag_two[t]) begin
-          tag_data[t] <= cpl2_data;
-        end else begin
-          tag_data[t] <= {32'd0, cpl2_data[31:0]};
-        end
       end else if (expire_hit[t]) begin
         tag_error[t] <= 1'b1;
       end
     end
+  end
+
+  // Read data sits behind one clock gate per tag. The error flag is also
+  // set by a timeout, so it stays on the free-running clock.
+  for (genvar t = 0; t < TAGS; t++) begin : g_tag
+    logic        tag_clock;
+    logic [63:0] tag_result;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (capture_hit[t]),
+      .test_enable (scan_en),
+      .gated_clock (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      if (tag_upper[t]) begin
+        tag_result <= {cpl2_data[31:0], 32'd0};
+      end else if (tag_two[t]) begin
+        tag_result <= cpl2_data;
+      end else begin
+        tag_result <= {32'd0, cpl2_data[31:0]};
+      end
+    end
+
+    assign tag_data[t] = tag_result;
   end
 
   // ---------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module order_point
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
 
   // posted header queue
   input  logic                   phdr_read_valid,
@@ -123,10 +124,26 @@ module order_point
   assign header_valid = header_used != 2'd0;
   assign header       = header_slot[header_read_index];
 
-  always_ff @(posedge clk) begin
-    if (header_push) begin
-      header_slot[header_write_index] <= header_in;
+  // one clock gate per slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_header
+    logic          slot_write;
+    logic          slot_clock;
+    header_entry_t slot_entry;
+
+    assign slot_write = header_push && header_write_index == 1'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_entry <= header_in;
     end
+
+    assign header_slot[slot] = slot_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -414,10 +431,26 @@ module order_point
   assign prefetch_push = pdata_read_valid && pdata_read_ready;
   assign prefetch_head = prefetch_slot[prefetch_read_index];
 
-  always_ff @(posedge clk) begin
-    if (prefetch_push) begin
-      prefetch_slot[prefetch_write_index] <= prefetch_in;
+  // one clock gate per slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_prefetch
+    logic           slot_write;
+    logic           slot_clock;
+    prefetch_beat_t slot_beat;
+
+    assign slot_write = prefetch_push && prefetch_write_index == 1'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_beat <= prefetch_in;
     end
+
+    assign prefetch_slot[slot] = slot_beat;
   end
 
   always_ff @(posedge clk) begin

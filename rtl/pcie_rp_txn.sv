@@ -174,7 +174,6 @@ module pcie_rp_txn #(
   // Station and event registers
   // ---------------------------------------------------------------------------
 
-  logic mailbox_release_west;
   logic mailbox_departed_east;
   logic order_posted_return_west;
   logic read_nonposted_return_west;
@@ -331,6 +330,7 @@ module pcie_rp_txn #(
   rx_parse u_rx_parse (
     .clk                    (clk),
     .reset_n                (core_reset_n),
+    .scan_en                (scan_en),
     .beat_valid             (beat_valid),
     .beat_data              (beat_data),
     .beat_sop               (beat_sop),
@@ -370,6 +370,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(DATA_WORDS), .DEPTH(128), .BYPASS(1)) u_pdata_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (pdata_write_valid),
     .write_data          (pdata_write_data),
     .free_count          (),
@@ -384,6 +385,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(DATA_WORDS), .DEPTH(128), .BYPASS(1)) u_cdata_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (cdata_write_valid),
     .write_data          (cdata_write_data),
     .free_count          (),
@@ -398,6 +400,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(HEADER_WORDS), .DEPTH(64), .BYPASS(1)) u_phdr_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (phdr_write_valid),
     .write_data          (phdr_write_data),
     .free_count          (),
@@ -412,6 +415,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(HEADER_WORDS), .DEPTH(64), .BYPASS(1)) u_nphdr_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (nphdr_write_valid),
     .write_data          (nphdr_write_data),
     .free_count          (),
@@ -426,6 +430,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(HEADER_WORDS), .DEPTH(64), .BYPASS(1)) u_cplhdr_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (cplhdr_write_valid),
     .write_data          (cplhdr_write_data),
     .free_count          (),
@@ -440,6 +445,7 @@ module pcie_rp_txn #(
   queue_ram #(.WORDS(HEADER_WORDS), .DEPTH(64), .BYPASS(1)) u_ohdr_q (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .write_valid         (ohdr_write_valid),
     .write_data          (ohdr_write_data),
     .free_count          (),
@@ -511,6 +517,7 @@ module pcie_rp_txn #(
   order_point #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) u_order_point (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
+    .scan_en                   (scan_en),
     .phdr_read_valid           (phdr_read_valid),
     .phdr_read_data            (phdr_read_data),
     .phdr_read_uncorrectable   (phdr_read_uncorrectable),
@@ -579,6 +586,7 @@ module pcie_rp_txn #(
   read_issue u_read_issue (
     .clk                      (clk),
     .reset_n                  (core_reset_n),
+    .scan_en                  (scan_en),
     .read_release             (read_release),
     .nphdr_read_valid         (nphdr_read_valid),
     .nphdr_read_data          (nphdr_read_data),
@@ -637,6 +645,7 @@ module pcie_rp_txn #(
   cpl_build u_cpl_build (
     .clk                   (clk),
     .reset_n               (core_reset_n),
+    .scan_en               (scan_en),
     .context_valid         (context_valid),
     .context_unsupported   (context_unsupported),
     .context_requester_id  (context_requester_id),
@@ -672,6 +681,7 @@ module pcie_rp_txn #(
     .clk                       (clk),
     .reset_n                   (core_reset_n),
     .port_reset_n              (rst_n),
+    .scan_en                   (scan_en),
     .own_id                    (own_id),
     .ohdr_read_valid           (ohdr_read_valid),
     .ohdr_read_data            (ohdr_read_data),
@@ -705,7 +715,7 @@ module pcie_rp_txn #(
     .mailbox_write_valid       (mailbox_write_valid),
     .mailbox_write_data        (mailbox_write_data),
     .mailbox_write_stream      (mailbox_write_stream),
-    .mailbox_release           (mailbox_release_west),
+    .mailbox_release           (mailbox_release),
     .mailbox_departed          (mailbox_departed),
     .credit_posted_return      (mailbox_posted_return),
     .status_data_uncorrectable (mailbox_data_uncorrectable),
@@ -724,6 +734,7 @@ module pcie_rp_txn #(
     .clk                       (clk),
     .reset_n                   (core_reset_n),
     .port_reset_n              (rst_n),
+    .scan_en                   (scan_en),
     .s_axi_awvalid             (s_axi_awvalid),
     .s_axi_awready             (s_axi_awready),
     .s_axi_awid                (s_axi_awid),
@@ -841,10 +852,11 @@ module pcie_rp_txn #(
   // ---------------------------------------------------------------------------
 
   // Pulses that cross the block's length get one register near its middle.
+  // The mailbox release has none: it would put the case of DR-10 one cycle
+  // over its bound, and its single wire crosses in one cycle.
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      mailbox_release_west        <= 1'b0;
       mailbox_departed_east       <= 1'b0;
       order_posted_return_west    <= 1'b0;
       read_nonposted_return_west  <= 1'b0;
@@ -855,7 +867,6 @@ module pcie_rp_txn #(
       tx_credit_posted_station    <= 1'b0;
       tx_credit_nonposted_station <= 1'b0;
     end else begin
-      mailbox_release_west        <= mailbox_release;
       mailbox_departed_east       <= mailbox_departed;
       order_posted_return_west    <= order_posted_return;
       read_nonposted_return_west  <= read_nonposted_return;

@@ -10,6 +10,7 @@ module queue_ram #(
 ) (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         scan_en,
 
   // write side
   input  logic                         write_valid,
@@ -183,14 +184,29 @@ module queue_ram #(
   logic [PAYLOAD_BITS-1:0] head_data          [HEAD_ENTRIES];
   logic [WORDS-1:0]        head_uncorrectable [HEAD_ENTRIES];
 
-  // a bypassed entry never went through a macro
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < HEAD_ENTRIES; slot++) begin
-      if (arrival && head_write_pointer == 2'(slot)) begin
-        head_data[slot]          <= bypass ? write_data : corrected_data;
-        head_uncorrectable[slot] <= bypass ? '0 : uncorrectable_flags;
-      end
+  // one clock gate per entry, a bypassed entry never went through a macro
+  for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_head
+    logic                    slot_write;
+    logic                    slot_clock;
+    logic [PAYLOAD_BITS-1:0] slot_data;
+    logic [WORDS-1:0]        slot_uncorrectable;
+
+    assign slot_write = arrival && head_write_pointer == 2'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data          <= bypass ? write_data : corrected_data;
+      slot_uncorrectable <= bypass ? '0 : uncorrectable_flags;
     end
+
+    assign head_data[slot]          = slot_data;
+    assign head_uncorrectable[slot] = slot_uncorrectable;
   end
 
   assign read_valid         = head_count != '0;

@@ -8,6 +8,7 @@ module read_issue
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // release from order_point, one per NP entry
   input  logic                    read_release,
@@ -134,10 +135,26 @@ module read_issue
   assign np_pop           = nphdr_read_valid && nphdr_read_ready;
   assign request_push     = np_pop && !np_damaged;
 
-  always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_slot[request_write_index] <= request_in;
+  // one clock gate per slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_request
+    logic     slot_write;
+    logic     slot_clock;
+    request_t slot_request;
+
+    assign slot_write = request_push && request_write_index == 1'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_request <= request_in;
     end
+
+    assign request_slot[slot] = slot_request;
   end
 
   always_ff @(posedge clk) begin
@@ -187,6 +204,7 @@ module read_issue
   logic       plan_valid;
   logic       plan_take;
   logic       piece_free;
+  logic       plan_clock;
   assign plan_in.unsupported  = request.unsupported;
   assign plan_in.address      = request.address;
   assign plan_in.first_offset = request.first_offset;
@@ -213,10 +231,15 @@ module read_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_pop) begin
-      plan <= plan_in;
-    end
+  clock_gate u_plan_clock_gate (
+    .clk         (clk),
+    .enable      (request_pop),
+    .test_enable (scan_en),
+    .gated_clock (plan_clock)
+  );
+
+  always_ff @(posedge plan_clock) begin
+    plan <= plan_in;
   end
 
   // ===========================================================================
@@ -240,6 +263,8 @@ module read_issue
   logic        piece_valid;
   logic        piece_issue;
   logic        piece_final;
+  logic        piece_load;
+  logic        piece_clock;
 
   // rest of the request after the current piece
   logic [4:0]  blocks_left;
@@ -294,6 +319,7 @@ module read_issue
   assign piece_final = blocks_left == 5'd0;
   assign piece_free  = !piece_valid || (piece_issue && piece_final);
   assign piece_in    = plan_take ? first_piece : next_piece;
+  assign piece_load  = plan_take || (piece_issue && !piece_final);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -306,7 +332,6 @@ module read_issue
   always_ff @(posedge clk) begin
     if (plan_take) begin
       blocks_left   <= plan.unsupported ? 5'd0 : plan.end_dword[10:6];
-      block_address <= plan.address[61:6];
       tail_end      <= plan.end_dword[5:0];
       tail_bytes    <= {1'b0, plan.end_dword[5:0], 2'b00} + 9'd4 - 9'(plan.last_offset);
       requester_id  <= plan.requester_id;
@@ -314,12 +339,21 @@ module read_issue
       tc            <= plan.tc;
       attr          <= plan.attr;
     end else if (piece_issue && !piece_final) begin
-      blocks_left   <= next_blocks;
-      block_address <= {block_address[55:4], block_address[3:0] + 4'd1};
+      blocks_left <= next_blocks;
     end
-    if (plan_take || (piece_issue && !piece_final)) begin
-      piece <= piece_in;
-    end
+  end
+
+  // the piece and its block address load together
+  clock_gate u_piece_clock_gate (
+    .clk         (clk),
+    .enable      (piece_load),
+    .test_enable (scan_en),
+    .gated_clock (piece_clock)
+  );
+
+  always_ff @(posedge piece_clock) begin
+    piece         <= piece_in;
+    block_address <= plan_take ? plan.address[61:6] : {block_address[55:4], block_address[3:0] + 4'd1};
   end
 
   // ===========================================================================

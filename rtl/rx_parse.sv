@@ -8,6 +8,7 @@ module rx_parse
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // beats from rx_port
   input  logic                    beat_valid,
@@ -233,9 +234,21 @@ module rx_parse
     end
   end
 
+  logic stage1_clock;
+
+  clock_gate u_stage1_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clock (stage1_clock)
+  );
+
+  always_ff @(posedge stage1_clock) begin
+    stage1_data <= beat_data;
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
-      stage1_data  <= beat_data;
       stage1_sop   <= beat_sop;
       stage1_eop   <= beat_eop;
       stage1_emit  <= now_emit;
@@ -250,11 +263,20 @@ module rx_parse
   // The table copy changes with the marker, so every TLP looked up before
   // the marker used the old entries and every TLP after it the new ones.
   logic [15:0][19:0] table_copy;
+  logic              table_load;
+  logic              table_clock;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || inject) begin
-      table_copy <= stream_table;
-    end
+  assign table_load = !reset_n || inject;
+
+  clock_gate u_table_clock_gate (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    table_copy <= stream_table;
   end
 
   // ===========================================================================
@@ -450,17 +472,31 @@ module rx_parse
   logic                 hold_completion;
   logic [3:0]           hold_stream;
   logic [BODY_BITS-1:0] hold_body;
+  logic                 hold_load;
+  logic                 hold_clock;
+
+  assign hold_load = stage1_valid && stage1_sop;
 
   always_ff @(posedge clk) begin
-    if (stage1_valid && stage1_sop) begin
+    if (hold_load) begin
       hold_writing    <= writing;
       hold_action     <= action;
       hold_poisoned   <= poisoned;
       hold_posted     <= is_posted;
       hold_completion <= is_completion;
       hold_stream     <= stream;
-      hold_body       <= body;
     end
+  end
+
+  clock_gate u_hold_clock_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clock (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_body <= body;
   end
 
   // ===========================================================================
@@ -473,11 +509,17 @@ module rx_parse
   logic         write_now;
   logic         last_output;
   logic [7:0]   output_dwords;
+  logic         previous_clock;
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      previous_data <= stage1_data;
-    end
+  clock_gate u_previous_clock_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clock (previous_clock)
+  );
+
+  always_ff @(posedge previous_clock) begin
+    previous_data <= stage1_data;
   end
 
   // Lanes 0-7 of the window hold the previous beat, 8-15 the current one.
@@ -559,6 +601,7 @@ module rx_parse
   logic [3:0]           result_stream;
   logic [3:0]           result_beats;
   logic [BODY_BITS-1:0] result_body;
+  logic                 result_clock;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -579,8 +622,18 @@ module rx_parse
       result_completion <= hold_completion;
       result_stream     <= hold_stream;
       result_beats      <= stage2_beats;
-      result_body       <= hold_body;
     end
+  end
+
+  clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (stage2_last),
+    .test_enable (scan_en),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_body <= hold_body;
   end
 
   // the context and the ECRC result travel separate pipelines of equal depth

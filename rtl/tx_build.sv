@@ -9,6 +9,7 @@ module tx_build
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    port_reset_n,
+  input  logic                    scan_en,
   input  logic [15:0]             own_id,
 
   // outbound header queue
@@ -348,14 +349,44 @@ module tx_build
   logic         buffer_eop  [BUFFER_BEATS];
   logic [31:0]  buffer_crc  [BUFFER_BEATS];
   logic         buffer_ep   [BUFFER_BEATS];
+  logic         fill_write;
 
-  always_ff @(posedge clk) begin
-    if (emit && !stall) begin
-      buffer_data[write_pointer[3:0]] <= fill_data;
-      buffer_dwen[write_pointer[3:0]] <= fill_dwen;
-      buffer_sop[write_pointer[3:0]]  <= fill_sop;
-      buffer_eop[write_pointer[3:0]]  <= fill_eop;
+  assign fill_write = emit && !stall;
+
+  // one clock gate per slot
+  for (genvar slot = 0; slot < BUFFER_BEATS; slot++) begin : g_buffer
+    logic         slot_write;
+    logic         slot_clock;
+    logic [255:0] slot_data;
+    logic [7:0]   slot_dwen;
+    logic         slot_sop;
+    logic         slot_eop;
+
+    assign slot_write = fill_write && write_pointer[3:0] == 4'(slot);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data <= fill_data;
+      slot_dwen <= fill_dwen;
+      slot_sop  <= fill_sop;
+      slot_eop  <= fill_eop;
     end
+
+    assign buffer_data[slot] = slot_data;
+    assign buffer_dwen[slot] = slot_dwen;
+    assign buffer_sop[slot]  = slot_sop;
+    assign buffer_eop[slot]  = slot_eop;
+  end
+
+  // The ECRC and EP of a slot arrive later under their own index, so they
+  // stay on the free-running clock.
+  always_ff @(posedge clk) begin
     if (crc_valid) begin
       buffer_crc[crc_tag[3:0]] <= crc;
       buffer_ep[crc_tag[8:5]]  <= crc_tag[9];
@@ -382,13 +413,22 @@ module tx_build
   // ===========================================================================
 
   logic         output_valid;
-  logic         advance;
+  logic         stage_valid;
+  logic         stage_load;
+  logic         output_load;
   logic [3:0]   read_index;
   logic [255:0] send_data;
   logic [2:0]   ecrc_lane;
+  logic [255:0] stage_data;
+  logic         stage_sop;
+  logic         stage_eop;
+  logic [7:0]   stage_dwen;
 
-  assign read_index = read_pointer[3:0];
-  assign advance    = read_pointer != commit_pointer && (!output_valid || tx_ready);
+  // A send stage between the beat buffer and the port registers gives the
+  // 16-to-1 read multiplexer and the ECRC insertion a cycle of their own.
+  assign read_index  = read_pointer[3:0];
+  assign output_load = stage_valid && (!output_valid || tx_ready);
+  assign stage_load  = read_pointer != commit_pointer && (!stage_valid || output_load);
 
   // the ECRC takes the last valid lane of the last beat, EP goes into beat 0
   always_comb begin
@@ -407,14 +447,37 @@ module tx_build
     end
   end
 
+  // send stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid  <= 1'b0;
+      read_pointer <= '0;
+    end else begin
+      if (stage_load) begin
+        stage_valid  <= 1'b1;
+        read_pointer <= read_pointer + 5'd1;
+      end else if (output_load) begin
+        stage_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_data <= send_data;
+      stage_sop  <= buffer_sop[read_index];
+      stage_eop  <= buffer_eop[read_index];
+      stage_dwen <= buffer_dwen[read_index];
+    end
+  end
+
+  // port registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       output_valid <= 1'b0;
-      read_pointer <= '0;
     end else begin
-      if (advance) begin
+      if (output_load) begin
         output_valid <= 1'b1;
-        read_pointer <= read_pointer + 5'd1;
       end else if (tx_ready) begin
         output_valid <= 1'b0;
       end
@@ -426,16 +489,16 @@ module tx_build
       tx_sop  <= 1'b0;
       tx_eop  <= 1'b0;
       tx_dwen <= '0;
-    end else if (advance) begin
-      tx_sop  <= buffer_sop[read_index];
-      tx_eop  <= buffer_eop[read_index];
-      tx_dwen <= buffer_dwen[read_index];
+    end else if (output_load) begin
+      tx_sop  <= stage_sop;
+      tx_eop  <= stage_eop;
+      tx_dwen <= stage_dwen;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      tx_data <= send_data;
+    if (output_load) begin
+      tx_data <= stage_data;
     end
   end
 
