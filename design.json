@@ -75,13 +75,13 @@
       "+test=read250",
       "+test=latency",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_cfg +cfg_phase=2.13",
       "+test=ecrc",
       "+test=sram",
       "+test=ordering",
       "+test=mmio",
       "+test=stress +seed=1",
-      "+test=stress +seed=2 +cfg_phase=1.3"
+      "+test=stress +seed=2 +cfg_phase=3.71"
     ]
   },
   "spec": "doc/spec.rst",

@@ -236,3 +236,74 @@ times of the following table.
 Completion data space is reserved from the AR to the read-out of each beat.
 The 128 beats cover sixteen 256-byte ARs, which take 144 transmit cycles, so
 full transmit rate holds while the AXI read latency stays within 110 cycles.
+
+7 Latency
+=========
+
+7.1 Posted writes
+-----------------
+
+The posted latency is counted from the edge at which the last beat of a
+posted TLP is accepted at the receive port (edge 0) to the edge at which the
+first W beat of its burst is accepted with ``m_axi_wready`` high. The
+pipeline of the following table gives 8 edges against the bound of 11, for a
+one-beat TLP with every queue empty.
+
+===== ============================================================== ====================
+Edge  Step                                                           Unit
+===== ============================================================== ====================
+0     Last beat in the receive port register                         ``rx_port``
+1     Write plan: realignment shift and beat count                   ``rx_parse``
+2     Header decode, realigned beat registered for the data queue    ``rx_parse``
+3     ECRC result registered, data beat written, beat 0 at the head  ``rx_parse``, ``u_pdata_q``
+4     Header entry at the head stage of the posted header queue      ``u_phdr_q``
+5     Header in the input stage of ``order_point``                   ``order_point``
+6     Tracker entry allocated, AW in the port register               ``order_point``
+7     Beat 0 in the W port register                                  ``axi_write_port``
+8     First W beat accepted                                          east port
+===== ============================================================== ====================
+
+A longer TLP has its first beats in the posted data queue before its last
+beat arrives, so only the ECRC and release path counts. The bench measures
+each posted write in the run ``latency`` and prints the worst as
+``posted_latency_cycles``.
+
+7.2 Mailbox messages
+--------------------
+
+The mailbox latency is counted from the edge at which the last outstanding
+write response that a message waits for is accepted (edge 0) to the edge
+after which ``mbx_valid`` is first high. The release crosses from
+``order_point`` to the mailbox port without a station, in one cycle. The two
+cases of the following table are measured by the bench, which prints the
+worst as ``mailbox_latency_cycles``.
+
+===== ========================================================== ==========================================================
+Edge  Message already waiting                                    Window write's last beat also at edge 0 (DR-10)
+===== ========================================================== ==========================================================
+0     Last B in the east port register                           Last B in the east port register, last beat at the west port
+1     Tracker tail advanced, fence done bit set                  Tracker tail advanced
+2     ``mailbox_release`` registered                             Realignment and decode
+3     Release applied, ``mbx_valid`` high                        ECRC result registered
+4                                                                Marker at the head of the posted header queue, message staged
+5                                                                Marker in ``order_point``'s input stage
+6                                                                Fence compared as the marker is taken, release registered
+7                                                                Release applied, ``mbx_valid`` high
+===== ========================================================== ==========================================================
+
+8 Flow control and stations
+===========================
+
+Every interface on ``clk`` is registered beside its pins, and every ready
+output comes from a register behind a skid buffer. The single-bit pulses that
+cross the block (posted and non-posted credit returns, freed completion
+space, mailbox departures, transmit credits) pass one station register near
+the middle of the block, and every counter and status event passes one
+register on its way to ``reg_file``. The bus plan gives the spans, layers and
+repeaters.
+
+The receive credits of the interface specification bound every fence FIFO:
+32 read fences, 16 completion fences and 16 mailbox fences hold every marker
+that the credits of their class allow. A full fence FIFO would stall
+``order_point``, and this cannot happen while the data link layer keeps to its
+credits. The ordering model checks both the rule and the stall.

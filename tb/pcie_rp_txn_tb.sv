@@ -1,0 +1,1429 @@
+// =============================================================================
+// pcie_rp_txn_tb.sv
+// Self-checking top-level testbench of pcie_rp_txn
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module pcie_rp_txn_tb;
+
+  import pcie_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+
+  real    period_ns     = 1.0;
+  real    cfg_period_ns = 5.0;
+  real    cfg_phase_ns  = 0.37;
+  string  test          = "workload";
+  int     seed          = 1;
+  int     tracker       = 32;
+  int     b_latency     = 250;
+  int     b_spread      = 50;
+  longint cycle_limit   = 60000;
+
+  // ---------------------------------------------------------------------------
+  // Design ports
+  // ---------------------------------------------------------------------------
+
+  logic         clk       = 0;
+  logic         cfg_clk   = 0;
+  logic         rst_n     = 0;
+  logic         cfg_rst_n = 0;
+
+  logic         rx_valid;
+  logic         rx_ready;
+  logic [255:0] rx_data;
+  logic         rx_sop;
+  logic         rx_eop;
+  logic [7:0]   rx_dwen;
+  logic         rx_credit_p;
+  logic         rx_credit_np;
+  logic         rx_credit_cpl;
+
+  logic         tx_valid;
+  logic         tx_ready;
+  logic [255:0] tx_data;
+  logic         tx_sop;
+  logic         tx_eop;
+  logic [7:0]   tx_dwen;
+  logic         tx_credit_p;
+  logic         tx_credit_np;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [5:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [5:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [5:0]   m_axi_arid;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [5:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [3:0]   s_axi_awid;
+  logic [63:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [63:0]  s_axi_wdata;
+  logic [7:0]   s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [3:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [3:0]   s_axi_arid;
+  logic [63:0]  s_axi_araddr;
+  logic [7:0]   s_axi_arlen;
+  logic [2:0]   s_axi_arsize;
+  logic [1:0]   s_axi_arburst;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [3:0]   s_axi_rid;
+  logic [63:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rlast;
+
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_err;
+
+  logic         mbx_valid;
+  logic         mbx_ready;
+  logic [63:0]  mbx_data;
+
+  logic         scan_en   = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in   = '0;
+  logic [7:0]   scan_out;
+
+  // ---------------------------------------------------------------------------
+  // Design and partners
+  // ---------------------------------------------------------------------------
+
+  pcie_rp_txn dut (.*);
+
+  tb_link u_link (
+    .clk, .rst_n,
+    .rx_valid, .rx_ready, .rx_data, .rx_sop, .rx_eop, .rx_dwen,
+    .rx_credit_p, .rx_credit_np, .rx_credit_cpl,
+    .tx_valid, .tx_ready, .tx_data, .tx_sop, .tx_eop, .tx_dwen,
+    .tx_credit_p, .tx_credit_np
+  );
+
+  tb_axi_memory u_memory (
+    .clk, .rst_n,
+    .m_axi_awvalid, .m_axi_awready, .m_axi_awid, .m_axi_awaddr, .m_axi_awlen, .m_axi_awsize, .m_axi_awburst,
+    .m_axi_wvalid, .m_axi_wready, .m_axi_wdata, .m_axi_wstrb, .m_axi_wlast,
+    .m_axi_bvalid, .m_axi_bready, .m_axi_bid, .m_axi_bresp,
+    .m_axi_arvalid, .m_axi_arready, .m_axi_arid, .m_axi_araddr, .m_axi_arlen, .m_axi_arsize, .m_axi_arburst,
+    .m_axi_rvalid, .m_axi_rready, .m_axi_rid, .m_axi_rdata, .m_axi_rresp, .m_axi_rlast
+  );
+
+  tb_mmio_host u_host (
+    .clk, .rst_n,
+    .s_axi_awvalid, .s_axi_awready, .s_axi_awid, .s_axi_awaddr, .s_axi_awlen, .s_axi_awsize, .s_axi_awburst,
+    .s_axi_wvalid, .s_axi_wready, .s_axi_wdata, .s_axi_wstrb, .s_axi_wlast,
+    .s_axi_bvalid, .s_axi_bready, .s_axi_bid, .s_axi_bresp,
+    .s_axi_arvalid, .s_axi_arready, .s_axi_arid, .s_axi_araddr, .s_axi_arlen, .s_axi_arsize, .s_axi_arburst,
+    .s_axi_rvalid, .s_axi_rready, .s_axi_rid, .s_axi_rdata, .s_axi_rresp, .s_axi_rlast
+  );
+
+  tb_reg_master u_reg (
+    .cfg_clk, .cfg_rst_n, .reg_req, .reg_ack, .reg_write, .reg_addr, .reg_wdata, .reg_rdata, .reg_err
+  );
+
+  tb_mailbox_sink u_mailbox (
+    .clk, .rst_n, .mbx_valid, .mbx_ready, .mbx_data
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks and watchdog
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cfg_phase=%f", cfg_phase_ns));
+    void'($value$plusargs("tracker=%d", tracker));
+    void'($value$plusargs("b_latency=%d", b_latency));
+    void'($value$plusargs("b_spread=%d", b_spread));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    tracker_entries = tracker;
+    void'($urandom(seed));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // cfg_clk is asynchronous to clk, with its own phase
+  initial begin
+    #(cfg_phase_ns);
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // The count moves on the falling edge, so every rising-edge process sees
+  // the same value.
+  always @(negedge clk) cycle++;
+
+  initial begin
+    #1;
+    while (cycle <= cycle_limit) @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset rules
+  // ---------------------------------------------------------------------------
+
+  int edges_since_release;
+
+  function automatic void check_quiet(string when);
+    string busy;
+    busy = "";
+    if (rx_ready)      busy = {busy, " rx_ready"};
+    if (tx_valid)      busy = {busy, " tx_valid"};
+    if (m_axi_awvalid) busy = {busy, " m_axi_awvalid"};
+    if (m_axi_wvalid)  busy = {busy, " m_axi_wvalid"};
+    if (m_axi_bready)  busy = {busy, " m_axi_bready"};
+    if (m_axi_arvalid) busy = {busy, " m_axi_arvalid"};
+    if (m_axi_rready)  busy = {busy, " m_axi_rready"};
+    if (s_axi_awready) busy = {busy, " s_axi_awready"};
+    if (s_axi_wready)  busy = {busy, " s_axi_wready"};
+    if (s_axi_bvalid)  busy = {busy, " s_axi_bvalid"};
+    if (s_axi_arready) busy = {busy, " s_axi_arready"};
+    if (s_axi_rvalid)  busy = {busy, " s_axi_rvalid"};
+    if (mbx_valid)     busy = {busy, " mbx_valid"};
+    if (rx_credit_p)   busy = {busy, " rx_credit_p"};
+    if (rx_credit_np)  busy = {busy, " rx_credit_np"};
+    if (rx_credit_cpl) busy = {busy, " rx_credit_cpl"};
+    if (busy != "") fail($sformatf("%s:%s high", when, busy));
+  endfunction
+
+  // DR-4: no handshake on or after the first reset edge, nor on the two
+  // edges of the synchronous release
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_since_release = 0;
+      check_quiet("clk edge with rst_n asserted");
+    end else begin
+      if (edges_since_release < 1000) edges_since_release++;
+      if (edges_since_release <= 2) check_quiet($sformatf("clk edge %0d after rst_n was released", edges_since_release));
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #(period_ns * 0.05);
+    check_quiet("rst_n just asserted");
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #(period_ns * 0.05);
+    if (reg_ack) fail("reg_ack high just after cfg_rst_n was asserted");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset and register helpers
+  // ---------------------------------------------------------------------------
+
+  localparam bit [63:0] WINDOW    = 64'h0000_0000_FEE0_0000;
+  localparam bit [15:0] OWN       = 16'h0008;
+  localparam bit [15:0] REQ_A     = 16'h0100;
+  localparam bit [15:0] REQ_B     = 16'h0200;
+  localparam bit [15:0] REQ_C     = 16'h0300;
+
+  int window_slot;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Reset falls a tenth of a period before a clk edge, so an interface
+  // that is not forced low at once would take a beat on that edge.
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.9);
+    rst_n    = 0;
+    in_reset = 1;
+    @(posedge clk);
+    clear_expectations();
+    clear_register_model();
+    late_reads.delete();
+    cpl_unexpect_extra = 0;
+    reference = noc_memory;
+  endtask
+
+  task automatic release_core_reset();
+    #(period_ns * 0.3);
+    rst_n    = 1;
+    in_reset = 0;
+  endtask
+
+  task automatic core_reset(int hold = 6);
+    assert_core_reset();
+    wait_cycles(hold);
+    release_core_reset();
+    wait_cycles(4);
+  endtask
+
+  task automatic reg_run(RegAccess request);
+    reg_requests.push_back(request);
+    while (!request.done) @(posedge clk);
+  endtask
+
+  task automatic reg_access(bit write, bit [15:0] address, bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit err, output bit acked);
+    RegAccess request;
+    request = reg_request(write, address, wdata);
+    reg_run(request);
+    rdata = request.rdata;
+    err   = request.err;
+    acked = request.acked;
+  endtask
+
+  task automatic register_write(bit [15:0] address, bit [31:0] data);
+    RegAccess request;
+    request = reg_request(1, address, data);
+    reg_run(request);
+    finish_access(request);
+  endtask
+
+  task automatic register_read(bit [15:0] address, output bit [31:0] data);
+    RegAccess request;
+    request = reg_request(0, address, 0);
+    reg_run(request);
+    finish_access(request);
+    data = request.rdata;
+  endtask
+
+  task automatic register_expect(bit [15:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    RegAccess request;
+    request = reg_request(0, address, 0);
+    reg_run(request);
+    finish_access(request);
+    if ((request.rdata & mask) != (expected & mask)) begin
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, request.rdata, expected, mask));
+    end
+  endtask
+
+  task automatic program_block();
+    register_write(REG_OWN_ID, {16'h0, OWN});
+    register_write(REG_WIN_BASE_LO, WINDOW[31:0]);
+    register_write(REG_WIN_BASE_HI, WINDOW[63:32]);
+    register_write(REG_WIN_MASK_LO, 32'hFFFF_F000);
+    register_write(REG_WIN_MASK_HI, 32'hFFFF_FFFF);
+    register_write(REG_WIN_CTRL, 1);
+  endtask
+
+  // both resets from power-up, then the reset values
+  task automatic bring_up();
+    rst_n     = 0;
+    cfg_rst_n = 0;
+    in_reset  = 1;
+    clear_expectations();
+    clear_register_model();
+    wait_cycles(8);
+    cfg_rst_n = 1;
+    #(period_ns * 0.3);
+    rst_n    = 1;
+    in_reset = 0;
+    wait_cycles(6);
+    register_expect(REG_BLOCK_ID, BLOCK_ID_VALUE);
+    register_expect(REG_OWN_ID, 0);
+    register_expect(REG_STATUS, 0);
+    register_expect(REG_WIN_CTRL, 0);
+    register_expect(REG_CPL_TIMEOUT, 32'h0000_4000);
+    cpl_timeout = 32'h4000;
+    program_block();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counters, memory and drain
+  // ---------------------------------------------------------------------------
+
+  // read every counter against its expected count, then clear it
+  task automatic check_counters();
+    CounterCheck plan[$];
+    plan = counter_plan();
+    foreach (plan[i]) begin
+      RegAccess request;
+      request = reg_request(0, plan[i].address, 0);
+      reg_run(request);
+      finish_access(request);
+      compare_counter(plan[i], request.rdata);
+      request = reg_request(1, plan[i].address, 0);
+      reg_run(request);
+      finish_access(request);
+    end
+    clear_expected_counters();
+    cpl_unexpect_extra = 0;
+  endtask
+
+  task automatic check_memory();
+    foreach (reference[address]) begin
+      bit [7:0] actual;
+      actual = noc_memory.exists(address) ? noc_memory[address] : memory_pattern(address);
+      if (actual != reference[address]) begin
+        fail($sformatf("NoC memory at 0x%0h holds 0x%02h, expected 0x%02h from the last posted write", address, actual, reference[address]));
+      end
+    end
+  endtask
+
+  // wait for every expected transfer, then for every receive credit
+  task automatic drain(string step, int limit = 20000, bit credits = 1);
+    int waited;
+    waited = 0;
+    while (!drained()) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s: not drained after %0d cycles: %s", step, limit, pending_text()));
+    end
+    waited = 0;
+    while (credits && !u_link.credits_home()) begin
+      @(posedge clk);
+      if (++waited > 200) fail($sformatf("%s: receive credits not all returned: %s", step, u_link.credit_text()));
+    end
+  endtask
+
+  task automatic wait_until_sent(RxItem item, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!item.sent) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s rx #%0d not accepted in %0d cycles", item.name, item.seq, limit));
+    end
+  endtask
+
+  task automatic wait_for(string what, int limit, ref bit flag);
+    int waited;
+    waited = 0;
+    while (!flag) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s not seen in %0d cycles", what, limit));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic dword_q_t random_payload(int count);
+    dword_q_t payload;
+    for (int i = 0; i < count; i++) payload.push_back($urandom());
+    return payload;
+  endfunction
+
+  function automatic RxItem send(RxItem item);
+    rx_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic RxItem send_write(bit [63:0] address, int dwords, bit [15:0] requester = REQ_A,
+                                       bit [2:0] tc = 0, bit [3:0] first_be = 4'hF, bit [3:0] last_be = 4'hF,
+                                       bit good = 1, bit ep = 0, bit may_drop = 0);
+    return send(expect_write(address, requester, tc, random_payload(dwords), first_be, last_be, good, ep, 0, may_drop));
+  endfunction
+
+  function automatic RxItem send_message(bit [15:0] requester = REQ_A, bit [2:0] tc = 0, bit good = 1);
+    dword_q_t payload;
+    bit [63:0] address;
+    payload = random_payload(2);
+    address = WINDOW + 8 * (window_slot++ % 512);
+    return send(expect_write(address, requester, tc, payload, 4'hF, 4'hF, good));
+  endfunction
+
+  function automatic RxItem send_read(bit [63:0] address, int dwords, bit [7:0] tag, bit [15:0] requester = REQ_A,
+                                      bit [3:0] first_be = 4'hF, bit [3:0] last_be = 4'hF, bit [2:0] tc = 0,
+                                      bit [2:0] attr = 0, bit good = 1, bit may_drop = 0, int poison_piece = -1);
+    return send(expect_read(address, dwords, requester, tag, first_be, last_be, tc, attr, good, may_drop, poison_piece));
+  endfunction
+
+  function automatic void mmio_write(bit [3:0] id, bit [63:0] address, int beats, bit [2:0] size = 3,
+                                     bit [1:0] burst = 1, bit random_strobes = 0);
+    bit [63:0] data[$];
+    bit [7:0] strb[$];
+    for (int n = 0; n < beats; n++) begin
+      bit [7:0] lanes;
+      lanes = beat_lanes(beat_address(address, size, n), size);
+      data.push_back({$urandom(), $urandom()});
+      strb.push_back(random_strobes ? lanes & 8'($urandom()) : lanes);
+    end
+    void'(host_write(id, address, 8'(beats - 1), size, burst, data, strb));
+  endfunction
+
+  task automatic mmio_read(bit [3:0] id, bit [63:0] address, int beats, bit [2:0] size = 3,
+                           bit [1:0] burst = 1, int policy = EP_NORMAL, output MmioRead reads[$]);
+    int policies[$];
+    for (int n = 0; n < beats; n++) policies.push_back(policy);
+    host_read(id, address, 8'(beats - 1), size, burst, policies, reads);
+  endtask
+
+  task automatic mmio_read_simple(bit [3:0] id, bit [63:0] address, int beats, bit [2:0] size = 3, int policy = EP_NORMAL);
+    MmioRead reads[$];
+    mmio_read(id, address, beats, size, 1, policy, reads);
+  endtask
+
+  task automatic write_stream(int s, bit [15:0] id, bit [2:0] tc, bit valid = 1);
+    int waited;
+    waited = 0;
+    while (!link_idle()) begin
+      @(posedge clk);
+      if (++waited > 20000) fail("receive stream never idle for the stream-table write");
+    end
+    register_write(REG_STREAM + 16'(4 * s), {valid, 12'h0, tc, id});
+  endtask
+
+  task automatic report_throughput(string rx_name, string tx_name);
+    real rx_pct;
+    real tx_pct;
+    rx_pct = (rx_valid_cycles > 0) ? 100.0 * rx_beats / rx_valid_cycles : 0.0;
+    tx_pct = (tx_pending_cycles > 0) ? 100.0 * tx_beats / tx_pending_cycles : 0.0;
+    $display("rx: %0d beats accepted in %0d cycles with rx_valid high", rx_beats, rx_valid_cycles);
+    $display("rx: %0d beats accepted in %0d cycles from the first beat to the last", rx_beats, rx_window_cycles);
+    $display("tx: %0d beats sent in %0d cycles with tx_ready high and completions pending", tx_beats, tx_pending_cycles);
+    if (rx_name != "") $display("FIGURE %s %0.1f", rx_name, rx_pct);
+    if (tx_name != "") $display("FIGURE %s %0.1f", tx_name, tx_pct);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Workload
+  // ---------------------------------------------------------------------------
+
+  // 256-byte writes back to back, 4 KB reads, some MMIO and some window
+  // writes, every transfer checked. DR-6 and DR-7: the 4 KB reads measure
+  // the transmit rate at the stated read latency, and at 250 in read250.
+  task automatic run_workload(int writes, int read_every, int read_latency, bit report_250);
+    int reads;
+    b_latency_min = b_latency - b_spread;
+    b_latency_max = b_latency;
+    r_latency_min = read_latency - 10;
+    r_latency_max = read_latency;
+    write_stream(2, REQ_B, 0);
+
+    rx_valid_cycles = 0;
+    rx_beats        = 0;
+    rx_window_cycles = 0;
+    tx_pending_cycles = 0;
+    tx_beats        = 0;
+    measure_rx      = 1;
+    reads           = 0;
+    for (int i = 0; i < writes; i++) begin
+      void'(send_write(64'h0000_0001_1000_0000 + 256 * i, 64, (i % 3 == 0) ? REQ_B : REQ_A));
+      if (i % read_every == read_every - 1) begin
+        void'(send_read(64'h0000_0002_4000_0000 + 4096 * reads, 1024, 8'(reads), REQ_C, 4'hF, 4'hF, 3'(reads % 2), 3'(reads % 4)));
+        reads++;
+      end
+      if (i % 100 == 50) begin
+        mmio_write(4'(i % 16), 64'h0000_0040_0000_1000 + 64 * i, 2);
+        mmio_read_simple(4'(i % 16), 64'h0000_0000_8000_0000 + 64 * i, 1);
+      end
+      if (i % 150 == 75) void'(send_message(REQ_B));
+    end
+
+    fork
+      begin
+        while (!link_idle()) @(posedge clk);
+        measure_rx = 0;
+      end
+      begin
+        while (cpls_done == 0) @(posedge clk);
+        measure_tx = 1;
+        while (exp_cpls.size() > 0) @(posedge clk);
+        measure_tx = 0;
+      end
+    join
+    drain("workload", 40000);
+    check_memory();
+    check_counters();
+    if (report_250) report_throughput("", "tx_throughput_250_pct");
+    else            report_throughput("rx_throughput_pct", "tx_throughput_pct");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Latency
+  // ---------------------------------------------------------------------------
+
+  task automatic run_latency();
+    int posted_worst;
+    int mailbox_worst;
+    b_latency_min = 5;
+    b_latency_max = 5;
+    r_latency_min = 5;
+    r_latency_max = 5;
+    posted_worst  = 0;
+    mailbox_worst = 0;
+
+    // posted: 1-beat and multi-beat writes with empty queues
+    for (int shape = 0; shape < 5; shape++) begin
+      RxItem item;
+      int latency;
+      bit [63:0] address;
+      int dwords;
+      case (shape)
+        0: begin address = 64'h0000_0000_1000_0040; dwords = 1;  end
+        1: begin address = 64'h0000_0000_1000_0104; dwords = 3;  end
+        2: begin address = 64'h0000_0000_1000_0200; dwords = 8;  end
+        3: begin address = 64'h0000_0003_1000_0400; dwords = 64; end
+        default: begin address = 64'h0000_0000_1000_0a0c; dwords = 61; end
+      endcase
+      item = send_write(address, dwords);
+      drain($sformatf("posted latency shape %0d", shape));
+      wait_cycles(20);
+      latency = int'(last_w_first_cycle - item.last_cycle);
+      $display("posted latency, %0d dwords at 0x%0h: %0d cycles", dwords, address, latency);
+      if (latency > posted_worst) posted_worst = latency;
+    end
+
+    // mailbox: last outstanding B, then the message long before it
+    for (int shape = 0; shape < 3; shape++) begin
+      RxItem write_item;
+      RxItem message;
+      int latency;
+      b_hold = 1;
+      write_item = send_write(64'h0000_0000_1000_1000 + 64 * shape, 16, REQ_A);
+      if (shape == 2) void'(send_write(64'h0000_0000_1000_2000, 8, REQ_A));
+      wait_until_sent(write_item);
+      wait_cycles(40);
+      if (shape == 1) begin
+        // DR-10: window write's last beat and the last outstanding B on one edge
+        dword_q_t payload;
+        payload = random_payload(2);
+        message = expect_write(WINDOW + 8 * (window_slot++), REQ_A, 0, payload, 4'hF, 4'hF);
+        message.release_cycle = cycle + 6;
+        b_release_cycle       = cycle + 6;
+        void'(send(message));
+        wait_until_sent(message);
+        wait_cycles(2);
+        if (last_b_cycle != message.last_cycle) begin
+          fail($sformatf("DR-10 setup: message accepted at %0d, write response at %0d, not on one edge", message.last_cycle, last_b_cycle));
+        end
+      end else begin
+        message = send_message(REQ_A);
+        wait_until_sent(message);
+        wait_cycles(40);
+        if (exp_msgs.size() == 0 || exp_msgs[0].offered) fail("mailbox message released before its write response");
+        b_release_cycle = cycle + 3;
+        if (shape == 2) begin
+          while (b_release_cycle >= 0) @(posedge clk);
+          wait_cycles(3);
+          b_release_cycle = cycle + 3;
+        end
+      end
+      while (exp_msgs.size() > 0 && !exp_msgs[0].offered) begin
+        @(posedge clk);
+        if (cycle > last_b_cycle + 200 && last_b_cycle > 0) fail("mailbox message not released after its write response");
+      end
+      latency = int'(last_offer_cycle - 1 - last_b_cycle);
+      $display("mailbox latency, case %0d: %0d cycles", shape, latency);
+      if (latency > mailbox_worst) mailbox_worst = latency;
+      b_hold = 0;
+      drain($sformatf("mailbox latency case %0d", shape));
+    end
+
+    $display("FIGURE posted_latency_cycles %0d", posted_worst);
+    $display("FIGURE mailbox_latency_cycles %0d", mailbox_worst);
+    if (posted_worst > 11) fail($sformatf("posted latency %0d cycles, bound 11", posted_worst));
+    if (mailbox_worst > 7) fail($sformatf("mailbox latency %0d cycles, bound 7", mailbox_worst));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+  // ---------------------------------------------------------------------------
+
+  function automatic RxItem orphan_beats();
+    RxItem item;
+    item = new_item(random_payload(14), CREDIT_NONE, "orphan beats");
+    item.no_sop = 1;
+    return send(item);
+  endfunction
+
+  task automatic background_traffic(int count, bit [63:0] base);
+    for (int i = 0; i < count; i++) begin
+      void'(send_write(base + 256 * i, 8 + 7 * (i % 9), (i % 2) ? REQ_A : REQ_B));
+      if (i % 4 == 1) void'(send_read(base + 64'h0000_0001_0000_0000 + 1024 * i, 200, 8'(i)));
+      if (i % 6 == 2) mmio_write(4'(i), 64'h0000_0000_9000_0000 + 64 * i, 2);
+      if (i % 6 == 3) mmio_read_simple(4'(i), 64'h0000_0000_A000_0000 + 64 * i, 2);
+      if (i % 7 == 4 && win_enable) void'(send_message(REQ_B));
+    end
+  endtask
+
+  bit read_done;
+
+  task automatic run_reset_core();
+    bit [31:0] value;
+    int waited;
+    b_latency_min = 60;
+    b_latency_max = 90;
+    r_latency_min = 30;
+    r_latency_max = 40;
+
+    // DR-3: rst_n alone with a write burst split after three W beats
+    background_traffic(30, 64'h0000_0001_2000_0000);
+    w_stall_after = 3;
+    waited = 0;
+    while (!(u_memory.beats_in_burst == 3 && !m_axi_wready)) begin
+      @(posedge clk);
+      if (++waited > 5000) fail("DR-3 setup: no write burst stalled after three beats");
+    end
+    wait_cycles(3);
+    $display("[%0d] DR-3: rst_n asserted with 3 W beats of a burst accepted, %s", cycle, pending_text());
+    assert_core_reset();
+    w_stall_after = -1;
+
+    // a register read made while the core is in reset is held
+    read_done = 0;
+    fork
+      begin
+        register_read(REG_CPL_TIMEOUT, value);
+        if (value != 32'h4000) fail($sformatf("CPL_TIMEOUT read across rst_n is 0x%0h, expected the reset value", value));
+        read_done = 1;
+      end
+    join_none
+    wait_cycles(8);
+
+    // DR-3, DR-4: an access on every interface in the first cycle after release
+    void'(orphan_beats());
+    void'(send_write(64'h0000_0001_2100_0000, 16));
+    void'(send_read(64'h0000_0001_2100_0000, 16, 8'h11));
+    mmio_write(4'h3, 64'h0000_0000_9100_0000, 1);
+    mmio_read_simple(4'h4, 64'h0000_0000_A100_0000, 1);
+    release_core_reset();
+    while (!read_done) @(posedge clk);
+    drain("first accesses after rst_n");
+    check_memory();
+    check_counters();
+
+    // rst_n in mid-TLP with read data outstanding
+    program_block();
+    background_traffic(20, 64'h0000_0001_2200_0000);
+    waited = 0;
+    while (!(u_link.current != null && u_link.beat > 0 && u_link.beats > 3 && u_memory.read_bursts.size() > 0)) begin
+      @(posedge clk);
+      if (++waited > 5000) fail("reset setup: no TLP in mid-stream with reads outstanding");
+    end
+    $display("[%0d] rst_n asserted in mid-TLP with %0d reads outstanding", cycle, u_memory.read_bursts.size());
+    assert_core_reset();
+    wait_cycles(3);
+    release_core_reset();
+    wait_cycles(3);
+    program_block();
+    for (int i = 0; i < 8; i++) void'(send_read(64'h0000_0002_2200_0000 + 1024 * i, 64, 8'(i)));
+    background_traffic(10, 64'h0000_0001_2300_0000);
+    drain("traffic after the second rst_n");
+    check_memory();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration reset alone
+  // ---------------------------------------------------------------------------
+
+  task automatic pulse_cfg_reset(int hold);
+    @(posedge cfg_clk);
+    #(cfg_period_ns * 0.6);
+    cfg_rst_n = 0;
+    repeat (hold) @(posedge cfg_clk);
+    #(cfg_period_ns * 0.4);
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic run_reset_cfg();
+    b_latency_min = 40;
+    b_latency_max = 80;
+    register_write(REG_CPL_TIMEOUT, 32'h0000_2000);
+    background_traffic(60, 64'h0000_0001_3000_0000);
+    wait_cycles(300);
+
+    // idle port, then an access in the first cycle after release
+    pulse_cfg_reset(3);
+    register_expect(REG_BLOCK_ID, BLOCK_ID_VALUE);
+    register_expect(REG_OWN_ID, {16'h0, OWN});
+    register_expect(REG_WIN_BASE_LO, WINDOW[31:0]);
+    register_expect(REG_CPL_TIMEOUT, 32'h0000_2000);
+
+    // a write caught in the crossing takes effect entirely or not at all
+    for (int delay = 0; delay < 4; delay++) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] rdata;
+      bit err;
+      bit acked;
+      register_read(REG_CPL_TIMEOUT, old_value);
+      fork
+        u_reg.access(1, REG_CPL_TIMEOUT, old_value ^ 32'h0000_1100, rdata, err, acked);
+        begin
+          repeat (delay + 1) @(posedge cfg_clk);
+          #(cfg_period_ns * 0.3);
+          cfg_rst_n = 0;
+        end
+      join
+      if (acked && delay > 1) $display("register write acknowledged before cfg_rst_n, delay %0d", delay);
+      repeat (3) @(posedge cfg_clk);
+      #(cfg_period_ns * 0.4);
+      cfg_rst_n = 1;
+      register_read(REG_CPL_TIMEOUT, new_value);
+      if (new_value != old_value && new_value != (old_value ^ 32'h0000_1100)) begin
+        fail($sformatf("register write caught by cfg_rst_n left CPL_TIMEOUT 0x%08h, neither 0x%08h nor 0x%08h", new_value, old_value, old_value ^ 32'h1100));
+      end
+      cpl_timeout = new_value[23:0];
+    end
+
+    background_traffic(30, 64'h0000_0001_3100_0000);
+    pulse_cfg_reset(2);
+    register_expect(REG_WIN_CTRL, 1);
+    drain("traffic across cfg_rst_n", 40000);
+    check_memory();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ECRC and dropped TLPs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ecrc();
+    RxItem item;
+    MmioRead pair[$];
+    MmioRead first_read[$];
+    MmioRead second_read[$];
+    dword_q_t dwords;
+    byte_q_t bytes;
+    bit [31:0] value;
+    bit err;
+    bit acked;
+
+    b_latency_min = 20;
+    b_latency_max = 60;
+    register_write(REG_CPL_TIMEOUT, 400);
+    write_stream(1, REQ_A, 0);
+    write_stream(2, REQ_B, 1);
+    write_stream(3, REQ_C, 0);
+    write_stream(4, ENDPOINT_ID, 0);
+
+    // every kind with a bad ECRC, between good ones
+    void'(send_write(64'h0000_0001_4000_0000, 16));
+    void'(send_write(64'h0000_0001_4000_0100, 2, REQ_A, 0, 4'hF, 4'hF, 0));
+    void'(send_write(64'h0000_0001_4000_0200, 64, REQ_B, 1, 4'hF, 4'hF, 0));
+    void'(send_write(64'h0000_0001_4000_0300, 61, REQ_B, 1, 4'h1, 4'h7, 0));
+    void'(send_write(64'h0000_0001_4000_0400, 7, REQ_A));
+    void'(send_read(64'h0000_0001_4000_0000, 32, 8'h20, REQ_C, 4'hF, 4'hF, 0, 0, 0));
+    void'(send_read(64'h0000_0001_4000_0000, 32, 8'h21, REQ_C));
+    void'(send_message(REQ_A, 0, 0));
+    void'(send_message(REQ_A));
+    void'(send(expect_unsupported(3'b000, TYPE_CFG0, REQ_C, 8'h30, 0, 0, 0)));
+    void'(send(expect_unsupported(3'b000, TYPE_CFG0, REQ_C, 8'h31)));
+    void'(send(expect_message_tlp(REQ_A, 1, 0)));
+    void'(send(expect_message_tlp(REQ_A, 0)));
+    void'(send(expect_message_tlp(REQ_A, 1)));
+
+    // TD = 0 is an ECRC failure
+    bytes = request_header(3'b010, TYPE_MEM, 0, 0, 0, 10'd1, REQ_B, 0, 4'h0, 4'hF, 64'h0000_0000_4000_0500);
+    bytes[2][7] = 0;
+    for (int b = 0; b < 4; b++) bytes.push_back(8'h5A);
+    item = new_item(bytes_to_dwords(bytes), CREDIT_P, "MWr with TD 0");
+    exp_ecrc_err[stream_of(REQ_B, 0)]++;
+    void'(send(item));
+
+    // header bit flip that turns tag 0x40 into 0x41: neither tag completes
+    item = expect_read(64'h0000_0001_4000_0000, 4, REQ_C, 8'h40, 4'hF, 4'hF, 0, 0, 0);
+    bytes = request_header(3'b001, TYPE_MEM, 0, 0, 0, 10'd4, REQ_C, 8'h40, 4'hF, 4'hF, 64'h0000_0001_4000_0000);
+    dwords = seal(bytes);
+    dwords[1][23:16] = 8'h41;
+    item.dwords = dwords;
+    void'(send(item));
+    void'(send_read(64'h0000_0001_4000_0040, 4, 8'h41, REQ_C));
+
+    // poisoned, oversized and malformed window writes
+    void'(send_write(64'h0000_0001_4000_0600, 8, REQ_A, 0, 4'hF, 4'hF, 1, 1));
+    void'(send_write(64'h0000_0001_4000_0800, 65, REQ_A));
+    void'(send(expect_write(WINDOW + 64'h100, REQ_A, 0, random_payload(1), 4'hF, 4'h0)));
+    void'(send(expect_write(WINDOW + 64'h104, REQ_A, 0, random_payload(2), 4'hF, 4'hF)));
+    void'(send(expect_write(WINDOW + 64'h108, REQ_A, 0, random_payload(2), 4'hF, 4'h7)));
+    drain("ECRC failures on the receive stream");
+
+    // completion with a bad ECRC: the read times out
+    mmio_read_simple(4'h1, 64'h0000_0000_B000_0000, 1, 3, EP_BADECRC);
+    drain("completion with a bad ECRC", 4000);
+    send_late_completions();
+
+    // completion whose tag was flipped to that of another outstanding read
+    mmio_read(4'h2, 64'h0000_0000_B000_0100, 1, 3, 1, EP_MANUAL, first_read);
+    mmio_read(4'h3, 64'h0000_0000_B000_0200, 1, 3, 1, EP_MANUAL, second_read);
+    while (first_read[0].tag < 0 || second_read[0].tag < 0) @(posedge clk);
+    item = endpoint_completion(first_read[0], ENDPOINT_ID);
+    item.dwords[2][23:16] = 8'(second_read[0].tag);
+    exp_ecrc_err[stream_of(ENDPOINT_ID, 0)]++;
+    void'(send(item));
+    wait_cycles(100);
+    if (host_r_expect[2].size() == 0 || host_r_expect[3].size() == 0) fail("a read completed from a completion that failed its ECRC");
+    item = endpoint_completion(second_read[0], ENDPOINT_ID);
+    second_read[0].cpl_seq = item.seq;
+    void'(send(item));
+    item = endpoint_completion(first_read[0], ENDPOINT_ID);
+    first_read[0].cpl_seq = item.seq;
+    void'(send(item));
+    free_tag(first_read[0]);
+    free_tag(second_read[0]);
+    drain("completion with a flipped tag");
+    check_memory();
+    check_counters();
+
+    // register map rules
+    reg_access(0, 16'h0100, 0, value, err, acked);
+    if (!err || value != 0) fail($sformatf("unmapped read: reg_err %0d data 0x%08h", err, value));
+    reg_access(1, 16'h0104, 32'hFFFF_FFFF, value, err, acked);
+    if (!err) fail("unmapped write without reg_err");
+    reg_access(1, REG_BLOCK_ID, 32'h1234_5678, value, err, acked);
+    if (err) fail("write to BLOCK_ID gave reg_err");
+    register_expect(REG_BLOCK_ID, BLOCK_ID_VALUE);
+    register_write(REG_STATUS, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 0);
+    register_write(REG_WIN_MASK_HI, 32'h1234_5678);
+    register_expect(REG_WIN_MASK_HI, 32'h1234_5678);
+    register_write(REG_WIN_MASK_HI, 32'hFFFF_FFFF);
+    register_expect(REG_STREAM + 4, {1'b1, 12'h0, 3'd0, REQ_A});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SRAM errors
+  // ---------------------------------------------------------------------------
+
+  task automatic fresh_start();
+    sram_fault_pkg::disarm();
+    core_reset();
+    program_block();
+  endtask
+
+  task automatic expect_hits(string what);
+    if (sram_fault_pkg::hits == 0) fail($sformatf("%s: the injection never reached its macro", what));
+    $display("[%0d] %s: %0d reads flipped", cycle, what, sram_fault_pkg::hits);
+    sram_fault_pkg::disarm();
+  endtask
+
+  task automatic check_ecc(int corrected, int uncorrectable, bit [31:0] status, bit [31:0] status_mask = 32'h7);
+    bit [31:0] value;
+    register_expect(REG_STATUS, status, status_mask);
+    register_read(REG_STATUS, value);
+    if (value[2:1] != 0) begin
+      register_write(REG_STATUS, {29'h0, value[2:1], 1'b0});
+      register_expect(REG_STATUS, {31'h0, value[0]}, 32'h7);
+    end
+    register_read(REG_ECC_CORR, value);
+    if (corrected == 0 && value != 0) fail($sformatf("ECC_CORR is %0d, expected 0", value));
+    if (int'(value) < corrected) fail($sformatf("ECC_CORR is %0d, expected at least %0d", value, corrected));
+    register_read(REG_ECC_UNCORR, value);
+    if (uncorrectable == 0 && value != 0) fail($sformatf("ECC_UNCORR is %0d, expected 0", value));
+    if (int'(value) < uncorrectable) fail($sformatf("ECC_UNCORR is %0d, expected at least %0d", value, uncorrectable));
+    register_write(REG_ECC_CORR, 0);
+    register_write(REG_ECC_UNCORR, 0);
+  endtask
+
+  // The queues keep their head entry in flops, so macro reads only happen
+  // while a queue is held full. Mixed traffic is held back on every port,
+  // and an error is aimed at the first macro read of a queue after arming.
+  ExpWrite mixed_writes[$];
+  MmioRead mixed_reads[$];
+
+  task automatic mixed_traffic(bit writes_may_drop = 0, bit reads_may_drop = 0, int cpl_ep = 0,
+                               bit messages_may_discard = 0, bit mmio_either = 0, bit let_go = 1);
+    mixed_writes.delete();
+    mixed_reads.delete();
+    aw_ready_percent = 0;
+    tx_ready_percent = 0;
+    b_hold           = 1;
+    mbx_hold         = 1;
+    for (int k = 0; k < 8; k++) begin
+      void'(send_write(64'h0000_0001_5000_0000 + 256 * k, 8 + 8 * (k % 2), REQ_A, 0, 4'hF, 4'hF, 1, 0, writes_may_drop));
+      mixed_writes.push_back(exp_writes[exp_writes.size() - 1]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(send_read(64'h0000_0001_6000_0000 + 256 * k, 8, 8'(k), REQ_A, 4'hF, 4'hF, 0, 0, 1, reads_may_drop));
+      exp_cpls[exp_cpls.size() - 1].ep = cpl_ep;
+    end
+    for (int k = 0; k < 8; k++) mmio_write(4'(k), 64'h0000_0000_C000_0100 + 64 * k, 1);
+    for (int k = 0; k < 12; k++) begin
+      MmioRead reads[$];
+      mmio_read(4'(k), 64'h0000_0000_C000_1000 + 64 * k, 1, 3, 1, EP_NORMAL, reads);
+      reads[0].either = mmio_either;
+      mixed_reads.push_back(reads[0]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      void'(send_message(REQ_A));
+      exp_msgs[exp_msgs.size() - 1].may_discard = messages_may_discard;
+    end
+    wait_cycles(300);
+    if (!let_go) return;
+    aw_ready_percent = 100;
+    tx_ready_percent = 100;
+    wait_cycles(300);
+    b_hold           = 0;
+    mbx_hold         = 0;
+  endtask
+
+  function automatic int unissued_writes();
+    int count;
+    count = 0;
+    foreach (mixed_writes[i]) if (!mixed_writes[i].issued) count++;
+    return count;
+  endfunction
+
+  task automatic run_sram();
+    localparam bit [63:0] SINGLE = 64'h0000_0000_0000_0200;
+    localparam bit [63:0] DOUBLE = 64'h0000_0400_0000_0010;
+    string queues[$];
+    int start_count;
+    int issued_count;
+    b_latency_min = 20;
+    b_latency_max = 30;
+    r_latency_min = 20;
+    r_latency_max = 30;
+
+    // single-bit errors, corrected and counted in every queue
+    fresh_start();
+    aw_ready_percent = 0;
+    for (int i = 0; i < 3; i++) void'(send_write(64'h0000_0001_5000_0000 + 256 * i, 64));
+    sram_fault_pkg::arm("u_pdata_q.g_bank[2]", 19, SINGLE, 1000);
+    wait_cycles(150);
+    aw_ready_percent = 100;
+    drain("single-bit error in posted data");
+    expect_hits("posted data, single bit");
+    check_memory();
+    check_ecc(1, 0, 0);
+
+    queues = '{"u_phdr_q.g_bank[0]", "u_nphdr_q.g_bank[2]", "u_cplhdr_q.g_bank[1]",
+               "u_cdata_q.g_bank[4]", "u_mbx_q"};
+    foreach (queues[i]) begin
+      fresh_start();
+      sram_fault_pkg::arm(queues[i], -1, SINGLE, 1);
+      mixed_traffic();
+      drain($sformatf("single-bit error in %s", queues[i]));
+      expect_hits($sformatf("%s, single bit", queues[i]));
+      check_memory();
+      check_ecc(1, 0, 0);
+    end
+
+    // DR-1: double-bit error in beat 5 of an 8-beat write after its AW
+    fresh_start();
+    w_ready_percent = 0;
+    void'(send_write(64'h0000_0001_5100_0000, 64));
+    void'(send_write(64'h0000_0001_5100_0100, 64));
+    exp_writes[exp_writes.size() - 1].zero_from = 5;
+    for (int k = 5 * 32; k < 256; k++) reference.delete(64'h0000_0001_5100_0100 + k);
+    void'(send_write(64'h0000_0001_5100_0200, 40));
+    sram_fault_pkg::arm("u_pdata_q.g_bank[1]", 13, DOUBLE, 1000);
+    wait_cycles(150);
+    if (issued_writes.size() < 2) fail("DR-1 setup: the AW of the second write has not left");
+    w_ready_percent = 100;
+    drain("DR-1 double-bit error in posted data");
+    expect_hits("DR-1 posted data beat 5, double bit");
+    check_memory();
+    check_ecc(0, 1, 32'h4);
+
+    // DR-2: one control copy of a posted header bad, in either word
+    for (int copy = 0; copy < 2; copy++) begin
+      fresh_start();
+      sram_fault_pkg::arm($sformatf("u_phdr_q.g_bank[%0d]", copy), -1, DOUBLE, 1);
+      mixed_traffic(1);
+      drain($sformatf("DR-2 control copy %0d bad", copy));
+      wait_cycles(1500);
+      expect_hits($sformatf("DR-2 posted header word %0d, double bit", copy));
+      if (unissued_writes() > 1) fail($sformatf("DR-2: %0d posted writes lost for one bad header word", unissued_writes()));
+      check_ecc(0, 1, unissued_writes() ? 32'h2 : 32'h0, unissued_writes() ? 32'h3 : 32'h1);
+    end
+
+    // DR-2: both control copies bad, so the block stops posted writes
+    fresh_start();
+    sram_fault_pkg::arm("u_phdr_q.g_bank[", -1, DOUBLE, 3);
+    fork
+      mixed_traffic(1, 1, -1, 1, 1);
+    join_none
+    start_count = 0;
+    while (sram_fault_pkg::hits == 0) begin
+      @(posedge clk);
+      if (++start_count > 3000) fail("DR-2 setup: the injection never reached the posted header queue");
+    end
+    wait_cycles(100);
+    start_count = 8 - unissued_writes();
+    for (int k = 0; k < 2; k++) begin
+      void'(send_write(64'h0000_0001_5300_0000 + 256 * k, 16, REQ_A, 0, 4'hF, 4'hF, 1, 0, 1));
+      mixed_writes.push_back(exp_writes[exp_writes.size() - 1]);
+    end
+    wait_cycles(800);
+    $display("[%0d] DR-2 both control copies bad: %0d reads flipped, %0d of 8 writes issued before", cycle, sram_fault_pkg::hits, start_count);
+    if (10 - unissued_writes() != start_count) fail($sformatf("DR-2: %0d posted writes issued after both control copies were bad", 10 - unissued_writes() - start_count));
+    register_expect(REG_STATUS, 32'h1, 32'h1);
+    register_write(REG_STATUS, 32'h7);
+    register_expect(REG_STATUS, 32'h1, 32'h1);
+    sram_fault_pkg::disarm();
+    core_reset();
+    register_expect(REG_STATUS, 0);
+    mbx_hold         = 0;
+    b_hold           = 0;
+    tx_ready_percent = 100;
+
+    // header words of a non-posted entry: the read is dropped, the rest go
+    for (int word = 0; word < 3; word += 2) begin
+      fresh_start();
+      start_count  = cpls_done;
+      issued_count = reads_issued;
+      sram_fault_pkg::arm($sformatf("u_nphdr_q.g_bank[%0d]", word), -1, DOUBLE, 1);
+      mixed_traffic(0, 1);
+      drain($sformatf("non-posted header word %0d bad", word));
+      wait_cycles(1500);
+      expect_hits($sformatf("non-posted header word %0d, double bit", word));
+      if (cpls_done - start_count < 7) begin
+        fail($sformatf("%0d of 8 reads lost for one bad non-posted header word (%0d AR issued)",
+                       8 - (cpls_done - start_count), reads_issued - issued_count));
+      end
+      check_ecc(0, 1, (cpls_done - start_count == 7) ? 32'h2 : 32'h0, (cpls_done - start_count == 7) ? 32'h3 : 32'h1);
+    end
+
+    // completion data: the completion leaves poisoned
+    fresh_start();
+    poisoned_cpls = 0;
+    sram_fault_pkg::arm("u_cdata_q.g_bank[0]", -1, DOUBLE, 1);
+    mixed_traffic(0, 0, -1);
+    drain("completion data double-bit error");
+    expect_hits("completion data, double bit");
+    if (poisoned_cpls != 1) fail($sformatf("%0d completions poisoned for one bad completion data word", poisoned_cpls));
+    check_ecc(0, 1, 32'h4);
+
+    // mailbox word: the message is discarded, the others leave in order
+    fresh_start();
+    start_count = msgs_done;
+    sram_fault_pkg::arm("u_mbx_q", -1, DOUBLE, 1);
+    mixed_traffic(0, 0, 0, 1);
+    drain("mailbox word double-bit error");
+    wait_cycles(1500);
+    expect_hits("mailbox word, double bit");
+    if (msgs_done - start_count != 3) fail($sformatf("%0d of 4 mailbox messages left for one bad mailbox word", msgs_done - start_count));
+    check_ecc(0, 1, 32'h0, 32'h1);
+
+    // inbound completion header: the read may end by its timeout
+    fresh_start();
+    register_write(REG_CPL_TIMEOUT, 600);
+    sram_fault_pkg::arm("u_cplhdr_q.g_bank[2]", -1, DOUBLE, 1);
+    mixed_traffic(0, 0, 0, 0, 1);
+    drain("inbound completion header double-bit error", 6000);
+    expect_hits("inbound completion header, double bit");
+    check_ecc(0, 1, 32'h0, 32'h1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ordering
+  // ---------------------------------------------------------------------------
+
+  task automatic run_ordering();
+    int waited;
+    int held;
+    b_latency_min = 80;
+    b_latency_max = 160;
+    r_latency_min = 20;
+    r_latency_max = 60;
+    register_write(REG_CPL_TIMEOUT, 4000);
+
+    // same-address posted writes, then a read of the same bytes
+    for (int i = 0; i < 8; i++) begin
+      void'(send_write(64'h0000_0001_6000_0000 + 4 * (i % 3), 16 - i, REQ_A, 0, 4'(4'hF >> (i % 2)), 4'hF));
+    end
+    void'(send_read(64'h0000_0001_6000_0000, 16, 8'h01));
+    void'(send_write(64'h0000_0001_6000_0010, 1, REQ_A, 0, 4'h0, 4'h0));
+    void'(send_read(64'h0000_0001_6000_0010, 1, 8'h02, REQ_A, 4'h0, 4'h0));
+
+    // UR completions keep their place among MRd completions
+    void'(send_read(64'h0000_0001_6000_0100, 300, 8'h03, REQ_B, 4'hE, 4'h3));
+    void'(send(expect_unsupported(3'b000, TYPE_CFG0, REQ_B, 8'h04)));
+    void'(send(expect_unsupported(3'b000, TYPE_IO, REQ_B, 8'h05, 2, 1)));
+    void'(send_read(64'h0000_0001_6000_0300, 1, 8'h06, REQ_B, 4'h6, 4'h0));
+    void'(send(expect_unsupported(3'b000, TYPE_LOCK, REQ_B, 8'h07)));
+    void'(send(expect_unsupported(3'b010, TYPE_CFG0, REQ_B, 8'h08, 0, 0, 1, 1)));
+    void'(send(expect_unsupported(3'b010, TYPE_ATOM, REQ_B, 8'h09, 0, 0, 1, 2)));
+    void'(send_read(64'h0000_0001_6000_0400, 64, 8'h0A, REQ_B, 4'hF, 4'hF, 5, 6));
+    drain("same-address writes and UR order");
+    check_memory();
+
+    // DR-9: a waiting message holds back a later completion and DMA read
+    mbx_hold = 1;
+    void'(send_write(64'h0000_0001_6100_0000, 16, REQ_A));
+    void'(send_message(REQ_A));
+    wait_cycles(300);
+    mmio_read_simple(4'h5, 64'h0000_0000_D000_0000, 1);
+    void'(send_read(64'h0000_0001_6100_0000, 16, 8'h10, REQ_C));
+    wait_cycles(400);
+    if (live_reads() == 0) fail("DR-9: DMA read issued while an earlier mailbox message waited at the port");
+    if (host_r_expect[5].size() == 0) fail("DR-9: MMIO read data returned while an earlier mailbox message waited at the port");
+    mbx_hold = 0;
+    drain("DR-9 mailbox held");
+
+    // DR-5: requester moved to another stream while its writes are busy
+    write_stream(3, REQ_A, 0);
+    b_hold = 1;
+    for (int i = 0; i < 3; i++) void'(send_write(64'h0000_0001_6200_0000 + 256 * i, 64, REQ_A));
+    wait_cycles(100);
+    write_stream(3, REQ_A, 0, 0);
+    write_stream(5, REQ_A, 0);
+    void'(send_message(REQ_A));
+    wait_cycles(300);
+    if (exp_msgs.size() > 0 && exp_msgs[0].offered) fail("DR-5: message released before the writes of its old stream");
+    b_hold = 0;
+    drain("DR-5 stream-table rewrite");
+
+    // DR-5: the writes still queued behind m_axi_awready low
+    write_stream(6, REQ_B, 0);
+    aw_ready_percent = 0;
+    for (int i = 0; i < 3; i++) void'(send_write(64'h0000_0001_6300_0000 + 256 * i, 32, REQ_B));
+    wait_cycles(100);
+    write_stream(6, REQ_B, 0, 0);
+    write_stream(7, REQ_B, 0);
+    void'(send_message(REQ_B));
+    wait_cycles(300);
+    if (exp_msgs.size() > 0 && exp_msgs[0].offered) fail("DR-5: message released while the writes of its old stream waited for AWREADY");
+    aw_ready_percent = 100;
+    drain("DR-5 with AWREADY low");
+
+    // credit deadlock: an MMIO read without a non-posted credit blocks no completion
+    auto_credit_np = 0;
+    wait_cycles(50);
+    held = tx_np_granted - tx_np_used;
+    for (int i = 0; i < held + 2; i++) mmio_read_simple(4'h6, 64'h0000_0000_D100_0000 + 8 * i, 1);
+    waited = 0;
+    while (tx_np_used < tx_np_granted || exp_mmio_reads.size() > 2) begin
+      @(posedge clk);
+      if (++waited > 3000) fail($sformatf("MMIO reads did not use the %0d non-posted credits held", held));
+    end
+    for (int i = 0; i < 6; i++) void'(send_read(64'h0000_0001_6400_0000 + 512 * i, 128, 8'(8'h20 + i), REQ_C));
+    waited = 0;
+    while (live_completions() > 0) begin
+      @(posedge clk);
+      if (++waited > 6000) fail("DMA read completions blocked while an MMIO read waited for a non-posted credit");
+    end
+    if (exp_mmio_reads.size() != 2) fail("MMIO read sent without a non-posted credit");
+    auto_credit_np = 1;
+    drain("credit deadlock");
+    check_memory();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MMIO
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mmio();
+    int waited;
+    int held;
+    longint start;
+    MmioRead reads[$];
+    RxItem item;
+    byte_q_t bytes;
+    register_write(REG_CPL_TIMEOUT, 300);
+    host_gap_percent   = 20;
+    host_ready_percent = 70;
+    tx_ready_percent   = 80;
+
+    // DR-8: bursts of 1, 2 and 8 beats, reads and writes, several IDs
+    for (int i = 0; i < 24; i++) begin
+      int beats;
+      bit [2:0] size;
+      bit [63:0] address;
+      beats   = (i % 3 == 0) ? 1 : (i % 3 == 1) ? 2 : 8;
+      size    = 3'(3 - (i / 3) % 4);
+      address = ((i % 2) ? 64'h0000_0000_E000_0000 : 64'h0000_0012_E000_0000) + 128 * i;
+      if (i % 5 != 0) address += (3 * i) % 8;
+      if (i % 4 != 3) address &= ~((64'd1 << size) - 1);
+      mmio_write(4'(i), address, beats, size, 1, i % 4 == 2);
+      mmio_read_simple(4'(15 - i % 16), address + 64'h1000, beats, size);
+    end
+    drain("DR-8 MMIO bursts");
+
+    // burst types and sizes that are refused
+    mmio_write(4'h1, 64'h0000_0000_E100_0000, 2, 3, 0);
+    mmio_write(4'h2, 64'h0000_0000_E100_0040, 4, 3, 2);
+    mmio_write(4'h3, 64'h0000_0000_E100_0080, 1, 4, 1);
+    mmio_read_simple(4'h4, 64'h0000_0000_E100_0100, 2, 3, EP_NORMAL);
+    mmio_read(4'h5, 64'h0000_0000_E100_0140, 4, 3, 2, EP_NORMAL, reads);
+    mmio_read(4'h6, 64'h0000_0000_E100_0180, 1, 4, 1, EP_NORMAL, reads);
+    mmio_read(4'h7, 64'h0000_0000_E100_01C0, 2, 3, 0, EP_NORMAL, reads);
+    drain("refused bursts");
+
+    // B only once the burst's TLPs hold posted credits
+    auto_credit_p = 0;
+    wait_cycles(40);
+    held = tx_p_granted - tx_p_used;
+    for (int i = 0; i < held; i++) mmio_write(4'h9, 64'h0000_0000_E200_1000 + 8 * i, 1);
+    waited = 0;
+    while (tx_p_used < tx_p_granted || exp_mmio_writes.size() > 0) begin
+      @(posedge clk);
+      if (++waited > 3000) fail($sformatf("MMIO writes did not use the %0d posted credits held", held));
+    end
+    mmio_write(4'h8, 64'h0000_0000_E200_0000, 2);
+    wait_cycles(200);
+    if (host_b_expect[8].size() == 0) fail("MMIO write burst answered before it held posted credits");
+    grant_p_pending = 2;
+    auto_credit_p = 1;
+    drain("posted credit wait");
+
+    // completions that end a read with SLVERR or are dropped
+    mmio_read_simple(4'h1, 64'h0000_0000_E300_0000, 1, 3, EP_UR);
+    mmio_read_simple(4'h2, 64'h0000_0000_E300_0040, 1, 3, EP_POISON);
+    mmio_read_simple(4'h3, 64'h0000_0000_E300_0080, 1, 3, EP_BADLEN);
+    mmio_read_simple(4'h4, 64'h0000_0000_E300_00C0, 2, 3, EP_BADREQ);
+    drain("faulty completions");
+    bytes = completion_header(1, 0, 0, 0, 1, ENDPOINT_ID, 0, 4, own_id, 8'h09, 0);
+    for (int b = 0; b < 4; b++) bytes.push_back(8'h12 + 8'(b));
+    item = new_item(seal(bytes), CREDIT_CPL, "stray CplD");
+    exp_cpl_unexpect++;
+    void'(send(item));
+    drain("completion with a tag not in use");
+
+    // timeout, tag held out of use, late completion discarded
+    mmio_read_simple(4'h9, 64'h0000_0000_E400_0000, 1, 3, EP_DROP);
+    wait_cycles(20);
+    for (int i = 0; i < 20; i++) mmio_read_simple(4'(i), 64'h0000_0000_E400_0100 + 8 * i, 1, 3);
+    drain("reads while a tag timed out", 4000);
+    send_late_completions();
+    wait_cycles(50);
+    for (int i = 0; i < 20; i++) mmio_read_simple(4'(i), 64'h0000_0000_E400_0400 + 8 * i, 1, 2);
+    drain("reads after the late completion");
+
+    // every tag timed out: SLVERR at once, no TLP
+    for (int i = 0; i < 16; i++) mmio_read_simple(4'(i), 64'h0000_0000_E500_0000 + 8 * i, 1, 3, EP_DROP);
+    drain("sixteen timeouts", 4000);
+    start = cycle;
+    mmio_read_simple(4'hA, 64'h0000_0000_E500_0100, 2, 3, EP_NOTLP);
+    drain("read with every tag out of use", 200);
+    if (cycle - start > 100) fail($sformatf("read with every tag out of use answered after %0d cycles", cycle - start));
+    send_late_completions();
+    wait_cycles(100);
+    mmio_read_simple(4'hB, 64'h0000_0000_E500_0200, 8, 3);
+    drain("reads after every late completion");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random stress
+  // ---------------------------------------------------------------------------
+
+  task automatic run_stress();
+    rx_gap_percent     = 20;
+    tx_ready_percent   = 70;
+    mbx_ready_percent  = 50;
+    aw_ready_percent   = 70;
+    w_ready_percent    = 70;
+    ar_ready_percent   = 70;
+    r_gap_percent      = 20;
+    host_gap_percent   = 30;
+    host_ready_percent = 60;
+    b_latency_min      = 10;
+    b_latency_max      = 300;
+    r_latency_min      = 10;
+    r_latency_max      = 150;
+    register_write(REG_CPL_TIMEOUT, 3000);
+    write_stream(1, REQ_A, 0);
+    write_stream(2, REQ_B, 1);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) b_hold = 1;
+      for (int i = 0; i < 150; i++) begin
+        int pick;
+        int dwords;
+        bit [63:0] address;
+        bit [15:0] requester;
+        bit [2:0] tc;
+        pick      = $urandom_range(99);
+        requester = (pick % 3 == 0) ? REQ_A : (pick % 3 == 1) ? REQ_B : REQ_C;
+        tc        = (requester == REQ_B) ? 1 : 0;
+        if (pick < 45) begin
+          dwords  = 1 + $urandom_range(63);
+          address = 64'h0000_0001_7000_0000 + 4 * $urandom_range(16383);
+          if (address[11:0] + 4 * dwords > 4096) address = address - 4 * dwords;
+          if ($urandom_range(9) == 0) address[44] = 1;
+          void'(send_write(address, dwords, requester, tc, dwords == 1 ? 4'($urandom_range(15)) : 4'($urandom_range(1, 15)),
+                           4'($urandom_range(1, 15))));
+        end else if (pick < 60) begin
+          dwords  = 1 + $urandom_range(299);
+          address = 64'h0000_0002_7000_0000 + 4 * $urandom_range(65535);
+          if (address[11:0] + 4 * dwords > 4096) address = address - 4 * dwords;
+          if ($urandom_range(9) == 0) address[44] = 1;
+          void'(send_read(address, dwords, 8'(i), requester, dwords == 1 ? 4'b0110 : 4'b1110, 4'b0011, tc, 3'($urandom_range(7))));
+        end else if (pick < 70) begin
+          void'(send_message(requester, tc));
+        end else if (pick < 80) begin
+          mmio_write(4'($urandom_range(15)), 64'h0000_0000_F000_0000 + 64 * $urandom_range(511), 1 + $urandom_range(7),
+                     3'($urandom_range(3)), 1, $urandom_range(1));
+        end else if (pick < 90) begin
+          mmio_read_simple(4'($urandom_range(15)), 64'h0000_0000_F100_0000 + 64 * $urandom_range(511), 1 + $urandom_range(7),
+                           3'($urandom_range(3)));
+        end else if (pick < 94) begin
+          void'(send(expect_unsupported(3'b000, TYPE_CFG0, requester, 8'(i), tc)));
+        end else if (pick < 97) begin
+          void'(send_write(64'h0000_0001_7100_0000 + 64 * i, 4, requester, tc, 4'hF, 4'hF, 1, 1));
+        end else begin
+          void'(send_write(64'h0000_0001_7200_0000 + 64 * i, 4, requester, tc, 4'hF, 4'hF, 0));
+        end
+      end
+
+      // tracker full: write responses held back
+      if (phase == 1) begin
+        wait_cycles(1500);
+        b_hold = 0;
+      end
+      drain($sformatf("stress phase %0d", phase), 60000);
+    end
+    check_memory();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    #0;
+    bring_up();
+    case (test)
+      "workload": run_workload(600, 15, 110, 0);
+      "read250":  run_workload(240, 6, 250, 1);
+      "latency":  run_latency();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "ecrc":     run_ecrc();
+      "sram":     run_sram();
+      "ordering": run_ordering();
+      "mmio":     run_mmio();
+      "stress":   run_stress();
+      default:    fail($sformatf("unknown test %s", test));
+    endcase
+    drain("end of test");
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
