@@ -62,8 +62,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Core and die in um. The die margin is 8 rows and 40 sites, so the core and
 # the M4 pin tracks of the macros share one origin.
-export CORE_WIDTH  ?= 359.1
-export CORE_HEIGHT ?= 143.64
+export CORE_WIDTH  ?= 338.202
+export CORE_HEIGHT ?= 135.27
 export DIE_MARGIN  ?= 2.16
 
 export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) \
@@ -114,6 +114,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 
 # Port budgets follow the tree, so timing repair after CTS runs in the hook,
 # once the SDC has been read again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

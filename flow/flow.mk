@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan place-gp place
+.PHONY: synth floorplan place-gp place cts route finish
 
 synth:
 	$(ORFS) synth
@@ -38,6 +38,15 @@ place-gp:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 # -----------------------------------------------------------------------------
 # Databases for the checks

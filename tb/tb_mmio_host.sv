@@ -181,7 +181,11 @@ module tb_mmio_host (
         end else begin
           MmioRead m;
           m = host_r_expect[s_axi_rid][0];
-          if (m.cpl_seq >= 0) check_fence(m.cpl_seq, $sformatf("MMIO read data for 0x%0h", m.address));
+          // A read whose completion may have been dropped can end by its
+          // timeout, which is no delivered completion and has no fence.
+          if (m.cpl_seq >= 0 && !(m.either && s_axi_rresp == 2'b10)) begin
+            check_fence(m.cpl_seq, $sformatf("MMIO read data for 0x%0h", m.address));
+          end
           if (m.policy == EP_DROP || m.policy == EP_BADECRC || m.policy == EP_LOST) begin
             // the TLP enters the outbound queue between AR and the transmit stream
             if (cycle - m.address_cycle < cpl_timeout) begin
