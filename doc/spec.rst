@@ -233,6 +233,13 @@ times of the following table.
 16                  144 cycles          125 cycles
 =================== =================== ===========================
 
+The bench measures the receive rate as the beats accepted over the cycles
+with ``rx_valid`` high, with the data link layer offering beats back to back
+within its credits. It measures the transmit rate as the beats sent over the
+cycles with ``tx_ready`` high while completions are expected, from the end of
+the completions of the first two 4 KB reads, once a backlog of reads exists,
+to the last completion.
+
 Completion data space is reserved from the AR to the read-out of each beat.
 The 128 beats cover sixteen 256-byte ARs, which take 144 transmit cycles, so
 full transmit rate holds while the AXI read latency stays within 110 cycles.

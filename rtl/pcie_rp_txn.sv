@@ -4,7 +4,7 @@
 // =============================================================================
 
 module pcie_rp_txn #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 16
 ) (
   // clocks and resets
   input  logic         clk,

@@ -11,4 +11,5 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
 001   cde0895  synthesis      \-        \-        \-        \-       \-    25,801     First synthesis and the tracker size
 002   cde0895  placement      -54.8     -4.16     \-        \-       \-    28,102     First placement on the sized core
+003   919388f  placement      +15.8     0         \-        \-       \-    25,240     Clock gates and the send stage
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================

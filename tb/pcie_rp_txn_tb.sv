@@ -18,8 +18,8 @@ module pcie_rp_txn_tb;
   real    cfg_phase_ns  = 0.37;
   string  test          = "workload";
   int     seed          = 1;
-  int     tracker       = 32;
-  int     b_latency     = 250;
+  int     tracker       = 16;
+  int     b_latency     = 125;
   int     b_spread      = 50;
   longint cycle_limit   = 60000;
 
@@ -553,8 +553,11 @@ module pcie_rp_txn_tb;
         while (!link_idle()) @(posedge clk);
         measure_rx = 0;
       end
+      // The window opens once the completions of the first two 4 KB reads
+      // (16 each) have left. Before that no read backlog exists, and the
+      // second read waits for the responses of the writes before it.
       begin
-        while (cpls_done == 0) @(posedge clk);
+        while (cpls_done < 32) @(posedge clk);
         measure_tx = 1;
         while (exp_cpls.size() > 0) @(posedge clk);
         measure_tx = 0;

@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
 # =============================================================================
-# bench_tracker16.sh
-# Workload run of the testbench with 16 tracker entries
+# bench_tracker32.sh
+# Workload run of the testbench with 32 tracker entries
 # =============================================================================
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/tb16
+out=build/tb32
 mkdir -p "$out"
 
 # The sign-off bench may not override parameters, so a copy of the top sets
 # the tracker size on its own instance.
-sed 's/^  pcie_rp_txn dut (\.\*);/  pcie_rp_txn #(.TRACKER_ENTRIES(16)) dut (.*);/' \
+sed 's/^  pcie_rp_txn dut (\.\*);/  pcie_rp_txn #(.TRACKER_ENTRIES(32)) dut (.*);/' \
   tb/pcie_rp_txn_tb.sv > "$out/pcie_rp_txn_tb.sv"
-grep -q 'TRACKER_ENTRIES(16)' "$out/pcie_rp_txn_tb.sv"
+grep -q 'TRACKER_ENTRIES(32)' "$out/pcie_rp_txn_tb.sv"
 
 # The kit's clock-gate cell model is timing-only, so a behavioural one
 # stands in for it here.
@@ -37,26 +37,26 @@ fi
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module pcie_rp_txn_tb --Mdir "$out/obj" -o bench -f "$out/files.f" > "$out/build.log" 2>&1 \
-  || { tail -n 20 "$out/build.log"; echo "tracker 16: build failed"; exit 1; }
+  || { tail -n 20 "$out/build.log"; echo "tracker 32: build failed"; exit 1; }
 
-"$out/obj/bench" +test=workload +tracker=16 +b_latency=125 +b_spread=0 +period_ns=1.0 > "$out/workload.log" 2>&1 || true
+"$out/obj/bench" +test=workload +tracker=32 +b_latency=250 +b_spread=0 +period_ns=1.0 > "$out/workload.log" 2>&1 || true
 grep -E '^(FIGURE|rx:|tx:|\[)' "$out/workload.log" || true
 
 last=$(grep -v '^- ' "$out/workload.log" | tail -n 1)
 if [ "$last" != "BENCH PASS" ]; then
-  echo "tracker 16: workload did not pass (last line: $last)"
+  echo "tracker 32: workload did not pass (last line: $last)"
   exit 1
 fi
 rate=$(awk '$1 == "FIGURE" && $2 == "rx_throughput_pct" { print $3 }' "$out/workload.log")
 if [ -z "$rate" ] || ! awk -v rate="$rate" 'BEGIN { exit !(rate >= 100.0) }'; then
-  echo "tracker 16: rx throughput ${rate:-missing} %, 100 % required"
+  echo "tracker 32: rx throughput ${rate:-missing} %, 100 % required"
   exit 1
 fi
 # Credit stalls lower rx_valid and so escape the figure, so the beats per
 # cycle of the whole window are held to the same bound.
 window=$(awk '/cycles from the first beat to the last/ { printf "%.1f", 100.0 * $2 / $6 }' "$out/workload.log")
 if [ -z "$window" ] || ! awk -v rate="$window" 'BEGIN { exit !(rate >= 99.0) }'; then
-  echo "tracker 16: rx beats per window cycle ${window:-missing} %, 99 % required"
+  echo "tracker 32: rx beats per window cycle ${window:-missing} %, 99 % required"
   exit 1
 fi
-echo "tracker 16: rx throughput $rate %, $window % of the window"
+echo "tracker 32: rx throughput $rate %, $window % of the window"

@@ -1,47 +1,81 @@
 # pcie_rp_txn
 
 `pcie_rp_txn` is the transaction and ordering block of one PCIe Gen5 x8 root
-port: ECRC check and generation, SEC-DED protected queues in 23 register-file
-macros, PCIe ordering with a write tracker and fences, a 256-bit AXI4 manager
-toward the memory NoC, a 64-bit AXI4 subordinate for host MMIO, a mailbox port
-to the safety island and a register port on its own clock. It is hardened
-flat in ASAP7 at 1.0 GHz.
+port, hardened flat in ASAP7 at 1.0 GHz. It checks the ECRC of every received
+TLP, keeps its queues in 23 SEC-DED protected register-file macros, writes
+posted data to memory in PCIe order over a 256-bit AXI4 manager with a write
+tracker and fences, reads memory for inbound requests and returns the
+completions on the transmit stream with ECRC, carries host MMIO from a 64-bit
+AXI4 subordinate, and passes safety-island window writes to a mailbox port
+only after their earlier writes have completed.
 
-The block is not signed off. The state of each target is in the table below.
+![Placed block, units in colour](doc/images/placed.png)
+
+The block is not signed off. It has been taken through placement, and the
+clock tree, routing, GDS and the whole sign-off run are open. The table below
+gives each target of the specification against its measured figure and the
+run that gave it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | open | |
-| Configuration clock | 200 MHz | open | |
-| Scan shift | 100 MHz | open | |
-| Receive throughput | 100% | open | |
-| Transmit throughput | 100% | open | |
-| Posted latency | at most 11 cycles | open | |
-| Mailbox latency | at most 7 cycles | open | |
-| SLVT share | at most 35% of cells | open | |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +15.8 ps (placement parasitics, ideal clocks); routed timing open | run 003, commit 919388f |
+| Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,346 or 3,347 flops stitched; shift timing and simulation open | run 003 |
+| Hold | 10 ps uncertainty, fast corner | open (repaired after the clock tree) | |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
+| Posted latency | at most 11 cycles | 8 | bench run `latency` |
+| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency` |
+| Tracker entries | 16 to 48 | 16 | run 001 |
+| Cells | about 50,000 (estimate) | 119,422 after synthesis | run 003 |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, 50.3% | run 003 |
+| SLVT share | at most 35% of cells | 13.3% after synthesis | run 001 |
 | Static IR drop | 3% per rail | open | |
-| Cells | about 50,000 | open | |
-| Outline | 2.5:1, 50% starting utilization | open | |
+| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 003 |
+
+## What is open
+
+- The clock tree, hold repair, routing, GDS and every layout, timing and
+  deck check of `signoff`.
+- The cell count is 2.4 times the specification's estimate of 50,000
+  (run 001 gives the causes). No function was cut to reduce it.
+- Coverage and mutants are not yet in CI.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. Other targets:
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+tests, the `signoff` lock, design and bench checks, the flow through detailed
+placement, `signoff run --early` on the placed database and the floorplan
+check. Other targets are given in the following table.
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi ordering models (outside CI) |
+| `make model` | Murphi ordering models with `rumur` (outside CI) |
 | `make model-test` | Tests of the Python reference model |
 | `make sim` | Lock, design and bench checks of `signoff` |
-| `make synth`, `make floorplan`, `make place` | Flow stages |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages |
+| `make early`, `make check-floorplan` | Checks of the placed database |
 | `make signoff` | The whole sign-off run |
+
+`scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
+250-cycle write responses, which the sign-off bench cannot do because it may
+not override parameters.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machine; in a fresh clone it is an ordinary folder.
 
+## Documents
+
+The specification is in `doc/`: the datasheet, the interface specification,
+the floorplan, the bus plan, the ordering models, the reference model and the
+design review table. `runs/` holds the table of flow runs and a record of
+each run that decided something.
+
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform,
-Verilator, Icarus Verilog, KLayout and `rumur` (Debian package).
+The project needs the installed `signoff` command, which is its sign-off,
+Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
+`rumur` (Debian package).
