@@ -23,22 +23,22 @@ high where data or order is lost, medium where a bound or a rate is missed.
      - high
      - An 8-beat write has issued AW when beat 5 shows a double-bit error. The burst cannot be withdrawn, and a damaged last flag or strobe would break WLAST or write outside the TLP.
      - AWLEN and WLAST come from the header. The bad beat and the rest of the burst leave with WSTRB 0, and the error is counted. A mailbox word with a double-bit error discards its message.
-     - Bench run ``ecc``: double-bit error in a mid-burst posted beat and in a mailbox word
+     - Bench run ``sram``: double-bit error in a mid-burst posted beat and in a mailbox word
    * - DR-2
      - high
      - A bad kind or length word in a posted header makes ``order_point`` skip the wrong number of beats, so every later write carries the wrong data.
      - Kind, beat count and stream are kept in two words in different macros, and a clean copy is used. Both bad stops ``order_point`` with a fatal error until reset.
-     - Bench run ``ecc``: one and both control copies corrupted
+     - Bench run ``sram``: one and both control copies corrupted
    * - DR-3
      - high
      - ``rst_n`` pulses after three of eight W beats. The next write completes the old burst in the NoC and a stale BID frees a new entry.
      - ``rst_n`` resets the whole core clock domain, including the link layer's transaction side and the NoC port. ``rx_parse`` drops beats until ``rx_sop``.
-     - Bench run ``reset``: ``rst_n`` alone in mid-traffic, access in the first cycle after
+     - Bench run ``reset_core``: ``rst_n`` alone with a burst stalled after three W beats, an access on every interface in the first cycle after
    * - DR-4
      - medium
      - ``rst_n`` falls just before an edge with ``rx_valid`` high. ``rx_ready`` is a flop that still holds 1, so the beat is taken on the edge that resets ``rx_port``.
      - Every valid and ready output and ``reg_ack`` is forced low by the asynchronously asserted reset of its domain.
-     - Bench assertion in run ``reset``, both resets
+     - Bench assertion in every run, exercised by ``reset_core`` and ``reset_cfg``
    * - DR-5
      - medium
      - A requester moves from stream 3 to stream 5 while its writes are in flight. Its window message is tagged stream 5 and released at once.
@@ -53,7 +53,7 @@ high where data or order is lost, medium where a bound or a rate is missed.
      - medium
      - Full transmit rate depends on an unstated AXI read latency: at 250 cycles it halves.
      - Full rate is specified for read latency up to 110 cycles, and the bench's memory keeps to it.
-     - Bench run ``workload`` at 110 cycles and a run at 250 cycles, reported as a figure
+     - Bench run ``workload`` at 110 cycles, and run ``read250`` at 250 cycles, reported as ``tx_throughput_250_pct``
    * - DR-8
      - medium
      - A 64-byte write-combined MMIO store (AWLEN 7) was answered with SLVERR.
@@ -73,12 +73,12 @@ high where data or order is lost, medium where a bound or a rate is missed.
      - high
      - With 10 um channels both macro rows came to 305 um against a core of 270 um, and the south row's read pins sat 22 to 25 um from the band.
      - South row placed MX and R180 with read pins facing the band, 5 um channels, positions recomputed.
-     - Floorplan check in CI, placed density and hold-buffer count in the placement record
+     - Floorplan check in CI (run 003: 55%, every macro in its row and orientation); hold-buffer count open until the clock tree
    * - DR-12
      - medium
      - A cut through both macro rows leaves about 850 M4 and 1,690 M6 tracks for about 1,500 bus wires.
      - The 128x64 groups of the two rows are staggered, the bus plan counts each cut by layer, M6 over the rows is kept for signals.
-     - Per-cut track count in the bus plan, global route overflow at each cut
+     - Per-cut track count in the bus plan (run 002: worst cut 48% of M4 and M6 tracks); global-route overflow open
 
 2 Findings from a second reading of the plan
 ============================================
@@ -105,7 +105,7 @@ interface specification.
      - high
      - An MMIO read waits at the head of the outbound queue for a non-posted credit. Completions queue behind it, inbound reads then fill the NP queue and block the completion that would free the credit.
      - Credits by class on both link ports. An MMIO request enters the outbound queue only with its transmit credit, and the receive side advertises only real queue space.
-     - Bench run ``mmio``: MMIO read without a non-posted credit while DMA reads arrive
+     - Bench run ``ordering``: MMIO reads without a non-posted credit while DMA completions keep flowing
    * - DR-15
      - medium
      - A requester changes stream while its writes still wait for ``m_axi_awready``. The pointer recorded at the register write lies before them, so its next window message is released before their responses.
@@ -120,9 +120,47 @@ interface specification.
      - high
      - A double-bit error in a header word that holds address bits: the clean control copy lets the write issue with a damaged address.
      - The clean control copy is used only to keep order and drain data. Any entry with an uncorrectable header word is dropped and flagged.
-     - Bench run ``ecc``: double-bit error in a header word without a control copy
+     - Bench run ``sram``: double-bit error in word 2 of a non-posted and of an inbound completion header; the outbound header queue is not injected (open)
    * - DR-18
      - high
      - A read fails ECRC after a header bit flip that changed its tag. The UR completion ends the requester's good read of that tag.
      - No completion is sent and no tag is matched for a TLP that failed ECRC. Its requester's timeout ends it.
      - Bench run ``ecrc``: header bit flip in a read and in a completion
+
+3 Findings of the ordering models
+=================================
+
+The ordering models were run on earlier forms of the rules before the RTL was
+written. Each form that failed is listed in the following table with the rule
+adopted. The counterexamples are written out as testbench cases in the
+ordering-model chapter, section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - A read fence that compares its live pointer each cycle and latches nothing waits for a mailbox message while a full lap of writes passes its pointer, and then reads the pointer as pending for ever (deadlock).
+     - Every fence entry latches its done flags when the next tail or departed count equals its recorded value, and keeps them.
+     - Ordering models; bench case open (model counterexample 8.4)
+   * - DR-20
+     - high
+     - A sequence number without a wrap bit makes a full tracker look empty, so a marker taken then records a pointer that is already passed.
+     - The sequence number is the entry index and one wrap bit, 2 x ``TRACKER_ENTRIES`` values, also for sizes that are not a power of two.
+     - Ordering models; bench run ``stress`` fills the tracker; directed case open (8.5)
+   * - DR-21
+     - high
+     - A fence FIFO in which only the head compares misses the tail passing the second entry's pointer while the head waits (deadlock).
+     - Every entry of every fence FIFO compares, as in DR-19.
+     - Ordering models; bench case open (8.7)
+   * - DR-22
+     - medium
+     - A fence FIFO that fills stalls ``order_point``, and with it every later write.
+     - Each fence FIFO holds every marker that the receive credits of its class allow (32, 16 and 16), so it cannot fill while the data link layer keeps to its credits. The stall stays as a safety net, and the model shows that it drains.
+     - Ordering model's stall variant

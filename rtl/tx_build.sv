@@ -439,8 +439,12 @@ module tx_build
       end
     end
     send_data = buffer_data[read_index];
-    if (buffer_eop[read_index]) begin
-      send_data[32*ecrc_lane +: 32] = buffer_crc[read_index];
+    // Lane by lane with a constant select: Yosys read the variable part-select
+    // on the left-hand side as a write of zero.
+    for (int lane = 0; lane < 8; lane++) begin
+      if (buffer_eop[read_index] && ecrc_lane == 3'(lane)) begin
+        send_data[32*lane +: 32] = buffer_crc[read_index];
+      end
     end
     if (buffer_sop[read_index] && buffer_ep[read_index]) begin
       send_data[22] = 1'b1;
