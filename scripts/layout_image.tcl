@@ -7,7 +7,6 @@
 # database and LAYOUT_IMAGE the picture.
 read_db $::env(LAYOUT_DB)
 
-gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -42,4 +41,11 @@ dict for {unit count} $counts {
   puts "layout_image: $unit $count cells"
 }
 
-save_image -resolution 0.25 $::env(LAYOUT_IMAGE)
+# the whole die, 1,000 pixels wide
+set die [[ord::get_db_block] getDieArea]
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image -area $area -width 1000 $::env(LAYOUT_IMAGE)
+if {![file exists $::env(LAYOUT_IMAGE)]} {
+  error "layout_image: no picture written"
+}
