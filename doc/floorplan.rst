@@ -1,8 +1,8 @@
 pcie_rp_txn floorplan
 =====================
 
-The block is placed flat on a rectangular core of 270 x 108 um in ASAP7, west
-to east about 2.5:1. Two rows of register files stand flush with the south and
+The block is placed flat on a rectangular core of 338.202 x 135.27 um in
+ASAP7, west to east 2.5:1. Two rows of register files stand flush with the south and
 north core edges, and the band between them carries the east-west buses and
 most of the logic. The link layer enters on the west edge, the AXI4 manager on
 the east edge, the AXI4 subordinate, register port, scan and clocks on the
@@ -10,14 +10,20 @@ north edge, and the mailbox port at the west end of the south edge.
 
 Every object is found by query: macros by master and queue instance name, ports
 by name pattern. The core size is set by ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
-``flow/config.mk``, and the macro and pin positions below scale with it. The
-size is fixed at RTL freeze from the first synthesis.
+``flow/config.mk``. The macro and pin positions below are given for the
+plan's core of 270 x 108 um, and the scripts scale them with the core, by
+1.2526 in x and 1.2525 in y for the present core. The size is fixed at RTL
+freeze.
 
 1 Core and die
 --------------
 
-The core size is derived in the following table from the planned cell count
-and the macro outlines of the kit's LEF views.
+The core size is derived in the following table from the synthesis of run 003
+(commit 919388f, ``TRACKER_ENTRIES`` 16) and the macro outlines of the kit's
+LEF views. The plan's estimate of 50,000 cells (about 8,500 um2) would have
+given a core of 270 x 108 um. The synthesized block is 2.4 times larger, so
+the core was sized from the synthesis, at the 50% starting utilization of
+the specification.
 
 .. list-table::
    :header-rows: 1
@@ -26,32 +32,29 @@ and the macro outlines of the kit's LEF views.
      - Derivation
      - Figure
    * - Standard cells
-     - 50,000 cells, estimate
-     - 8,500 um2
+     - 119,422 cells after synthesis
+     - 17,095 um2
    * - Macros, 128x64
      - 11 x 8.36 x 33.6 um
      - 3,090 um2
    * - Macros, 64x64
      - 12 x 8.36 x 28.0 um
-     - 2,809 um2
+     - 2,809 um2 (5,781 um2 of macros together)
    * - Core area
-     - 14,399 um2 at 50% utilization
-     - 28,800 um2
+     - 22,876 um2 at 50% utilization
+     - 45,752 um2
    * - Core outline
-     - width sqrt(28,800 x 2.5) = 268 um, rounded up to whole sites and rows
-     - 270 x 108 um (5,000 sites, 400 rows)
+     - height sqrt(45,752 / 2.5) = 135.3 um, rounded to whole rows and sites
+     - 338.202 x 135.27 um (6,263 sites, 501 rows)
    * - Utilization
-     - 14,399 / 29,160
-     - 49.4%
+     - 22,876 / 45,749
+     - 50.0% (50.3% as the flow counts, with taps)
    * - Die margin
      - 8 rows, 40 sites and 45 M4 pitches on each side
      - 2.16 um
    * - Die outline
      - core plus two margins
-     - 274.32 x 112.32 um
-
-With the macros and their keep-outs removed, 22,195 um2 of rows remain, so the
-cells fill about 38% of the rows before buffering and repair.
+     - 342.522 x 139.59 um
 
 2 Macro rows
 ------------
@@ -128,7 +131,8 @@ Pairs of the same group stand 26.72 um apart: 16.72 um of macros and two
 channels. The 128x64 groups are staggered (south x 40 to 110 um, north
 x 125 to 187 um), so no north-south cut crosses two 33.6 um macros. The
 narrowest band, under a 128x64 macro facing a 64x64 macro, is
-108 - 33.6 - 28.0 = 46.4 um, which gives 966 M4 tracks.
+135.27 - 33.6 - 28.0 = 73.7 um on the present core, which gives 1,535 M4
+tracks (46.4 um and 966 tracks on the plan's core).
 
 The west 40 um hold the receive and transmit ports, and the east 40 um the
 ordering logic and the AXI4 manager port. The north row leaves x 75 to
@@ -178,7 +182,8 @@ Buffers are counted as BUFx2 at 0.073 um2.
 ------
 
 The ports are placed by interface in the following table. Spans are in um
-along the edge from the die's south-west corner, at the planned core size.
+along the edge from the die's south-west corner, at the plan's core of
+270 x 108 um, and scale with the core.
 Pins of a group alternate between the two layers of their edge, and each
 layer's share is spread evenly over its own tracks.
 

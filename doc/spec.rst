@@ -196,6 +196,12 @@ have left the mailbox port, accepted or discarded. No read or completion
 therefore passes an earlier posted write of any stream, or an earlier
 mailbox message.
 
+Every entry of a fence FIFO compares its recorded pointer with the next value
+of the tracker's tail in every cycle, and keeps a done flag once the two are
+equal. The tail moves at most one entry a cycle, so the equality cannot be
+missed, and a pointer that the tail has lapped cannot alias. The count of
+departed mailbox messages is 7 bits wide and is compared the same way.
+
 A mailbox fence retires, in order, when no busy entry of its own stream lies
 before its pointer. While a table marker's pointer has not been passed by
 the oldest busy entry, a mailbox fence also waits until every write before
@@ -314,3 +320,44 @@ The receive credits of the interface specification bound every fence FIFO:
 that the credits of their class allow. A full fence FIFO would stall
 ``order_point``, and this cannot happen while the data link layer keeps to its
 credits. The ordering model checks both the rule and the stall.
+
+9 Floorplan
+===========
+
+The core is 338.202 x 135.27 um, sized from the synthesis of the RTL at 50%
+starting utilization and an aspect of 2.5:1. The macros stand in two rows
+flush with the south and north core edges, in back-to-back pairs with 5 um
+pin channels, the north row in R0 and MY and the south row in MX and R180, so
+that every macro's read data pins face the band between the rows. The
+receive path and the mailbox port lie in the west and southwest, the transmit
+path in the northwest, ``mmio`` and the register port in the north centre, and
+the ordering units and the AXI4 manager in the east. The floorplan chapter
+derives the sizes, positions, pins and power grid, and the bus plan gives the
+long buses and the track budget at each cut.
+
+10 Verification
+===============
+
+The testbench is written from the interface specification and this
+datasheet. Its runs are listed in the following table with the findings of
+the design review that each covers.
+
+========================================== ============================================================================== ===============================
+Run                                        Checks                                                                         Findings
+========================================== ============================================================================== ===============================
+``+test=workload``                         256-byte writes back to back, 4 KB reads, MMIO and window writes; throughput   DR-6, DR-7
+``+test=read250``                          Transmit rate at an AXI read latency of 250 cycles, reported only              DR-7
+``+test=latency``                          Posted and mailbox latency with empty queues, DR-10's case                     DR-10
+``+test=reset_core``                       ``rst_n`` alone in mid-traffic, an access on every interface right after       DR-3, DR-4
+``+test=reset_cfg +cfg_phase=2.13``        ``cfg_rst_n`` alone with the core running, a register access right after       DR-4
+``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
+``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
+``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
+``+test=mmio``                             Bursts of 1, 2 and 8 beats, completion outcomes, timeouts and tag reuse        DR-8, DR-16
+``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
+``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
+========================================== ============================================================================== ===============================
+
+An assertion in every run checks that no handshake completes on or after the
+first edge of either reset (DR-4). The sign-off tool also runs every run on
+the RTL as Yosys reads it, with mutations drawn from the RTL.
