@@ -20,9 +20,9 @@ run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +15.8 ps (placement parasitics, ideal clocks); routed timing open | run 003, commit 919388f |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +9.2 ps, TNS 0 (placement parasitics, ideal clocks); routed timing open | run 005, commit b31baa9 |
 | Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,346 or 3,347 flops stitched; shift timing and simulation open | run 003 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,346 or 3,347 flops stitched; shift timing and simulation open | run 005 |
 | Hold | 10 ps uncertainty, fast corner | open (repaired after the clock tree) | |
 | Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
@@ -33,7 +33,7 @@ run that gave it.
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, 50.3% | run 003 |
 | SLVT share | at most 35% of cells | 13.3% after synthesis | run 001 |
 | Static IR drop | 3% per rail | open | |
-| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 003 |
+| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 005 |
 
 ## What is open
 
@@ -48,7 +48,9 @@ run that gave it.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, the `signoff` lock, design and bench checks, the flow through detailed
 placement, `signoff run --early` on the placed database and the floorplan
-check. Other targets are given in the following table.
+check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,179 s
+(36 minutes) on this machine at commit becce16, with other jobs sharing the
+cores; the flow through placement is most of it. Other targets are given in the following table.
 
 | Target | What it does |
 |---|---|
