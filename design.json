@@ -80,6 +80,7 @@
       "+test=sram",
       "+test=ordering",
       "+test=mmio",
+      "+test=mmio_lanes",
       "+test=stress +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71"
     ]

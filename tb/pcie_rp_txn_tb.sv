@@ -744,6 +744,51 @@ module pcie_rp_txn_tb;
     drain("traffic after the second rst_n");
     check_memory();
     check_counters();
+
+    // rst_n while completion beats leave, on four successive beats
+    for (int lag = 0; lag < 4; lag++) begin
+      for (int i = 0; i < 8; i++) void'(send_read(64'h0000_0002_2400_0000 + 256 * i, 64, 8'(i)));
+      waited = 0;
+      while (!(tx_valid && tx_ready && !tx_sop && cpls_done > 1)) begin
+        @(posedge clk);
+        if (++waited > 5000) fail("reset setup: no completion beat on the transmit stream");
+      end
+      wait_cycles(lag);
+      $display("[%0d] rst_n asserted with completions leaving, %s", cycle, pending_text());
+      assert_core_reset();
+      wait_cycles(3);
+      release_core_reset();
+      wait_cycles(3);
+      program_block();
+    end
+    full_read_load();
+  endtask
+
+  // Every non-posted credit as a read: sixteen of 256 bytes fill the
+  // completion data space exactly, so one beat counted free in excess
+  // overwrites data. Transmit is held until the space fills, then runs at
+  // full rate.
+  task automatic full_read_load();
+    int waited;
+    real rate;
+    tx_ready_percent = 0;
+    for (int i = 0; i < 32; i++) void'(send_read(64'h0000_0002_2500_0000 + 256 * i, (i < 16) ? 64 : 8, 8'(i), REQ_B));
+    wait_cycles(400);
+    tx_pending_cycles = 0;
+    tx_beats          = 0;
+    measure_tx        = 1;
+    tx_ready_percent  = 100;
+    waited = 0;
+    while (exp_cpls.size() > 0) begin
+      @(posedge clk);
+      if (++waited > 3000) fail($sformatf("full read load: %0d completions left after %0d cycles", exp_cpls.size(), waited));
+    end
+    measure_tx = 0;
+    rate = 100.0 * tx_beats / tx_pending_cycles;
+    $display("full read load after rst_n: %0d beats in %0d cycles, %0.1f%%", tx_beats, tx_pending_cycles, rate);
+    if (rate < 95.0) fail($sformatf("full read load after rst_n: transmit rate %0.1f%%, expected full rate", rate));
+    drain("full read load after rst_n");
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -913,6 +958,30 @@ module pcie_rp_txn_tb;
     register_expect(REG_WIN_MASK_HI, 32'h1234_5678);
     register_write(REG_WIN_MASK_HI, 32'hFFFF_FFFF);
     register_expect(REG_STREAM + 4, {1'b1, 12'h0, 3'd0, REQ_A});
+
+    // ECRC failures on every stream, eight to twelve each
+    for (int s = 5; s < 16; s++) write_stream(s, 16'h0400 + 16'(s), 0);
+    for (int s = 0; s < 16; s++) begin
+      bit [15:0] requester;
+      bit [2:0] tc;
+      int failures;
+      tc        = (s == 2) ? 3'd1 : 3'd0;
+      requester = (s == 0) ? 16'h0777 : (s == 1) ? REQ_A : (s == 2) ? REQ_B : (s == 3) ? REQ_C :
+                  (s == 4) ? ENDPOINT_ID : 16'h0400 + 16'(s);
+      failures  = 8 + (s * 3) % 5;
+      for (int k = 0; k < failures; k++) begin
+        case ((s + k) % 4)
+          0: void'(send_write(64'h0000_0001_4100_0000 + 4096 * s + 64 * k, 1 + k % 5, requester, tc, 4'hF, 4'hF, 0));
+          1: void'(send_read(64'h0000_0001_4100_0000 + 4096 * s, 4, 8'(k), requester, 4'hF, 4'hF, tc, 0, 0));
+          2: void'(send(expect_unsupported(3'b000, TYPE_CFG0, requester, 8'(k), tc, 0, 0)));
+          default: void'(send_message(requester, tc, 0));
+        endcase
+        if (k % 4 == 3) void'(send_write(64'h0000_0001_4200_0000 + 4096 * s + 64 * k, 4, requester, tc));
+      end
+    end
+    drain("ECRC failures on every stream");
+    check_memory();
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -925,13 +994,18 @@ module pcie_rp_txn_tb;
     program_block();
   endtask
 
+  int last_hits;
+
   task automatic expect_hits(string what);
+    last_hits = sram_fault_pkg::hits;
     if (sram_fault_pkg::hits == 0) fail($sformatf("%s: the injection never reached its macro", what));
     $display("[%0d] %s: %0d reads flipped", cycle, what, sram_fault_pkg::hits);
     sram_fault_pkg::disarm();
   endtask
 
-  task automatic check_ecc(int corrected, int uncorrectable, bit [31:0] status, bit [31:0] status_mask = 32'h7);
+  // With exact set, every flipped read must be counted once
+  task automatic check_ecc(int corrected, int uncorrectable, bit [31:0] status, bit [31:0] status_mask = 32'h7,
+                           bit exact = 0);
     bit [31:0] value;
     register_expect(REG_STATUS, status, status_mask);
     register_read(REG_STATUS, value);
@@ -942,9 +1016,11 @@ module pcie_rp_txn_tb;
     register_read(REG_ECC_CORR, value);
     if (corrected == 0 && value != 0) fail($sformatf("ECC_CORR is %0d, expected 0", value));
     if (int'(value) < corrected) fail($sformatf("ECC_CORR is %0d, expected at least %0d", value, corrected));
+    if (exact && int'(value) != corrected) fail($sformatf("ECC_CORR is %0d, expected exactly %0d", value, corrected));
     register_read(REG_ECC_UNCORR, value);
     if (uncorrectable == 0 && value != 0) fail($sformatf("ECC_UNCORR is %0d, expected 0", value));
     if (int'(value) < uncorrectable) fail($sformatf("ECC_UNCORR is %0d, expected at least %0d", value, uncorrectable));
+    if (exact && int'(value) != uncorrectable) fail($sformatf("ECC_UNCORR is %0d, expected exactly %0d", value, uncorrectable));
     register_write(REG_ECC_CORR, 0);
     register_write(REG_ECC_UNCORR, 0);
   endtask
@@ -1019,7 +1095,29 @@ module pcie_rp_txn_tb;
     drain("single-bit error in posted data");
     expect_hits("posted data, single bit");
     check_memory();
-    check_ecc(1, 0, 0);
+    check_ecc(last_hits, 0, 0, 32'h7, 1);
+
+    // one beat bad in all five words, counted in one cycle
+    fresh_start();
+    aw_ready_percent = 0;
+    for (int i = 0; i < 3; i++) void'(send_write(64'h0000_0001_5000_0000 + 256 * i, 64));
+    sram_fault_pkg::arm("u_pdata_q.g_bank[", 19, SINGLE, pcie_rp_pkg::DATA_WORDS);
+    wait_cycles(150);
+    aw_ready_percent = 100;
+    drain("single-bit errors in every word of a posted data beat");
+    expect_hits("posted data beat, every word single bit");
+    if (last_hits != pcie_rp_pkg::DATA_WORDS) fail($sformatf("%0d of %0d words of the beat flipped", last_hits, pcie_rp_pkg::DATA_WORDS));
+    check_memory();
+    check_ecc(last_hits, 0, 0, 32'h7, 1);
+
+    // one header word in each of several queues, released together
+    fresh_start();
+    sram_fault_pkg::arm("hdr_q.g_bank[1]", -1, SINGLE, 4);
+    mixed_traffic();
+    drain("single-bit errors in several header queues");
+    expect_hits("header queues, single bit");
+    check_memory();
+    check_ecc(last_hits, 0, 0, 32'h7, 1);
 
     queues = '{"u_phdr_q.g_bank[0]", "u_nphdr_q.g_bank[2]", "u_cplhdr_q.g_bank[1]",
                "u_cdata_q.g_bank[4]", "u_mbx_q"};
@@ -1030,7 +1128,23 @@ module pcie_rp_txn_tb;
       drain($sformatf("single-bit error in %s", queues[i]));
       expect_hits($sformatf("%s, single bit", queues[i]));
       check_memory();
-      check_ecc(1, 0, 0);
+      check_ecc(1, 0, 0, 32'h7, 1);
+    end
+
+    // outbound header, with transmit held so entries reach the macro
+    foreach (queues[i]) begin
+      if (i > 2) break;
+      fresh_start();
+      tx_ready_percent = 0;
+      for (int k = 0; k < 8; k++) void'(send_read(64'h0000_0001_6000_0000 + 256 * k, 8, 8'(k), REQ_A));
+      for (int k = 0; k < 8; k++) mmio_write(4'(k), 64'h0000_0000_C000_0100 + 64 * k, 2);
+      for (int k = 0; k < 8; k++) mmio_read_simple(4'(k), 64'h0000_0000_C000_1000 + 64 * k, 1);
+      wait_cycles(300);
+      sram_fault_pkg::arm($sformatf("u_ohdr_q.g_bank[%0d]", i), -1, SINGLE, 1);
+      tx_ready_percent = 100;
+      drain($sformatf("single-bit error in outbound header word %0d", i));
+      expect_hits($sformatf("outbound header word %0d, single bit", i));
+      check_ecc(1, 0, 0, 32'h7, 1);
     end
 
     // DR-1: double-bit error in beat 5 of an 8-beat write after its AW
@@ -1048,7 +1162,22 @@ module pcie_rp_txn_tb;
     drain("DR-1 double-bit error in posted data");
     expect_hits("DR-1 posted data beat 5, double bit");
     check_memory();
-    check_ecc(0, 1, 32'h4);
+    check_ecc(0, last_hits, 32'h4, 32'h7, 1);
+
+    // double-bit errors in every word of one posted data beat
+    fresh_start();
+    w_ready_percent = 0;
+    void'(send_write(64'h0000_0001_5600_0000, 64));
+    void'(send_write(64'h0000_0001_5600_0100, 64));
+    exp_writes[exp_writes.size() - 1].zero_from = 5;
+    for (int k = 5 * 32; k < 256; k++) reference.delete(64'h0000_0001_5600_0100 + k);
+    sram_fault_pkg::arm("u_pdata_q.g_bank[", 13, DOUBLE, pcie_rp_pkg::DATA_WORDS);
+    wait_cycles(150);
+    w_ready_percent = 100;
+    drain("double-bit errors in every word of a posted data beat");
+    expect_hits("posted data beat, every word double bit");
+    check_memory();
+    check_ecc(0, last_hits, 32'h4, 32'h7, 1);
 
     // DR-2: one control copy of a posted header bad, in either word
     for (int copy = 0; copy < 2; copy++) begin
@@ -1059,7 +1188,7 @@ module pcie_rp_txn_tb;
       wait_cycles(1500);
       expect_hits($sformatf("DR-2 posted header word %0d, double bit", copy));
       if (unissued_writes() > 1) fail($sformatf("DR-2: %0d posted writes lost for one bad header word", unissued_writes()));
-      check_ecc(0, 1, unissued_writes() ? 32'h2 : 32'h0, unissued_writes() ? 32'h3 : 32'h1);
+      check_ecc(0, 1, unissued_writes() ? 32'h2 : 32'h0, unissued_writes() ? 32'h3 : 32'h1, 1);
     end
 
     // DR-2: both control copies bad, so the block stops posted writes
@@ -1106,18 +1235,41 @@ module pcie_rp_txn_tb;
         fail($sformatf("%0d of 8 reads lost for one bad non-posted header word (%0d AR issued)",
                        8 - (cpls_done - start_count), reads_issued - issued_count));
       end
-      check_ecc(0, 1, (cpls_done - start_count == 7) ? 32'h2 : 32'h0, (cpls_done - start_count == 7) ? 32'h3 : 32'h1);
+      check_ecc(0, 1, (cpls_done - start_count == 7) ? 32'h2 : 32'h0, (cpls_done - start_count == 7) ? 32'h3 : 32'h1, 1);
     end
 
     // completion data: the completion leaves poisoned
     fresh_start();
     poisoned_cpls = 0;
     sram_fault_pkg::arm("u_cdata_q.g_bank[0]", -1, DOUBLE, 1);
-    mixed_traffic(0, 0, -1);
+    mixed_traffic(0, 0, -1, 0, 0, 0);
+
+    // Transmit stays held until the read data is queued, so the macro is
+    // read whatever the response timing.
+    aw_ready_percent = 100;
+    b_hold           = 0;
+    mbx_hold         = 0;
+    wait_cycles(300);
+    tx_ready_percent = 100;
     drain("completion data double-bit error");
     expect_hits("completion data, double bit");
     if (poisoned_cpls != 1) fail($sformatf("%0d completions poisoned for one bad completion data word", poisoned_cpls));
-    check_ecc(0, 1, 32'h4);
+    check_ecc(0, 1, 32'h4, 32'h7, 1);
+
+    // completion data: every word of one beat bad, counted in one cycle
+    fresh_start();
+    poisoned_cpls = 0;
+    sram_fault_pkg::arm("u_cdata_q.g_bank[", -1, DOUBLE, pcie_rp_pkg::DATA_WORDS);
+    mixed_traffic(0, 0, -1, 0, 0, 0);
+    aw_ready_percent = 100;
+    b_hold           = 0;
+    mbx_hold         = 0;
+    wait_cycles(300);
+    tx_ready_percent = 100;
+    drain("completion data beat with every word bad");
+    expect_hits("completion data beat, every word double bit");
+    if (poisoned_cpls != 1) fail($sformatf("%0d completions poisoned for one bad completion data beat", poisoned_cpls));
+    check_ecc(0, last_hits, 32'h4, 32'h7, 1);
 
     // mailbox word: the message is discarded, the others leave in order
     fresh_start();
@@ -1128,7 +1280,7 @@ module pcie_rp_txn_tb;
     wait_cycles(1500);
     expect_hits("mailbox word, double bit");
     if (msgs_done - start_count != 3) fail($sformatf("%0d of 4 mailbox messages left for one bad mailbox word", msgs_done - start_count));
-    check_ecc(0, 1, 32'h0, 32'h1);
+    check_ecc(0, 1, 32'h0, 32'h1, 1);
 
     // inbound completion header: the read may end by its timeout
     fresh_start();
@@ -1137,7 +1289,50 @@ module pcie_rp_txn_tb;
     mixed_traffic(0, 0, 0, 0, 1);
     drain("inbound completion header double-bit error", 6000);
     expect_hits("inbound completion header, double bit");
-    check_ecc(0, 1, 32'h0, 32'h1);
+    check_ecc(0, 1, 32'h0, 32'h1, 1);
+
+    // DR-2: both control copies bad in the entry of a write still queued
+    fresh_start();
+    mixed_writes.delete();
+    aw_ready_percent = 0;
+    for (int k = 0; k < 12; k++) begin
+      void'(send_write(64'h0000_0001_5400_0000 + 256 * k, 8, REQ_A, 0, 4'hF, 4'hF, 1, 0, 1));
+      mixed_writes.push_back(last_write());
+    end
+    wait_cycles(200);
+    sram_fault_pkg::arm("u_phdr_q.g_bank[", -1, DOUBLE, pcie_rp_pkg::HEADER_WORDS);
+    aw_ready_percent = 100;
+    wait_cycles(600);
+    expect_hits("DR-2 queued write, both control copies");
+    start_count = 12 - unissued_writes();
+    $display("[%0d] DR-2 queued write: %0d of %0d writes issued", cycle, start_count, 12);
+    if (start_count == 12) fail("DR-2: every write issued after both control copies of a queued entry were bad");
+    foreach (mixed_writes[k]) begin
+      if (k > 0 && mixed_writes[k].issued && !mixed_writes[k - 1].issued) begin
+        fail($sformatf("DR-2: write %0d issued after write %0d was stopped", k, k - 1));
+      end
+    end
+    void'(send_write(64'h0000_0001_5500_0000, 8, REQ_A, 0, 4'hF, 4'hF, 1, 0, 1));
+    mixed_writes.push_back(last_write());
+    wait_cycles(400);
+    if (12 + 1 - unissued_writes() != start_count) fail("DR-2: posted write issued after the queue stopped");
+    check_ecc(0, last_hits, 32'h1, 32'h1, 1);
+    core_reset();
+    register_expect(REG_STATUS, 0);
+
+    // every word of one header entry bad, in the inbound completion and
+    // non-posted header queues
+    queues = '{"u_cplhdr_q.g_bank[", "u_nphdr_q.g_bank["};
+    foreach (queues[i]) begin
+      fresh_start();
+      register_write(REG_CPL_TIMEOUT, 600);
+      sram_fault_pkg::arm(queues[i], -1, DOUBLE, pcie_rp_pkg::HEADER_WORDS);
+      mixed_traffic(0, i == 1, 0, 0, i == 0);
+      drain($sformatf("every word of one %s entry bad", queues[i]), 6000);
+      wait_cycles(1500);
+      expect_hits($sformatf("%s, every word double bit", queues[i]));
+      check_ecc(0, last_hits, 32'h0, 32'h1, 1);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1231,8 +1426,217 @@ module pcie_rp_txn_tb;
     if (exp_mmio_reads.size() != 2) fail("MMIO read sent without a non-posted credit");
     auto_credit_np = 1;
     drain("credit deadlock");
+
+    mailbox_stream_cases();
+    stream_record_sweep();
+    fence_lap_cases();
+    read_offset_cases();
     check_memory();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed ordering cases
+  // ---------------------------------------------------------------------------
+
+  function automatic ExpMsg message_of(RxItem item);
+    foreach (exp_msgs[i]) if (exp_msgs[i].seq == item.seq) return exp_msgs[i];
+    fail($sformatf("no mailbox expectation for rx #%0d", item.seq));
+    return null;
+  endfunction
+
+  function automatic ExpWrite last_write();
+    return exp_writes[exp_writes.size() - 1];
+  endfunction
+
+  task automatic wait_until_issued(ExpWrite write, string what, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!write.issued) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s: AW of rx #%0d not issued in %0d cycles", what, write.seq, limit));
+    end
+  endtask
+
+  task automatic wait_reads_issued(string what, int limit);
+    int waited;
+    waited = 0;
+    while (live_reads() > 0) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s: %0d reads not issued in %0d cycles", what, live_reads(), limit));
+    end
+  endtask
+
+  task automatic wait_writes_done(int count, string what, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (writes_done < count) begin
+      @(posedge clk);
+      if (++waited > limit) fail($sformatf("%s: %0d of %0d write responses in %0d cycles", what, writes_done, count, limit));
+    end
+  endtask
+
+  // Requester A is on stream 5 and B on stream 7, with no table write pending.
+  task automatic mailbox_stream_cases();
+    ExpWrite write;
+    ExpMsg   message;
+    RxItem   item;
+    int      waited;
+
+    // message of stream B while only a stream A write waits for its B
+    b_hold = 1;
+    void'(send_write(64'h0000_0001_6500_0000, 16, REQ_A));
+    write = last_write();
+    wait_until_issued(write, "mailbox streams");
+    mmio_write(4'h1, 64'h0000_0000_D200_0000, 2);
+    mmio_read_simple(4'h2, 64'h0000_0000_D200_0100, 2);
+    item    = send_message(REQ_B);
+    message = message_of(item);
+    wait_until_sent(item);
+    waited = 0;
+    while (!message.offered) begin
+      @(posedge clk);
+      if (++waited > 100) fail("stream B message held behind a stream A write");
+    end
+    if (message.offer_cycle - 1 - item.last_cycle > 7) begin
+      fail($sformatf("stream B message left %0d cycles after its last beat, bound 7", message.offer_cycle - 1 - item.last_cycle));
+    end
+
+    // window write of stream A waits for the B of the stream A write
+    item    = send_message(REQ_A);
+    message = message_of(item);
+    void'(send_read(64'h0000_0001_6500_0100, 4, 8'h30, REQ_C));
+    mmio_write(4'h3, 64'h0000_0000_D200_0200, 1);
+    mmio_read_simple(4'h4, 64'h0000_0000_D200_0300, 1);
+    wait_until_sent(item);
+    wait_cycles(300);
+    if (message.offered) fail("stream A message left before the B of the stream A write");
+    b_release_cycle = cycle + 3;
+    while (b_release_cycle >= 0) @(posedge clk);
+    wait_cycles(20);
+    b_hold = 0;
+    if (!message.offered) fail("stream A message not released after the B of its stream");
+    else if (message.offer_cycle - 1 - last_b_cycle > 7) begin
+      fail($sformatf("stream A message left %0d cycles after its B, bound 7", message.offer_cycle - 1 - last_b_cycle));
+    end
+    drain("mailbox streams");
+  endtask
+
+  // The tail reaches the record of the first write's stream near the cycle
+  // in which a second write of stream A is allocated, over a range of
+  // relative timings. A message of the first write's stream then waits for
+  // the second write only when both are of stream A.
+  task automatic stream_record_sweep();
+    b_latency_min = 5;
+    b_latency_max = 5;
+    for (int same = 0; same < 2; same++) begin
+      for (int delta = -4; delta <= 12; delta++) begin
+        bit [15:0] requester;
+        RxItem     second;
+        RxItem     item;
+        ExpMsg     message;
+        longint    start;
+        longint    ready;
+        requester = same ? REQ_A : REQ_B;
+        b_hold = 1;
+        void'(send_write(64'h0000_0001_6580_0000 + 64 * delta, 1, requester));
+        wait_until_issued(last_write(), "stream record sweep");
+        wait_cycles(10);
+        start  = cycle + 10;
+        second = expect_write(64'h0000_0001_6590_0000 + 64 * delta, REQ_A, 0, random_payload(1), 4'hF, 4'hF);
+        second.release_cycle = start;
+        void'(send(second));
+        b_release_cycle = start + delta;
+        item    = send_message(requester);
+        message = message_of(item);
+        wait_until_sent(item);
+        while (b_release_cycle >= 0) @(posedge clk);
+        wait_cycles(60);
+        ready = (last_b_cycle > item.last_cycle) ? last_b_cycle : item.last_cycle;
+        if (same && message.offered) begin
+          fail($sformatf("stream A message left before the B of the second stream A write (B released at offset %0d)", delta));
+        end
+        if (!same && !message.offered) begin
+          fail($sformatf("stream B message held by a stream A write (B released at offset %0d)", delta));
+        end
+        if (!same && message.offered && message.offer_cycle - 1 - ready > 7) begin
+          fail($sformatf("stream B message left %0d cycles after its last wait ended, bound 7 (offset %0d)",
+                         message.offer_cycle - 1 - ready, delta));
+        end
+        b_hold = 0;
+        drain($sformatf("stream record sweep, offset %0d", delta));
+      end
+    end
+    b_latency_min = 80;
+    b_latency_max = 160;
+  endtask
+
+  task automatic fence_lap_cases();
+    int  start_count;
+
+    // 8.4: a full lap of writes passes the read fence while it waits
+    mbx_hold = 1;
+    void'(send_message(REQ_A));
+    void'(send_read(64'h0000_0001_6600_0000, 8, 8'h40, REQ_C));
+    start_count = writes_done;
+    for (int i = 0; i < tracker_entries + 2; i++) void'(send_write(64'h0000_0001_6600_1000 + 256 * i, 8, REQ_C));
+    wait_writes_done(start_count + tracker_entries + 2, "8.4");
+    wait_cycles(50);
+    if (live_reads() == 0) fail("8.4: AR issued before the mailbox handshake");
+    mbx_hold = 0;
+    wait_reads_issued("8.4 read after the mailbox handshake", 100);
+    drain("8.4");
+
+    // 8.5: marker taken with the tracker full
+    b_hold = 1;
+    for (int i = 0; i < tracker_entries; i++) void'(send_write(64'h0000_0001_6700_0000 + 256 * i, 4, REQ_A));
+    wait_until_issued(last_write(), "8.5 tracker fill");
+    if (issued_writes.size() != tracker_entries) fail($sformatf("8.5 setup: %0d writes outstanding", issued_writes.size()));
+    void'(send_read(64'h0000_0001_6700_0000, 16, 8'h41, REQ_C));
+    wait_cycles(100);
+    for (int i = 0; i < tracker_entries; i++) begin
+      if (live_reads() == 0) fail($sformatf("8.5: AR issued with %0d writes still waiting for B", tracker_entries - i));
+      b_release_cycle = cycle + 20;
+      while (b_release_cycle >= 0) @(posedge clk);
+    end
+    b_hold = 0;
+    wait_reads_issued("8.5 read after the last B", 100);
+    drain("8.5");
+
+    // 8.7: second read fence passed while the first waits
+    b_hold = 1;
+    void'(send_write(64'h0000_0001_6800_0000, 8, REQ_A));
+    void'(send_write(64'h0000_0001_6800_0100, 8, REQ_A));
+    void'(send_read(64'h0000_0001_6800_0000, 8, 8'h42, REQ_C));
+    void'(send_read(64'h0000_0001_6800_0100, 8, 8'h43, REQ_C));
+    void'(send_write(64'h0000_0001_6800_0200, 8, REQ_A));
+    wait_until_issued(last_write(), "8.7");
+    wait_cycles(200);
+    if (live_reads() != 2) fail("8.7: AR issued while its writes wait for B");
+    b_hold = 0;
+    wait_reads_issued("8.7 reads after the second B", 100);
+    drain("8.7");
+  endtask
+
+  // Every start dword in a beat, and every end dword, some across 256 bytes
+  task automatic read_offset_cases();
+    bit [3:0] first_enables[4] = '{4'hF, 4'hE, 4'hC, 4'h8};
+    bit [3:0] last_enables[4]  = '{4'hF, 4'h1, 4'h3, 4'h7};
+    int count;
+    count = 0;
+    for (int first = 0; first < 8; first++) begin
+      for (int last = 0; last < 8; last++) begin
+        int dwords;
+        bit [63:0] address;
+        bit [3:0] first_be;
+        dwords  = ((last - first + 8) % 8) + 1 + 8 * ((first + last) % 3);
+        address = 64'h0000_0001_6900_0000 + 512 * count + 4 * first + ((count % 4 == 3) ? 64'hE0 : 64'h0);
+        first_be = (dwords == 1 && count % 8 == 5) ? 4'h0 : first_enables[count % 4];
+        void'(send_read(address, dwords, 8'(count), REQ_C, first_be, last_enables[(count / 4) % 4]));
+        count++;
+      end
+    end
+    drain("read start and end offsets");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1265,6 +1669,21 @@ module pcie_rp_txn_tb;
       mmio_read_simple(4'(15 - i % 16), address + 64'h1000, beats, size);
     end
     drain("DR-8 MMIO bursts");
+
+    // unaligned or narrow first beat, then full beats
+    for (int i = 0; i < 16; i++) begin
+      int beats;
+      bit [2:0] size;
+      bit [63:0] address;
+      beats   = (i % 2) ? 8 : 2;
+      size    = (i % 4 < 2) ? 3'd3 : 3'd2;
+      address = ((i % 3) ? 64'h0000_0000_E080_0000 : 64'h0000_0034_E080_0000) + 256 * i + 1 + (i * 5) % 7;
+      mmio_read_simple(4'(i), address, beats, size);
+    end
+    for (int offset = 1; offset < 8; offset++) begin
+      mmio_read_simple(4'(offset), 64'h0000_0000_E090_0000 + 64 * offset + offset, 8, 3'(offset % 2));
+    end
+    drain("MMIO read bursts with an unaligned first beat");
 
     // burst types and sizes that are refused
     mmio_write(4'h1, 64'h0000_0000_E100_0000, 2, 3, 0);
@@ -1328,6 +1747,21 @@ module pcie_rp_txn_tb;
     mmio_read_simple(4'hB, 64'h0000_0000_E500_0200, 8, 3);
     drain("reads after every late completion");
     check_counters();
+  endtask
+
+  // Lanes outside each beat must read 0, also inside the dword that the
+  // completion returns. Kept apart from the mmio run so that run still
+  // checks everything else.
+  task automatic run_mmio_lanes();
+    register_write(REG_CPL_TIMEOUT, 300);
+    for (int i = 0; i < 12; i++) begin
+      MmioRead reads[$];
+      bit [2:0] size;
+      size = 3'(i % 3);
+      mmio_read(4'(i), 64'h0000_0000_E0A0_0000 + 64 * i + 1 + i % 7, (i % 2) ? 8 : 2, size, 1, EP_NORMAL, reads);
+      foreach (reads[n]) reads[n].zero_outside = 1;
+    end
+    drain("lanes outside narrow read beats");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1421,6 +1855,7 @@ module pcie_rp_txn_tb;
       "sram":     run_sram();
       "ordering": run_ordering();
       "mmio":     run_mmio();
+      "mmio_lanes": run_mmio_lanes();
       "stress":   run_stress();
       default:    fail($sformatf("unknown test %s", test));
     endcase

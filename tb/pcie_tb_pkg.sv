@@ -323,6 +323,7 @@ package pcie_tb_pkg;
     int        delay = 20;
     bit        slverr;
     bit        either;
+    bit        zero_outside;
     bit [63:0] data;
     int        cpl_seq = -1;
     int        tag = -1;

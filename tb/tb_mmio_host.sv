@@ -211,6 +211,9 @@ module tb_mmio_host (
             if (m.lanes[k] && s_axi_rdata[8*k +: 8] != m.data[8*k +: 8]) begin
               fail($sformatf("%s: data 0x%016h, expected 0x%016h on lanes %08b", tag, s_axi_rdata, m.data, m.lanes));
             end
+            if (m.zero_outside && !m.lanes[k] && s_axi_rdata[8*k +: 8] != 0) begin
+              fail($sformatf("%s: data 0x%016h, lanes outside %08b not 0", tag, s_axi_rdata, m.lanes));
+            end
           end
         end
       end
