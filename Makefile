@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan ci signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock ci signoff clean
 
 all: sim
 
@@ -49,10 +49,28 @@ check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_ODB)
 
 # -----------------------------------------------------------------------------
+# Own checks beside sign-off
+# -----------------------------------------------------------------------------
+
+check-xprop:
+	bash scripts/xprop_sim.sh
+
+check-slvt:
+	$(if $(DB),,$(error DB=<database.odb or netlist.v> is required))
+	$(PYTHON_EXE) scripts/slvt_share.py $(DB)
+
+check-clock:
+	$(if $(DB),,$(error DB=<database.odb after the clock tree> is required))
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    LOG_DIR=$(abspath build/own/clock) REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test sim place early check-floorplan
+ci: model-test check-xprop sim place early check-floorplan
 
 signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES)

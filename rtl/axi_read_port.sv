@@ -89,7 +89,8 @@ module axi_read_port (
   assign m_axi_arvalid = address_valid && port_reset_n;
   assign m_axi_arid    = 6'd0;
   assign m_axi_araddr  = address_main;
-  assign m_axi_arlen   = length_main;
+  // payload held at 0 while idle, so no control output is unknown after reset
+  assign m_axi_arlen   = address_valid ? length_main : '0;
   assign m_axi_arsize  = 3'd5;
   assign m_axi_arburst = 2'd1;
 

@@ -96,7 +96,8 @@ module axi_write_port (
   assign m_axi_awvalid = address_valid && port_reset_n;
   assign m_axi_awid    = 6'd0;
   assign m_axi_awaddr  = address_main;
-  assign m_axi_awlen   = length_main;
+  // payload held at 0 while idle, so no control output is unknown after reset
+  assign m_axi_awlen   = address_valid ? length_main : '0;
   assign m_axi_awsize  = 3'd5;
   assign m_axi_awburst = 2'd1;
 
@@ -156,7 +157,7 @@ module axi_write_port (
   assign m_axi_wvalid = data_valid && port_reset_n;
   assign m_axi_wdata  = data_main;
   assign m_axi_wstrb  = strobe_main;
-  assign m_axi_wlast  = last_main;
+  assign m_axi_wlast  = data_valid & last_main;
 
   // ===========================================================================
   // Write response

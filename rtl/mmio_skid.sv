@@ -32,7 +32,8 @@ module mmio_skid #(
 
   assign in_ready  = ready_register;
   assign out_valid = main_valid;
-  assign out_data  = main_data;
+  // data held at 0 while empty, so no output is unknown after reset
+  assign out_data  = main_valid ? main_data : '0;
 
   // ---------------------------------------------------------------------------
   // Occupancy

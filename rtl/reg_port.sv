@@ -99,6 +99,10 @@ module reg_port (
   // access_* is qualified by access_request, access_read_data and
   // access_error by the acknowledge level
   always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n) begin
+      reg_rdata <= '0;
+      reg_err   <= 1'b0;
+    end
     if (cfg_reset_n & (state == IDLE) & reg_req & !acknowledge_seen) begin
       access_write      <= reg_write;
       access_address    <= reg_addr[15:2];
