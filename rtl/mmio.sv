@@ -100,6 +100,7 @@ module mmio
     logic [3:0] tag;
     logic [3:0] id;
     logic       last;
+    logic [7:0] lanes;        // byte lanes of the beat, the others read 0
   } response_entry_t;
 
   typedef struct packed {
@@ -110,6 +111,14 @@ module mmio
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
+
+  function automatic logic [63:0] lane_mask(logic [7:0] lanes);
+    logic [63:0] mask;
+    for (int lane = 0; lane < 8; lane++) begin
+      mask[8*lane +: 8] = {8{lanes[lane]}};
+    end
+    return mask;
+  endfunction
 
   // low address bits cleared by the beat size
   function automatic logic [2:0] size_mask(logic [2:0] size);
@@ -765,6 +774,7 @@ module mmio
     response_push_entry.tag       = tag_pick_index;
     response_push_entry.id        = ar_id;
     response_push_entry.last      = read_last;
+    response_push_entry.lanes     = read_lanes;
   end
 
   assign response_head       = response_entries[response_read_pointer];
@@ -814,7 +824,7 @@ module mmio
       r_stage_id       <= response_head.id;
       r_stage_last     <= response_head.last;
       r_stage_response <= r_stage_failed ? RESP_SLVERR : RESP_OKAY;
-      r_stage_data     <= r_stage_failed ? 64'd0 : tag_data[response_head.tag];
+      r_stage_data     <= r_stage_failed ? 64'd0 : tag_data[response_head.tag] & lane_mask(response_head.lanes);
     end
   end
 

@@ -1327,7 +1327,9 @@ module pcie_rp_txn_tb;
       fresh_start();
       register_write(REG_CPL_TIMEOUT, 600);
       sram_fault_pkg::arm(queues[i], -1, DOUBLE, pcie_rp_pkg::HEADER_WORDS);
-      mixed_traffic(0, i == 1, 0, 0, i == 0);
+      // Writes are held back longer than the 600-cycle timeout, so an MMIO
+      // read may end by its timeout in both cases.
+      mixed_traffic(0, i == 1, 0, 0, 1);
       drain($sformatf("every word of one %s entry bad", queues[i]), 6000);
       wait_cycles(1500);
       expect_hits($sformatf("%s, every word double bit", queues[i]));
