@@ -33,7 +33,7 @@ sim:
 	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/sim
 
 mutants:
-	signoff run $(CONFIG) --only mutants -j 8 --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff/mutants
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j 4 --out build/signoff/coverage
@@ -70,7 +70,7 @@ check-clock:
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test check-xprop sim place early check-floorplan
+ci: model-test check-xprop sim mutants place early check-floorplan
 
 signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES)

@@ -46,9 +46,9 @@ run that gave it.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, the `signoff` lock, design and bench checks, the flow through detailed
-placement, `signoff run --early` on the placed database and the floorplan
-check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,179 s
+tests, the four-state simulation, the `signoff` lock, design, bench and
+mutants checks, the flow through detailed placement, `signoff run --early` on
+the placed database and the floorplan check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,179 s
 (36 minutes) on this machine at commit becce16, with other jobs sharing the
 cores; the flow through placement is most of it. Other targets are given in the following table.
 
