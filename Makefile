@@ -72,8 +72,19 @@ check-clock:
 
 ci: model-test check-xprop sim mutants place early check-floorplan
 
-signoff:
-	signoff run $(CONFIG) -j $(NUM_CORES)
+# The whole flow to GDS, then every check of signoff and the own scripts; a
+# failing step does not stop the others, so the run lists every miss.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-clock DB=$(FINAL_ODB) || status=1; \
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v \
+	  --chains $(FLOW_RESULTS)/scan_chains.json || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

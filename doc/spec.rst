@@ -361,3 +361,11 @@ Run                                        Checks                               
 An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on
 the RTL as Yosys reads it, with mutations drawn from the RTL.
+
+The mutation check of the sign-off tool passes, with four survivors for which
+no test at the ports has been found: a lost reset of ``tx_build``'s freed-space
+pulse, an inverted stream compare in the tracker's per-stream records, an
+inverted first-beat flag of ``mmio``'s read requests and a stuck compare in
+``cpl_build``'s context bypass. They stay listed until a test catches them or
+a proof shows that they change no output.
+

@@ -37,11 +37,18 @@ run that gave it.
 
 ## What is open
 
-- The clock tree, hold repair, routing, GDS and every layout, timing and
-  deck check of `signoff`.
+- Detailed routing, GDS and every layout, timing and deck check of
+  `signoff`; the clock tree and global route of run 005 are a first look.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes). No function was cut to reduce it.
-- Coverage and mutants are not yet in CI.
+- Coverage is not yet in CI.
+- The bus plan's tables come from the placement of run 002, on the earlier
+  core of 359.1 x 143.64 um. Run 005 on the present core routed globally
+  without overflow (27.9% of the resources), but the plan's tables have not
+  been generated again from it, and routed lengths and slack are open.
+- The clock tree of run 005 showed two constraint faults (the reset pin and
+  `scan_en` take the 487 ps mean-arrival reference; run 005's record).
+- Four mutants survive the bench (listed in the datasheet's section 10).
 
 ## Use
 
