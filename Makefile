@@ -70,7 +70,7 @@ check-clock:
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test check-xprop sim mutants place early check-floorplan
+ci: model-test check-xprop sim mutants coverage place early check-floorplan
 
 # The whole flow to GDS, then every check of signoff and the own scripts; a
 # failing step does not stop the others, so the run lists every miss.

@@ -31,9 +31,16 @@ run that gave it.
 | Tracker entries | 16 to 48 | 16 | run 001 |
 | Cells | about 50,000 (estimate) | 119,422 after synthesis | run 003 |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, 50.3% | run 003 |
-| SLVT share | at most 35% of cells | 13.3% after synthesis | run 001 |
+| SLVT share | at most 35% of cells | 8.2% of the placed cells (`scripts/slvt_share.py`) | run 005 |
 | Static IR drop | 3% per rail | open | |
 | Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 005 |
+
+## Verification
+
+The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it.
+The mutation check passes with four survivors, and coverage reaches 99.9% of
+the RTL's lines and 99.0% of its branches (commit 938bc33). The four-state
+simulation finds no control output unknown after reset.
 
 ## What is open
 
@@ -41,7 +48,6 @@ run that gave it.
   `signoff`; the clock tree and global route of run 005 are a first look.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes). No function was cut to reduce it.
-- Coverage is not yet in CI.
 - The bus plan's tables come from the placement of run 002, on the earlier
   core of 359.1 x 143.64 um. Run 005 on the present core routed globally
   without overflow (27.9% of the resources), but the plan's tables have not
@@ -53,8 +59,8 @@ run that gave it.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, the four-state simulation, the `signoff` lock, design, bench and
-mutants checks, the flow through detailed placement, `signoff run --early` on
+tests, the four-state simulation, the `signoff` lock, design, bench,
+mutants and coverage checks, the flow through detailed placement, `signoff run --early` on
 the placed database and the floorplan check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,179 s
 (36 minutes) on this machine at commit becce16, with other jobs sharing the
 cores; the flow through placement is most of it. Other targets are given in the following table.
