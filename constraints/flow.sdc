@@ -24,3 +24,9 @@ set register_delay    2500
 source constraints/ports_clk.sdc
 source constraints/ports_cfg_clk.sdc
 source constraints/crossings.sdc
+
+# scan_en switches only in shift, where both clocks run at 10 ns, and is 0 in
+# func. Its setup is therefore timed over the ten cycles of one shift period,
+# and its hold stays on the launch edge so shift paths still get hold repair.
+set_multicycle_path -setup 10 -from [must_ports scan_en]
+set_multicycle_path -hold 9   -from [must_ports scan_en]

@@ -7,8 +7,14 @@ source /opt/signoff/sdc.tcl
 set config [at_mean_arrival cfg_clk]
 
 # Configuration reset, asynchronous like rst_n and bounded the same way.
-set_input_delay {*}$config -max $reset_delay [must_ports cfg_rst_n]
-set_input_delay {*}$config -min 0            [must_ports cfg_rst_n]
+# Without a budget it counts from the clock edge, as rst_n does.
+if {$reset_delay > 0} {
+  set_input_delay {*}$config -max $reset_delay [must_ports cfg_rst_n]
+  set_input_delay {*}$config -min 0            [must_ports cfg_rst_n]
+} else {
+  set_input_delay -clock cfg_clk -max 0 [must_ports cfg_rst_n]
+  set_input_delay -clock cfg_clk -min 0 [must_ports cfg_rst_n]
+}
 
 # Register port
 set register_inputs  [must_ports reg_req reg_write reg_addr* reg_wdata*]

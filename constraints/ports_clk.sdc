@@ -16,9 +16,16 @@ set core [at_mean_arrival clk]
 
 # rst_n is asynchronous and bounded in crossings.sdc. The delay gives it a
 # clocked arrival, without which check_setup counts its endpoints as
-# unconstrained even though the bound covers them.
-set_input_delay {*}$core -max $reset_delay [must_ports rst_n]
-set_input_delay {*}$core -min 0            [must_ports rst_n]
+# unconstrained even though the bound covers them. With no budget (func) it
+# counts from the clock edge: a mean-arrival reference would add the tree's
+# insertion delay to a path that set_max_delay bounds without clock latency.
+if {$reset_delay > 0} {
+  set_input_delay {*}$core -max $reset_delay [must_ports rst_n]
+  set_input_delay {*}$core -min 0            [must_ports rst_n]
+} else {
+  set_input_delay -clock clk -max 0 [must_ports rst_n]
+  set_input_delay -clock clk -min 0 [must_ports rst_n]
+}
 
 # -----------------------------------------------------------------------------
 # Receive and transmit streams, west
