@@ -14,4 +14,5 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 003   919388f  placement      +15.8     0         \-        \-       \-    25,240     Clock gates and the send stage
 004   96e76e7  placement      +15.8     0         \-        \-       \-    25,240     Same placement as run 003 (layout picture)
 005   b31baa9  global route   -362      -113.8    -82.7     0        \-    26,358     Placement of the corrected RTL, and on
+006   4fdf1b9  placement      +7.2      0         \-        \-       \-    25,420     The full RTL with the constraint fixes
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================

@@ -11,6 +11,13 @@ only after their earlier writes have completed.
 
 ![Placed block, units in colour](doc/images/placed.png)
 
+The picture shows run 006 after placement (`scripts/layout_image.tcl`). The
+registers are coloured by unit: the receive path green, the transmit path
+yellow, the ordering units and AXI ports in the east cyan, magenta and red,
+`mmio` and the register file in the north centre, and the mailbox port
+blue. The white outlines are the 23 macros, in rows along the south and
+north edges.
+
 The block is not signed off. It has been taken through placement, and the
 clock tree, routing, GDS and the whole sign-off run are open. The table below
 gives each target of the specification against its measured figure and the
@@ -20,20 +27,20 @@ run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +9.2 ps, TNS 0 (placement parasitics, ideal clocks); routed timing open | run 005, commit b31baa9 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +7.2 ps, TNS 0 (placement parasitics, ideal clocks); routed timing open | run 006, commit 4fdf1b9 |
 | Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,346 or 3,347 flops stitched; shift timing and simulation open | run 005 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops stitched; shift timing and simulation open | run 006 |
 | Hold | 10 ps uncertainty, fast corner | open (repaired after the clock tree) | |
 | Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
 | Posted latency | at most 11 cycles | 8 | bench run `latency` |
 | Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency` |
 | Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 119,422 after synthesis | run 003 |
+| Cells | about 50,000 (estimate) | 120,620 after synthesis, 9,186 of them buffers and ties | run 006 |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, 50.3% | run 003 |
 | SLVT share | at most 35% of cells | 8.2% of the placed cells (`scripts/slvt_share.py`) | run 005 |
 | Static IR drop | 3% per rail | open | |
-| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 005 |
+| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 006 |
 
 ## Verification
 
@@ -61,9 +68,10 @@ simulation finds no control output unknown after reset.
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 tests, the four-state simulation, the `signoff` lock, design, bench,
 mutants and coverage checks, the flow through detailed placement, `signoff run --early` on
-the placed database and the floorplan check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,179 s
-(36 minutes) on this machine at commit becce16, with other jobs sharing the
-cores; the flow through placement is most of it. Other targets are given in the following table.
+the placed database and the floorplan check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,448 s
+(41 minutes) on this machine at commit 1971250, with other jobs sharing the
+cores; the flow through placement is most of it, and the coverage check
+added after it takes about 3 minutes more. Other targets are given in the following table.
 
 | Target | What it does |
 |---|---|
