@@ -3,8 +3,10 @@ Runs
 
 Each run of the flow is listed in the following table. WNS and TNS are setup
 figures at the slow corner, hold the worst hold slack at the fast corner,
-and overflow the global-route overflow. A dash marks a figure that the
-stage reached does not give.
+and overflow the global-route overflow, each at the last stage reached. The
+area is that of the flow's report at that stage (for runs 005 and 006, after
+the tree and before its repair). A dash marks a figure that the stage
+reached does not give.
 
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
 Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area um2   Record
@@ -14,5 +16,5 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 003   919388f  placement      +15.8     0         \-        \-       \-    25,240     Clock gates and the send stage
 004   96e76e7  placement      +15.8     0         \-        \-       \-    25,240     Same placement as run 003 (layout picture)
 005   b31baa9  global route   -362      -113.8    -82.7     0        \-    26,358     Placement of the corrected RTL, and on
-006   4fdf1b9  placement      +7.2      0         \-        \-       \-    25,420     The full RTL with the constraint fixes
+006   4fdf1b9  clock tree     +0.9      0         -99.0     \-       \-    26,490     The full RTL with the constraint fixes
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================

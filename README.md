@@ -30,7 +30,7 @@ run that gave it.
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +7.2 ps, TNS 0 (placement parasitics, ideal clocks); routed timing open | run 006, commit 4fdf1b9 |
 | Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
 | Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops stitched; shift timing and simulation open | run 006 |
-| Hold | 10 ps uncertainty, fast corner | open (repaired after the clock tree) | |
+| Hold | 10 ps uncertainty, fast corner | -99 ps after the tree and 15,184 hold buffers, open | run 006 |
 | Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
 | Posted latency | at most 11 cycles | 8 | bench run `latency` |
@@ -52,15 +52,19 @@ simulation finds no control output unknown after reset.
 ## What is open
 
 - Detailed routing, GDS and every layout, timing and deck check of
-  `signoff`; the clock tree and global route of run 005 are a first look.
+  `signoff`; the clock trees of runs 005 and 006 and the global route of
+  run 005 (no overflow) are a first look.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes). No function was cut to reduce it.
 - The bus plan's tables come from the placement of run 002, on the earlier
   core of 359.1 x 143.64 um. Run 005 on the present core routed globally
   without overflow (27.9% of the resources), but the plan's tables have not
   been generated again from it, and routed lengths and slack are open.
-- The clock tree of run 005 showed two constraint faults (the reset pin and
-  `scan_en` take the 487 ps mean-arrival reference; run 005's record).
+- Hold after the tree: run 006 closes setup after the tree (+0.9 ps) but
+  leaves -99 ps of hold on scan-in pins after 15,184 hold buffers, because
+  the chains are stitched by location across branches of the clock gates
+  (run 006's record). The macros' clock pins are not yet balanced with the
+  registers that talk to them.
 - Four mutants survive the bench (listed in the datasheet's section 10).
 
 ## Use
