@@ -18,10 +18,10 @@ yellow, the ordering units and AXI ports in the east cyan, magenta and red,
 blue. The white outlines are the 23 macros, in rows along the south and
 north edges.
 
-The block is not signed off. It has been taken through placement, and the
-clock tree, routing, GDS and the whole sign-off run are open. The table below
-gives each target of the specification against its measured figure and the
-run that gave it.
+The block is not signed off. It has been placed with timing met and taken
+through a first clock tree; detailed routing, GDS and the whole sign-off run
+are open. The table below gives each target of the specification against its
+measured figure and the run that gave it.
 
 ## Targets
 
@@ -70,9 +70,10 @@ simulation finds no control output unknown after reset.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, the four-state simulation, the `signoff` lock, design, bench,
-mutants and coverage checks, the flow through detailed placement, `signoff run --early` on
-the placed database and the floorplan check. A run of `.ci/run` in a fresh clone with an empty HOME took 2,448 s
+tests, the four-state simulation, the `signoff` lock, design, bench, mutants
+and coverage checks, the flow through detailed placement, `signoff run
+--early` on the placed database and the floorplan check. A run of `.ci/run`
+in a fresh clone with an empty HOME took 2,448 s
 (41 minutes) on this machine at commit 1971250, with other jobs sharing the
 cores; the flow through placement is most of it, and the coverage check
 added after it takes about 3 minutes more. Other targets are given in the following table.
