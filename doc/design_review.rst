@@ -78,7 +78,7 @@ high where data or order is lost, medium where a bound or a rate is missed.
      - medium
      - A cut through both macro rows leaves about 850 M4 and 1,690 M6 tracks for about 1,500 bus wires.
      - The 128x64 groups of the two rows are staggered, the bus plan counts each cut by layer, M6 over the rows is kept for signals.
-     - Per-cut track count in the bus plan (run 002: worst cut 48% of M4 and M6 tracks); global-route overflow open
+     - Per-cut track count in the bus plan (run 006: worst cut 53% of the free M4 and M6 tracks); global route of run 005 without overflow on any layer
 
 2 Findings from a second reading of the plan
 ============================================

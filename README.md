@@ -56,10 +56,9 @@ simulation finds no control output unknown after reset.
   run 005 (no overflow) are a first look.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes). No function was cut to reduce it.
-- The bus plan's tables come from the placement of run 002, on the earlier
-  core of 359.1 x 143.64 um. Run 005 on the present core routed globally
-  without overflow (27.9% of the resources), but the plan's tables have not
-  been generated again from it, and routed lengths and slack are open.
+- The bus plan gives spans, stations and the track budget from the placement
+  of run 006 (worst cut 53% of the free M4 and M6 tracks) and run 005's global
+  route (no overflow); routed lengths and slack are open.
 - Hold after the tree: run 006 closes setup after the tree (+0.9 ps) but
   leaves -99 ps of hold on scan-in pins after 15,184 hold buffers, because
   the chains are stitched by location across branches of the clock gates
