@@ -1,7 +1,102 @@
 # =============================================================================
 # post_cts.tcl
-# Timing repair once the clock tree is built
+# Macro clock pins onto the register tree, timing repair, trunk rule
 # =============================================================================
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins
+# -----------------------------------------------------------------------------
+
+# Leaves of the free register tree: nets that clock scan flops and reach the
+# port clk through tree buffers only, with no clock gate on the way.
+proc post_cts_free_leaf {net} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 64} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[lsearch -exact [lmap port [$net getBTerms] {$port getName}] clk] >= 0}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    incr seen
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set flops  0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$driver eq "NULL" || $flops == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {![post_cts_free_leaf $net]} {
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  lappend leaves [list $net $x $y]
+}
+if {[llength $leaves] == 0} {
+  error "post_cts: the register tree has no free leaf nets"
+}
+
+set macro_clock_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set wclk [$inst findITerm wclk]
+  lassign [$wclk getAvgXY] found pin_x pin_y
+  if {!$found} {
+    set box   [$inst getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  foreach pin_name {wclk rclk} {
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] ne "NULL"} {
+      error "post_cts: [$inst getName]/$pin_name is already connected"
+    }
+    $iterm connect $best
+    incr macro_clock_count
+  }
+  puts [format "post_cts: %-40s on %-30s %.1f um from its buffer" [$inst getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "post_cts: $macro_clock_count macro clock pins on [llength $leaves] free leaf nets"
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
 
 # Port delays count from the mean clock arrival, which exists only after the
 # tree. The SDC is read again with clock_tree_built set, so at_mean_arrival
@@ -11,6 +106,44 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
+report_clock_skew -setup
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Non-default rule on the trunks
+# -----------------------------------------------------------------------------
+
+# Trunks are the tree's nets that drive only tree buffers and clock gates.
+# They get twice the width and spacing on every routing layer, for lower
+# resistance and less coupling; the leaf nets stay on the default rule.
+# The rule is set after repair, since only the router reads it.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk && $loads > 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_count
+  }
+}
+if {$trunk_count == 0} {
+  error "post_cts: no trunk nets found for the non-default rule"
+}
+puts "post_cts: non-default rule clock_trunk on $trunk_count trunk nets"

@@ -253,14 +253,54 @@ set pitch       [expr {sqrt(3.0 * $core_width * $core_height / $main_count)}]
 set columns     [expr {2 * $chain_count * max(1, round($core_width / $pitch / (2 * $chain_count)))}]
 set column_width [expr {double($core_width) / $columns}]
 
-set keyed {}
-foreach name $main_names {
-  set x [dict get $flops $name x]
-  set y [dict get $flops $name y]
+# Registers behind one clock gate stay together, so that a chain steps
+# between branches of the tree only where it enters or leaves a gate's group:
+# the tree balances a gated branch against the free one only coarsely, and
+# each such step is a hold check with no logic in it. A gate's group takes
+# the place in the sweep of its centroid; free registers keep their own.
+proc scan_sweep_key {x y} {
+  upvar 1 core_x core_x columns columns column_width column_width
   set column [expr {min($columns - 1, max(0, int(($x - $core_x) / $column_width)))}]
-  lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $name]
+  return [list $column [expr {$column % 2 ? -$y : $y}]]
 }
-set sweep [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+set branches [dict create]
+set free_branches {}
+foreach name $main_names {
+  set branch [[[dict get $flops $name inst] findITerm CLK] getNet]
+  dict set flops $name branch [$branch getName]
+  dict lappend branches [$branch getName] $name
+  if {[llength [$branch getBTerms]] > 0 && [lsearch -exact $free_branches [$branch getName]] < 0} {
+    lappend free_branches [$branch getName]
+  }
+}
+set keyed {}
+dict for {branch names} $branches {
+  set inner {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach name $names {
+    set x [dict get $flops $name x]
+    set y [dict get $flops $name y]
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    lappend inner [list {*}[scan_sweep_key $x $y] $name]
+  }
+  set inner [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $inner]] {lindex $item 2}]
+  if {[lsearch -exact $free_branches $branch] >= 0} {
+    foreach name $inner {
+      lappend keyed [list {*}[scan_sweep_key [dict get $flops $name x] [dict get $flops $name y]] [list $name]]
+    }
+  } else {
+    set count [llength $names]
+    lappend keyed [list {*}[scan_sweep_key [expr {round($x_sum / $count)}] \
+      [expr {round($y_sum / $count)}]] $inner]
+  }
+}
+set sweep {}
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend sweep {*}[lindex $item 2]
+}
 set sweep [scan_keep_pairs $sweep $followers $followed]
 
 # -----------------------------------------------------------------------------
@@ -547,4 +587,22 @@ foreach summary [lsort -integer -index 1 $summaries] {
   puts [format "  %-5d %6d  %-40s %-40s %s" [dict get $summary index] [dict get $summary length] \
     [dict get $summary first] [dict get $summary last] [join $chain_lockups]]
 }
+# Steps between clock nets, each a hold check across branches of the tree
+set steps 0
+foreach stages $chains {
+  set previous ""
+  foreach stage $stages {
+    lassign $stage kind name
+    if {$kind ne "flop"} {
+      set previous ""
+      continue
+    }
+    set net [[[dict get $flops $name inst] findITerm CLK] getNet]
+    if {$previous ne "" && $net ne $previous} {
+      incr steps
+    }
+    set previous $net
+  }
+}
+puts "scan stitch: [dict size $branches] clock nets in $main_clock, $steps steps between them"
 puts "scan stitch: chain file $chain_file"
