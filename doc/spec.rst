@@ -44,7 +44,9 @@ Clock       Period    Domain
 ``clk`` enters at the centre of the north edge and drives about 14,000
 registers and the 46 clock pins of the macros. The macros' read and write
 clocks are balanced with the registers that capture their read data and
-drive their inputs. ``cfg_clk`` has a small tree beside the register port.
+drive their inputs: they are left off the tree builder's net and then joined
+to the nearest leaf of the register tree that no clock gate drives. The
+tree's trunks are routed at twice the default width and spacing. ``cfg_clk`` has a small tree beside the register port.
 
 2.2 Resets
 ----------
@@ -72,7 +74,10 @@ never starts it, and is not acknowledged.
 
 Clock gates are ``clock_gate`` wrappers around the kit's ICG cell, one for
 each wide register bank, with the test enable on ``scan_en``. Scan flops are
-swapped in after synthesis and stitched into eight chains by location.
+swapped in after synthesis and stitched into eight chains by location,
+with the registers behind each clock gate kept together, so that a chain
+passes between branches of the clock tree only where it enters or leaves a
+gate's group.
 ``scan_mode`` bypasses the reset synchronizers. A chain that changes clock
 does so through a lockup latch, and no chain ends on a synchronizer's first
 stage. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift``

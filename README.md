@@ -18,19 +18,20 @@ yellow, the ordering units and AXI ports in the east cyan, magenta and red,
 blue. The white outlines are the 23 macros, in rows along the south and
 north edges.
 
-The block is not signed off. It has been placed with timing met and taken
-through a first clock tree; detailed routing, GDS and the whole sign-off run
-are open. The table below gives each target of the specification against its
+The block is not signed off. Run 007 (commit 5ce6f8f) took it through the
+clock tree with setup and hold met on placement parasitics, and through
+global routing without overflow; detailed routing, GDS and the whole
+sign-off run are open. The table below gives each target of the specification against its
 measured figure and the run that gave it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | placed worst slack +7.2 ps, TNS 0 (placement parasitics, ideal clocks); routed timing open | run 006, commit 4fdf1b9 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | +0.4 ps, TNS 0 after the tree and its repair (placement parasitics); global route without overflow (30.8%); routed timing open | run 007, commit 5ce6f8f |
 | Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
 | Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops stitched; shift timing and simulation open | run 006 |
-| Hold | 10 ps uncertainty, fast corner | -99 ps after the tree and 15,184 hold buffers, open | run 006 |
+| Hold | 10 ps uncertainty, fast corner | +10.0 ps after the tree and its repair (placement parasitics, 2,092 hold buffers); routed hold open | run 007, commit 5ce6f8f |
 | Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
 | Posted latency | at most 11 cycles | 8 | bench run `latency` |
@@ -62,8 +63,16 @@ simulation finds no control output unknown after reset.
 - Hold after the tree: run 006 closes setup after the tree (+0.9 ps) but
   leaves -99 ps of hold on scan-in pins after 15,184 hold buffers, because
   the chains are stitched by location across branches of the clock gates
-  (run 006's record). The macros' clock pins are not yet balanced with the
-  registers that talk to them.
+  (run 006's record). Commit 5ce6f8f stitches each chain by clock branch
+  (635 steps between clock nets instead of 14,975 on run 006's placement),
+  hangs the register files' clock pins on the nearest free leaf of the
+  register tree after the tree is built, and puts a double width and spacing
+  rule on the trunks. Run 007, `make signoff` on that commit from a clean
+  checkout, closed the tree at +0.4 ps of setup and +10.0 ps of hold with
+  2,092 hold buffers and routed globally without overflow; it was stopped
+  during repair at global route (run 007's record).
+- Stages are rebuilt by the dates of their inputs (the flow's own rules), not
+  by their content, so a fresh checkout over a kept `build/` redoes them.
 - Four mutants survive the bench (listed in the datasheet's section 10).
 
 ## Use
