@@ -22,31 +22,23 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The flow's rules compare dates, so every stage is first matched against the
+# content of its inputs (flow/reuse.sh), and kept or removed.
+REUSE = FLOW_WORK_DIR=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  FLOW_DONT_USE='$(FLOW_DONT_USE)' bash flow/reuse.sh
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 .PHONY: synth floorplan place-gp place cts route finish
 
-synth:
-	$(ORFS) synth
-
-floorplan:
-	$(ORFS) floorplan
+synth floorplan place cts route finish:
+	$(REUSE) prepare $@
+	$(ORFS) $@
+	$(REUSE) stamp $@
 
 place-gp:
 	$(ORFS) 3_3_place_gp
-
-place:
-	$(ORFS) place
-
-cts:
-	$(ORFS) cts
-
-route:
-	$(ORFS) route
-
-finish:
-	$(ORFS) finish
 
 # -----------------------------------------------------------------------------
 # Databases for the checks
