@@ -329,8 +329,39 @@ credits. The ordering model checks both the rule and the stall.
 9 Floorplan
 ===========
 
-The core is 338.202 x 135.27 um, sized from the synthesis of the RTL at 50%
-starting utilization and an aspect of 2.5:1. The macros stand in two rows
+9.1 Outline
+-----------
+
+The RTL is frozen at commit f56af4d. Later RTL changes need a reason from a
+report, a review or a failing test, and each is listed with it in the run
+records. The outline is derived in the following table from the synthesis of
+the frozen RTL (``make synth``, Yosys report ``synth_stat.txt``) and the macro
+outlines of the kit's LEF views, at 50% starting utilization and an aspect of
+2.5:1. Rows are 0.27 um and sites 0.054 um.
+
+==================== =============================================================== ===================
+Item                 Derivation                                                      Figure
+==================== =============================================================== ===================
+Synthesized area     120,620 cells with the macros' Liberty area                     23,025.3 um2
+Standard cells       less 11 x 275.188 and 12 x 229.324 um2 of macro Liberty area    17,246.4 um2
+Macros               11 x 8.36 x 33.6 um plus 12 x 8.36 x 28.0 um (LEF outlines)     5,898.8 um2
+Core area            (17,246.4 + 5,898.8) / 0.50                                     46,290 um2
+Core height          sqrt(46,290 / 2.5), rounded to 504 rows                         136.08 um
+Core width           2.5 x 136.08, rounded to 6,300 sites                            340.20 um
+Die                  core plus 2.16 um on each side                                  344.52 x 140.40 um
+Die area             344.52 x 140.40                                                 48,371 um2
+==================== =============================================================== ===================
+
+The block is laid out on the core of the floorplan chapter, 338.202 x
+135.27 um (6,263 sites, 501 rows, 45,749 um2), which was sized in the same
+way from an earlier synthesis. The frozen RTL starts at 50.6% on it, 1.2% of
+area above the 50% point, so that core is kept as the frozen outline. Its die
+is 342.522 x 139.59 um (47,813 um2).
+
+9.2 Placement
+-------------
+
+The macros stand in two rows
 flush with the south and north core edges, in back-to-back pairs with 5 um
 pin channels, the north row in R0 and MY and the south row in MX and R180, so
 that every macro's read data pins face the band between the rows. The

@@ -47,6 +47,26 @@ def read_text(path):
         fail_now(f"cannot read {path}: {error}")
 
 
+# read_db aborts the process on a file that is not a database, so the header
+# is checked first.
+def open_block(path):
+    if not os.path.isfile(path):
+        fail_now(f"no database at {path}")
+    with open(path, "rb") as handle:
+        if handle.read(8) != ODB_MAGIC:
+            fail_now(f"{path} is not an OpenROAD database")
+    database = odb.dbDatabase.create()
+    try:
+        odb.read_db(database, path)
+    except Exception as error:
+        fail_now(f"cannot read {path}: {error}")
+    chip = database.getChip()
+    block = chip.getBlock() if chip else None
+    if block is None:
+        fail_now(f"{path} holds no design")
+    return block
+
+
 # -----------------------------------------------------------------------------
 # Units of the top level
 # -----------------------------------------------------------------------------
@@ -342,6 +362,7 @@ def assemble_buses(hops):
             "capture_banks": bank_summary([name for name, _ in hop["capture"]], hop["capture"].values()),
             "stations": [],
             "legs": [manhattan(launch, capture)],
+            "hops": [((origin, target), hop)],
         })
     for station in stations:
         ins = [(pair, hop) for pair, hop in hops.items() if pair[1] == station and pair[0] not in stations]
@@ -367,6 +388,7 @@ def assemble_buses(hops):
                                                   hop_out["capture"].values()),
                     "stations": [f"{station[len('station '):]} ({len(relaunched)}, x {middle[0]:.0f})"],
                     "legs": [manhattan(launch, middle), manhattan(middle, capture)],
+                    "hops": [((origin, station), hop_in), ((station, target), hop_out)],
                 })
     return buses
 
@@ -389,6 +411,24 @@ def plan_layers(bus, rows):
     rise = abs(bus["source"][1] - bus["sink"][1])
     legs = ["M5", "M7"] if rise > 5.0 else []
     return trunk, legs
+
+
+# Registers that synthesis merged or renamed carry no unit in their name,
+# so they are left out of the buses rather than taken for stations.
+def trace_buses(block, units):
+    skip_units = {name for name, module in units.items() if module == "reset_sync"}
+    cells, drivers, loads, extents = build_graph(block, units)
+    unnamed = {cell["unit"] for cell in cells
+               if cell["sequential"] and re.fullmatch(r"station _\d+_", cell["unit"])}
+    skip_units |= unnamed
+    sources = propagate(cells, drivers, loads, forward=True)
+    sinks = propagate(cells, drivers, loads, forward=False)
+    buses = assemble_buses(find_hops(cells, sources, sinks, skip_units))
+    return cells, extents, sources, sinks, skip_units, unnamed, buses
+
+
+def longest_first(buses, threshold):
+    return sorted((bus for bus in buses if bus["span"] > threshold), key=lambda bus: -bus["span"])
 
 
 # -----------------------------------------------------------------------------
@@ -511,23 +551,8 @@ def main():
     layer_rc = read_layer_rc(args.setrc)
     buffer = read_buffer(args.liberty, args.buffer, args.slew)
 
-    if not os.path.isfile(args.odb):
-        fail_now(f"no database at {args.odb}")
-    # read_db aborts the process on a file that is not a database, so the
-    # header is checked first.
-    with open(args.odb, "rb") as handle:
-        if handle.read(8) != ODB_MAGIC:
-            fail_now(f"{args.odb} is not an OpenROAD database")
-    database = odb.dbDatabase.create()
-    try:
-        odb.read_db(database, args.odb)
-    except Exception as error:
-        fail_now(f"cannot read {args.odb}: {error}")
-    chip = database.getChip()
-    block = chip.getBlock() if chip else None
-    if block is None:
-        fail_now(f"{args.odb} holds no design")
-    tech = database.getTech()
+    block = open_block(args.odb)
+    tech = block.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
     core_box = block.getCoreArea()
     core_width = core_box.dx() / dbu
@@ -566,18 +591,7 @@ def main():
     emit()
 
     # Buses
-    skip_units = {name for name, module in units.items() if module == "reset_sync"}
-    cells, drivers, loads, extents = build_graph(block, units)
-
-    # Registers that synthesis merged or renamed carry no unit in their name,
-    # so they are left out of the buses rather than taken for stations.
-    unnamed = {cell["unit"] for cell in cells
-               if cell["sequential"] and re.fullmatch(r"station _\d+_", cell["unit"])}
-    skip_units |= unnamed
-    sources = propagate(cells, drivers, loads, forward=True)
-    sinks = propagate(cells, drivers, loads, forward=False)
-    hops = find_hops(cells, sources, sinks, skip_units)
-    buses = assemble_buses(hops)
+    cells, extents, sources, sinks, skip_units, unnamed, buses = trace_buses(block, units)
     threshold = core_width / 3
 
     # Unit placement
@@ -597,7 +611,7 @@ def main():
     emit()
     emit(rst_table(["Unit", "Registers", "Centroid x, y", "x range"], unit_rows))
     emit()
-    long_buses = sorted((bus for bus in buses if bus["span"] > threshold), key=lambda bus: -bus["span"])
+    long_buses = longest_first(buses, threshold)
     geometry_rows = []
     plan_rows = []
     bank_rows = []
