@@ -33,7 +33,18 @@ source $::env(LAYER_PARASITICS_FILE)
 # A database taken before the tree is read with ideal clocks.
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 1}]
 read_sdc $::env(FLOW_SDC_FILE)
-estimate_parasitics -placement
+
+# A routed database is read with its extracted parasitics.
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  if {![file isfile $::env(REPORT_SPEF)]} {
+    error "clock_report: no parasitics $::env(REPORT_SPEF)"
+  }
+  read_spef $::env(REPORT_SPEF)
+  set parasitics [file tail $::env(REPORT_SPEF)]
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 
 set clock [get_clocks clk]
 set propagated [get_property $clock is_propagated]
@@ -68,7 +79,7 @@ foreach instance [$block getInsts] {
 set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
 
 puts ""
-puts "clock_report: [file tail $database], corner $corner"
+puts "clock_report: [file tail $database], corner $corner, parasitics $parasitics"
 puts [format "%-10s %12s" "area" "um2"]
 foreach group {cells taps macros} {
   puts [format "%-10s %12.1f" $group [dict get $area $group]]

@@ -43,6 +43,17 @@ measured figure and the run that gave it.
 | Static IR drop | 3% per rail | open | |
 | Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 006 |
 
+## RTL freeze
+
+The RTL is frozen at commit f56af4d. A later RTL change needs a reason from a
+report, a review or a failing test, and the run records name it. The
+datasheet's section 9.1 derives the outline from the frozen RTL's synthesis
+(17,246 um2 of standard cells, 5,899 um2 of macro outlines): 50% starting
+utilization at 2.5:1 gives a core of 340.20 x 136.08 um and a die of
+344.52 x 140.40 um (48,371 um2). The block keeps its core of 338.202 x
+135.27 um (die 342.522 x 139.59 um, 47,813 um2), on which the frozen RTL
+starts at 50.6%.
+
 ## Verification
 
 The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it.
@@ -71,8 +82,6 @@ simulation finds no control output unknown after reset.
   checkout, closed the tree at +0.4 ps of setup and +10.0 ps of hold with
   2,092 hold buffers and routed globally without overflow; it was stopped
   during repair at global route (run 007's record).
-- Stages are rebuilt by the dates of their inputs (the flow's own rules), not
-  by their content, so a fresh checkout over a kept `build/` redoes them.
 - Four mutants survive the bench (listed in the datasheet's section 10).
 
 ## Use
@@ -100,7 +109,11 @@ added after it takes about 3 minutes more. Other targets are given in the follow
 not override parameters.
 
 `build/` is a link to a folder under `/var/cache` on the development
-machine; in a fresh clone it is an ordinary folder.
+machine; in a fresh clone it is an ordinary folder. Each flow stage is keyed
+by a hash of its input files, the tool versions, the thread count and the
+previous stage's key (`flow/reuse.sh`). A stage whose key matches is kept,
+so a fresh checkout over a kept `build/` redoes only the stages whose inputs
+changed in content. Runs repeat exactly only at the same `NUM_CORES`.
 
 ## Documents
 
