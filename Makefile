@@ -63,7 +63,8 @@ check-clock:
 	$(if $(DB),,$(error DB=<database.odb after the clock tree> is required))
 	for corner in slow fast; do \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner \
-	    LOG_DIR=$(abspath build/own/clock) REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner || exit 1; \
+	    LOG_DIR=$(abspath build/own/clock) REPORT_DB=$(abspath $(DB)) REPORT_CORNER=$$corner \
+	    REPORT_SPEF=$(if $(SPEF),$(abspath $(SPEF))) || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------
@@ -81,7 +82,7 @@ signoff: finish
 	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \
-	$(MAKE) check-clock DB=$(FINAL_ODB) || status=1; \
+	$(MAKE) check-clock DB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v \
 	  --chains $(FLOW_RESULTS)/scan_chains.json || status=1; \
 	exit $$status

@@ -15,17 +15,24 @@ FLOW_RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/pcie_rp_txn/$(FLOW_VARIANT
 # given on the command line. DFFHQx4 has no scan twin and is kept out.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Detailed routing stops after this iteration. The first pass on the full
+# block left 81,837 violations after iteration 0, which took 55 minutes and
+# 46 GB on 8 threads, so the routed database is taken from there and its
+# violations are counted by sign-off.
+ROUTE_END_ITERATION ?= 0
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 
 # The flow's rules compare dates, so every stage is first matched against the
 # content of its inputs (flow/reuse.sh), and kept or removed.
 REUSE = FLOW_WORK_DIR=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-  FLOW_DONT_USE='$(FLOW_DONT_USE)' bash flow/reuse.sh
+  FLOW_DONT_USE='$(FLOW_DONT_USE)' ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) bash flow/reuse.sh
 
 # -----------------------------------------------------------------------------
 # Stages

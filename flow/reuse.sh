@@ -25,20 +25,25 @@ target=${2:?stage name}
 # -----------------------------------------------------------------------------
 # Stages and their inputs
 # -----------------------------------------------------------------------------
-stages=(synth floorplan place cts route finish)
+stages=(synth floorplan place cts grt route finish)
 declare -A outputs=(
-  [synth]=1_synth.odb      [floorplan]=2_floorplan.odb [place]=3_place.odb
-  [cts]=4_cts.odb          [route]=5_route.odb         [finish]=6_final.odb
+  [synth]=1_synth.odb [floorplan]=2_floorplan.odb [place]=3_place.odb [cts]=4_cts.odb
+  [grt]=5_1_grt.odb   [route]=5_route.odb         [finish]=6_final.odb
+)
+declare -A prefixes=(
+  [synth]="1_"  [floorplan]="2_"  [place]="3_"  [cts]="4_"
+  [grt]="5_1_"  [route]="5_2_ 5_3_ 5_route"  [finish]="6_"
 )
 
 stage_inputs() {
   cd "$project_dir"
   case $1 in
-    synth)     ls rtl/*.sv; echo constraints/flow.sdc flow/config.mk flow/flow.mk flow/reuse.sh ;;
+    synth)     ls rtl/*.sv; echo constraints/flow.sdc flow/config.mk flow/reuse.sh ;;
     floorplan) echo flow/pins.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan/swap.tcl \
                     flow/check_timing_setup.tcl flow/pdn.tcl flow/check_pdn.tcl flow/setrc.tcl ;;
     place)     echo flow/post_global_place.tcl flow/scan/stitch.tcl flow/check_placed.tcl ;;
     cts)       echo flow/pre_cts.tcl flow/post_cts.tcl ;;
+    grt)       ;;
     route)     ;;
     finish)    ;;
   esac
@@ -56,6 +61,7 @@ stage_key() {
   {
     echo "$previous"
     [[ $stage == synth ]] && tool_versions
+    [[ $stage == route ]] && echo "end_iteration ${ROUTE_END_ITERATION:?ROUTE_END_ITERATION must be set}"
     for file in $(stage_inputs "$stage"); do
       [[ -f $project_dir/$file ]] || { echo "reuse: FAIL input $file is missing" >&2; exit 1; }
       echo "$file $(sha256sum < "$project_dir/$file" | cut -d' ' -f1)"
@@ -118,7 +124,7 @@ done
 if (( first_changed == 1 )); then
   echo "reuse: building from synth"
   rm -rf "$work_dir"/{results,logs,reports,objects}/$variant_path
-  rm -f "$stamp_dir"/{synth,floorplan,place,cts,route,finish}
+  rm -f "${stages[@]/#/$stamp_dir/}"
   exit 0
 fi
 
@@ -136,12 +142,16 @@ echo "reuse: keeping stages 1 to $kept (${stages[kept - 1]})"
 
 now=$(date +%s)
 index=0
+removed=()
+for ((number = first_changed; number <= ${#stages[@]}; number++)); do
+  removed+=(${prefixes[${stages[number - 1]}]})
+done
+
 while read -r path; do
   name=$(basename "$path")
-  if [[ $name =~ ^([0-9])_ ]] && (( BASH_REMATCH[1] >= first_changed )); then
-    rm -f "$path"
-    continue
-  fi
+  for prefix in "${removed[@]}"; do
+    [[ $name == "$prefix"* ]] && { rm -f "$path"; continue 2; }
+  done
   index=$((index + 1))
   touch -h -d "@$now.$(printf '%06d' "$index")" "$path"
 done < <(find "$work_dir"/{results,logs,reports,objects}/$variant_path -type f -printf '%T@ %p\n' 2>/dev/null \

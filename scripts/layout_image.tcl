@@ -1,6 +1,6 @@
 # =============================================================================
 # layout_image.tcl
-# Picture of the placed block, units in colour
+# Picture of the block, units in colour
 # =============================================================================
 
 # Run in 'openroad -gui' with QT_QPA_PLATFORM=offscreen; LAYOUT_DB names the
@@ -12,6 +12,15 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# A routed database is drawn with its signal wires above the cells.
+if {[info exists ::env(LAYOUT_ROUTING)] && $::env(LAYOUT_ROUTING)} {
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 
 # units by highlight group, macros stay in their own colour
 set units {
