@@ -6,7 +6,8 @@ figures at the slow corner, hold the worst hold slack at the fast corner,
 and overflow the global-route overflow, each at the last stage reached. The
 area is that of the flow's report at that stage (for runs 005 and 006, after
 the tree and before its repair; for run 007 after its repair, with WNS and
-hold from the tree stage). A dash marks a figure that the stage
+hold from the tree stage; for run 008 after repair at global route, with the
+DRC count of detailed routing's iteration 0). A dash marks a figure that the stage
 reached does not give.
 
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
@@ -19,4 +20,5 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 005   b31baa9  global route   -362      -113.8    -82.7     0        \-    26,358     Placement of the corrected RTL, and on
 006   4fdf1b9  clock tree     +0.9      0         -99.0     \-       \-    26,490     The full RTL with the constraint fixes
 007   5ce6f8f  global route   +0.4      0         +10.0     0        \-    26,467     Scan chains by clock branch
+008   3ae9fcd  detailed route +0.2      0         +10.0     0        81,837 27,175     First detailed route of the full block
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
