@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock ci signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses ci signoff clean
 
 all: sim
 
@@ -67,6 +67,13 @@ check-clock:
 	    REPORT_SPEF=$(if $(SPEF),$(abspath $(SPEF))) || exit 1; \
 	done
 
+check-buses:
+	$(if $(DB),,$(error DB=<routed database 6_final.odb> is required))
+	$(if $(SPEF),,$(error SPEF=<parasitics of that database> is required))
+	mkdir -p build/own/buses
+	$(PYTHON_EXE) scripts/bus_routed.py $(DB) --spef $(SPEF) --threads $(NUM_CORES) \
+	  --output build/own/buses/bus_routed.rst
+
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
@@ -83,6 +90,7 @@ signoff: finish
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-clock DB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) check-buses DB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v \
 	  --chains $(FLOW_RESULTS)/scan_chains.json || status=1; \
 	exit $$status

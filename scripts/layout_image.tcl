@@ -18,8 +18,9 @@ if {[info exists ::env(LAYOUT_ROUTING)] && $::env(LAYOUT_ROUTING)} {
   foreach layer {M2 M3 M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/*" visible true
 }
 
 # units by highlight group, macros stay in their own colour
