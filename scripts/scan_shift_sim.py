@@ -85,7 +85,8 @@ def run(command, log_path, timeout, cwd):
 def verilog_name(odb_name):
     """ODB escapes brackets. Verilog writes such names as escaped identifiers."""
     name = odb_name.replace("\\[", "[").replace("\\]", "]").replace("\\\\", "\\")
-    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
+    # OpenROAD's writer escapes a name with a dollar sign too, although Verilog allows it.
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name):
         return name
     return "\\" + name
 

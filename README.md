@@ -9,39 +9,47 @@ completions on the transmit stream with ECRC, carries host MMIO from a 64-bit
 AXI4 subordinate, and passes safety-island window writes to a mailbox port
 only after their earlier writes have completed.
 
-![Placed block, units in colour](doc/images/placed.png)
+![Routed block, units in colour](doc/images/routed.png)
 
-The picture shows run 006 after placement (`scripts/layout_image.tcl`). The
-registers are coloured by unit: the receive path green, the transmit path
-yellow, the ordering units and AXI ports in the east cyan, magenta and red,
-`mmio` and the register file in the north centre, and the mailbox port
-blue. The white outlines are the 23 macros, in rows along the south and
-north edges.
+The picture shows run 009's final database (`scripts/layout_image.tcl` with
+`LAYOUT_ROUTING=1`): registers coloured by unit (receive path green,
+transmit path yellow, ordering units and AXI ports in the east cyan, magenta
+and red, `mmio` and the register file in the north centre, mailbox port
+blue) under the signal wires of M2 to M7 and the grid's straps. The white
+outlines are the 23 macros, in rows along the south and north edges. The
+placed block of run 006 is in `doc/images/placed.png`.
 
-The block is not signed off. Run 007 (commit 5ce6f8f) took it through the
-clock tree with setup and hold met on placement parasitics, and through
-global routing without overflow; detailed routing, GDS and the whole
-sign-off run are open. The table below gives each target of the specification against its
-measured figure and the run that gave it.
+The block is not signed off. Run 009 (commit 4165fd7, with stages up to
+global route kept from run 008, a clean checkout of 3ae9fcd) took it to GDS
+and through the whole `signoff run`, which ended `SIGNOFF FAIL`: setup
+-48.1 ps at the slow corner, hold -9.4 ps on one scan input, 62,065 router
+violations and 4,905 deck markers from a detailed route stopped after its
+first iteration, IR drop 6.98% against 3%, and the `rtl`, `structure`,
+`crossings`, `clocks` and `electrical` items that `signoff/pending` lists
+with their figures. The table below gives each target of the specification
+against its measured figure and the run that gave it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | +0.4 ps, TNS 0 after the tree and its repair (placement parasitics); global route without overflow (30.8%); routed timing open | run 007, commit 5ce6f8f |
-| Configuration clock | 200 MHz | placed, met (2.09 ns of slack on the register port inputs) | run 002 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops stitched; shift timing and simulation open | run 006 |
-| Hold | 10 ps uncertainty, fast corner | +10.0 ps after the tree and its repair (placement parasitics, 2,092 hold buffers); routed hold open | run 007, commit 5ce6f8f |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload` |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250` |
-| Posted latency | at most 11 cycles | 8 | bench run `latency` |
-| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency` |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -48.1 ps at SS, 244 endpoints, TNS -2.46 ns (extracted, dirty route); +111.2 ps at TT, +175.3 ps at FF | run 009, commit 4165fd7 |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 009 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops; shift setup +3,154 ps at SS; shift simulation: see "What is open" | run 009 |
+| Hold | 10 ps uncertainty, fast corner | +0.2 ps at FF; -9.4 ps at SS and -2.6 ps at TT on `scan_in[3]` alone | run 009 |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 009 |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 009 |
+| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 009 |
+| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 009 |
 | Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 120,620 after synthesis, 9,186 of them buffers and ties | run 006 |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, 50.3% | run 003 |
-| SLVT share | at most 35% of cells | 8.2% of the placed cells (`scripts/slvt_share.py`) | run 005 |
-| Static IR drop | 3% per rail | open | |
-| Signal layers | M1 to M7, pins on M4 to M7 | met in the placed database (floorplan check) | run 006 |
+| Cells | about 50,000 (estimate) | 120,597 after synthesis (size check passed), 136,288 placed | run 009 |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze, run 009 |
+| Utilization | | 59.4% of the core after routing (clock report) | run 009 |
+| SLVT share | at most 35% of cells | 6.4% of 136,288 cells (`scripts/slvt_share.py`) | run 009 |
+| Static IR drop | 3% per rail | VDD 6.98%, VSS 5.52% (estimate: typical-only register-file views) | run 009 |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 009 |
+| DRC and LVS | no class beyond a stock block's | 4,905 deck markers in 25 rules on 98 of 490 windows; 2,658 shorts | run 009 |
+| Clock | skew at port registers | 51.6 ps at 5 of 2,670 port registers (limit 50); slew 137.6 ps at TT (limit 60) | run 009 |
 
 ## RTL freeze
 
@@ -63,25 +71,28 @@ simulation finds no control output unknown after reset.
 
 ## What is open
 
-- Detailed routing, GDS and every layout, timing and deck check of
-  `signoff`; the clock trees of runs 005 and 006 and the global route of
-  run 005 (no overflow) are a first look.
+Every failing item of run 009 stands in `signoff/pending` with its figure,
+and run 009's record gives the causes found so far.
+
+- Detailed routing does not converge within a working day on 8 threads:
+  iteration 0 alone takes 55 minutes and 45 GB of the machine's 47 (run
+  008), so run 009 stops after it. The trunk rule of double width and
+  spacing (753 nets) is in every Rect Only marker and breaks the kit's `W.3`
+  width rules by construction; it must become a spacing-only rule.
+- Setup at SS (-48.1 ps) lies on bus B12 from `u_cdata_q` to `tx_build`;
+  hold (-9.4 ps) on `scan_in[3]`, which has no port buffer.
+- Static IR drop (6.98% and 5.52% against 3%) is worst at the register
+  files, which draw three quarters of the power.
+- `rtl`: 24 registers and 6 macro inputs differ from the RTL; `crossings`:
+  the reset synchronizer's first stage drives logic besides its second
+  stage, and chain 3 ends on a `cfg_clk` register; `structure`: 38 constant
+  outputs and 16 unread inputs are not yet listed with their reasons. None
+  of these has been traced yet.
+- `record`: `runs/signoff.csv` holds no row yet.
+- The scan shift simulation on the final netlist (see run 009's record).
+- The ECO stage for the last violations waits for a converged route.
 - The cell count is 2.4 times the specification's estimate of 50,000
-  (run 001 gives the causes). No function was cut to reduce it.
-- The bus plan gives spans, stations and the track budget from the placement
-  of run 006 (worst cut 53% of the free M4 and M6 tracks) and run 005's global
-  route (no overflow); routed lengths and slack are open.
-- Hold after the tree: run 006 closes setup after the tree (+0.9 ps) but
-  leaves -99 ps of hold on scan-in pins after 15,184 hold buffers, because
-  the chains are stitched by location across branches of the clock gates
-  (run 006's record). Commit 5ce6f8f stitches each chain by clock branch
-  (635 steps between clock nets instead of 14,975 on run 006's placement),
-  hangs the register files' clock pins on the nearest free leaf of the
-  register tree after the tree is built, and puts a double width and spacing
-  rule on the trunks. Run 007, `make signoff` on that commit from a clean
-  checkout, closed the tree at +0.4 ps of setup and +10.0 ps of hold with
-  2,092 hold buffers and routed globally without overflow; it was stopped
-  during repair at global route (run 007's record).
+  (run 001 gives the causes); the `size` check passes. No function was cut.
 - Four mutants survive the bench (listed in the datasheet's section 10).
 
 ## Use
@@ -102,6 +113,7 @@ added after it takes about 3 minutes more. Other targets are given in the follow
 | `make sim` | Lock, design and bench checks of `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages |
 | `make early`, `make check-floorplan` | Checks of the placed database |
+| `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make signoff` | The whole sign-off run |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
