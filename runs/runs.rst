@@ -7,7 +7,9 @@ and overflow the global-route overflow, each at the last stage reached. The
 area is that of the flow's report at that stage (for runs 005 and 006, after
 the tree and before its repair; for run 007 after its repair, with WNS and
 hold from the tree stage; for run 008 after repair at global route, with the
-DRC count of detailed routing's iteration 0). A dash marks a figure that the stage
+DRC count of detailed routing's iteration 0; for run 009 the figures of
+``signoff run`` on the final database, with extracted parasitics, where the
+DRC count is the router's and the area that of cells and macros). A dash marks a figure that the stage
 reached does not give.
 
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
@@ -21,4 +23,5 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 006   4fdf1b9  clock tree     +0.9      0         -99.0     \-       \-    26,490     The full RTL with the constraint fixes
 007   5ce6f8f  global route   +0.4      0         +10.0     0        \-    26,467     Scan chains by clock branch
 008   3ae9fcd  detailed route +0.2      0         +10.0     0        81,837 27,175     First detailed route of the full block
+009   4165fd7  sign-off       -48.1     -2.46     -9.4      0        62,065 26,994     First GDS and whole sign-off
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
