@@ -122,8 +122,18 @@ Clock report          59.4% utilization; clk insertion at SS 399 to 463 ps
                       at port registers (skew 64.5 ps at capture), 436 to
                       494 ps at the 46 macro clock pins
 Bus figures           14 buses; B12 at -48.1 ps, all others met
-Scan shift simulation see section 6
+Scan shift simulation pass with commit a28f2cf: 8 chains, 26,959 flops,
+                      6,772 shift cycles (Verilator, 463 s); failed in the
+                      run itself, see below
 ===================== ======================================================
+
+In the run itself the scan shift simulation stopped at once with ``scan
+shift: ERROR: chain 2: tx_credit_nonposted_pin$_SDFF_PN0_ is not in the
+netlist``. OpenROAD writes a name that holds a dollar sign as an escaped
+identifier (``\tx_credit_nonposted_pin$_SDFF_PN0_``), and the script looked
+it up in plain form. Commit a28f2cf escapes such names, and the script then
+shifted a pattern through all eight chains of the same netlist, chain 3
+through its lockup latch.
 
 6 Misses and next steps
 -----------------------

@@ -35,7 +35,7 @@ against its measured figure and the run that gave it.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -48.1 ps at SS, 244 endpoints, TNS -2.46 ns (extracted, dirty route); +111.2 ps at TT, +175.3 ps at FF | run 009, commit 4165fd7 |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 009 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops; shift setup +3,154 ps at SS; shift simulation: see "What is open" | run 009 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops; shift setup +3,154 ps at SS; shift simulation passes through all eight chains of the final netlist (6,772 cycles) | run 009, script at a28f2cf |
 | Hold | 10 ps uncertainty, fast corner | +0.2 ps at FF; -9.4 ps at SS and -2.6 ps at TT on `scan_in[3]` alone | run 009 |
 | Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 009 |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 009 |
@@ -89,7 +89,6 @@ and run 009's record gives the causes found so far.
   outputs and 16 unread inputs are not yet listed with their reasons. None
   of these has been traced yet.
 - `record`: `runs/signoff.csv` holds no row yet.
-- The scan shift simulation on the final netlist (see run 009's record).
 - The ECO stage for the last violations waits for a converged route.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
