@@ -50,6 +50,22 @@ shift  TT     +3,372 -2.6   hold 1
 shift  FF     +3,497 +0.2
 ====== ====== ====== ====== ======
 
+The worst path of each check, from ``signoff``'s reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``)::
+
+   func  SS setup    -48.1 ps  u_cdata_q.head_read_pointer[1]$_SDFFE_PN0P_ -> u_tx_build.g_buffer[8].slot_data[157]$_DFF_P_
+   func  SS hold      -9.4 ps  scan_in[3] -> u_rx_parse.hold_body[78]$_DFF_P_
+   func  TT setup    111.2 ps  s_axi_rready -> u_mmio.u_port.u_r.main_data[51]$_DFFE_PP_
+   func  TT hold      -2.6 ps  scan_in[3] -> u_rx_parse.hold_body[78]$_DFF_P_
+   func  FF setup    175.3 ps  s_axi_rready -> u_mmio.u_port.u_r.main_data[51]$_DFFE_PP_
+   func  FF hold       0.2 ps  u_nphdr_q.write_address[3]$_SDFFE_PN0P_ -> u_nphdr_q.g_bank[0].u_sram.u_wrapper.u_macro
+   shift SS setup   3154.1 ps  rst_n -> m_axi_awvalid
+   shift SS hold      -9.4 ps  scan_in[3] -> u_rx_parse.hold_body[78]$_DFF_P_
+   shift TT setup   3372.1 ps  rst_n -> m_axi_awvalid
+   shift TT hold      -2.6 ps  scan_in[3] -> u_rx_parse.hold_body[78]$_DFF_P_
+   shift FF setup   3497.4 ps  rst_n -> m_axi_awvalid
+   shift FF hold       0.2 ps  u_nphdr_q.write_address[3]$_SDFFE_PN0P_ -> u_nphdr_q.g_bank[0].u_sram.u_wrapper.u_macro
+
 The worst setup path runs from ``u_cdata_q``'s head pointer, through an
 inverter with a fanout of 67 and a long net, to the transmit buffers of
 ``tx_build`` (bus B12 of the bus plan). It had +0.2 ps at global route::
@@ -75,7 +91,18 @@ The clock check found 51.6 ps of skew at 5 of 2,670 port registers (limit
 4 Layout
 --------
 
-Global routing had no overflow (M2 48.4%, M3 43.2%, M4 36.9%). Detailed
+Global routing (run 008, kept) had no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              996321        482302           48.41%             0 /  0 /  0
+   M3             1440135        622592           43.23%             0 /  0 /  0
+   M4             1113840        410920           36.89%             0 /  0 /  0
+   M5             1130844        162196           14.34%             0 /  0 /  0
+   M6              828434        241518           29.15%             0 /  0 /  0
+   M7              782960         20038            2.56%             0 /  0 /  0
+   Total          6292534       1939566           30.82%             0 /  0 /  0
+
+Detailed
 routing's iteration 0 left 81,837 violations, and ``signoff`` counted
 62,065 router violations and 7,983 shorts on the final database. By class:
 
@@ -102,6 +129,17 @@ minimum) and spacing on M3 to M7. A double-width wire breaks ``W.3`` by
 construction, so the trunk rule must change before routing can close. LVS
 found 2,658 shorts, all from the unfinished route. The kit has no antenna
 rules (N/A), and the flow's ``check_antennas`` found none.
+
+The deck's summary, and the drop check::
+
+   FAIL  drc          3 of 28 items passed, 1464 s
+           fail rule/M4.AUX.3: 956 of 'M4 may not bend' at (310.21, 106.92) ...
+           fail rule/M4.W.3: 812 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+           note: the deck ran on 98 of the die's 490 windows; --seed draws others
+           note: 62270 markers lie in 22 rules that stock blocks break too, and are not judged
+   FAIL  ir           0 of 2 items passed, 1484 s
+           fail drop/VDD: 6.983 % (at most 3), 48.9 mV at u_cplhdr_q.g_bank[1].u_sram.u_wrapper.u_macro (273.478, 123.312)
+           fail drop/VSS: 5.519 % (at most 3), 38.6 mV at u_phdr_q.g_bank[2].u_sram.u_wrapper.u_macro (233.842, 16.248)
 
 Static IR drop, with ideal supplies on the 16 M9 pin shapes of each rail,
 was 6.98% on VDD (48.9 mV, at the register file ``u_cplhdr_q.g_bank[1]``) and
