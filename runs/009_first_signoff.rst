@@ -176,6 +176,12 @@ through its lockup latch.
 6 Misses and next steps
 -----------------------
 
+The structure check's 38 constant outputs and 16 unread inputs are fixed
+fields and unused flags of the AXI4 and register ports. They were listed
+under ``[[allow]]`` with their reasons after the run, and ``signoff run
+--only structure`` on the same database then passed (7 of 7 items, 38
+constant outputs and 16 unread inputs listed).
+
 Every failing item stands in ``signoff/pending`` with its figure. In order
 of size, the next run needs: the trunk rule at the default width with double
 spacing only, and detailed routing to convergence, which at 45 GB needs

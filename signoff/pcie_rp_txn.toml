@@ -56,6 +56,43 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk to cfg_clk"
 
+# Fixed fields of the AXI4 ports
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+          "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every manager burst starts on a 32-byte beat; byte positions travel in WSTRB and in the completion's realignment"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arid", "m_axi_awid", "m_axi_arburst", "m_axi_awburst", "m_axi_arsize", "m_axi_awsize"]
+reason = "one ID (0) for every manager burst, INCR bursts of full 32-byte beats"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "a posted write is one burst of 1 to 9 beats, so AWLEN is at most 8 (interface specification, AXI4 manager)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the subordinate answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_bid", "m_axi_rid"]
+reason = "every manager burst carries ID 0, so responses return in issue order and their ID is not needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rlast", "s_axi_wlast"]
+reason = "bursts are counted by their length, so the last-beat flag adds nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, and the interface specification ignores reg_addr[1:0]"
+
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------

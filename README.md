@@ -85,9 +85,11 @@ and run 009's record gives the causes found so far.
   files, which draw three quarters of the power.
 - `rtl`: 24 registers and 6 macro inputs differ from the RTL; `crossings`:
   the reset synchronizer's first stage drives logic besides its second
-  stage, and chain 3 ends on a `cfg_clk` register; `structure`: 38 constant
-  outputs and 16 unread inputs are not yet listed with their reasons. None
-  of these has been traced yet.
+  stage, and chain 3 ends on a `cfg_clk` register. None of these has been
+  traced yet. The `structure` items of run 009 (38 constant outputs and 16
+  unread inputs, fixed fields and unused flags of the AXI4 and register
+  ports) are now listed with their reasons, and the check passes on run
+  009's database.
 - `record`: `runs/signoff.csv` holds no row yet.
 - The ECO stage for the last violations waits for a converged route.
 - The cell count is 2.4 times the specification's estimate of 50,000
