@@ -176,6 +176,10 @@ through its lockup latch.
 6 Misses and next steps
 -----------------------
 
+The record check failed because ``runs/signoff.csv`` did not exist. A
+second ``signoff run --record`` on the same database gave the same verdict
+and items and wrote the file, which is committed.
+
 The structure check's 38 constant outputs and 16 unread inputs are fixed
 fields and unused flags of the AXI4 and register ports. They were listed
 under ``[[allow]]`` with their reasons after the run, and ``signoff run

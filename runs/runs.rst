@@ -25,3 +25,9 @@ Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area 
 008   3ae9fcd  detailed route +0.2      0         +10.0     0        81,837 27,175     First detailed route of the full block
 009   4165fd7  sign-off       -48.1     -2.46     -9.4      0        62,065 26,994     First GDS and whole sign-off
 ===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
+
+``runs/signoff.csv`` holds the main figures of run 009's database, written
+by ``signoff run signoff/pcie_rp_txn.toml --record`` in the run's checkout.
+The sign-off's record check holds later runs to them within 2%, so the file
+is written again, by the same command, after a change that moves them.
+

@@ -90,7 +90,6 @@ and run 009's record gives the causes found so far.
   unread inputs, fixed fields and unused flags of the AXI4 and register
   ports) are now listed with their reasons, and the check passes on run
   009's database.
-- `record`: `runs/signoff.csv` holds no row yet.
 - The ECO stage for the last violations waits for a converged route.
 - The cell count is 2.4 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
