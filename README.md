@@ -77,8 +77,9 @@ and run 009's record gives the causes found so far.
 - Detailed routing does not converge within a working day on 8 threads:
   iteration 0 alone takes 55 minutes and 45 GB of the machine's 47 (run
   008), so run 009 stops after it. The trunk rule of double width and
-  spacing (753 nets) is in every Rect Only marker and breaks the kit's `W.3`
-  width rules by construction; it must become a spacing-only rule.
+  spacing (753 nets) is in every Rect Only marker that the router lists
+  and breaks the kit's `W.3` width rules by construction; it must become a
+  spacing-only rule.
 - Setup at SS (-48.1 ps) lies on bus B12 from `u_cdata_q` to `tx_build`;
   hold (-9.4 ps) on `scan_in[3]`, which has no port buffer.
 - Static IR drop (6.98% and 5.52% against 3%) is worst at the register
