@@ -570,7 +570,9 @@ While ``rst_n`` is low, ``rx_ready``, ``tx_valid``, ``m_axi_awvalid``,
 reset asynchronously from the edge at which it falls. While ``cfg_rst_n`` is
 low, ``reg_ack`` is 0 the same way. Each reset is released synchronously
 within its domain, two edges after the pin rises. A port may then take its
-first transfer from the fourth edge after the pin rises.
+first transfer from the fourth edge after the pin rises. Each reset pin must
+stay low across at least two rising edges of its clock; a shorter pulse may
+release the domain early.
 
 ``rst_n`` resets every queue, counter and register on ``clk``, including the
 register file. The data link layer and the NoC port are reset with it, so no

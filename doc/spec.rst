@@ -46,15 +46,18 @@ registers and the 46 clock pins of the macros. The macros' read and write
 clocks are balanced with the registers that capture their read data and
 drive their inputs: they are left off the tree builder's net and then joined
 to the nearest leaf of the register tree that no clock gate drives. The
-tree's trunks are routed at twice the default width and spacing. ``cfg_clk`` has a small tree beside the register port.
+tree's trunks are routed at twice the default spacing, on the default
+width. ``cfg_clk`` has a small tree beside the register port.
 
 2.2 Resets
 ----------
 
 Each reset is synchronized in its own domain by ``reset_sync``, which asserts
-asynchronously and releases on the second edge. Functional registers use the
-synchronized reset synchronously, because the kit's scan flops have no
-asynchronous reset. Every valid and ready output, the credit outputs and
+asynchronously and releases on the second edge. Only the second stage joins
+the pin in the output, so the first stage feeds nothing but the second, and
+the pin must stay low across at least two rising edges. Functional registers
+use the synchronized reset synchronously, because the kit's scan flops have
+no asynchronous reset. Every valid and ready output, the credit outputs and
 ``reg_ack`` are also ANDed with their domain's reset pin, so no port takes a
 transfer on the first edge of a reset.
 

@@ -116,10 +116,12 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 # Trunks are the tree's nets that drive only tree buffers and clock gates.
-# They get twice the width and spacing on every routing layer, for lower
-# resistance and less coupling; the leaf nets stay on the default rule.
-# The rule is set after repair, since only the router reads it.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# They get twice the spacing on every routing layer, for less coupling; the
+# leaf nets stay on the default rule. The width stays the layer's own: in
+# run 009 a doubled width broke the deck's width and bend rules (W.3 and
+# AUX.3 on M4 to M7) wherever a trunk ran. The rule is set after repair,
+# since only the router reads it.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_count 0
 foreach net [$block getNets] {

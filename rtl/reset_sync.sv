@@ -19,10 +19,11 @@ module reset_sync (
   end
 
   // The scan flops of the kit have no asynchronous reset, so the raw pin is
-  // ANDed in to assert the reset at once. stage1 is ANDed in as well: a pin
-  // pulse that spans one edge clears stage1 but not yet stage2, and the
-  // output must not rise before the release has passed both flops. The pin
-  // must stay low across at least one rising edge of clk.
-  assign reset_out_n = scan_mode ? reset_in_n : (reset_in_n && stage1 && stage2);
+  // ANDed in to assert the reset at once. Only stage2 joins it: stage1 is a
+  // synchronizer's first stage and feeds nothing but stage2. A pin pulse
+  // that spans one edge alone clears stage1 but not stage2, so the pin must
+  // stay low across at least two rising edges of clk; the output then rises
+  // on the second edge after the pin's release.
+  assign reset_out_n = scan_mode ? reset_in_n : (reset_in_n && stage2);
 
 endmodule

@@ -8,6 +8,7 @@ set db           [ord::get_db]
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
 set lockup_cell  DLLx1_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Scan ports
@@ -376,6 +377,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set part [scan_fix_end [lrange $sweep $start [expr {$end - 1}]] $followed]
   set start $end
 
+  # scan_out is timed on the main clock, so a chain with a tail closes on a
+  # flop of the main clock again, behind a second lockup latch: a tail flop
+  # at the port would be a functional crossing from its clock to the port.
+  # The closing flop is the last of the main part that belongs to no
+  # synchronizer pair.
+  set closer ""
+  if {[dict exists $tails $index]} {
+    for {set position [expr {[llength $part] - 1}]} {$position > 0} {incr position -1} {
+      set name [lindex $part $position]
+      if {[string first stage1 $name] < 0 && ![dict exists $followed $name]
+          && ![dict exists $followers $name]} {
+        set closer $name
+        set part [scan_fix_end [lreplace $part $position $position] $followed]
+        break
+      }
+    }
+    if {$closer eq ""} {
+      error "scan stitch: chain $index has no flop of $main_clock to close it"
+    }
+  }
+
   # Tail domains by nearest neighbour from the end of the chain so far
   set stages [lmap name $part {list flop $name}]
   if {[dict exists $tails $index]} {
@@ -410,6 +432,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         lappend stages [list flop $name]
       }
     }
+  }
+  if {$closer ne ""} {
+    lappend stages [list lockup [dict get $flops [lindex $stages end 1] clock]] \
+      [list flop $closer]
   }
   lappend chains $stages
 }
@@ -529,6 +555,50 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # -----------------------------------------------------------------------------
+# Port buffers on scan_in
+# -----------------------------------------------------------------------------
+
+# The ports were unread when the flow buffered the ports, so each scan_in
+# gets its buffer here, at the pin, like every other input. Without it the
+# first flop's hold rests on the port's wire alone (run 009: -9.4 ps at SS
+# on the one scan_in that hold repair had left without a buffer).
+set buffer_master [$db findMaster $port_buffer_cell]
+if {$buffer_master eq "NULL"} {
+  error "scan stitch: $port_buffer_cell is not loaded"
+}
+set core_box [$block getCoreArea]
+for {set port_index 0} {$port_index < $chain_count} {incr port_index} {
+  set port [$block findBTerm "scan_in\[$port_index\]"]
+  set net  [$port getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] == 0} {
+    error "scan stitch: scan_in\[$port_index\] reaches no scan flop"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port_index"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$port_index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  if {[$port getFirstPinPlacementStatus] ne "NONE"} {
+    set box [$port getBBox]
+    set x [expr {min([$core_box xMax] - 1000, max([$core_box xMin], [$box xMin]))}]
+    set y [expr {min([$core_box yMax] - 1000, max([$core_box yMin], [$box yMin]))}]
+  } else {
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 set used [dict create]
@@ -538,6 +608,10 @@ foreach summary $summaries {
   }
   if {[string first stage1 [dict get $summary last]] >= 0} {
     error "scan stitch: chain [dict get $summary index] ends on [dict get $summary last]"
+  }
+  if {[dict get $flops [dict get $summary last] clock] ne $main_clock} {
+    error "scan stitch: chain [dict get $summary index] ends on [dict get $summary last],\
+      which is not on $main_clock"
   }
 }
 foreach name [dict keys $flops] {
