@@ -44,8 +44,10 @@ Clock       Period    Domain
 ``clk`` enters at the centre of the north edge and drives about 14,000
 registers and the 46 clock pins of the macros. The macros' read and write
 clocks are balanced with the registers that capture their read data and
-drive their inputs: they are left off the tree builder's net and then joined
-to the nearest leaf of the register tree that no clock gate drives. The
+drive their inputs: they are left off the tree builder's net, and each macro
+then gets its own copy of the buffer that drives the nearest leaf of the
+register tree that no clock gate drives, fed from that buffer's input and
+placed at the macro's clock pins. The
 tree's trunks are routed at twice the default spacing, on the default
 width. ``cfg_clk`` has a small tree beside the register port.
 

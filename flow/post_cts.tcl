@@ -59,7 +59,9 @@ if {[llength $leaves] == 0} {
   error "post_cts: the register tree has no free leaf nets"
 }
 
+set macro_count       0
 set macro_clock_count 0
+set macro_clock_gap   [expr {2 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -81,15 +83,36 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
+
+  # Each macro gets its own copy of the leaf's buffer, fed from the leaf
+  # buffer's input and placed at the clock pins. Hung on the leaf net
+  # itself, the macro's wire slowed every flop there (run 009: 137.6 ps of
+  # clock slew at TT against 60).
+  set leaf_driver NULL
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "macro_clock_buffer_$macro_count"]
+  set macro_net [odb::dbNet_create $block "macro_clock_$macro_count"]
+  incr macro_count
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  $buffer setLocation [expr {max([[$block getCoreArea] xMin], $pin_x - $macro_clock_gap)}] $pin_y
+  $buffer setPlacementStatus PLACED
+
   foreach pin_name {wclk rclk} {
     set iterm [$inst findITerm $pin_name]
     if {[$iterm getNet] ne "NULL"} {
       error "post_cts: [$inst getName]/$pin_name is already connected"
     }
-    $iterm connect $best
+    $iterm connect $macro_net
     incr macro_clock_count
   }
-  puts [format "post_cts: %-40s on %-30s %.1f um from its buffer" [$inst getName] \
+  puts [format "post_cts: %-40s beside %-30s %.1f um from its buffer" [$inst getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 puts "post_cts: $macro_clock_count macro clock pins on [llength $leaves] free leaf nets"
