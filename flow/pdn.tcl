@@ -19,10 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# M5 at 5.4 um puts at least one VDD and one VSS strap across every 8.36 um
-# macro, where they meet its M4 supply pins. M6 runs at twice that pitch to
-# leave tracks for the east-west buses over the macro rows. M8 and M9 carry
-# supply only, and the block's supply pins are on M9.
+# M6 runs at twice the M5 pitch to leave tracks for the east-west buses over
+# the macro rows. M8 and M9 carry supply only, and the block's supply pins
+# are on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -47,8 +46,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Register files
 # -----------------------------------------------------------------------------
 
-# The macros' M4 supply pins join the core grid's M5 straps that cross them.
+# The register files draw three quarters of the power through their M4
+# supply pins. Their own M5 straps give each macro three or four straps of
+# 0.216 um a rail, where the core grid's 5.4 um pitch gave one or two of
+# 0.12 um, and those carried most of the static drop.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} \
   -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
