@@ -23,13 +23,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the macro rows. M8 and M9 carry supply only, and the block's supply pins
 # are on M9. M8 at 10.8 um crosses every macro row with at least two VDD
 # and two VSS straps; at 21.6 um the north row hung on a single VDD strap.
+# M7 at 5.4 um puts a VDD and a VSS strap over every macro, so M6 carries
+# a macro's current at most 2.7 um sideways.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
 
