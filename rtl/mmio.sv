@@ -87,12 +87,14 @@ module mmio
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] BURST_INCR  = 2'b01;
 
+  // The header's control copies hold only the kind, which follows from read,
+  // so the queue carries the body and the header is packed as it leaves.
   typedef struct packed {
-    logic         respond;    // last TLP of a write burst, B follows its handshake
-    logic [3:0]   id;
-    logic         read;
-    logic [3:0]   tag;
-    logic [170:0] header;
+    logic               respond;    // last TLP of a write burst, B follows its handshake
+    logic [3:0]         id;
+    logic               read;
+    logic [3:0]         tag;
+    outbound_req_body_t body;
   } request_entry_t;
 
   typedef struct packed {
@@ -285,6 +287,7 @@ module mmio
   logic            request_load;
   request_entry_t  request_load_entry;
   request_entry_t  request_head;
+  header_control_t request_control;
   logic            request_fire;
   logic [1:0]      writes_queued;
 
@@ -337,7 +340,6 @@ module mmio
   logic               write_skip_ok;
   logic               write_take;
   outbound_req_body_t write_body;
-  header_control_t    write_control;
 
   assign write_present = aw_valid & w_valid;
   assign write_error   = (aw_burst != BURST_INCR) | (aw_size > 3'd3);
@@ -366,8 +368,6 @@ module mmio
     write_body.last_be  = (write_low & write_high) ? w_strobe[7:4] : 4'd0;
     write_body.tag      = 4'd0;
     write_body.data     = write_low ? w_data : {32'd0, w_data[63:32]};
-    write_control        = '0;
-    write_control.kind   = OH_MWR;
   end
 
   always_ff @(posedge clk) begin
@@ -407,7 +407,6 @@ module mmio
   logic               read_grant;
   logic               read_take;
   outbound_req_body_t read_body;
-  header_control_t    read_control;
 
   assign read_error     = (ar_burst != BURST_INCR) | (ar_size > 3'd3);
   assign read_immediate = read_error | tags_all_held;
@@ -438,8 +437,6 @@ module mmio
     read_body.last_be  = (read_low & read_high) ? read_lanes[7:4] : 4'd0;
     read_body.tag      = tag_pick_index;
     read_body.data     = 64'd0;
-    read_control       = '0;
-    read_control.kind  = OH_MRD;
   end
 
   always_ff @(posedge clk) begin
@@ -482,11 +479,11 @@ module mmio
     if (read_grant) begin
       request_load_entry.read   = 1'b1;
       request_load_entry.tag    = tag_pick_index;
-      request_load_entry.header = pack_header(read_control, read_body);
+      request_load_entry.body   = read_body;
     end else begin
       request_load_entry.respond = write_last;
       request_load_entry.id      = aw_id;
-      request_load_entry.header  = pack_header(write_control, write_body);
+      request_load_entry.body    = write_body;
     end
   end
 
@@ -507,7 +504,12 @@ module mmio
     .out_data  (request_head)
   );
 
-  assign mmio_ohdr_data = request_head.header;
+  always_comb begin
+    request_control      = '0;
+    request_control.kind = request_head.read ? OH_MRD : OH_MWR;
+  end
+
+  assign mmio_ohdr_data = mmio_ohdr_valid ? pack_header(request_control, request_head.body) : '0;
   assign request_fire   = mmio_ohdr_valid & mmio_ohdr_ready;
 
   always_ff @(posedge clk) begin
