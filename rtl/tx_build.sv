@@ -44,6 +44,11 @@ module tx_build
   // and checked in full, plus the beats waiting for their ECRC.
   localparam int BUFFER_BEATS = 16;
 
+  // TD is 1 in every header. The context holds 0 there and the fill sets it,
+  // because synthesis ties off a register that only ever loads 1, and the
+  // equivalence check then finds no partner for it.
+  localparam logic [191:0] TEMPLATE_TD = 192'd1 << 23;
+
   // ===========================================================================
   // Header decode
   // ===========================================================================
@@ -254,7 +259,7 @@ module tx_build
       context_data_left       <= (control.kind == OH_CPLD) ? new_data_beats : 4'd0;
       context_data_index      <= 4'd0;
       context_emitted         <= 4'd0;
-      context_template        <= new_template;
+      context_template        <= new_template & ~TEMPLATE_TD;
       context_final_dwen      <= new_final_dwen;
       context_last_index      <= new_last_index;
       context_late            <= new_late;
@@ -304,9 +309,9 @@ module tx_build
   always_comb begin
     fill_data = aligned;
     if (context_header_only) begin
-      fill_data = {64'd0, context_template};
+      fill_data = {64'd0, context_template | TEMPLATE_TD};
     end else if (context_emitted == 4'd0) begin
-      fill_data[95:0] = context_template[95:0];
+      fill_data[95:0] = context_template[95:0] | TEMPLATE_TD[95:0];
     end
   end
 
