@@ -180,7 +180,7 @@ module tx_build
   logic [2:0]   context_shift;
   logic         context_poisoned;
   logic [3:0]   context_start;
-  logic [255:0] previous_data;
+  logic [255:32] previous_data;
 
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
@@ -281,7 +281,7 @@ module tx_build
 
   always_ff @(posedge clk) begin
     if (pop_data) begin
-      previous_data <= data_beat.data;
+      previous_data <= data_beat.data[255:32];
     end
   end
 
@@ -289,7 +289,7 @@ module tx_build
   // Beat assembly
   // ---------------------------------------------------------------------------
 
-  logic [511:0] window;
+  logic [479:0] window;
   logic [255:0] aligned;
   logic [255:0] fill_data;
   logic [7:0]   fill_dwen;
@@ -297,12 +297,14 @@ module tx_build
   logic         fill_eop;
   logic         fill_poisoned;
 
-  // lanes 0-7 of the window hold the previous data beat, 8-15 the current one
-  assign window = {data_beat.data, context_early ? data_beat.data : previous_data};
+  // Lane 0 of the previous beat is never selected, so it is not held: lanes
+  // 0-6 of the window are lanes 1-7 of the previous data beat, 7-14 the
+  // current one.
+  assign window = {data_beat.data, context_early ? data_beat.data[255:32] : previous_data};
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      aligned[32*lane +: 32] = window[32*(int'(context_shift) + 1 + lane) +: 32];
+      aligned[32*lane +: 32] = window[32*(int'(context_shift) + lane) +: 32];
     end
   end
 
