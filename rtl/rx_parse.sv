@@ -503,8 +503,8 @@ module rx_parse
   // Stage 2: payload realignment
   // ===========================================================================
 
-  logic [255:0] previous_data;
-  logic [511:0] window;
+  logic [255:32] previous_data;
+  logic [479:0] window;
   logic [255:0] aligned;
   logic         write_now;
   logic         last_output;
@@ -519,16 +519,17 @@ module rx_parse
   );
 
   always_ff @(posedge previous_clock) begin
-    previous_data <= stage1_data;
+    previous_data <= stage1_data[255:32];
   end
 
-  // Lanes 0-7 of the window hold the previous beat, 8-15 the current one.
-  // The shift is held less one, so it runs from 0 to 7.
-  assign window = {stage1_data, stage1_early ? stage1_data : previous_data};
+  // The shift is held less one, so lane 0 of the previous beat is never
+  // selected and is not held: lanes 0-6 of the window are lanes 1-7 of the
+  // previous beat, 7-14 the current one.
+  assign window = {stage1_data, stage1_early ? stage1_data[255:32] : previous_data};
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      aligned[32*lane +: 32] = window[32*(int'(plan_shift) + 1 + lane) +: 32];
+      aligned[32*lane +: 32] = window[32*(int'(plan_shift) + lane) +: 32];
     end
   end
 
