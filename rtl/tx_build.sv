@@ -44,6 +44,11 @@ module tx_build
   // and checked in full, plus the beats waiting for their ECRC.
   localparam int BUFFER_BEATS = 16;
 
+  // TD is 1 in every header. The context holds 0 there and the fill sets it,
+  // because synthesis ties off a register that only ever loads 1, and the
+  // equivalence check then finds no partner for it.
+  localparam logic [191:0] TEMPLATE_TD = 192'd1 << 23;
+
   // ===========================================================================
   // Header decode
   // ===========================================================================
@@ -175,7 +180,7 @@ module tx_build
   logic [2:0]   context_shift;
   logic         context_poisoned;
   logic [3:0]   context_start;
-  logic [255:0] previous_data;
+  logic [255:32] previous_data;
 
   logic [4:0] write_pointer;
   logic [4:0] read_pointer;
@@ -254,7 +259,7 @@ module tx_build
       context_data_left       <= (control.kind == OH_CPLD) ? new_data_beats : 4'd0;
       context_data_index      <= 4'd0;
       context_emitted         <= 4'd0;
-      context_template        <= new_template;
+      context_template        <= new_template & ~TEMPLATE_TD;
       context_final_dwen      <= new_final_dwen;
       context_last_index      <= new_last_index;
       context_late            <= new_late;
@@ -276,7 +281,7 @@ module tx_build
 
   always_ff @(posedge clk) begin
     if (pop_data) begin
-      previous_data <= data_beat.data;
+      previous_data <= data_beat.data[255:32];
     end
   end
 
@@ -284,7 +289,7 @@ module tx_build
   // Beat assembly
   // ---------------------------------------------------------------------------
 
-  logic [511:0] window;
+  logic [479:0] window;
   logic [255:0] aligned;
   logic [255:0] fill_data;
   logic [7:0]   fill_dwen;
@@ -292,21 +297,23 @@ module tx_build
   logic         fill_eop;
   logic         fill_poisoned;
 
-  // lanes 0-7 of the window hold the previous data beat, 8-15 the current one
-  assign window = {data_beat.data, context_early ? data_beat.data : previous_data};
+  // Lane 0 of the previous beat is never selected, so it is not held: lanes
+  // 0-6 of the window are lanes 1-7 of the previous data beat, 7-14 the
+  // current one.
+  assign window = {data_beat.data, context_early ? data_beat.data[255:32] : previous_data};
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      aligned[32*lane +: 32] = window[32*(int'(context_shift) + 1 + lane) +: 32];
+      aligned[32*lane +: 32] = window[32*(int'(context_shift) + lane) +: 32];
     end
   end
 
   always_comb begin
     fill_data = aligned;
     if (context_header_only) begin
-      fill_data = {64'd0, context_template};
+      fill_data = {64'd0, context_template | TEMPLATE_TD};
     end else if (context_emitted == 4'd0) begin
-      fill_data[95:0] = context_template[95:0];
+      fill_data[95:0] = context_template[95:0] | TEMPLATE_TD[95:0];
     end
   end
 
