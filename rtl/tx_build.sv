@@ -44,9 +44,8 @@ module tx_build
   // and checked in full, plus the beats waiting for their ECRC.
   localparam int BUFFER_BEATS = 16;
 
-  // TD is 1 in every header. The context holds 0 there and the fill sets it,
-  // because synthesis ties off a register that only ever loads 1, and the
-  // equivalence check then finds no partner for it.
+  // TD is 1 in every header, so the context does not hold it and the fill
+  // sets it.
   localparam logic [191:0] TEMPLATE_TD = 192'd1 << 23;
 
   // ===========================================================================
