@@ -51,12 +51,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
 # The stock adder map (FAx1, HAxp5) and ABC inside synth are slow at 1 GHz
 # at this size. ABC's area script would be faster still, but it pushes SLVT
 # past the 35% ceiling, so the speed script stays.
-#
-# -nordff keeps flip-flops out of memory and ROM read ports. Otherwise Yosys
-# moves the register of reg_file's word index across the WORD_MAPPED lookup
-# into a new unnamed flop, and the RTL check cannot pair it.
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc -nordff
+export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 

@@ -175,7 +175,9 @@ module reg_file (
       for (int g = 0; g < 4; g++) begin
         group_data[g] <= read_word[{2'(g), held_index[3:0]}];
       end
-      held_mapped <= (held_index[13:6] == 8'd0) & WORD_MAPPED[held_index[5:0]];
+      // The mask is tested by a shift, not an index, so synthesis makes
+      // no ROM of it and keeps held_index's flop ahead of the lookup.
+      held_mapped <= (held_index[13:6] == 8'd0) & |(WORD_MAPPED & (64'd1 << held_index[5:0]));
     end
   end
 
