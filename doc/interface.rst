@@ -568,8 +568,9 @@ While ``rst_n`` is low, ``rx_ready``, ``tx_valid``, ``m_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
 ``s_axi_rvalid``, ``mbx_valid`` and the credit outputs are 0, forced by the
 reset asynchronously from the edge at which it falls. While ``cfg_rst_n`` is
-low, ``reg_ack`` is 0 the same way. Each reset is released synchronously
-within its domain, two edges after the pin rises. A port may then take its
+low, ``reg_ack`` is 0 the same way. The logic behind the ports is reset from
+the second edge after the pin falls, and released synchronously within its
+domain, two edges after the pin rises. A port may then take its
 first transfer from the fourth edge after the pin rises. Each reset pin must
 stay low across at least two rising edges of its clock; a shorter pulse may
 release the domain early.

@@ -54,12 +54,12 @@ width. ``cfg_clk`` has a small tree beside the register port.
 2.2 Resets
 ----------
 
-Each reset is synchronized in its own domain by ``reset_sync``, which asserts
-asynchronously and releases on the second edge. Only the second stage joins
-the pin in the output, so the first stage feeds nothing but the second, and
-the pin must stay low across at least two rising edges. Functional registers
-use the synchronized reset synchronously, because the kit's scan flops have
-no asynchronous reset. Every valid and ready output, the credit outputs and
+Each reset is synchronized in its own domain by ``reset_sync``, a chain of
+two flops whose second stage is the domain's reset, so the reset is asserted
+and released on the second edge after the pin changes. The pin reaches no
+other register, and it must stay low across at least two rising edges.
+Functional registers use the synchronized reset synchronously, because the
+kit's scan flops have no asynchronous reset. Every valid and ready output, the credit outputs and
 ``reg_ack`` are also ANDed with their domain's reset pin, so no port takes a
 transfer on the first edge of a reset.
 
