@@ -121,6 +121,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
+# Design repair aims 20% under the Liberty slew limit of 320 ps, because
+# routed nets came out slower than their estimates (run 010: 135 pins over
+# the limit at SS, worst 390.7 ps).
+export SLEW_MARGIN            = 20
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
