@@ -51,8 +51,10 @@ module axi_read_port (
   logic        address_push;
   logic        address_sent;
 
+  // Every handshake here takes the ungated valid and ready, so the raw
+  // reset pin gates the pins and reaches no register.
   assign address_push = ar_valid && ar_ready;
-  assign address_sent = m_axi_arvalid && m_axi_arready;
+  assign address_sent = address_valid && m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -116,7 +118,7 @@ module axi_read_port (
   logic       beat_pop;
   logic       data_ready;
 
-  assign beat_push = m_axi_rvalid && m_axi_rready;
+  assign beat_push = m_axi_rvalid && data_ready;
   assign beat_pop  = r_valid && r_ready;
 
   always_ff @(posedge clk) begin

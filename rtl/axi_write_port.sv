@@ -58,8 +58,10 @@ module axi_write_port (
   logic        address_push;
   logic        address_sent;
 
+  // Every handshake here takes the ungated valid and ready, so the raw
+  // reset pin gates the pins and reaches no register.
   assign address_push = aw_valid && aw_ready;
-  assign address_sent = m_axi_awvalid && m_axi_awready;
+  assign address_sent = address_valid && m_axi_awready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -117,7 +119,7 @@ module axi_write_port (
   logic         data_sent;
 
   assign data_push = w_valid && w_ready;
-  assign data_sent = m_axi_wvalid && m_axi_wready;
+  assign data_sent = data_valid && m_axi_wready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -173,7 +175,7 @@ module axi_write_port (
       b_valid        <= 1'b0;
     end else begin
       response_ready <= 1'b1;
-      b_valid        <= m_axi_bvalid && m_axi_bready;
+      b_valid        <= m_axi_bvalid && response_ready;
     end
   end
 
