@@ -568,12 +568,13 @@ While ``rst_n`` is low, ``rx_ready``, ``tx_valid``, ``m_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
 ``s_axi_rvalid``, ``mbx_valid`` and the credit outputs are 0, forced by the
 reset asynchronously from the edge at which it falls. While ``cfg_rst_n`` is
-low, ``reg_ack`` is 0 the same way. The logic behind the ports is reset from
-the second edge after the pin falls, and released synchronously within its
-domain, two edges after the pin rises. A port may then take its
-first transfer from the fourth edge after the pin rises. Each reset pin must
-stay low across at least two rising edges of its clock; a shorter pulse may
-release the domain early.
+low, ``reg_ack`` is 0 the same way. The logic behind the ports runs on with
+its ports idle until it is reset from the second edge after the pin falls,
+and that reset clears what it did within its domain in the meantime. It is
+released synchronously within its domain, two edges after the pin rises. A
+port may then take its first transfer from the fourth edge after the pin
+rises. Each reset pin must stay low across at least two rising edges of its
+clock; a shorter pulse may release the domain early.
 
 ``rst_n`` resets every queue, counter and register on ``clk``, including the
 register file. The data link layer and the NoC port are reset with it, so no

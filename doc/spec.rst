@@ -61,7 +61,9 @@ other register, and it must stay low across at least two rising edges.
 Functional registers use the synchronized reset synchronously, because the
 kit's scan flops have no asynchronous reset. Every valid and ready output, the credit outputs and
 ``reg_ack`` are also ANDed with their domain's reset pin, so no port takes a
-transfer on the first edge of a reset.
+transfer on the first edge of a reset. Inside the block every handshake uses
+the ungated valid and ready, so the logic behind the ports runs on for up to
+two edges after the pin falls, with its ports idle, before its reset clears it.
 
 A reset of ``clk``'s domain alone clears every queue, the tracker, the fences,
 the tags, the counters and the registers. The data link layer and the NoC
