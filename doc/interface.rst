@@ -567,7 +567,8 @@ While ``rst_n`` is low, ``rx_ready``, ``tx_valid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_rready``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
 ``s_axi_rvalid``, ``mbx_valid`` and the credit outputs are 0, forced by the
-reset asynchronously from the edge at which it falls. While ``cfg_rst_n`` is
+reset asynchronously from the edge at which it falls, and they stay 0 until
+the domain's synchronized reset has been released. While ``cfg_rst_n`` is
 low, ``reg_ack`` is 0 the same way. The logic behind the ports runs on with
 its ports idle until it is reset from the second edge after the pin falls,
 and that reset clears what it did within its domain in the meantime. It is

@@ -59,9 +59,10 @@ two flops whose second stage is the domain's reset, so the reset is asserted
 and released on the second edge after the pin changes. The pin reaches no
 other register, and it must stay low across at least two rising edges.
 Functional registers use the synchronized reset synchronously, because the
-kit's scan flops have no asynchronous reset. Every valid and ready output, the credit outputs and
-``reg_ack`` are also ANDed with their domain's reset pin, so no port takes a
-transfer on the first edge of a reset. Inside the block every handshake uses
+kit's scan flops have no asynchronous reset. Every valid and ready output,
+the credit outputs and ``reg_ack`` are also ANDed with their domain's reset
+pin and its synchronized reset, so no port takes a transfer from the first
+edge of a reset until the logic behind it has been cleared and released. Inside the block every handshake uses
 the ungated valid and ready, so the logic behind the ports runs on for up to
 two edges after the pin falls, with its ports idle, before its reset clears it.
 

@@ -155,6 +155,14 @@ module pcie_rp_txn #(
     .reset_out_n (cfg_reset_n)
   );
 
+  // A pin pulse of two edges ends before the synchronized reset has cleared
+  // the logic, so the ports stay idle until that reset has risen as well.
+  logic core_ports_enable;
+  logic cfg_ports_enable;
+
+  assign core_ports_enable = rst_n & core_reset_n;
+  assign cfg_ports_enable  = cfg_rst_n & cfg_reset_n;
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -306,7 +314,7 @@ module pcie_rp_txn #(
   rx_port u_rx_port (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
-    .port_reset_n              (rst_n),
+    .port_reset_n              (core_ports_enable),
     .rx_valid                  (rx_valid),
     .rx_ready                  (rx_ready),
     .rx_data                   (rx_data),
@@ -552,7 +560,7 @@ module pcie_rp_txn #(
   axi_write_port u_axi_write_port (
     .clk           (clk),
     .reset_n       (core_reset_n),
-    .port_reset_n  (rst_n),
+    .port_reset_n  (core_ports_enable),
     .aw_valid      (aw_valid),
     .aw_ready      (aw_ready),
     .aw_address    (aw_address),
@@ -616,7 +624,7 @@ module pcie_rp_txn #(
   axi_read_port u_axi_read_port (
     .clk           (clk),
     .reset_n       (core_reset_n),
-    .port_reset_n  (rst_n),
+    .port_reset_n  (core_ports_enable),
     .ar_valid      (ar_valid),
     .ar_ready      (ar_ready),
     .ar_address    (ar_address),
@@ -680,7 +688,7 @@ module pcie_rp_txn #(
   tx_build u_tx_build (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
-    .port_reset_n              (rst_n),
+    .port_reset_n              (core_ports_enable),
     .scan_en                   (scan_en),
     .own_id                    (own_id),
     .ohdr_read_valid           (ohdr_read_valid),
@@ -711,7 +719,7 @@ module pcie_rp_txn #(
   mbx_port u_mbx_port (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
-    .port_reset_n              (rst_n),
+    .port_reset_n              (core_ports_enable),
     .mailbox_write_valid       (mailbox_write_valid),
     .mailbox_write_data        (mailbox_write_data),
     .mailbox_write_stream      (mailbox_write_stream),
@@ -733,7 +741,7 @@ module pcie_rp_txn #(
   mmio u_mmio (
     .clk                       (clk),
     .reset_n                   (core_reset_n),
-    .port_reset_n              (rst_n),
+    .port_reset_n              (core_ports_enable),
     .scan_en                   (scan_en),
     .s_axi_awvalid             (s_axi_awvalid),
     .s_axi_awready             (s_axi_awready),
@@ -798,7 +806,7 @@ module pcie_rp_txn #(
   reg_port u_reg_port (
     .cfg_clk            (cfg_clk),
     .cfg_reset_n        (cfg_reset_n),
-    .port_reset_n       (cfg_rst_n),
+    .port_reset_n       (cfg_ports_enable),
     .reg_req            (reg_req),
     .reg_ack            (reg_ack),
     .reg_write          (reg_write),

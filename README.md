@@ -62,6 +62,18 @@ utilization at 2.5:1 gives a core of 340.20 x 136.08 um and a die of
 135.27 um (die 342.522 x 139.59 um, 47,813 um2), on which the frozen RTL
 starts at 50.6%.
 
+The RTL changes made since the freeze, each with the report that called for
+it, are given in the following table.
+
+| Commit | Change | Reason |
+|---|---|---|
+| d832ff5 | `reset_sync` joins only its second stage to the pin | run 009, `crossings` reset/rst_n: the first stage fed logic besides the second stage |
+| 0c0d1d0 | `mmio`'s request queue carries the body and the read flag; the header is packed as it leaves | run 009, `rtl`: the constant kind bit of the header copies left `skid_data[55]` and `[112]` without a partner, and six write data bits of the outbound header queue differed |
+| 87c3b60 | `tx_build` sets TD at the fill instead of holding it in the context | run 009, `rtl`: `slot_data[23]` of all 16 transmit buffers differed |
+| ec20254, 741ab43 | `tx_build` and `rx_parse` hold lanes 1 to 7 of the previous beat, not lane 0, which is never selected | run 009, `rtl`: `previous_data[3]` and `[20]` had no partner; the same check on the synthesized netlist found `rx_parse`'s lane 0 |
+| 3a110da | `reg_file` tests its word mask by a shift | run 009, `rtl`: synthesis made a ROM of the mask and moved `held_index`'s flop into it (`_208492_`) |
+| 20db2dc | `reset_sync`'s output is its second stage alone; the ports are still forced idle by the pin | run 010, `crossings` reset/rst_n: the pin reached every register that the reset clears |
+
 ## Verification
 
 The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it.
