@@ -7,24 +7,27 @@ and overflow the global-route overflow, each at the last stage reached. The
 area is that of the flow's report at that stage (for runs 005 and 006, after
 the tree and before its repair; for run 007 after its repair, with WNS and
 hold from the tree stage; for run 008 after repair at global route, with the
-DRC count of detailed routing's iteration 0; for run 009 the figures of
+DRC count of detailed routing's iteration 0; for runs 009 and 010 the figures of
 ``signoff run`` on the final database, with extracted parasitics, where the
-DRC count is the router's and the area that of cells and macros). A dash marks a figure that the stage
+DRC count is the router's and the area that of cells and macros; for run 011
+the placement's figures with ideal clocks). A dash marks a figure that the stage
 reached does not give.
 
-===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
-Run   Commit   Stage reached  WNS ps    TNS ns    Hold ps   Overflow DRC   Area um2   Record
-===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
-001   cde0895  synthesis      \-        \-        \-        \-       \-    25,801     First synthesis and the tracker size
-002   cde0895  placement      -54.8     -4.16     \-        \-       \-    28,102     First placement on the sized core
-003   919388f  placement      +15.8     0         \-        \-       \-    25,240     Clock gates and the send stage
-004   96e76e7  placement      +15.8     0         \-        \-       \-    25,240     Same placement as run 003 (layout picture)
-005   b31baa9  global route   -362      -113.8    -82.7     0        \-    26,358     Placement of the corrected RTL, and on
-006   4fdf1b9  clock tree     +0.9      0         -99.0     \-       \-    26,490     The full RTL with the constraint fixes
-007   5ce6f8f  global route   +0.4      0         +10.0     0        \-    26,467     Scan chains by clock branch
-008   3ae9fcd  detailed route +0.2      0         +10.0     0        81,837 27,175     First detailed route of the full block
-009   4165fd7  sign-off       -48.1     -2.46     -9.4      0        62,065 26,994     First GDS and whole sign-off
-===== ======== ============== ========= ========= ========= ======== ===== ========== ====================================
+=== ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
+Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
+=== ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
+001 cde0895 synthesis      \-     \-     \-      \-       \-     25,801   First synthesis and the tracker size
+002 cde0895 placement      -54.8  -4.16  \-      \-       \-     28,102   First placement on the sized core
+003 919388f placement      +15.8  0      \-      \-       \-     25,240   Clock gates and the send stage
+004 96e76e7 placement      +15.8  0      \-      \-       \-     25,240   Same placement as run 003 (layout picture)
+005 b31baa9 global route   -362   -113.8 -82.7   0        \-     26,358   Placement of the corrected RTL, and on
+006 4fdf1b9 clock tree     +0.9   0      -99.0   \-       \-     26,490   The full RTL with the constraint fixes
+007 5ce6f8f global route   +0.4   0      +10.0   0        \-     26,467   Scan chains by clock branch
+008 3ae9fcd detailed route +0.2   0      +10.0   0        81,837 27,175   First detailed route of the full block
+009 4165fd7 sign-off       -48.1  -2.46  -9.4    0        62,065 26,994   First GDS and whole sign-off
+010 d832ff5 sign-off       -39.7  -0.608 +0.6    0        32,828 26,957   make signoff from a clean checkout
+011 b400bea placement      -53.9  \-     -13.7   \-       \-     \-       Synthesis with -nordff
+=== ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 009's database, written
 by ``signoff run signoff/pcie_rp_txn.toml --record`` in the run's checkout.

@@ -11,7 +11,7 @@ only after their earlier writes have completed.
 
 ![Routed block, units in colour](doc/images/routed.png)
 
-The picture shows run 009's final database (`scripts/layout_image.tcl` with
+The picture shows run 010's final database (`scripts/layout_image.tcl` with
 `LAYOUT_ROUTING=1`): registers coloured by unit (receive path green,
 transmit path yellow, ordering units and AXI ports in the east cyan, magenta
 and red, `mmio` and the register file in the north centre, mailbox port
@@ -19,37 +19,39 @@ blue) under the signal wires of M2 to M7 and the grid's straps. The white
 outlines are the 23 macros, in rows along the south and north edges. The
 placed block of run 006 is in `doc/images/placed.png`.
 
-The block is not signed off. Run 009 (commit 4165fd7, with stages up to
-global route kept from run 008, a clean checkout of 3ae9fcd) took it to GDS
-and through the whole `signoff run`, which ended `SIGNOFF FAIL`: setup
--48.1 ps at the slow corner, hold -9.4 ps on one scan input, 62,065 router
-violations and 4,905 deck markers from a detailed route stopped after its
-first iteration, IR drop 6.98% against 3%, and the `rtl`, `structure`,
-`crossings`, `clocks` and `electrical` items that `signoff/pending` lists
-with their figures. The table below gives each target of the specification
-against its measured figure and the run that gave it.
+The block is not signed off. Run 010 (`make signoff NUM_CORES=8` in a clean
+checkout of commit d832ff5 with an empty `build/`) took it to GDS and
+through the whole `signoff run`, which ended `SIGNOFF FAIL`: setup -39.7 ps
+at the slow corner on 40 endpoints, 32,828 router violations and 570 deck
+markers from a detailed route stopped after its first iteration, IR drop
+6.92% against 3%, and the `rtl`, `crossings`, `clocks` and `electrical`
+items that `signoff/pending` lists with their figures. Hold, port skew and
+the scan shift are met. The table below gives each target of the
+specification against its measured figure and the run that gave it. Later
+commits carry fixes for most of these items (see "What is open"); their
+figures come from run 010 until a run measures them.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -48.1 ps at SS, 244 endpoints, TNS -2.46 ns (extracted, dirty route); +111.2 ps at TT, +175.3 ps at FF | run 009, commit 4165fd7 |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 009 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,369 or 3,370 flops; shift setup +3,154 ps at SS; shift simulation passes through all eight chains of the final netlist (6,772 cycles) | run 009, script at a28f2cf |
-| Hold | 10 ps uncertainty, fast corner | +0.2 ps at FF; -9.4 ps at SS and -2.6 ps at TT on `scan_in[3]` alone | run 009 |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 009 |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 009 |
-| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 009 |
-| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 009 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -39.7 ps at SS, 40 endpoints, TNS -0.608 ns (extracted, unfinished route); +120.3 ps at TT, +165.1 ps at FF | run 010, commit d832ff5 |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 010 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,366 or 3,367 flops, each ending on a `clk` flop; shift setup +4,870 ps at SS; the shift simulation passes through all eight chains of the final netlist (6,766 cycles) | run 010 |
+| Hold | 10 ps uncertainty, every corner | met: +18.6 ps at SS, +11.9 ps at TT, +0.6 ps at FF | run 010 |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 010 |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 010 |
+| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 010 |
+| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 010 |
 | Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 120,597 after synthesis (size check passed), 136,288 placed | run 009 |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze, run 009 |
-| Utilization | | 59.4% of the core after routing (clock report) | run 009 |
-| SLVT share | at most 35% of cells | 6.4% of 136,288 cells (`scripts/slvt_share.py`) | run 009 |
-| Static IR drop | 3% per rail | VDD 6.98%, VSS 5.52% (estimate: typical-only register-file views) | run 009 |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 009 |
-| DRC and LVS | no class beyond a stock block's | 4,905 deck markers in 25 rules on 98 of 490 windows; 2,658 shorts | run 009 |
-| Clock | skew at port registers | 51.6 ps at 5 of 2,670 port registers (limit 50); slew 137.6 ps at TT (limit 60) | run 009 |
+| Cells | about 50,000 (estimate) | 111,120 without buffers and ties (size check passed), 135,744 placed | run 010 |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze |
+| Utilization | | 59.3% of the core after routing (clock report) | run 010 |
+| SLVT share | at most 35% of cells | 9.0% of 135,744 cells (`scripts/slvt_share.py`) | run 010 |
+| Static IR drop | 3% per rail | VDD 6.92%, VSS 5.53% (estimate: typical-only register-file views) | run 010 |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 010 |
+| DRC and LVS | no class beyond a stock block's | 570 deck markers in 14 rules on 98 of 490 windows; 2,851 shorts | run 010 |
+| Clock | skew at port registers, slew | port skew 38.7 ps at SS (limit 50); slew 135.3 ps at TT on 62 of 26,932 pins (limit 60) | run 010 |
 
 ## RTL freeze
 
@@ -73,40 +75,51 @@ it, are given in the following table.
 | ec20254, 741ab43 | `tx_build` and `rx_parse` hold lanes 1 to 7 of the previous beat, not lane 0, which is never selected | run 009, `rtl`: `previous_data[3]` and `[20]` had no partner; the same check on the synthesized netlist found `rx_parse`'s lane 0 |
 | 3a110da | `reg_file` tests its word mask by a shift | run 009, `rtl`: synthesis made a ROM of the mask and moved `held_index`'s flop into it (`_208492_`) |
 | 20db2dc | `reset_sync`'s output is its second stage alone; the ports are still forced idle by the pin | run 010, `crossings` reset/rst_n: the pin reached every register that the reset clears |
+| d748439 | the AXI manager ports take their handshakes from the ungated valid and ready | `crossings` reset/rst_n on the synthesized netlist of 8ed2a7e: `rst_n` reached `u_axi_read_port.address_skid_valid` and 945 more registers through the gated outputs |
+| 4849811 | each port is enabled by its pin and the domain's synchronized reset together | a pin pulse of two edges ended before the logic was cleared, so an AXI handshake could pass at the third edge |
 
 ## Verification
 
-The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it.
+The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it,
+and gatesim's 24 runs on the synthesized and the final netlist (run 010).
 The mutation check passes with four survivors, and coverage reaches 99.9% of
-the RTL's lines and 99.0% of its branches (commit 938bc33). The four-state
-simulation finds no control output unknown after reset.
+the RTL's lines and 99.0% of its branches. The four-state simulation finds no
+control output unknown after reset. Outside a full run, the bench passes at
+commit 4849811, coverage at f5a13b4 and mutants at b400bea.
 
 ## What is open
 
-Every failing item of run 009 stands in `signoff/pending` with its figure,
-and run 009's record gives the causes found so far.
+Every failing item of run 010 stands in `signoff/pending` with its figure,
+and run 010's record gives the causes found so far. Commits after d832ff5
+address most of them, and run 012 (commit 8ed2a7e) is the first to measure
+them on a final database.
 
-- Detailed routing does not converge within a working day on 8 threads:
-  iteration 0 alone takes 55 minutes and 45 GB of the machine's 47 (run
-  008), so run 009 stops after it. The trunk rule of double width and
-  spacing (753 nets) is in every Rect Only marker that the router lists
-  and breaks the kit's `W.3` width rules by construction; it must become a
-  spacing-only rule.
-- Setup at SS (-48.1 ps) lies on bus B12 from `u_cdata_q` to `tx_build`;
-  hold (-9.4 ps) on `scan_in[3]`, which has no port buffer.
-- Static IR drop (6.98% and 5.52% against 3%) is worst at the register
-  files, which draw three quarters of the power.
-- `rtl`: 24 registers and 6 macro inputs differ from the RTL; `crossings`:
-  the reset synchronizer's first stage drives logic besides its second
-  stage, and chain 3 ends on a `cfg_clk` register. None of these has been
-  traced yet. The `structure` items of run 009 (38 constant outputs and 16
-  unread inputs, fixed fields and unused flags of the AXI4 and register
-  ports) are now listed with their reasons, and the check passes on run
-  009's database.
-- The ECO stage for the last violations waits for a converged route.
-- The cell count is 2.4 times the specification's estimate of 50,000
+- Detailed routing stops after iteration 0 (62 minutes and 45 GB of the
+  machine's 47 on 8 threads), so the route is unfinished: 32,828 router
+  violations, 6,136 shorts, 570 deck markers and 2,851 LVS shorts. The
+  spacing-only trunk rule removed every Rect Only and `W.3` marker. Routing
+  to convergence needs more iterations within the machine's memory.
+- Setup at SS (-39.7 ps on 40 endpoints) lies in `rx_parse`, from the first
+  stage's data to `hold_body`; it was +0.3 ps at global route. The ECO stage
+  for the last violations waits for a converged route.
+- Static IR drop (6.92% and 5.53% against 3%) is worst at the register
+  files. The grid now has its own M5 straps over them and M7 and M8 at half
+  the pitch; on run 009's database rebuilt with that grid, the drop read
+  1.94% and 1.73% (OpenROAD's analysis with the sign-off's resistances and
+  instance powers, not `signoff run`).
+- `rtl` (24 registers and 6 macro inputs) and `crossings` reset/rst_n: the
+  RTL changes in the table above remove the causes. The `rtl` check on the
+  synthesized netlist of 741ab43 (then with `-nordff`) proved every paired
+  register and left none without a partner, and was not run again after
+  3a110da; the crossings check on the synthesized netlist of 4849811 passes
+  reset/rst_n. Neither has been run on a final database since.
+- Clock slew (135.3 ps at TT on 62 pins of `tx_build`'s gated branches) is
+  not traced; signal slew (135 pins over 320 ps) gets a repair margin of 20%
+  from 8ed2a7e, and each macro its own leaf buffer from 0b022f6.
+- The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Four mutants survive the bench (listed in the datasheet's section 10).
+- Four mutants survive the bench (listed in the datasheet's section 10), and
+  the bench injects no double-bit error into the outbound header queue.
 
 ## Use
 
