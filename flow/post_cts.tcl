@@ -118,6 +118,59 @@ foreach inst [$block getInsts] {
 puts "post_cts: $macro_clock_count macro clock pins on [llength $leaves] free leaf nets"
 
 # -----------------------------------------------------------------------------
+# Flops left on trunks
+# -----------------------------------------------------------------------------
+
+# The tree builder can leave a flop on a net that drives a row of leaf
+# buffers, far from its driver. Such a flop moves to the nearest leaf below
+# that net (run 010: 135.3 ps of clock slew at TT on u_tx_build.g_buffer[5]
+# slot_data[218], the only flop on a net with 11 BUFx12 loads).
+set moved_flops 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set children {}
+  set flops    {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend children [[$load findITerm Y] getNet]
+    } elseif {[string match SDFH* $master]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $children] < 3 || [llength $flops] == 0} {
+    continue
+  }
+  foreach flop_clock $flops {
+    lassign [$flop_clock getAvgXY] found flop_x flop_y
+    set best ""
+    set best_distance 0
+    foreach child $children {
+      foreach iterm [$child getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $child
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    $flop_clock disconnect
+    $flop_clock connect $best
+    incr moved_flops
+  }
+}
+puts "post_cts: $moved_flops flops moved from trunk nets to leaves"
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
