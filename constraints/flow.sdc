@@ -30,3 +30,10 @@ source constraints/crossings.sdc
 # and its hold stays on the launch edge so shift paths still get hold repair.
 set_multicycle_path -setup 10 -from [must_ports scan_en]
 set_multicycle_path -hold 9   -from [must_ports scan_en]
+
+# The crossings bound from clk to cfg_clk would otherwise hold scan_en to one
+# core cycle at the cfg_clk registers (run 012: -13.1 ps on
+# u_reg_port.access_request/SE at global route). scan_en is timed against
+# cfg_clk over the same shift period as against clk.
+set_max_delay -ignore_clock_latency [expr {10 * $clk_period}] \
+  -from [must_ports scan_en] -to [must_clocks cfg_clk]
