@@ -120,7 +120,7 @@ interface specification.
      - high
      - A double-bit error in a header word that holds address bits: the clean control copy lets the write issue with a damaged address.
      - The clean control copy is used only to keep order and drain data. Any entry with an uncorrectable header word is dropped and flagged.
-     - Bench run ``sram``: double-bit error in word 2 of a non-posted and of an inbound completion header; the outbound header queue is not injected (open)
+     - Bench run ``sram``: double-bit error in word 2 of a non-posted and of an inbound completion header, and in each word of an outbound header entry
    * - DR-18
      - high
      - A read fails ECRC after a header bit flip that changed its tag. The UR completion ends the requester's good read of that tag.

@@ -398,9 +398,18 @@ Run                                        Checks                               
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
 ``+test=mmio``                             Bursts of 1, 2 and 8 beats, completion outcomes, timeouts and tag reuse        DR-8, DR-16
+``+test=mmio_lanes``                       Narrow and unaligned MMIO read bursts, byte lanes outside the beat read 0      \-
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
 ========================================== ============================================================================== ===============================
+
+In ``sram``, a double-bit error in one word of an outbound header entry is
+aimed at a completion, an MMIO write and an MMIO read, in each of the three
+words for a completion. The run checks that only that TLP is missing from the
+transmit stream, that the next completion carries its own data, that the
+drained beats free their completion data space, that the lost read ends by its
+timeout with its tag kept out of use, and that ``STATUS`` reads ``HDR_DROP``
+alone with ``ECC_UNCORR`` at 1.
 
 An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on

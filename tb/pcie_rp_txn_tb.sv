@@ -1335,6 +1335,125 @@ module pcie_rp_txn_tb;
       expect_hits($sformatf("%s, every word double bit", queues[i]));
       check_ecc(0, last_hits, 32'h0, 32'h1, 1);
     end
+
+    // DR-17: one outbound header word bad, the TLP is not sent
+    for (int word = 0; word < 3; word++) outbound_completion_drop(word);
+    outbound_write_drop(1);
+    outbound_read_drop(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Outbound header errors
+  // ---------------------------------------------------------------------------
+
+  // Transmit is held so that the later entries pass through the macros. Entry
+  // k since reset sits at address k, so the error is aimed at one entry.
+  localparam bit [63:0] DOUBLE_FLIP = 64'h0000_0400_0000_0010;
+
+  // Completion dropped: its data beats are drained, and the next completion
+  // carries its own data.
+  task automatic outbound_completion_drop(int word);
+    localparam int READS = 12;
+    localparam int BAD   = 9;
+    int start_count;
+    int issued_count;
+    int waited;
+    fresh_start();
+    tx_ready_percent = 0;
+    start_count = cpls_done;
+    for (int k = 0; k < READS; k++) void'(send_read(64'h0000_0001_6100_0000 + 256 * k, 32, 8'(k)));
+    exp_cpls[BAD].may_drop = 1;
+    sram_fault_pkg::arm($sformatf("u_ohdr_q.g_bank[%0d]", word), BAD, DOUBLE_FLIP, 1);
+    wait_cycles(400);
+    tx_ready_percent = 100;
+    drain($sformatf("outbound completion, header word %0d bad", word));
+    wait_cycles(300);
+    expect_hits($sformatf("outbound completion header word %0d, double bit", word));
+    if (cpls_done - start_count != READS - 1) begin
+      fail($sformatf("%0d of %0d completions sent with one outbound header uncorrectable", cpls_done - start_count, READS));
+    end
+    check_ecc(0, 1, 32'h2, 32'h7, 1);
+
+    // sixteen 256-byte reads need the whole completion data queue
+    tx_ready_percent = 0;
+    issued_count = reads_issued;
+    for (int k = 0; k < 16; k++) void'(send_read(64'h0000_0001_6200_0000 + 256 * k, 64, 8'(16 + k)));
+    waited = 0;
+    while (reads_issued - issued_count < 16) begin
+      @(posedge clk);
+      if (++waited > 1500) begin
+        fail($sformatf("%0d of 16 reads issued after a completion was dropped: its data beats were not freed",
+                       reads_issued - issued_count));
+      end
+    end
+    tx_ready_percent = 100;
+    drain($sformatf("reads after the outbound completion with header word %0d bad", word));
+    check_ecc(0, 0, 32'h0, 32'h7, 1);
+  endtask
+
+  // MMIO write dropped: the burst is still answered OKAY
+  task automatic outbound_write_drop(int word);
+    localparam int WRITES = 32;
+    localparam int BAD    = 28;
+    int start_count;
+    fresh_start();
+    tx_ready_percent = 0;
+    grant_p_pending  = WRITES;
+    start_count = mmio_tlps_done;
+    for (int k = 0; k < WRITES; k++) mmio_write(4'(k), 64'h0000_0000_C000_0200 + 64 * k, 1);
+    exp_mmio_writes[BAD].may_drop = 1;
+    sram_fault_pkg::arm($sformatf("u_ohdr_q.g_bank[%0d]", word), BAD, DOUBLE_FLIP, 1);
+    wait_cycles(400);
+    tx_ready_percent = 100;
+    drain($sformatf("outbound MMIO write, header word %0d bad", word));
+    wait_cycles(300);
+    expect_hits($sformatf("outbound MMIO write header word %0d, double bit", word));
+    if (mmio_tlps_done - start_count != WRITES - 1) begin
+      fail($sformatf("%0d of %0d MMIO writes sent with one outbound header uncorrectable", mmio_tlps_done - start_count, WRITES));
+    end
+    check_ecc(0, 1, 32'h2, 32'h7, 1);
+  endtask
+
+  // MMIO read dropped: it ends by its timeout, and its tag stays out of use
+  task automatic outbound_read_drop(int word);
+    localparam int READS = 8;
+    localparam int BAD   = 5;
+    MmioRead reads[$];
+    MmioRead lost;
+    fresh_start();
+    register_write(REG_CPL_TIMEOUT, 600);
+    tx_ready_percent = 0;
+
+    // completions first, so the reads queue behind them
+    for (int k = 0; k < 8; k++) void'(send_read(64'h0000_0001_6300_0000 + 256 * k, 32, 8'(k)));
+    wait_cycles(300);
+    for (int k = 0; k < READS; k++) begin
+      MmioRead beat[$];
+      mmio_read(4'(k), 64'h0000_0000_C000_3000 + 64 * k, 1, 3, 1, EP_NORMAL, beat);
+      reads.push_back(beat[0]);
+    end
+    lost = reads[BAD];
+    lost.policy   = EP_DROP;
+    lost.may_drop = 1;
+    lost.slverr   = 1;
+    sram_fault_pkg::arm($sformatf("u_ohdr_q.g_bank[%0d]", word), 8 + BAD, DOUBLE_FLIP, 1);
+    wait_cycles(300);
+
+    // The entry is queued by now, so its timeout is measured from here.
+    lost.tlp_cycle   = cycle;
+    tx_ready_percent = 100;
+    drain($sformatf("outbound MMIO read, header word %0d bad", word), 3000);
+    expect_hits($sformatf("outbound MMIO read header word %0d, double bit", word));
+    if (lost.tag >= 0) fail($sformatf("MMIO read at 0x%0h sent as tag %0d with its outbound header uncorrectable", lost.address, lost.tag));
+    register_expect(REG_CPL_TIMEOUTS, 1);
+    register_write(REG_CPL_TIMEOUTS, 0);
+    check_ecc(0, 1, 32'h2, 32'h7, 1);
+
+    // timed-out tag held out of use
+    lost.tag = BAD;
+    tag_owner[BAD] = lost;
+    for (int k = 0; k < READS; k++) mmio_read_simple(4'(k), 64'h0000_0000_C000_3800 + 64 * k, 1);
+    drain($sformatf("MMIO reads after the dropped read, header word %0d bad", word));
   endtask
 
   // ---------------------------------------------------------------------------

@@ -330,6 +330,7 @@ package pcie_tb_pkg;
     longint    tlp_cycle;
     longint    address_cycle;
     bit        answered;
+    bit        may_drop;
   endclass
 
   class MmioWrite;
@@ -338,6 +339,7 @@ package pcie_tb_pkg;
     bit [3:0]  first_be;
     bit [3:0]  last_be;
     bit [63:0] data;
+    bit        may_drop;
   endclass
 
   class HostWrite;
@@ -748,6 +750,20 @@ package pcie_tb_pkg;
       return count;
     endfunction
 
+    static function int live_mmio_writes();
+      int count;
+      count = 0;
+      foreach (exp_mmio_writes[i]) if (!exp_mmio_writes[i].may_drop) count++;
+      return count;
+    endfunction
+
+    static function int live_mmio_reads();
+      int count;
+      count = 0;
+      foreach (exp_mmio_reads[i]) if (!exp_mmio_reads[i].may_drop) count++;
+      return count;
+    endfunction
+
     static function int host_open();
       int count;
       count = host_aw_queue.size() + host_w_queue.size() + host_ar_queue.size() + host_busy;
@@ -758,7 +774,7 @@ package pcie_tb_pkg;
     static function string pending_text();
       return $sformatf("rx queue %0d, writes %0d, reads %0d, completions %0d, messages %0d, MMIO writes %0d, MMIO reads %0d, host %0d",
                        rx_queue.size() + link_busy, live_writes(), live_reads(), live_completions(),
-                       live_messages(), exp_mmio_writes.size(), exp_mmio_reads.size(), host_open());
+                       live_messages(), live_mmio_writes(), live_mmio_reads(), host_open());
     endfunction
 
     static function int live_reads();
@@ -770,7 +786,7 @@ package pcie_tb_pkg;
 
     static function bit drained();
       return link_idle() && live_writes() == 0 && live_reads() == 0 && live_completions() == 0 &&
-             live_messages() == 0 && exp_mmio_writes.size() == 0 && exp_mmio_reads.size() == 0 && host_open() == 0;
+             live_messages() == 0 && live_mmio_writes() == 0 && live_mmio_reads() == 0 && host_open() == 0;
     endfunction
 
   endclass
@@ -1205,6 +1221,9 @@ package pcie_tb_pkg;
       string tag;
       tx_p_used++;
       if (tx_p_used > tx_p_granted) fail($sformatf("MMIO MWr sent with no posted transmit credit (%0d granted)", tx_p_granted));
+      while (exp_mmio_writes.size() > 0 && exp_mmio_writes[0].may_drop && exp_mmio_writes[0].address != t.address) begin
+        void'(exp_mmio_writes.pop_front());
+      end
       if (exp_mmio_writes.size() == 0) begin
         fail($sformatf("unexpected MMIO MWr at 0x%0h", t.address));
         return;
@@ -1237,6 +1256,9 @@ package pcie_tb_pkg;
       string tag;
       tx_np_used++;
       if (tx_np_used > tx_np_granted) fail($sformatf("MMIO MRd sent with no non-posted transmit credit (%0d granted)", tx_np_granted));
+      while (exp_mmio_reads.size() > 0 && exp_mmio_reads[0].may_drop && exp_mmio_reads[0].address != t.address) begin
+        void'(exp_mmio_reads.pop_front());
+      end
       if (exp_mmio_reads.size() == 0) begin
         fail($sformatf("unexpected MMIO MRd at 0x%0h tag %0d", t.address, t.tag));
         return null;
