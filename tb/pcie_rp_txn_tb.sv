@@ -1550,6 +1550,7 @@ module pcie_rp_txn_tb;
 
     mailbox_stream_cases();
     stream_record_sweep();
+    stream_record_each();
     fence_lap_cases();
     read_offset_cases();
     check_memory();
@@ -1690,6 +1691,28 @@ module pcie_rp_txn_tb;
     end
     b_latency_min = 80;
     b_latency_max = 160;
+  endtask
+
+  // A write on each stream in turn, with nothing else outstanding since the
+  // table write, must hold the message of its own stream.
+  task automatic stream_record_each();
+    localparam bit [15:0] REQ_D = 16'h0400;
+    for (int s = 1; s < 16; s++) begin
+      RxItem item;
+      ExpMsg message;
+      write_stream(s, REQ_D, 0);
+      b_hold = 1;
+      void'(send_write(64'h0000_0001_65A0_0000 + 64 * s, 1, REQ_D));
+      wait_until_issued(last_write(), $sformatf("stream %0d record", s));
+      item    = send_message(REQ_D);
+      message = message_of(item);
+      wait_until_sent(item);
+      wait_cycles(60);
+      if (message.offered) fail($sformatf("stream %0d message left before the B of its write", s));
+      b_hold = 0;
+      drain($sformatf("stream %0d record", s));
+      write_stream(s, REQ_D, 0, 0);
+    end
   endtask
 
   task automatic fence_lap_cases();
