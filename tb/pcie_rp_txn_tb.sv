@@ -1340,6 +1340,7 @@ module pcie_rp_txn_tb;
     for (int word = 0; word < 3; word++) outbound_completion_drop(word);
     outbound_write_drop(1);
     outbound_read_drop(2);
+    outbound_fatal();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1454,6 +1455,31 @@ module pcie_rp_txn_tb;
     tag_owner[BAD] = lost;
     for (int k = 0; k < READS; k++) mmio_read_simple(4'(k), 64'h0000_0000_C000_3800 + 64 * k, 1);
     drain($sformatf("MMIO reads after the dropped read, header word %0d bad", word));
+  endtask
+
+  // Both control copies bad: the outbound queue stops until rst_n
+  task automatic outbound_fatal();
+    localparam int READS = 12;
+    localparam int BAD   = 9;
+    int start_count;
+    fresh_start();
+    tx_ready_percent = 0;
+    start_count = cpls_done;
+    for (int k = 0; k < READS; k++) void'(send_read(64'h0000_0001_6400_0000 + 256 * k, 32, 8'(k)));
+    for (int k = BAD; k < READS; k++) exp_cpls[k].may_drop = 1;
+    sram_fault_pkg::arm("u_ohdr_q.g_bank[", BAD, DOUBLE_FLIP, pcie_rp_pkg::HEADER_WORDS);
+    wait_cycles(400);
+    tx_ready_percent = 100;
+    drain("outbound header, every word bad");
+    wait_cycles(600);
+    expect_hits("outbound header, every word double bit");
+    if (cpls_done - start_count != BAD) begin
+      fail($sformatf("%0d of %0d completions sent, expected the %0d before the entry with both control copies bad",
+                     cpls_done - start_count, READS, BAD));
+    end
+    check_ecc(0, last_hits, 32'h1, 32'h1, 1);
+    core_reset();
+    register_expect(REG_STATUS, 0);
   endtask
 
   // ---------------------------------------------------------------------------
