@@ -398,18 +398,44 @@ Run                                        Checks                               
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
 ``+test=mmio``                             Bursts of 1, 2 and 8 beats, completion outcomes, timeouts and tag reuse        DR-8, DR-16
+``+test=mmio_lanes``                       Narrow and unaligned MMIO read bursts, byte lanes outside the beat read 0      \-
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
 ========================================== ============================================================================== ===============================
+
+In ``sram``, a double-bit error in one word of an outbound header entry is
+aimed at a completion, an MMIO write and an MMIO read, in each of the three
+words for a completion. The run checks that only that TLP is missing from the
+transmit stream, that the next completion carries its own data, that the
+drained beats free their completion data space, that the lost read ends by its
+timeout with its tag kept out of use, and that ``STATUS`` reads ``HDR_DROP``
+alone with ``ECC_UNCORR`` at 1.
+
+The ``sram`` run ends with every word of one outbound completion entry bad,
+for which section 4.3 requires the outbound queue to stop and ``STATUS.FATAL``
+to be set until ``rst_n``. This case fails on the present RTL and stays in the
+run as a known miss: ``tx_build`` drops only that entry, sends the two
+completions behind it, and sets ``HDR_DROP`` without ``FATAL``, because only
+``order_point`` drives ``FATAL``.
 
 An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on
 the RTL as Yosys reads it, with mutations drawn from the RTL.
 
-The mutation check of the sign-off tool passes, with four survivors for which
-no test at the ports has been found: a lost reset of ``tx_build``'s freed-space
-pulse, an inverted stream compare in the tracker's per-stream records, an
-inverted first-beat flag of ``mmio``'s read requests and a stuck compare in
-``cpl_build``'s context bypass. They stay listed until a test catches them or
-a proof shows that they change no output.
+The mutation check of the sign-off tool passes with the four survivors of
+the following table. Three of them change no output under the rules of the
+interface specification; the fourth is answered by a case of ``ordering``
+that holds a window message behind a write on each stream from 1 to 15 in
+turn, with nothing else outstanding since the stream-table write.
 
+============================================================ ===========================================================================
+Survivor                                                     Why no sequence at the ports shows it
+============================================================ ===========================================================================
+Lost reset of ``tx_build``'s freed-space pulses              The pulse taken on the first reset edge is cleared in its station on the second, so only a reset shorter than two edges shows it
+Inverted stream compare in the tracker's per-stream records  Shown by the ``ordering`` case above: a message leaves before the write response of its own stream
+Inverted turn flag of ``mmio``'s request arbitration         MMIO writes then always pass waiting reads, and the order between the AW and AR channels is free
+Stuck compare in ``cpl_build``'s context bypass              An idle completion context reaches the head one cycle later, and no read latency is specified
+============================================================ ===========================================================================
+
+They stay listed until a check shows a test catching them or a proof shows
+that they change no output.
