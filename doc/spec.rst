@@ -411,12 +411,9 @@ drained beats free their completion data space, that the lost read ends by its
 timeout with its tag kept out of use, and that ``STATUS`` reads ``HDR_DROP``
 alone with ``ECC_UNCORR`` at 1.
 
-The ``sram`` run ends with every word of one outbound completion entry bad,
-for which section 4.3 requires the outbound queue to stop and ``STATUS.FATAL``
-to be set until ``rst_n``. This case fails on the present RTL and stays in the
-run as a known miss: ``tx_build`` drops only that entry, sends the two
-completions behind it, and sets ``HDR_DROP`` without ``FATAL``, because only
-``order_point`` drives ``FATAL``.
+The ``sram`` run ends with every word of one outbound completion entry bad.
+As section 4.3 requires, the outbound queue stops at that entry, the
+completions ahead of it are sent, and ``STATUS.FATAL`` is set until ``rst_n``.
 
 An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on

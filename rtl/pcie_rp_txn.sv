@@ -214,6 +214,7 @@ module pcie_rp_txn #(
   logic ohdr_request_freed;
   logic tx_header_drop;
   logic tx_data_uncorrectable;
+  logic tx_fatal;
 
   logic       mailbox_posted_return;
   logic       mailbox_data_uncorrectable;
@@ -704,6 +705,7 @@ module pcie_rp_txn #(
     .ohdr_request_freed        (ohdr_request_freed),
     .status_header_drop        (tx_header_drop),
     .status_data_uncorrectable (tx_data_uncorrectable),
+    .status_fatal              (tx_fatal),
     .tx_valid                  (tx_valid),
     .tx_ready                  (tx_ready),
     .tx_data                   (tx_data),
@@ -850,7 +852,7 @@ module pcie_rp_txn #(
     .count_axi_error           (event_axi_error),
     .ecc_corrected_events      (event_ecc_corrected),
     .ecc_uncorrectable_events  (event_ecc_uncorrectable),
-    .status_fatal              (order_fatal),
+    .status_fatal              (order_fatal | tx_fatal),
     .status_header_drop        (event_header_drop),
     .status_data_uncorrectable (event_data_uncorrectable)
   );

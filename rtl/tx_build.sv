@@ -30,6 +30,7 @@ module tx_build
   output logic                    ohdr_request_freed,
   output logic                    status_header_drop,
   output logic                    status_data_uncorrectable,
+  output logic                    status_fatal,
 
   // transmit stream pins
   output logic                    tx_valid,
@@ -60,11 +61,16 @@ module tx_build
   completion_beat_t   data_beat;
   // verilator lint_on UNUSEDSIGNAL
   logic               header_bad;
+  logic               header_fatal;
+  logic               stopped;
 
   assign control    = header_control(ohdr_read_data, ohdr_read_uncorrectable[0]);
   assign completion = header_body(ohdr_read_data);
   assign request    = header_body(ohdr_read_data);
   assign header_bad = ohdr_read_uncorrectable != 3'b000;
+
+  // both control copies bad: the entry is not taken and the queue stops
+  assign header_fatal = ohdr_read_uncorrectable[0] && ohdr_read_uncorrectable[1];
 
   function automatic logic [31:0] dword_of(logic [7:0] byte0, logic [7:0] byte1, logic [7:0] byte2,
                                            logic [7:0] byte3);
@@ -229,7 +235,7 @@ module tx_build
     end
   end
 
-  assign take_header      = ohdr_read_valid && (!context_valid || finishing);
+  assign take_header      = ohdr_read_valid && !header_fatal && !stopped && (!context_valid || finishing);
   assign ohdr_read_ready  = take_header;
   assign cdata_read_ready = pop_data;
 
@@ -525,7 +531,11 @@ module tx_build
       ohdr_request_freed        <= 1'b0;
       status_header_drop        <= 1'b0;
       status_data_uncorrectable <= 1'b0;
+      stopped                   <= 1'b0;
     end else begin
+      if (ohdr_read_valid && header_fatal && (!context_valid || finishing)) begin
+        stopped <= 1'b1;
+      end
       cdata_beat_freed          <= pop_data;
       ohdr_completion_freed     <= take_header && (control.kind == OH_CPLD || control.kind == OH_CPL);
       ohdr_request_freed        <= take_header && (control.kind == OH_MWR || control.kind == OH_MRD);
@@ -533,5 +543,7 @@ module tx_build
       status_data_uncorrectable <= pop_data && cdata_read_uncorrectable != 5'd0;
     end
   end
+
+  assign status_fatal = stopped;
 
 endmodule
