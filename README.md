@@ -77,6 +77,7 @@ it, are given in the following table.
 | 20db2dc | `reset_sync`'s output is its second stage alone; the ports are still forced idle by the pin | run 010, `crossings` reset/rst_n: the pin reached every register that the reset clears |
 | d748439 | the AXI manager ports take their handshakes from the ungated valid and ready | `crossings` reset/rst_n on the synthesized netlist of 8ed2a7e: `rst_n` reached `u_axi_read_port.address_skid_valid` and 945 more registers through the gated outputs |
 | 4849811 | each port is enabled by its pin and the domain's synchronized reset together | a pin pulse of two edges ended before the logic was cleared, so an AXI handshake could pass at the third edge |
+| 6fa3f1b | `tx_build` stops the outbound queue and sets `STATUS.FATAL` on an entry with both control copies bad | bench run `sram`, new case: the entry was dropped, the completions behind it sent and only `HDR_DROP` set, against the datasheet's section 4.3 |
 
 ## Verification
 
@@ -84,8 +85,10 @@ The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it,
 and gatesim's 24 runs on the synthesized and the final netlist (run 010).
 The mutation check passes with four survivors, and coverage reaches 99.9% of
 the RTL's lines and 99.0% of its branches. The four-state simulation finds no
-control output unknown after reset. Outside a full run, the bench passes at
-commit 4849811, coverage at f5a13b4 and mutants at b400bea.
+control output unknown after reset. The `sram` run injects single and
+double-bit errors into every queue, the outbound header queue included, and
+the case of an outbound entry with every word bad. Outside a full run, the
+bench passes at commit 6fa3f1b.
 
 ## What is open
 
@@ -118,8 +121,9 @@ them on a final database.
   from 8ed2a7e, and each macro its own leaf buffer from 0b022f6.
 - The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Four mutants survive the bench (listed in the datasheet's section 10), and
-  the bench injects no double-bit error into the outbound header queue.
+- Four mutants survived the bench in run 010 (the datasheet's section 10
+  gives the reason for each); a case of `ordering` added after it answers
+  one of them.
 
 ## Use
 
