@@ -419,17 +419,17 @@ An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on
 the RTL as Yosys reads it, with mutations drawn from the RTL.
 
-The mutation check of the sign-off tool passes with the four survivors of
-the following table. Three of them change no output under the rules of the
-interface specification; the fourth is answered by a case of ``ordering``
-that holds a window message behind a write on each stream from 1 to 15 in
-turn, with nothing else outstanding since the stream-table write.
+The mutation check of the sign-off tool passes with the three survivors of
+the following table, for which no check follows from the interface
+specification. An inverted stream compare in the tracker's
+per-stream records also survived until ``ordering`` gained a case that holds a
+window message behind a write on each stream from 1 to 15 in turn, with
+nothing else outstanding since the stream-table write; that case kills it.
 
 ============================================================ ===========================================================================
 Survivor                                                     Why no sequence at the ports shows it
 ============================================================ ===========================================================================
 Lost reset of ``tx_build``'s freed-space pulses              The pulse taken on the first reset edge is cleared in its station on the second, so only a reset shorter than two edges shows it
-Inverted stream compare in the tracker's per-stream records  Shown by the ``ordering`` case above: a message leaves before the write response of its own stream
 Inverted turn flag of ``mmio``'s request arbitration         MMIO writes then always pass waiting reads, and the order between the AW and AR channels is free
 Stuck compare in ``cpl_build``'s context bypass              An idle completion context reaches the head one cycle later, and no read latency is specified
 ============================================================ ===========================================================================

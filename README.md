@@ -121,9 +121,9 @@ them on a final database.
   from 8ed2a7e, and each macro its own leaf buffer from 0b022f6.
 - The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Four mutants survived the bench in run 010 (the datasheet's section 10
-  gives the reason for each); a case of `ordering` added after it answers
-  one of them.
+- Three mutants survive the bench (mutants check at 6fa3f1b; run 010 had
+  four, and a new case of `ordering` kills the fourth). The datasheet's
+  section 10 gives the reason for each.
 
 ## Use
 
