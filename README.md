@@ -83,7 +83,8 @@ it, are given in the following table.
 
 The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it,
 and gatesim's 24 runs on the synthesized and the final netlist (run 010).
-The mutation check passes with four survivors, and coverage reaches 99.9% of
+The mutation check passes with three survivors (at 6fa3f1b; four in run
+010), and coverage reaches 99.9% of
 the RTL's lines and 99.0% of its branches. The four-state simulation finds no
 control output unknown after reset. The `sram` run injects single and
 double-bit errors into every queue, the outbound header queue included, and
@@ -94,8 +95,10 @@ bench passes at commit 6fa3f1b.
 
 Every failing item of run 010 stands in `signoff/pending` with its figure,
 and run 010's record gives the causes found so far. Commits after d832ff5
-address most of them, and run 012 (commit 8ed2a7e) is the first to measure
-them on a final database.
+address most of them. Run 012 (commit 8ed2a7e), the first whole run with
+some of them, was cut off during `signoff run` with its machine, and its
+record gives the figures read before the stop: the next whole run measures
+them.
 
 - Detailed routing stops after iteration 0 (62 minutes and 45 GB of the
   machine's 47 on 8 threads), so the route is unfinished: 32,828 router
