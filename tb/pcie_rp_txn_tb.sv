@@ -352,6 +352,11 @@ module pcie_rp_txn_tb;
     clear_expectations();
     clear_register_model();
     wait_cycles(8);
+    // Each reset pin stays low across at least two rising edges of its clock
+    // (interface specification, section 7): two more cfg_clk edges, whatever the
+    // phase of cfg_clk, and the release away from an edge.
+    repeat (2) @(posedge cfg_clk);
+    #(cfg_period_ns * 0.4);
     cfg_rst_n = 1;
     #(period_ns * 0.3);
     rst_n    = 1;
