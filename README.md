@@ -11,7 +11,7 @@ only after their earlier writes have completed.
 
 ![Routed block, units in colour](doc/images/routed.png)
 
-The picture shows run 010's final database (`scripts/layout_image.tcl` with
+The picture shows run 013's final database (`scripts/layout_image.tcl` with
 `LAYOUT_ROUTING=1`): registers coloured by unit (receive path green,
 transmit path yellow, ordering units and AXI ports in the east cyan, magenta
 and red, `mmio` and the register file in the north centre, mailbox port
@@ -19,39 +19,40 @@ blue) under the signal wires of M2 to M7 and the grid's straps. The white
 outlines are the 23 macros, in rows along the south and north edges. The
 placed block of run 006 is in `doc/images/placed.png`.
 
-The block is not signed off. Run 010 (`make signoff NUM_CORES=8` in a clean
-checkout of commit d832ff5 with an empty `build/`) took it to GDS and
-through the whole `signoff run`, which ended `SIGNOFF FAIL`: setup -39.7 ps
-at the slow corner on 40 endpoints, 32,828 router violations and 570 deck
-markers from a detailed route stopped after its first iteration, IR drop
-6.92% against 3%, and the `rtl`, `crossings`, `clocks` and `electrical`
-items that `signoff/pending` lists with their figures. Hold, port skew and
-the scan shift are met. The table below gives each target of the
-specification against its measured figure and the run that gave it. Later
-commits carry fixes for most of these items (see "What is open"); their
-figures come from run 010 until a run measures them.
+The block is not signed off. Run 013 (`make signoff NUM_CORES=8` in a clean
+checkout of commit 521e54b with an empty `build/`, 3 hours 9 minutes) took
+it to GDS and through the whole `signoff run`, which ended `SIGNOFF FAIL`:
+setup -11.0 ps at the slow corner on 8 endpoints, hold -6.9 ps on the
+`scan_in[2]` path, 31,267 router violations and 679 deck markers from a
+detailed route stopped after its first iteration, and the `rtl`, `clocks`
+and `electrical` items that `signoff/pending` lists with their figures.
+Static IR drop (1.94%), the reset crossings, port skew and the scan shift
+are met. Its `gatesim` failure came from the bench's power-up reset, which
+commit 561d4e2 corrects (section "What is open"). The table below gives
+each target of the specification against its measured figure and the run
+that gave it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -39.7 ps at SS, 40 endpoints, TNS -0.608 ns (extracted, unfinished route); +120.3 ps at TT, +165.1 ps at FF | run 010, commit d832ff5 |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 010 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,366 or 3,367 flops, each ending on a `clk` flop; shift setup +4,870 ps at SS; the shift simulation passes through all eight chains of the final netlist (6,766 cycles) | run 010 |
-| Hold | 10 ps uncertainty, every corner | met: +18.6 ps at SS, +11.9 ps at TT, +0.6 ps at FF | run 010 |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 010 |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 010 |
-| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 010 |
-| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 010 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -11.0 ps at SS, 8 endpoints, TNS -0.041 ns (extracted, unfinished route); +73.7 ps at TT, +114.6 ps at FF | run 013, commit 521e54b |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 013 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops, each ending on a `clk` flop; shift setup +3,142 ps at SS; the shift simulation passes through all eight chains of the final netlist (6,758 cycles) | run 013 |
+| Hold | 10 ps uncertainty, every corner | -6.9 ps at SS, -0.07 ps at TT, -1.0 ps at FF, only on `scan_in[2]` to its chain's first flop (1 or 2 endpoints) | run 013 |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 013 |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 013 |
+| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 013 |
+| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 013 |
 | Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 111,120 without buffers and ties (size check passed), 135,744 placed | run 010 |
+| Cells | about 50,000 (estimate) | 110,720 without buffers and ties (size check passed), 133,679 placed | run 013 |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze |
-| Utilization | | 59.3% of the core after routing (clock report) | run 010 |
-| SLVT share | at most 35% of cells | 9.0% of 135,744 cells (`scripts/slvt_share.py`) | run 010 |
-| Static IR drop | 3% per rail | VDD 6.92%, VSS 5.53% (estimate: typical-only register-file views) | run 010 |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 010 |
-| DRC and LVS | no class beyond a stock block's | 570 deck markers in 14 rules on 98 of 490 windows; 2,851 shorts | run 010 |
-| Clock | skew at port registers, slew | port skew 38.7 ps at SS (limit 50); slew 135.3 ps at TT on 62 of 26,932 pins (limit 60) | run 010 |
+| Utilization | | 58.8% of the core after routing (clock report) | run 013 |
+| SLVT share | at most 35% of cells | 9.1% of 133,679 cells (`scripts/slvt_share.py`) | run 013 |
+| Static IR drop | 3% per rail | VDD 1.94%, VSS 1.73% (estimate: typical-only register-file views) | run 013 |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 013 |
+| DRC and LVS | no class beyond a stock block's | 679 deck markers in 17 rules on 98 of 490 windows; 2,708 shorts | run 013 |
+| Clock | skew at port registers, slew | port skew 39.5 ps at SS (limit 50); slew 87.8 ps at TT on 24 of 26,899 pins (limit 60) | run 013 |
 
 ## RTL freeze
 
@@ -81,52 +82,46 @@ it, are given in the following table.
 
 ## Verification
 
-The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it,
-and gatesim's 24 runs on the synthesized and the final netlist (run 010).
-The mutation check passes with three survivors (at 6fa3f1b; four in run
-010), and coverage reaches 99.9% of
-the RTL's lines and 99.0% of its branches. The four-state simulation finds no
-control output unknown after reset. The `sram` run injects single and
-double-bit errors into every queue, the outbound header queue included, and
-the case of an outbound entry with every word bad. Outside a full run, the
-bench passes at commit 6fa3f1b.
+The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it
+(run 013). Run 013's gatesim failed all 24 runs from the all-ones start,
+because the power-up reset held `cfg_rst_n` across fewer than the two
+`cfg_clk` edges that the interface specification's section 7 asks; with the
+bench of commit 561d4e2, `signoff run --only bench,gatesim` on run 013's
+synthesized and final netlists passes 16 of 16 and 24 of 24. The mutation
+check passes with three survivors (93.3%, control 95.0%, run 013), and
+coverage reaches 100% of the RTL's lines and 99.2% of its branches. The
+four-state simulation finds no control output unknown after reset. The
+`sram` run injects single and double-bit errors into every queue, the
+outbound header queue included, and the case of an outbound entry with
+every word bad.
 
 ## What is open
 
-Every failing item of run 010 stands in `signoff/pending` with its figure,
-and run 010's record gives the causes found so far. Commits after d832ff5
-address most of them. Run 012 (commit 8ed2a7e), the first whole run with
-some of them, was cut off during `signoff run` with its machine, and its
-record gives the figures read before the stop: the next whole run measures
-them.
+Every failing item of run 013 stands in `signoff/pending` with its figure,
+and run 013's record gives the causes found so far.
 
-- Detailed routing stops after iteration 0 (62 minutes and 45 GB of the
-  machine's 47 on 8 threads), so the route is unfinished: 32,828 router
-  violations, 6,136 shorts, 570 deck markers and 2,851 LVS shorts. The
-  spacing-only trunk rule removed every Rect Only and `W.3` marker. Routing
-  to convergence needs more iterations within the machine's memory.
-- Setup at SS (-39.7 ps on 40 endpoints) lies in `rx_parse`, from the first
-  stage's data to `hold_body`; it was +0.3 ps at global route. The ECO stage
-  for the last violations waits for a converged route.
-- Static IR drop (6.92% and 5.53% against 3%) is worst at the register
-  files. The grid now has its own M5 straps over them and M7 and M8 at half
-  the pitch; on run 009's database rebuilt with that grid, the drop read
-  1.94% and 1.73% (OpenROAD's analysis with the sign-off's resistances and
-  instance powers, not `signoff run`).
-- `rtl` (24 registers and 6 macro inputs) and `crossings` reset/rst_n: the
-  RTL changes in the table above remove the causes. The `rtl` check on the
-  synthesized netlist of 741ab43 (then with `-nordff`) proved every paired
-  register and left none without a partner, and was not run again after
-  3a110da; the crossings check on the synthesized netlist of 4849811 passes
-  reset/rst_n. Neither has been run on a final database since.
-- Clock slew (135.3 ps at TT on 62 pins of `tx_build`'s gated branches) is
-  not traced; signal slew (135 pins over 320 ps) gets a repair margin of 20%
-  from 8ed2a7e, and each macro its own leaf buffer from 0b022f6.
+- Detailed routing stops after iteration 0 (55 minutes and 45.7 GB of the
+  machine's 47 on 8 threads), so the route is unfinished: 31,267 router
+  violations (most on M2), 5,960 shorts, 679 deck markers and 2,708 LVS
+  shorts. `detailed_route` on a partly routed database starts again from
+  iteration 0, so a converged route is one long call; global routing has no
+  overflow (30.6% of resources).
+- Setup at SS (-11.0 ps on 8 endpoints) lies in `rx_parse`, from the first
+  stage's data to `hold_body`, as in run 010 (-39.7 ps); it was +0.1 ps at
+  global route. Hold misses by up to 6.9 ps on `scan_in[2]`'s path to its
+  chain's first flop. The ECO stage for the last violations waits for a
+  converged route.
+- `rtl`: the random runs find 17 inputs of `u_ohdr_q.g_bank[1]` (check bits
+  of the outbound header queue's second word) that differ from the RTL in
+  cycle 0; 4,398 of 85,276 compare points rest on those runs. Not traced.
+- Clock slew (87.8 ps at TT on 24 pins, worst in `mmio`'s tag registers) is
+  not traced; signal slew breaks 320 ps on 15 pins at SS (run 010: 135).
+- The tree's repair inserts 6,772 hold buffers (run 012: 3,313); the cause
+  of the doubling is not traced.
 - The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Three mutants survive the bench (mutants check at 6fa3f1b; run 010 had
-  four, and a new case of `ordering` kills the fourth). The datasheet's
-  section 10 gives the reason for each.
+- Three mutants survive the bench (run 013). The datasheet's section 10
+  gives the reason for each.
 
 ## Use
 
