@@ -141,11 +141,13 @@ too. LVS traced 2,708 shorts, all from the unfinished route. The kit has no
 antenna rules (N/A), and the flow's ``check_antennas`` found none. Core
 utilization after routing is 58.8%, with 133,679 placed cells.
 
-On the flow's stock ``gcd`` design, ``detailed_route`` on a database routed
-to iteration 0 ran track assignment and iteration 0 again from the start
-(49 violations after it, against 45 from the global route), so a route
-cannot be taken further in a later stage that starts from iteration 0's
-database: a route to convergence is one call of ``detailed_route``.
+On the flow's stock ``gcd`` design (2 threads), ``detailed_route`` on a
+database routed to iteration 0, with or without an incremental global route
+before it, ran track assignment over every net and iteration 0 again from
+the start: 49 violations after it, against 63 from the global route, in half
+the time. A later stage therefore does not continue the route from where
+iteration 0 left it; whether it saves time at the block's size was not
+measured.
 
 5 Own scripts
 -------------

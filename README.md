@@ -103,9 +103,10 @@ and run 013's record gives the causes found so far.
 - Detailed routing stops after iteration 0 (55 minutes and 45.7 GB of the
   machine's 47 on 8 threads), so the route is unfinished: 31,267 router
   violations (most on M2), 5,960 shorts, 679 deck markers and 2,708 LVS
-  shorts. `detailed_route` on a partly routed database starts again from
-  iteration 0, so a converged route is one long call; global routing has no
-  overflow (30.6% of resources).
+  shorts. On the flow's stock `gcd` design, `detailed_route` on a partly
+  routed database ran track assignment and iteration 0 again from the start,
+  so the route is to be taken to convergence in one call. Global routing has
+  no overflow (30.6% of resources).
 - Setup at SS (-11.0 ps on 8 endpoints) lies in `rx_parse`, from the first
   stage's data to `hold_body`, as in run 010 (-39.7 ps); it was +0.1 ps at
   global route. Hold misses by up to 6.9 ps on `scan_in[2]`'s path to its
