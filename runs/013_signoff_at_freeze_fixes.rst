@@ -53,7 +53,12 @@ on the workload), corners, sdc, constrained, exceptions and goals passed.
   cycle 0, ``wdata_in`` bits 0, 3, 7, 15, 31 and 12 more of
   ``u_ohdr_q.g_bank[1]``, the check bits of the outbound header queue's
   second word; 4,398 of 85,276 compare points rest on the random runs. The
-  cause is not traced.
+  synthesized netlist keeps no register for ``u_cpl_build.ohdr_write_data``
+  bits 103 to 106, 111 and 113, the second word's copy of control bits that
+  every source loads with a constant (and none for bits 46 to 53, 55, 56 and
+  162 to 170), while the RTL's registers start at random values in cycle 0.
+  That is the likely cause; it was read off the netlist and not confirmed
+  by a run.
 - ``gatesim`` failed all 24 runs, each from the all-ones start only:
   ``reg_ack on edge 1 after cfg_rst_n was released``. The bench's power-up
   reset held ``cfg_rst_n`` low for 8 ``clk`` cycles, which is one or two
