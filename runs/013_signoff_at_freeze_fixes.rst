@@ -54,9 +54,9 @@ on the workload), corners, sdc, constrained, exceptions and goals passed.
   ``u_ohdr_q.g_bank[1]``, the check bits of the outbound header queue's
   second word; 4,398 of 85,276 compare points rest on the random runs. The
   synthesized netlist keeps no register for ``u_cpl_build.ohdr_write_data``
-  bits 103 to 106, 111 and 113, the second word's copy of control bits that
-  every source loads with a constant (and none for bits 46 to 53, 55, 56 and
-  162 to 170), while the RTL's registers start at random values in cycle 0.
+  bits 103 to 106, 111 and 113, in the second word's copy of the control
+  bits, which synthesis removed as constant or merged with equal bits (and
+  none for bits 46 to 53, 55, 56 and 162 to 170), while the RTL's registers start at random values in cycle 0.
   That is the likely cause; it was read off the netlist and not confirmed
   by a run.
 - ``gatesim`` failed all 24 runs, each from the all-ones start only:

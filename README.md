@@ -115,9 +115,9 @@ and run 013's record gives the causes found so far.
 - `rtl`: the random runs find 17 inputs of `u_ohdr_q.g_bank[1]` (check bits
   of the outbound header queue's second word) that differ from the RTL in
   cycle 0; 4,398 of 85,276 compare points rest on those runs. The likely
-  cause, read off the synthesized netlist and not confirmed, is the
-  constant control bits of `cpl_build`'s `ohdr_write_data`, which synthesis
-  keeps no register for while the RTL's start at random values.
+  cause, read off the synthesized netlist and not confirmed, is the control
+  bits of `cpl_build`'s `ohdr_write_data` that synthesis removed (constant
+  or merged), while the RTL's registers start at random values.
 - Clock slew (87.8 ps at TT on 24 pins, worst in `mmio`'s tag registers) is
   not traced; signal slew breaks 320 ps on 15 pins at SS (run 010: 135).
 - The tree's repair inserts 6,772 hold buffers (run 012: 3,313); the cause
