@@ -109,8 +109,12 @@ path from ``scan_in[2]`` through its port buffer to the chain's first flop,
 delay counts from; the path has only the port buffer (BUFx2, 44 ps) and 28
 ps of wire. Port skew is met at every corner (39.5 ps at SS
 against 50). The clock slew limit of 60 ps at TT is broken on 24 of 26,899
-pins (run 010: 62), worst 87.8 ps at ``u_mmio.g_tag[14].tag_result[26]``;
-not traced. No flop stood on a trunk net after the tree (the tree hook
+pins (run 010: 62), worst 87.8 ps at ``u_mmio.g_tag[14].tag_result[26]``.
+All 24 are ``tag_result`` flops of ``mmio``'s tags 4 to 7 and 14, each on a
+leaf net of its tag's gated tree (a BUFx8 driving 6 to 8 flops) whose buffer
+stands about 50 um from the flops: for tag 14 the buffer is at (283.7,
+105.8) um and the flop at (252.1, 126.1) um, read from the final database.
+No flop stood on a trunk net after the tree (the tree hook
 moved none). Signal slew breaks 320 ps on 15 pins at SS and FF and 7 at TT
 (run 010: 135 at SS), worst 381.4 ps at ``_145566_/A``.
 

@@ -118,8 +118,9 @@ and run 013's record gives the causes found so far.
   cause, read off the synthesized netlist and not confirmed, is the control
   bits of `cpl_build`'s `ohdr_write_data` that synthesis removed (constant
   or merged), while the RTL's registers start at random values.
-- Clock slew (87.8 ps at TT on 24 pins, worst in `mmio`'s tag registers) is
-  not traced; signal slew breaks 320 ps on 15 pins at SS (run 010: 135).
+- Clock slew (87.8 ps at TT on 24 pins) lies on `mmio`'s `tag_result`
+  flops of five tags, whose leaf buffers stand about 50 um from them; signal
+  slew breaks 320 ps on 15 pins at SS (run 010: 135).
 - The tree's repair inserts 6,772 hold buffers (run 012: 3,313); the cause
   of the doubling is not traced.
 - The cell count is 2.2 times the specification's estimate of 50,000
