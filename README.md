@@ -137,7 +137,9 @@ and coverage checks, the flow through detailed placement, `signoff run
 in a fresh clone with an empty HOME took 2,448 s
 (41 minutes) on this machine at commit 1971250, with other jobs sharing the
 cores; the flow through placement is most of it, and the coverage check
-added after it takes about 3 minutes more. Other targets are given in the following table.
+added after it takes about 3 minutes more. `make ci NUM_CORES=4` in a fresh
+clone of commit 217c6de, with pytest installed as `.ci/run` does, passed in
+2,537 s. Other targets are given in the following table.
 
 | Target | What it does |
 |---|---|
