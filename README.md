@@ -28,7 +28,7 @@ detailed route stopped after its first iteration, and the `rtl`, `clocks`
 and `electrical` items that `signoff/pending` lists with their figures.
 Static IR drop (1.94%), the reset crossings, port skew and the scan shift
 are met. Its `gatesim` failure came from the bench's power-up reset, which
-commit 561d4e2 corrects (section "What is open"). The table below gives
+commit 561d4e2 corrects (see "Verification"). The table below gives
 each target of the specification against its measured figure and the run
 that gave it.
 
