@@ -190,6 +190,13 @@ distance from their mean, with its own pessimism removal.
   bench, ``signoff run --only bench,gatesim`` on run 013's synthesized and
   final netlists passed: bench 16 of 16, gatesim 24 of 24 (commit
   ``561d4e2``).
+- ``signoff run --only slack,routing,exceptions --record`` on run 013's
+  database renewed four figures of ``runs/signoff.csv``: setup slack -48.1
+  to -11.0 ps, hold slack -9.4 to -6.9 ps, wire length 1.115e6 to 1.088e6
+  um, and excepted endpoints 12,270 to 4,568. The last fell with the reset
+  change of ``20db2dc``, after which the reset pins reach only their
+  synchronizers and the port enables; that reading of the cause was not
+  checked path by path.
 - Open for the next run: detailed routing to convergence (one call, about
   45 GB), the ``rx_parse`` setup path and the ``scan_in[2]`` hold path by
   the ECO stage on the routed database, the 17 ``rtl`` random differences,

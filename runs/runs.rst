@@ -33,7 +33,9 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 009's database, written
-by ``signoff run signoff/pcie_rp_txn.toml --record`` in the run's checkout.
+by ``signoff run signoff/pcie_rp_txn.toml --record`` in the run's checkout,
+with those of the ``slack``, ``routing`` and ``exceptions`` checks renewed
+from run 013's database (``--only slack,routing,exceptions --record``).
 The sign-off's record check holds later runs to them within 2%, so the file
 is written again, by the same command, after a change that moves them.
 
