@@ -158,6 +158,27 @@ the time. A later stage therefore does not continue the route from where
 iteration 0 left it; whether it saves time at the block's size was not
 measured.
 
+Detailed routing of run 013's global-routed database was run again by hand
+(``detailed_route -droute_end_iter 0`` in ``openroad``, output not kept) on
+14 threads to see how time and memory follow the thread count. The following
+table gives both runs.
+
+======================== ================= =================
+Figure                   8 threads (flow)  14 threads
+======================== ================= =================
+Pin access               5 min 16 s        3 min 8 s
+Iteration 0              47 min 20 s       27 min 46 s
+Memory at 10%, 20%, 80%  15.6, 26.9, 42.0  15.2, 26.7, 43.1
+of iteration 0 (GB)
+Peak, router's own (GB)  44.6              45.6
+Violations after it      50,507            50,507
+======================== ================= =================
+
+The memory does not follow the thread count, and the violation counts at
+every step were the same, so the route can run on 14 threads in 1.7 times
+less time; only a whole flow run at 14 threads would show whether it
+repeats exactly.
+
 5 Own scripts
 -------------
 

@@ -105,8 +105,10 @@ and run 013's record gives the causes found so far.
   violations (most on M2), 5,960 shorts, 679 deck markers and 2,708 LVS
   shorts. On the flow's stock `gcd` design, `detailed_route` on a partly
   routed database ran track assignment and iteration 0 again from the start,
-  so the route is to be taken to convergence in one call. Global routing has
-  no overflow (30.6% of resources).
+  so the route is to be taken to convergence in one call. On 14 threads
+  iteration 0 took 28 minutes instead of 47, with the same memory and the
+  same violations (run 013's record). Global routing has no overflow (30.6%
+  of resources).
 - Setup at SS (-11.0 ps on 8 endpoints) lies in `rx_parse`, from the first
   stage's data to `hold_body`, as in run 010 (-39.7 ps); it was +0.1 ps at
   global route. Hold misses by up to 6.9 ps on `scan_in[2]`'s path to its
