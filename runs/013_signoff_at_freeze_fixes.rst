@@ -175,8 +175,8 @@ Violations after it      50,507            50,507
 ======================== ================= =================
 
 The memory does not follow the thread count, and the violation counts at
-every step were the same, so the route can run on 14 threads in 1.7 times
-less time; only a whole flow run at 14 threads would show whether it
+every step were the same, so the route can run on 14 threads in 59% of the
+time; only a whole flow run at 14 threads would show whether it
 repeats exactly.
 
 5 Own scripts
