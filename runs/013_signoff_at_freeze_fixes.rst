@@ -158,10 +158,10 @@ the time. A later stage therefore does not continue the route from where
 iteration 0 left it; whether it saves time at the block's size was not
 measured.
 
-Detailed routing of run 013's global-routed database was run again by hand
-(``detailed_route -droute_end_iter 0`` in ``openroad``, output not kept) on
-14 threads to see how time and memory follow the thread count. The following
-table gives both runs.
+Detailed routing of run 013's global-routed database was run again outside
+the flow (``detailed_route -droute_end_iter 0`` in ``openroad``, output not
+kept) on 14 threads to see how time and memory follow the thread count. The
+following table gives both runs.
 
 ======================== ================= =================
 Figure                   8 threads (flow)  14 threads
