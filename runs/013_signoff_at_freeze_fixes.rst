@@ -16,19 +16,19 @@ lists them). Detailed routing stops after iteration 0
 The run took 3 hours 9 minutes, without a stop. The stage times are given in
 the following table.
 
-============================= ========== ===========
-Stage                         Time       Peak memory
-============================= ========== ===========
-Synthesis                     3 min 32 s 1.0 GB
-Floorplan with scan swap      3 min 2 s  1.5 GB
-Placement and stitch          19 min 5 s 3.7 GB
-Clock tree and its repair     9 min 38 s 3.1 GB
+============================= =========== ===========
+Stage                         Time        Peak memory
+============================= =========== ===========
+Synthesis                     3 min 32 s  1.0 GB
+Floorplan with scan swap      3 min 2 s   1.5 GB
+Placement and stitch          19 min 5 s  3.7 GB
+Clock tree and its repair     9 min 38 s  3.1 GB
 Global route and repair       22 min 49 s 4.8 GB
 Detailed route, iteration 0   54 min 35 s 45.7 GB
 Fill, GDS and final report    11 min 30 s 5.2 GB
-``signoff run``               51 min     \-
-Own scripts                   11 min     \-
-============================= ========== ===========
+``signoff run``               51 min      \-
+Own scripts                   11 min      \-
+============================= =========== ===========
 
 2 Verdict
 ---------
