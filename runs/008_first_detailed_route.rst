@@ -26,17 +26,17 @@ global route puts further from their drivers than placement estimated.
 
 The stage times on 8 threads are given in the following table.
 
-=========================== ========== ==============
-Stage                       Time       Peak memory
-=========================== ========== ==============
-Synthesis (Yosys)           2 min 45 s 0.7 GB
-Floorplan with scan swap    2 min 56 s 1.5 GB
-Global placement and stitch 10 min 2 s 2.5 GB
-Resize and detailed place   8 min 51 s 3.6 GB
+=========================== =========== ==============
+Stage                       Time        Peak memory
+=========================== =========== ==============
+Synthesis (Yosys)           2 min 45 s  0.7 GB
+Floorplan with scan swap    2 min 56 s  1.5 GB
+Global placement and stitch 10 min 2 s  2.5 GB
+Resize and detailed place   8 min 51 s  3.6 GB
 Clock tree and its repair   12 min 46 s 3.2 GB
-Global route and repair     22 min 0 s 4.8 GB
+Global route and repair     22 min 0 s  4.8 GB
 Detailed route, iteration 0 54 min 29 s 45.1 GB
-=========================== ========== ==============
+=========================== =========== ==============
 
 ============================== ================================
 Item                           Figure
