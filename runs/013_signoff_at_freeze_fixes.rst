@@ -116,7 +116,10 @@ stands about 50 um from the flops: for tag 14 the buffer is at (283.7,
 105.8) um and the flop at (252.1, 126.1) um, read from the final database.
 No flop stood on a trunk net after the tree (the tree hook
 moved none). Signal slew breaks 320 ps on 15 pins at SS and FF and 7 at TT
-(run 010: 135 at SS), worst 381.4 ps at ``_145566_/A``.
+(run 010: 135 at SS), worst 381.4 ps at ``_145566_/A``. They lie on two
+nets: ``_069046_``, an INVx1 at (83.9, 136.4) um driving four pins about
+110 um away, and ``net20697``, a BUFx10 repair buffer with 79 loads (up to
+324 ps); why repair left them was not traced.
 
 The tree's repair inserted 6,772 hold buffers (run 012: 3,313) for 5,261
 endpoints, worst -59.0 ps at ``u_axi_write_port.b_response[0]`` before

@@ -121,8 +121,9 @@ and run 013's record gives the causes found so far.
   bits of `cpl_build`'s `ohdr_write_data` that synthesis removed (constant
   or merged), while the RTL's registers start at random values.
 - Clock slew (87.8 ps at TT on 24 pins) lies on `mmio`'s `tag_result`
-  flops of five tags, whose leaf buffers stand about 50 um from them; signal
-  slew breaks 320 ps on 15 pins at SS (run 010: 135).
+  flops of five tags, whose leaf buffers stand about 50 um from them. Signal
+  slew breaks 320 ps on 15 pins at SS (run 010: 135), on an INVx1 driving
+  a 110 um net and a repair buffer with 79 loads.
 - The tree's repair inserts 6,772 hold buffers (run 012: 3,313); the cause
   of the doubling is not traced.
 - The cell count is 2.2 times the specification's estimate of 50,000
