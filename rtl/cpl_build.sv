@@ -345,13 +345,39 @@ module cpl_build
     end
   end
 
+  // Only one control copy and the used part of the body are registered. The
+  // second copy, the stream (always 0 in this queue) and the unused top of
+  // the body are packed after the register, so that no register holds a
+  // constant or a duplicate that synthesis would remove.
+  localparam int OHDR_BODY_BITS = 140;
+
+  header_control_t           mmio_control;
+  header_control_t           ohdr_control;
+  logic [1:0]                ohdr_kind;
+  logic [3:0]                ohdr_beats;
+  logic [OHDR_BODY_BITS-1:0] ohdr_body;
+
+  assign mmio_control = header_control(mmio_head, 1'b0);
+
   always_ff @(posedge clk) begin
     if (grant_mmio) begin
-      ohdr_write_data <= mmio_head;
+      ohdr_kind  <= mmio_control.kind[1:0];
+      ohdr_beats <= mmio_control.beats;
+      ohdr_body  <= OHDR_BODY_BITS'(header_body(mmio_head));
     end else if (header_pop) begin
-      ohdr_write_data <= pack_header(completion_control, BODY_BITS'(completion_body));
+      ohdr_kind  <= completion_control.kind[1:0];
+      ohdr_beats <= completion_control.beats;
+      ohdr_body  <= OHDR_BODY_BITS'(completion_body);
     end
   end
+
+  always_comb begin
+    ohdr_control       = '0;
+    ohdr_control.kind  = {1'b0, ohdr_kind};
+    ohdr_control.beats = ohdr_beats;
+  end
+
+  assign ohdr_write_data = pack_header(ohdr_control, BODY_BITS'(ohdr_body));
 
   // ===========================================================================
   // Checks

@@ -221,6 +221,7 @@ module rx_parse
   logic         stage1_early;
   logic [3:0]   stage1_index;
   logic [3:0]   stage1_beats;
+  logic         stage1_long_header;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -247,14 +248,19 @@ module rx_parse
     stage1_data <= beat_data;
   end
 
+  // stage1_long_header copies format bit 0 (four-dword header) for the
+  // address and payload selects, so that stage1_data[5] drives only the type
+  // decode. It is clocked by clk, so synthesis keeps it apart from the
+  // gated stage1_data.
   always_ff @(posedge clk) begin
     if (take) begin
-      stage1_sop   <= beat_sop;
-      stage1_eop   <= beat_eop;
-      stage1_emit  <= now_emit;
-      stage1_early <= now_early;
-      stage1_index <= now_emitted;
-      stage1_beats <= now_emitted + 4'(now_emit) + 4'(now_flush);
+      stage1_sop         <= beat_sop;
+      stage1_eop         <= beat_eop;
+      stage1_emit        <= now_emit;
+      stage1_early       <= now_early;
+      stage1_long_header <= beat_data[5];
+      stage1_index       <= now_emitted;
+      stage1_beats       <= now_emitted + 4'(now_emit) + 4'(now_flush);
     end else if (flush_hold) begin
       stage1_index <= stage1_index + 4'(stage1_emit);
     end
@@ -347,7 +353,7 @@ module rx_parse
 
   // big-endian by byte, bits 1:0 dropped
   always_comb begin
-    if (fmt[0]) begin
+    if (stage1_long_header) begin
       address = {header_byte(stage1_data, 8),  header_byte(stage1_data, 9),
                  header_byte(stage1_data, 10), header_byte(stage1_data, 11),
                  header_byte(stage1_data, 12), header_byte(stage1_data, 13),
@@ -373,7 +379,7 @@ module rx_parse
   assign completion_ok = tlp_type[0] == 1'b0 && (!fmt[1] || (length != 10'd0 && length <= 10'd2));
 
   // first payload dword of the beat
-  assign payload_dword = fmt[0] ? 3'd4 : 3'd3;
+  assign payload_dword = stage1_long_header ? 3'd4 : 3'd3;
   assign two_dwords    = {beat_dword(stage1_data, payload_dword + 3'd1), beat_dword(stage1_data, payload_dword)};
 
   // stream lookup, the lowest valid entry wins
