@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses ci signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff ci signoff clean
 
 all: sim
 
@@ -73,6 +73,30 @@ check-buses:
 	mkdir -p build/own/buses
 	$(PYTHON_EXE) scripts/bus_routed.py $(DB) --spef $(SPEF) --threads $(NUM_CORES) \
 	  --output build/own/buses/bus_routed.rst
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Views for the chip top, built from the routed database in HANDOFF_DB.
+# HANDOFF_RUN names the run in the views' headers. It stays the run of the
+# abstracts under abstract/ until a later run renews them, since sign-off
+# compares the LEF with them word for word.
+HANDOFF_DB   ?= $(FLOW_RESULTS)
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK ?= build/own/handoff
+HANDOFF_RUN  ?= run 013
+
+HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_RUN='$(HANDOFF_RUN)' LOG_DIR=$(abspath $(HANDOFF_WORK))
+
+handoff:
+	@test -f $(HANDOFF_DB)/6_final.odb -a -f $(HANDOFF_DB)/6_final.gds || \
+	  { echo "handoff: $(HANDOFF_DB) holds no 6_final.odb and 6_final.gds" >&2; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_DB)/6_final.gds $(HANDOFF_DIR)/pcie_rp_txn.gds
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_layout.tcl) RUN_LOG_NAME_STEM=layout $(HANDOFF_ENV)
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
