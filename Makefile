@@ -97,6 +97,10 @@ handoff:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(HANDOFF_DB)/6_final.gds $(HANDOFF_DIR)/pcie_rp_txn.gds
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_layout.tcl) RUN_LOG_NAME_STEM=layout $(HANDOFF_ENV)
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
+	    HANDOFF_MODE=$$mode $(HANDOFF_ENV) || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
