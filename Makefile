@@ -101,6 +101,14 @@ handoff:
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
 	    HANDOFF_MODE=$$mode $(HANDOFF_ENV) || exit 1; \
 	done
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_liberty.tcl) RUN_LOG_NAME_STEM=liberty_$$corner \
+	    HANDOFF_CORNER=$$corner $(HANDOFF_ENV) || exit 1; \
+	  $(PYTHON_EXE) scripts/handoff_liberty.py $(HANDOFF_WORK)/pcie_rp_txn_$$corner.model \
+	    $(HANDOFF_WORK)/pcie_rp_txn_$$corner.timing --corner $$corner --run '$(HANDOFF_RUN)' \
+	    --changes $(HANDOFF_WORK)/pcie_rp_txn_$$corner.changes \
+	    --output $(HANDOFF_DIR)/pcie_rp_txn_$$corner.lib || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
