@@ -122,6 +122,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: finish
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \
