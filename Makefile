@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff ci signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff ci signoff clean
 
 all: sim
 
@@ -109,6 +109,15 @@ handoff:
 	    --changes $(HANDOFF_WORK)/pcie_rp_txn_$$corner.changes \
 	    --output $(HANDOFF_DIR)/pcie_rp_txn_$$corner.lib || exit 1; \
 	done
+
+# The abstracts against the block's own timing at each corner and its routed pins.
+check-handoff:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_handoff.tcl) RUN_LOG_NAME_STEM=check_$$corner \
+	    CHECK_CORNER=$$corner $(HANDOFF_ENV) || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --output $(HANDOFF_WORK)/check.rst
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
