@@ -119,3 +119,20 @@ scheme = "other"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift, and the resets are held inactive"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Abstracts for the chip top, written by make handoff from the routed database
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn.lef"
+built     = "build/handoff/pcie_rp_txn.lef"
+
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn_slow.lib"
+built     = "build/handoff/pcie_rp_txn_slow.lib"
+
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn_fast.lib"
+built     = "build/handoff/pcie_rp_txn_fast.lib"
