@@ -152,11 +152,21 @@ clone of commit 217c6de, with pytest installed as `.ci/run` does, passed in
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages |
 | `make early`, `make check-floorplan` | Checks of the placed database |
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
-| `make signoff` | The whole sign-off run |
+| `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
+| `make signoff` | The hand-off views, then the whole sign-off run |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
 250-cycle write responses, which the sign-off bench cannot do because it may
 not override parameters.
+
+The hand-off views are the GDS, the netlist with scan chains, the SPEF of the
+slow, typical and fast corners (one extraction, since ASAP7 has one set of
+rules), the `func` and `shift` constraints resolved with `write_sdc`, the LEF
+abstract and Liberty abstracts at the slow and fast corners in `func` mode.
+The LEF and the two Liberty files are committed under `abstract/`, and
+sign-off's `rebuilt` check holds them to the views just built. They come
+from run 013 (`HANDOFF_RUN`), and run 014's record
+compares them with the block.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machine; in a fresh clone it is an ordinary folder. Each flow stage is keyed
