@@ -12,7 +12,9 @@ figures of ``signoff run`` on the final database, with extracted parasitics,
 where the DRC count is the router's and the area that of cells and macros;
 for run 011 the placement's figures with ideal clocks; for run 012, cut off
 during ``signoff run``, the flow's final report and detailed routing's
-iteration 0). A dash marks a figure that the stage reached does not give.
+iteration 0; run 014 builds the hand-off views from run 013's database and
+times nothing of its own). A dash marks a figure that the stage reached does
+not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
@@ -30,6 +32,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 011 b400bea placement      -53.9  \-     -13.7   \-       \-     \-       Synthesis with -nordff
 012 8ed2a7e sign-off (cut) -31.1  \-     +0.49   0        52,014 \-       The fixes after run 010, cut off
 013 521e54b sign-off       -11.0  -0.041 -1.0    0        31,267 26,723   make signoff with the fixes after run 010
+014 e2318da hand-off views \-     \-     \-      \-       \-     \-       Hand-off views from run 013's database
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 009's database, written
