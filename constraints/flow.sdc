@@ -21,6 +21,13 @@ set mailbox_delay     650
 set reset_delay       0
 set scan_delay        [expr {0.3 * $clk_period}]
 set register_delay    2500
+
+# A chain's first flop can sit anywhere on the tree (run 013: scan_in[2]'s
+# 65 ps after the reference register), and only the port buffer lies in its
+# path. Routed parasitics moved that path by at least 17 ps after repair, so
+# repair aims 25 ps beyond the budget on the scan inputs.
+set scan_in_early     -25
+
 source constraints/ports_clk.sdc
 source constraints/ports_cfg_clk.sdc
 source constraints/crossings.sdc

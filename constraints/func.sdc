@@ -19,6 +19,7 @@ set subordinate_delay 500
 set mailbox_delay     650
 set reset_delay       0
 set scan_delay        [expr {0.3 * $clk_period}]
+set scan_in_early     0
 set register_delay    2500
 source constraints/ports_clk.sdc
 source constraints/ports_cfg_clk.sdc

@@ -70,9 +70,12 @@ set_output_delay {*}$core -min 0              $mailbox_outputs
 # -----------------------------------------------------------------------------
 # Scan, north
 # -----------------------------------------------------------------------------
-set scan_inputs  [must_ports scan_en scan_mode scan_in*]
-set scan_outputs [must_ports scan_out*]
-set_input_delay  {*}$core -max $scan_delay $scan_inputs
-set_input_delay  {*}$core -min 0           $scan_inputs
-set_output_delay {*}$core -max $scan_delay $scan_outputs
-set_output_delay {*}$core -min 0           $scan_outputs
+set scan_controls [must_ports scan_en scan_mode]
+set scan_inputs   [must_ports scan_in*]
+set scan_outputs  [must_ports scan_out*]
+set_input_delay  {*}$core -max $scan_delay    $scan_controls
+set_input_delay  {*}$core -min 0              $scan_controls
+set_input_delay  {*}$core -max $scan_delay    $scan_inputs
+set_input_delay  {*}$core -min $scan_in_early $scan_inputs
+set_output_delay {*}$core -max $scan_delay    $scan_outputs
+set_output_delay {*}$core -min 0              $scan_outputs

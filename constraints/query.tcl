@@ -28,3 +28,16 @@ proc must_lib_cells {args} {
   if {![llength $found]} { error "SDC: no library cell matches {$args}" }
   return $found
 }
+
+# The D pins of the registers on a clock, which leaves out SI and SE of the
+# scan flops.
+proc must_register_d_pins {clock} {
+  set found {}
+  foreach pin [all_registers -clock [must_clocks $clock] -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend found $pin
+    }
+  }
+  if {![llength $found]} { error "SDC: no register D pin on clock $clock" }
+  return $found
+}

@@ -89,7 +89,11 @@ gate's group.
 ``scan_mode`` bypasses the reset synchronizers. A chain that changes clock
 does so through a lockup latch, and no chain ends on a synchronizer's first
 stage. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift``
-``scan_mode`` is 1, ``scan_en`` is free and both clocks run at 10 ns.
+``scan_mode`` is 1, ``scan_en`` is free and both clocks run at 10 ns from
+one tester source, so they are timed as synchronous and the chain links
+through the lockup latches have hold checks. A capture cycle must pulse
+``clk`` or ``cfg_clk``, never both, because the functional paths between the
+two clocks have no hold margin at a common edge.
 
 3 Units
 =======

@@ -119,7 +119,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+
+# Repair aims 15 ps past setup, because extraction took 11.1 ps from the
+# worst path after global route (run 013: +0.1 ps at global route, -11.0 ps
+# signed off).
+export SETUP_SLACK_MARGIN     = 15
 
 # Design repair aims 20% under the Liberty slew limit of 320 ps, because
 # routed nets came out slower than their estimates (run 010: 135 pins over
@@ -131,3 +135,4 @@ export SLEW_MARGIN            = 20
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl

@@ -15,11 +15,11 @@ FLOW_RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/pcie_rp_txn/$(FLOW_VARIANT
 # given on the command line. DFFHQx4 has no scan twin and is kept out.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Detailed routing stops after this iteration. The first pass on the full
-# block left 81,837 violations after iteration 0, which took 55 minutes and
-# 46 GB on 8 threads, so the routed database is taken from there and its
-# violations are counted by sign-off.
-ROUTE_END_ITERATION ?= 0
+# Detailed routing runs to the router's own limit of 64 iterations and
+# stops earlier once no violation is left. A second call would start again
+# from track assignment over every net (seen on the kit's gcd), so the route
+# converges in one call, at a fixed thread count.
+ROUTE_END_ITERATION ?= 64
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \

@@ -171,6 +171,63 @@ foreach net [$block getNets] {
 puts "post_cts: $moved_flops flops moved from trunk nets to leaves"
 
 # -----------------------------------------------------------------------------
+# Leaf buffers at their flops
+# -----------------------------------------------------------------------------
+
+# Where a gated group's flops stand among the macros, the tree builder's
+# buffer places can fall on a macro, and legalization pushes the leaf buffer
+# far from its flops (run 013: u_mmio.g_tag[14]'s BUFx8 about 50 um from
+# the 6 to 8 flops it drives, 87.8 ps of clock slew at TT against 60). Every
+# leaf buffer more than 10 um from the centre of its loads moves there, and
+# the detailed placement after repair legalizes it.
+set leaf_limit [expr {10 * [$block getDbUnitsPerMicron]}]
+set moved_buffers 0
+set largest_move  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver NULL
+  set leaf   1
+  set sum_x  0
+  set sum_y  0
+  set loads  0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {!$leaf || $loads == 0 || $driver eq "NULL" || [llength [$net getBTerms]] > 0
+      || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $loads}]
+  set centre_y [expr {$sum_y / $loads}]
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$distance <= $leaf_limit} {
+    continue
+  }
+  set master [$driver getMaster]
+  $driver setLocation [expr {round($centre_x - [$master getWidth] / 2)}] \
+    [expr {round($centre_y - [$master getHeight] / 2)}]
+  $driver setPlacementStatus PLACED
+  incr moved_buffers
+  set largest_move [expr {max($largest_move, $distance)}]
+}
+puts [format "post_cts: %d leaf buffers moved to their loads, largest move %.1f um" \
+  $moved_buffers [expr {$largest_move / double([$block getDbUnitsPerMicron])}]]
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -183,7 +240,65 @@ read_sdc $::env(FLOW_SDC_FILE)
 
 estimate_parasitics -placement
 report_clock_skew -setup
+
+# Hold endpoints by class, before and after repair
+proc post_cts_hold_class {path} {
+  set end   [get_property $path endpoint]
+  set start [get_property $path startpoint]
+  if {[$end is_top_level_port]} {
+    return output_port
+  }
+  if {[[[sta::sta_to_db_inst [$end instance]] getMaster] getType] eq "BLOCK"} {
+    return macro_input
+  }
+  if {[$start is_top_level_port]} {
+    return input_port
+  }
+  if {[get_property $end lib_pin_name] eq "SI"} {
+    return chain_link
+  }
+  return other
+}
+
+set hold_paths [find_timing_paths -path_delay min -group_path_count 1000000 \
+  -slack_max [expr {$::env(HOLD_SLACK_MARGIN)}]]
+set hold_ends {}
+set hold_classes {macro_input input_port output_port chain_link other}
+foreach class $hold_classes {
+  dict set hold_before $class 0
+  dict set hold_buffers $class 0
+}
+foreach path $hold_paths {
+  set class [post_cts_hold_class $path]
+  dict incr hold_before $class
+  lappend hold_ends [list [get_full_name [get_property $path endpoint]] $class]
+}
+
 repair_timing_helper
+
+set counted {}
+foreach end $hold_ends {
+  lassign $end pin class
+  foreach path [find_timing_paths -path_delay min -to [get_pins $pin]] {
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[$point_pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name [$point_pin instance]]
+      if {[string match hold* $name] && ![dict exists $counted $name]} {
+        dict set counted $name 1
+        dict incr hold_buffers $class
+      }
+    }
+  }
+}
+puts "post_cts: hold endpoints under the margin before repair, and hold buffers on their paths after"
+foreach class $hold_classes {
+  puts [format "  %-12s %6d endpoints %6d buffers" $class [dict get $hold_before $class] \
+    [dict get $hold_buffers $class]]
+}
+
 detailed_placement
 check_placement -verbose
 
@@ -192,12 +307,15 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 
 # Trunks are the tree's nets that drive only tree buffers and clock gates.
-# They get twice the spacing on every routing layer, for less coupling; the
-# leaf nets stay on the default rule. The width stays the layer's own: in
-# run 009 a doubled width broke the deck's width and bend rules (W.3 and
-# AUX.3 on M4 to M7) wherever a trunk ran. The rule is set after repair,
-# since only the router reads it.
-create_ndr -name clock_trunk -spacing {M2:M7 *2}
+# They get twice the spacing on M4 to M7, where global route puts them, for
+# less coupling; the leaf nets stay on the default rule. The width stays the
+# layer's own: in run 009 a doubled width broke the deck's width and bend
+# rules (W.3 and AUX.3 on M4 to M7) wherever a trunk ran. On M2 and M3, where
+# the trunks only reach their buffers' pins, the doubled spacing took part in
+# 2,178 of the markers left after the first pass of run 013's detailed route,
+# so those layers keep the default. The rule is set after repair, since only
+# the router reads it.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_count 0
 foreach net [$block getNets] {

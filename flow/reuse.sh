@@ -38,9 +38,10 @@ declare -A prefixes=(
 stage_inputs() {
   cd "$project_dir"
   case $1 in
-    synth)     ls rtl/*.sv; echo constraints/flow.sdc flow/config.mk flow/reuse.sh ;;
+    synth)     ls rtl/*.sv constraints/*.sdc constraints/*.tcl; echo flow/config.mk flow/reuse.sh ;;
     floorplan) echo flow/pins.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan/swap.tcl \
-                    flow/check_timing_setup.tcl flow/pdn.tcl flow/check_pdn.tcl flow/setrc.tcl ;;
+                    flow/check_timing_setup.tcl flow/pdn.tcl flow/check_pdn.tcl flow/setrc.tcl \
+                    flow/fastroute.tcl ;;
     place)     echo flow/post_global_place.tcl flow/scan/stitch.tcl flow/check_placed.tcl ;;
     cts)       echo flow/pre_cts.tcl flow/post_cts.tcl ;;
     grt)       ;;
