@@ -125,10 +125,11 @@ export HOLD_SLACK_MARGIN      = 10
 # signed off).
 export SETUP_SLACK_MARGIN     = 15
 
-# Design repair aims 20% under the Liberty slew limit of 320 ps, because
+# Design repair aims 30% under the Liberty slew limit of 320 ps, because
 # routed nets came out slower than their estimates (run 010: 135 pins over
-# the limit at SS, worst 390.7 ps).
-export SLEW_MARGIN            = 20
+# the limit at SS, worst 390.7 ps; run 013: net20697, a BUFx10 with 79
+# loads, at 240 ps after global route and 324 ps extracted).
+export SLEW_MARGIN            = 30
 
 # -----------------------------------------------------------------------------
 # Routing

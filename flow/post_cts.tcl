@@ -241,6 +241,14 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew -setup
 
+# flow.sdc holds scan_mode at 0, and design repair passes over nets with a
+# constant value (run 013: scan_mode's INVx1 drove four pins 100 um away,
+# 477 ps of slew at global route, 381 ps extracted). The case is lifted for
+# one design repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 # Hold endpoints by class, before and after repair
 proc post_cts_hold_class {path} {
   set end   [get_property $path endpoint]
