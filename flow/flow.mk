@@ -44,8 +44,13 @@ synth floorplan place cts route finish:
 	$(ORFS) $@
 	$(REUSE) stamp $@
 
+# Global placement alone is matched by the place stage's key. Only synth and
+# floorplan are stamped, because 3_place.odb is not built, so a later run of
+# either target places again unless a whole place stage of that key is kept.
 place-gp:
+	$(REUSE) prepare place
 	$(ORFS) 3_3_place_gp
+	$(REUSE) stamp floorplan
 
 # -----------------------------------------------------------------------------
 # Databases for the checks
