@@ -205,6 +205,17 @@ def main():
     if not legal:
         print("keep-outs: cells not legalized yet, judged by the rows only")
 
+    # Supply pins. Port buffers, timing buffers and lockup latches of global
+    # placement stay off the supply nets until the flow applies the grid's
+    # connection rules again after detailed placement, so the rules are
+    # applied here in memory and only a pin that they cannot reach fails.
+    block.globalConnect(False, False)
+    floating = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in insts
+                for iterm in inst.getITerms()
+                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+    if floating:
+        failures.append(f"{len(floating)} supply pins on no net, first {floating[0]}")
+
     # Pins: edge, layer and span
     tech = database.getTech()
     top_layer = settings["MAX_ROUTING_LAYER"]
