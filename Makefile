@@ -39,14 +39,15 @@ coverage:
 	signoff run $(CONFIG) --only coverage -j 4 --out build/signoff/coverage
 
 # -----------------------------------------------------------------------------
-# Checks on the placed database
+# Checks on the globally placed database
 # -----------------------------------------------------------------------------
 
-early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB) -j 4 --out build/signoff/early
+# Six jobs let the timing runs of both modes at three corners go at once.
+early: place-gp
+	signoff run $(CONFIG) --early $(PLACED_GP_ODB) -j 6 --out build/signoff/early
 
-check-floorplan: place
-	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_ODB)
+check-floorplan: place-gp
+	$(PYTHON_EXE) scripts/check_floorplan.py $(PLACED_GP_ODB)
 
 # -----------------------------------------------------------------------------
 # Own checks beside sign-off

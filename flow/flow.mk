@@ -56,4 +56,3 @@ place-gp:
 # Databases for the checks
 # -----------------------------------------------------------------------------
 PLACED_GP_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
-PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
