@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses ci signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses ci ci-flow ci-sim signoff clean
 
 all: sim
 
@@ -32,8 +32,10 @@ model-test:
 sim:
 	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff/sim
 
+MUTANT_JOBS ?= $(NUM_CORES)
+
 mutants:
-	signoff run $(CONFIG) --only mutants -j $(NUM_CORES) --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j 4 --out build/signoff/coverage
@@ -79,7 +81,18 @@ check-buses:
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
-ci: model-test check-xprop sim mutants coverage place early check-floorplan
+# Two lanes share the machine's 15 cores: the flow to global placement on
+# NUM_CORES threads with its two checks, and beside it the simulations one
+# after another on 4 jobs each (12 cores at NUM_CORES=8). A failing part does
+# not stop the others, and output is grouped by target so that parts do not mix.
+ci:
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-flow ci-sim
+
+ci-flow:
+	$(MAKE) early check-floorplan
+
+ci-sim:
+	$(MAKE) MUTANT_JOBS=4 model-test check-xprop sim mutants coverage
 
 # The whole flow to GDS, then every check of signoff and the own scripts; a
 # failing step does not stop the others, so the run lists every miss.
