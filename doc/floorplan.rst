@@ -377,7 +377,10 @@ table.
 document: utilization within the band, every macro flush with its row's edge
 in its planned orientation, no cell inside a macro keep-out, every port on its
 edge, span and layer, ``MAX_ROUTING_LAYER`` at M7 with no signal pin above it,
-supply pins on M9, and eight scan chains once scan cells exist. It fails when
-it cannot read the database or the flow settings. Rows are held clear of the
-keep-outs at every stage, and cells once they are legalized, since global
-placement lets cells overlap the macros.
+supply pins on M9, every instance's supply pins on a net once the grid's
+connection rules are applied again, and eight scan chains once scan cells
+exist. It fails when it cannot read the database or the flow settings. Rows
+are held clear of the keep-outs at every stage, and cells once they are
+legalized, since global placement lets cells overlap the macros. CI runs it
+on the globally placed database, where the buffers and lockup latches that
+global placement adds have no supply nets yet.
