@@ -7,13 +7,14 @@ import argparse
 import math
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
 import tempfile
 
 try:
-    import odb  # noqa: F401
+    import odb
 except ImportError:
     openroad = shutil.which("openroad")
     if openroad is None or os.environ.get("BUS_ROUTED_REEXEC"):
@@ -81,6 +82,24 @@ def driver_pin(net):
 
 def tcl_list(names):
     return " ".join("{" + name.replace("\\", "") + "}" for name in sorted(names))
+
+
+# Segment lengths by layer, without vias. A segment's box overhangs its end
+# points by half the wire width, so its length is the long side less the short.
+def layer_lengths(wire, dbu):
+    lengths = {}
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            if piece.shape.isVia():
+                continue
+            name = piece.layer.getName()
+            extent = max(piece.shape.getDX(), piece.shape.getDY()) - min(piece.shape.getDX(), piece.shape.getDY())
+            lengths[name] = lengths.get(name, 0.0) + extent / dbu
+    return lengths
 
 
 # -----------------------------------------------------------------------------
@@ -165,10 +184,18 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", help="defaults to the database path with .sdc")
     parser.add_argument("--rtl", default=os.path.join(bus_plan.PROJECT_DIR, "rtl", "pcie_rp_txn.sv"))
+    parser.add_argument("--setrc", default=os.path.join(bus_plan.PROJECT_DIR, "flow", "setrc.tcl"))
+    parser.add_argument("--liberty", default=os.path.join(
+        bus_plan.PLATFORM_DIR, "lib", "NLDM", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"))
+    parser.add_argument("--buffer", default="BUFx4_ASAP7_75t_L")
+    parser.add_argument("--slew", type=float, default=40.0, help="input slew of the buffer fit (ps)")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--run", help="run number that made the database, named in the output's first line")
     parser.add_argument("--output", help="write the table to this file as well")
     args = parser.parse_args()
     args.sdc = args.sdc or re.sub(r"\.odb$", "", args.odb) + ".sdc"
+    command = " ".join([os.path.relpath(os.path.abspath(__file__), bus_plan.PROJECT_DIR)] +
+                       [shlex.quote(argument) for argument in sys.argv[1:]])
 
     # The plan's functions stop through fail_now, which must print this prefix.
     bus_plan.fail_now = fail_now
@@ -180,8 +207,16 @@ def main():
             fail_now(f"no {kind} at {path}")
 
     units = bus_plan.read_units(args.rtl)
+    layer_rc = bus_plan.read_layer_rc(args.setrc)
+    buffer = bus_plan.read_buffer(args.liberty, args.buffer, args.slew)
     block = bus_plan.open_block(args.odb)
     dbu = block.getDbUnitsPerMicron()
+    tech = block.getDb().getTech()
+    missing = [layer for layer in bus_plan.SIGNAL_LAYERS if tech.findLayer(layer) is None or layer not in layer_rc]
+    if missing:
+        fail_now(f"no pitch or parasitics for {', '.join(missing)}")
+    estimates = {layer: bus_plan.repeater_estimate(buffer, layer_rc[layer]) for layer in bus_plan.SIGNAL_LAYERS}
+    macro_rows = bus_plan.macro_rows(block, [inst for inst in block.getInsts() if inst.getMaster().isBlock()])
 
     # Net indices of the trace follow the block's net order without supply nets.
     nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
@@ -194,6 +229,24 @@ def main():
     long_buses = bus_plan.longest_first(buses, block.getCoreArea().dx() / dbu / 3)
     if not long_buses:
         fail_now("the trace finds no bus above a third of the core width")
+
+    # Plan by the rules of the bus plan
+    plan_rows = []
+    bank_rows = []
+    planned_layers = {}
+    for number, bus in enumerate(long_buses, 1):
+        name = f"B{number}"
+        trunk, legs_on = bus_plan.plan_layers(bus, macro_rows)
+        spacing = min(estimates[layer][0] for layer in trunk)
+        repeaters = max(0, math.ceil(max(bus["legs"]) / spacing) - 1)
+        flight = bus["span"] * max(estimates[layer][1] for layer in trunk) / 1000
+        planned_layers[name] = set(trunk) | set(legs_on)
+        plan_rows.append([name, bus["origin"], bus["target"], bus["width"], f"{bus['span']:.0f}",
+                          "; ".join(bus["stations"]) or "none",
+                          " / ".join(f"{leg:.0f}" for leg in bus["legs"]),
+                          " ".join(trunk), " ".join(legs_on) or "none", f"{spacing:.0f}", repeaters,
+                          f"{flight:.0f}"])
+        bank_rows.append([name, bus["launch_banks"], bus["capture_banks"]])
 
     # Lengths
     rows = []
@@ -212,8 +265,15 @@ def main():
         if unrouted:
             fail_now(f"{name} has {len(unrouted)} nets without a dbWire, first {unrouted[0]}")
         lengths = [nets[index].getWire().getLength() / dbu for index in indices]
-        rows.append([name, bus["origin"], bus["target"], f"{bus['span']:.0f}", len(indices),
-                     f"{sum(lengths):.0f}", f"{max(lengths):.1f}"])
+        by_layer = {}
+        for index in indices:
+            for layer, length in layer_lengths(nets[index].getWire(), dbu).items():
+                by_layer[layer] = by_layer.get(layer, 0.0) + length
+        drawn = sum(by_layer.values()) or 1.0
+        shares = [f"{100 * by_layer.get(layer, 0.0) / drawn:.0f}" for layer in bus_plan.SIGNAL_LAYERS]
+        on_plan = sum(by_layer.get(layer, 0.0) for layer in planned_layers[name]) / drawn
+        rows.append([name, len(indices), f"{sum(lengths):.0f}", f"{max(lengths):.1f}"] + shares +
+                    [f"{100 * on_plan:.0f}"])
         drivers[name] = {driver_pin(nets[index]) for index in indices}
         for launch, captures in bus_legs(bus):
             legs.append((name, launch, capture_pins(block, nets, captures)))
@@ -226,13 +286,27 @@ def main():
             fail_now(f"{row[0]} has {len(missing)} nets without parasitics in the SPEF, first driven by {missing[0]}")
         row.append(f"{slacks[row[0]]:.1f}")
 
-    text = (f"Database {os.path.abspath(args.odb)}, with parasitics from "
-            f"{os.path.abspath(args.spef)} at the slow corner.\n\n"
-            "The routed length sums the dbWire of every net from the launch registers up to the "
-            "capture unit's own logic, and the slack is the worst setup slack from the launch "
-            "registers to the capture pins, over both legs where a station stands between.\n\n"
-            + bus_plan.rst_table(["Bus", "From", "To", "Span (um)", "Nets", "Routed (um)",
-                                  "Longest net (um)", "Worst slack (ps)"], rows) + "\n")
+    source = f"run {args.run}'s final database" if args.run else "a final database"
+    text = (f".. Generated from {source} by {command}\n\n"
+            f"Database {args.odb}, with parasitics from {args.spef} at the slow corner.\n\n"
+            "The buses above a third of the core width are planned in the following table by the rules "
+            "of the bus plan, on this placement. Legs are the Manhattan lengths between the launch, "
+            f"station and capture centroids. The spacing is that of {args.buffer} on the slower trunk "
+            "layer, and the wire delay covers the whole span at that layer's delay per length.\n\n"
+            + bus_plan.rst_table(["Bus", "From", "To", "Bits", "Span (um)", "Stations (bits, x)", "Legs (um)",
+                                  "Trunk", "Legs on", "Spacing (um)", "Repeaters", "Wire (ps)"], plan_rows)
+            + "\n\n"
+            "The register banks that launch and capture each bus are listed in the following table, "
+            "with their bit count and x centroid in um.\n\n"
+            + bus_plan.rst_table(["Bus", "Launch banks", "Capture banks"], bank_rows)
+            + "\n\n"
+            "The routed figures of the same buses are given in the following table. The routed length "
+            "sums the dbWire of every net from the launch registers up to the capture unit's own logic, "
+            "and the layer columns give each layer's share of that wire in percent, vias left out. On plan "
+            "is the share on the planned trunk and leg layers. The slack is the worst setup slack from the "
+            "launch registers to the capture pins, over both legs where a station stands between.\n\n"
+            + bus_plan.rst_table(["Bus", "Nets", "Routed (um)", "Longest net (um)"] + bus_plan.SIGNAL_LAYERS
+                                 + ["On plan", "Worst slack (ps)"], rows) + "\n")
     print(text, end="")
     if args.output:
         try:
