@@ -1,0 +1,453 @@
+=======================
+pcie_rp_txn integration
+=======================
+
+1 Design
+========
+
+``pcie_rp_txn`` is the transaction and ordering block of one PCIe Gen5 x8 root
+port, hardened flat in ASAP7 at 1.0 GHz with about 133,000 placed cells and 23
+register-file macros. The data link layer connects on the west edge, the
+memory NoC on the east edge, host MMIO, the register port, scan, clocks and
+resets on the north edge, and the safety island's mailbox port at the west end
+of the south edge.
+
+The block is not signed off. Its last whole run, run 013 (commit 521e54b),
+ended ``SIGNOFF FAIL``, and section 8 lists what is open. Every figure in this
+document is from run 013 unless another run is named, and the run that signs
+the block off will renew them. The RTL has changed since run 013 (commit
+8b81313, in ``cpl_build`` and ``rx_parse``), and no flow run has taken that
+change yet.
+
+The behaviour at the ports is given in the interface specification, and the
+structure, rates and latencies in the datasheet. This document gives what the
+chip must provide around the block.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The die is 342.522 x 139.59 um (47,813 um2). The core of 338.202 x 135.27 um
+is inset by 2.16 um on every side, and the macros stand in two rows along its
+south and north edges. Positions in this document are in um from the die's
+south-west corner.
+
+2.2 Signal pins
+---------------
+
+The signal pins are placed by interface in the following table, read from the
+final DEF of run 013. Span is the range of pin centres along the edge, x on
+the north and south edges and y on the west and east edges.
+
+========================================== ===== ===== ===== ================== ==========
+Ports                                      Edge  Layer Pins  Span (um)          Pitch (um)
+========================================== ===== ===== ===== ================== ==========
+``rx_*``                                   west  M4    136   5.244 to 63.564    0.432
+``rx_*``                                   west  M6    135   5.264 to 65.296    0.448
+``tx_*``                                   west  M4    135   73.260 to 131.148  0.432
+``tx_*``                                   west  M6    135   73.232 to 133.264  0.448
+``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``  east  M4    193   5.196 to 60.492    0.288
+``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``  east  M6    193   5.200 to 66.640    0.320
+``m_axi_ar*``, ``m_axi_r*``                east  M4    176   73.212 to 132.012  0.336
+``m_axi_ar*``, ``m_axi_r*``                east  M6    176   73.168 to 129.168  0.320
+``mbx_*``                                  south M5    33    5.628 to 44.028    1.200
+``mbx_*``                                  south M7    33    5.648 to 42.512    1.152
+``scan_*``                                 north M5    9     76.140 to 91.500   1.920
+``scan_*``                                 north M7    9     76.176 to 91.536   1.920
+``s_axi_*``                                north M5    161   97.836 to 136.236  0.240
+``s_axi_*``                                north M7    161   97.872 to 138.832  0.256
+``reg_*``                                  north M5    42    175.740 to 205.260 0.720
+``reg_*``                                  north M7    42    175.696 to 204.560 0.704
+========================================== ===== ===== ===== ================== ==========
+
+Within a group the ports are sorted by name in dictionary order (bit 0 before
+bit 1, bit 9 before bit 10) and dealt alternately to the lower and the upper
+layer of the edge, the first to the lower. Each layer's share is spread evenly
+from the low end of the span. Every pin is a rectangle of the layer's minimum
+width (0.024 um on M4 and M5, 0.032 um on M6 and M7), 0.4 um deep from the die
+edge. The place of every pin is in the final database and DEF of run 013.
+
+2.3 Clock and reset pins
+------------------------
+
+The clock and reset pins stand beside each other on the north edge, as the
+following table gives.
+
+=============== ===== =========
+Port            Layer x (um)
+=============== ===== =========
+``cfg_clk``     M5    161.340
+``cfg_rst_n``   M7    161.360
+``clk``         M5    168.348
+``rst_n``       M7    168.400
+=============== ===== =========
+
+3 Clocks, resets and scan
+=========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other, and the block synchronizes the
+only crossing between them, the register access. Their mean insertion delays
+over the block's registers in run 013, from the pin, are given in the
+following table.
+
+=========== ======= ======= ======= =======
+Clock       Period  SS (ps) TT (ps) FF (ps)
+=========== ======= ======= ======= =======
+``clk``     1.0 ns  360.1   266.0   213.3
+``cfg_clk`` 5.0 ns  106.4   78.8    63.8
+=========== ======= ======= ======= =======
+
+The port budgets of section 4 count from the clock arrival at the register
+nearest that mean at each corner. The chip's clock tree must therefore treat
+each clock pin as a sink with that insertion delay, so that the partners'
+registers and the block's registers see the same edge. The port registers of
+``clk`` lie within 39.5 ps of the mean at SS (limit 50 ps), and the 46 macro
+clock pins receive ``clk`` 398.2 to 437.4 ps after the pin at SS. Setup
+uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, with 5%
+on-chip variation (10% on the register files).
+
+3.2 Reset sequence
+------------------
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. While ``rst_n`` is low the valid and ready
+outputs and the credit outputs of every ``clk`` interface are 0, and while
+``cfg_rst_n`` is low ``reg_ack`` is 0. The chip must bring the block up in
+the following order:
+
+1. Hold ``scan_mode`` and ``scan_en`` at 0.
+2. Start ``clk`` and ``cfg_clk``. Both resets are synchronized, so neither
+   domain can leave reset without its clock.
+3. Assert ``rst_n`` and ``cfg_rst_n``, in either order. Hold each low across
+   at least two rising edges of its own clock. A shorter pulse may release the
+   domain early. Run 013's gate-level simulation failed on exactly this,
+   because its bench held ``cfg_rst_n`` for 8 ``clk`` cycles, which is one or
+   two ``cfg_clk`` edges.
+4. Reset the data link layer and the NoC port with ``rst_n``, because AXI4
+   has no one-sided reset and the link layer's credit counts start again.
+5. Release the resets. Each domain leaves reset two edges after its pin rises,
+   and a port may take its first transfer from the fourth edge.
+6. Program ``OWN_ID``, the window and the stream table before the link carries
+   traffic that depends on them. The window is disabled after reset.
+
+``rst_n`` alone resets the whole core and its registers, and the register
+port holds a request made meanwhile until the core leaves reset.
+``cfg_rst_n`` alone resets only the register port. An access caught in its
+crossing takes effect entirely or not at all and is not acknowledged, so the
+register master must be reset with ``cfg_rst_n`` or give up that access. The
+interface specification, section 7, gives the rules in full.
+
+3.3 Scan
+--------
+
+In functional operation ``scan_en`` and ``scan_mode`` must be 0.
+``scan_mode`` bypasses the reset synchronizers. In shift ``scan_mode`` is 1 and
+both clocks run at 10 ns. The eight chains hold 3,362 or 3,363 flops each,
+from ``scan_in[i]`` to ``scan_out[i]``, and each ends on a ``clk`` flop.
+Chain 3 passes through the ``cfg_clk`` registers by way of two lockup latches.
+The shift simulation of run 013 passed through all eight chains of the final
+netlist (6,758 cycles).
+
+4 Port timing
+=============
+
+4.1 Budgets
+-----------
+
+The constraints give each interface the budgets of the following table, in ps
+of the functional mode. A budget is the part of the cycle that lies outside
+the block. For an input it runs from the reference edge to the arrival at the
+pin, and must hold the partner's clock-to-output time and the wire. For an
+output it runs from the pin to the partner's capture edge, and must hold the
+wire, the partner's setup time and any clock skew beyond the uncertainty. The
+block keeps the rest of the period, less the 30 ps setup uncertainty.
+
+============================ ============================== =========== ======= ======= =========
+Interface                    Ports                          Clock       Input   Output  Block
+============================ ============================== =========== ======= ======= =========
+Receive and transmit streams ``rx_*``, ``tx_*``             ``clk``     350     350     650
+AXI4 manager                 ``m_axi_*``                    ``clk``     450     450     550
+AXI4 subordinate             ``s_axi_*``                    ``clk``     500     500     500
+Mailbox port                 ``mbx_*``                      ``clk``     650     650     350
+Register port                ``reg_*``                      ``cfg_clk`` 2,500   2,500   2,500
+Scan                         ``scan_*``                     ``clk``     300     300     700
+============================ ============================== =========== ======= ======= =========
+
+Every minimum input and output delay is 0. The block therefore meets hold on
+inputs that change at the reference edge, and the partner's own hold need at
+an output of the block is the chip's to meet. In shift every budget is 30% of
+the 10 ns period.
+
+The reset pins are asynchronous and have no budget. The path from each reset
+pin to the registers and port gates that it reaches is bounded to one period
+of its own clock, without clock latency, and was met with 76.4 ps to spare on
+``rst_n`` at SS (on the forcing of ``mbx_valid``).
+
+Every input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+into 10 fF. That load is about 55 um of M4 or M6 wire at the layer
+capacitances of the bus plan, so a longer chip route needs a buffer near the
+pin.
+
+4.2 Margins in run 013
+----------------------
+
+The block's worst setup slack at the ports, against those budgets at SS, is
+given in the following table. No port path fails setup in run 013, and the
+only port path that fails hold is ``scan_in[2]``'s (section 8).
+
+============================ =================== ========== ==================== ==========
+Interface                    Worst input         Slack (ps) Worst output         Slack (ps)
+============================ =================== ========== ==================== ==========
+Receive stream               ``rx_valid``        59.4       ``rx_credit_cpl``    103.5
+Transmit stream              ``tx_ready``        154.5      ``tx_valid``         134.0
+AXI4 manager, write          ``m_axi_wready``    15.5       ``m_axi_awvalid``    78.1
+AXI4 manager, read           ``m_axi_rvalid``    58.5       ``m_axi_arvalid``    91.7
+AXI4 subordinate             ``s_axi_rready``    29.7       ``s_axi_bvalid``     108.0
+Mailbox port                 ``mbx_ready``       15.3       ``mbx_valid``        2.3
+Register port                ``reg_req``         2,081.6    ``reg_rdata[1]``     2,181.3
+Scan                         ``scan_in[5]``      348.1      ``scan_out[7]``      292.8
+============================ =================== ========== ==================== ==========
+
+The worst output path of each ``clk`` interface except scan starts at the
+second stage of the core reset synchronizer, whose output gates the valid and
+ready outputs. The mailbox port and the manager's write channel have the
+least room, and their budgets cannot grow.
+
+5 Requirements on the partners
+==============================
+
+5.1 Data link layer
+-------------------
+
+The data link layer sends a TLP only while it holds a receive credit of its
+class. After ``rst_n`` it holds the credits of the following table, and each
+pulse on a credit output returns one. The interface specification, section
+5.1, gives when each credit returns.
+
+============== ======= ================
+Class          Initial Returned on
+============== ======= ================
+Posted         14      ``rx_credit_p``
+Non-posted     32      ``rx_credit_np``
+Completion     16      ``rx_credit_cpl``
+============== ======= ================
+
+The block holds no transmit credit after ``rst_n``. The link layer grants
+posted and non-posted transmit credits with one pulse each on ``tx_credit_p``
+and ``tx_credit_np`` once the block has left reset (section 3.2). The block
+counts up to 255 of each class and loses further pulses. Completions need no
+transmit credit, and an MMIO request enters the outbound queue only with its
+credit, so the link layer must never hold ``tx_ready`` low for a missing
+credit.
+
+Every TLP in both directions carries TD = 1 and an ECRC dword, which the link
+layer passes through. Each TLP starts at dword 0 of a beat, and no beat holds
+parts of two TLPs (the interface specification, section 3).
+
+5.2 Memory NoC
+--------------
+
+The AXI4 manager issues INCR bursts of 1 to 9 beats of 32 bytes at 32-byte
+aligned addresses, every write with AWID 0 and every read with ARID 0. The
+NoC must keep writes of one ID in order at every address and return their
+responses in order, as AXI4 requires for one ID, and must return read data in
+order. The block relies on this for the PCIe order of posted writes, and it
+does not read ``m_axi_bid`` or ``m_axi_rid``. A write counts as complete at its
+write response, and the reads, inbound completions and mailbox messages behind
+it are released on that response.
+
+The rates of the datasheet, section 6, hold while write responses return within
+125 cycles (16 tracker entries, as built) and read data within 110 cycles of
+the read address. Run 013's bench measured 100% on both streams at those
+latencies and 53% of the transmit rate at a read latency of 250 cycles. A
+response other than OKAY is counted in ``AXI_ERR``, a write is complete all the
+same, and a read's completion leaves with EP set.
+
+5.3 Safety island
+-----------------
+
+The mailbox port's budget leaves 650 ps of the 1,000 ps cycle outside the
+block, for the chip route from the pins at the west end of the south edge
+across the die to the safety island. That route has no station, so it must
+cross the die inside the cycle. The wire from ``mbx_valid`` and ``mbx_data``
+to the island's registers, with their setup time and the clock skew beyond
+30 ps, must take at most 650 ps, and ``mbx_ready`` must reach its pin within
+650 ps of the reference edge. The block's side has 2.3 ps of margin on
+``mbx_valid`` and 15.3 ps on ``mbx_ready`` at SS (section 4.2), so the budget
+cannot grow.
+
+A register slice on the route would keep the valid/ready protocol but add its
+cycle to every message after the port, where the mailbox latency of the
+datasheet, section 7.2, is counted. A waiting message keeps ``mbx_valid`` high
+and ``mbx_data`` stable until ``mbx_ready``.
+
+5.4 Host MMIO and register master
+---------------------------------
+
+The AXI4 subordinate takes INCR bursts with ``s_axi_awsize`` and
+``s_axi_arsize`` of at most 3 and answers any other with SLVERR. A read that
+gets no completion ends with SLVERR after ``CPL_TIMEOUT`` cycles (16,384 after
+reset). The register master holds ``reg_write``, ``reg_addr`` and
+``reg_wdata`` until it samples ``reg_ack``, and an access takes about four
+``cfg_clk`` cycles.
+
+6 Supply and power
+==================
+
+6.1 Supply pins
+---------------
+
+The supply pins are the M9 straps of the block's grid, 16 of each net, each
+running the height of the core from y 2.151 to 137.439 um. Their positions in
+the final DEF of run 013 are given in the following table.
+
+===== ===== ====== ================= =========== ==========
+Net   Layer Straps Centres x (um)    Pitch (um)  Width (um)
+===== ===== ====== ================= =========== ==========
+VDD   M9    16     9.36 to 333.36    21.6        1.6
+VSS   M9    16     6.16 to 330.16    21.6        1.6
+===== ===== ====== ================= =========== ==========
+
+The chip must feed every strap of both nets, because the drop analysis of
+section 6.3 took each strap as an ideal source over its whole length.
+
+6.2 Grid and routing over the block
+-----------------------------------
+
+The block's grid is built from the straps of the following table, read from
+the final DEF of run 013. Pitch is that of each net's straps.
+
+===== ========== ========== ========== ============================================
+Layer Direction  Width (um) Pitch (um) Use
+===== ========== ========== ========== ============================================
+M1    horizontal 0.018      0.54       rails on the rows
+M2    horizontal 0.018      0.54       rails on the rows
+M5    vertical   0.12       5.4        straps, 0.216 um at 2.16 um over each macro
+M6    horizontal 0.288      10.8       straps
+M7    vertical   0.544      5.4        straps
+M8    horizontal 1.6        10.8       straps, 3.8 um apart
+M9    vertical   1.6        21.6       straps and supply pins, 16.8 um free per pitch
+===== ========== ========== ========== ============================================
+
+The block's cells and signals use M1 to M7. Its signal routes lie on M2 to
+M7, and its pins on M4 to M7. M8 and M9 carry the block's supply only. The
+chip must not route on M1 to M7 over the block, and can use only the tracks
+of M8 and M9 between the block's straps. Run 013's parasitics were extracted
+with nothing above the block's own wiring, so the coupling of chip wires on
+M8 into the block's M7 signals lies outside its figures.
+
+6.3 Power and static drop
+-------------------------
+
+The power and static drop of run 013 are given in the following table. They
+were taken at the typical corner (0.7 V) on the bench run ``workload``
+(600 writes of 256 bytes back to back, a 4 KB read after every 15th write,
+MMIO reads and writes, and window messages), simulated on the final netlist
+for 8,270.5 ns with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns.
+
+========================== ==========================================================
+Figure                     Run 013
+========================== ==========================================================
+Total power                240.2 mW (1,986.7 nJ over the workload)
+Register files             183.9 mW, of which 57.0 mW is the fixed addition per macro
+Registers                  21.5 mW
+Clock tree                 17.9 mW
+Combinational logic        17.0 mW
+Leakage                    3.2 mW, within the figures above
+Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``
+Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]``
+Drop limit                 3% on each rail
+========================== ==========================================================
+
+These figures are estimates. The register files have typical views only, and
+their power is what those views give (126.9 mW in all) plus the fixed
+addition of the sign-off limits (3.0 mW for each 128x64 and 2.0 mW for each
+64x64 macro). The activity comes from a simulation without cell delays, so
+glitch power is left out. The drop is static, with ideal sources along every
+M9 strap and the kit's layer resistances. The chip's own drop up to the straps
+adds to it. Current density was written out but not judged.
+
+7 Estimates
+===========
+
+The figures that rest on estimates are listed in the following table.
+
+=============================== ==============================================================
+Figure                          Basis
+=============================== ==============================================================
+Power, static drop              typical register-file views plus a fixed addition per macro, zero-delay activity of one bench run
+Timing of the register files    typical view only, derated by 10% at every corner in place of 5%
+Slow and fast corners           one set of RC rules for both (190.4 pF of wire capacitance at each)
+Slacks, margins, bus figures    parasitics of a route stopped after its first iteration
+Repeater spacing of the buses   BUFx4 Liberty fit and layer RC (the bus plan, section 2)
+=============================== ==============================================================
+
+8 Sign-off status
+=================
+
+8.1 Checks run
+--------------
+
+Run 013 ran ``make signoff NUM_CORES=8`` in a clean checkout of commit
+521e54b and ended ``SIGNOFF FAIL``. The lock, design, bench, coverage,
+mutants, size, equiv, structure, placement, macros, grid, parasitics, power,
+corners, sdc, constrained, exceptions and goals checks passed. The other
+checks ended as the following table gives.
+
+============= ======== ==================================================================================
+Check         Result   Run 013
+============= ======== ==================================================================================
+slack         fail     setup -11.0 ps at SS on 8 endpoints in ``rx_parse`` (TNS -0.041 ns), hold -6.9 ps on ``scan_in[2]``
+rtl           fail     17 macro inputs of ``u_ohdr_q`` bank 1 differ from the RTL in cycle 0 of the random runs
+gatesim       fail     all 24 runs, from the bench's short ``cfg_rst_n``, which pass with the bench of commit 561d4e2 on run 013's netlists
+crossings     fail     a pending row that covered nothing, with the reset crossings met
+ir            fail     a pending row that covered nothing, with the drop met (section 6.3)
+record        fail     slack, wire length and excepted endpoints moved from run 009's record, since renewed
+routing       open     31,267 router violations and 5,960 shorts
+drc           open     679 markers in 17 rules that stock blocks do not break, on 98 of 490 windows
+lvs           open     2,708 shorts, all from the unfinished route
+clocks        open     clock slew 87.8 ps at TT against 60 ps on 24 of 26,899 pins, with port skew met
+electrical    open     signal slew over 320 ps on 15 pins at SS
+============= ======== ==================================================================================
+
+The frozen, antenna, rebuilt, levels and faults checks did not apply. The kit
+has no antenna rules, and the flow's ``check_antennas`` found no violation.
+
+8.2 Not run
+-----------
+
+Detailed routing stopped after its first iteration, so the route is not
+finished and the ECO stage for the last timing violations has not run. The kit
+has no LVS deck, so LVS traced the metal to the cells' pins without extracting
+devices, and the register files were taken as their LEF pins. No dynamic drop,
+current density or crosstalk check was run, because the sign-off tool has
+none. No timing was run with slow or fast register-file views, because none
+exist.
+
+8.3 Open items
+--------------
+
+The items that stay open after run 013 are listed in the following table, as
+the sign-off's pending list holds them.
+
+============================== ========================================================================================
+Item                           Run 013
+============================== ========================================================================================
+Setup at SS                    -11.0 ps on 8 endpoints, ``rx_parse`` first-stage data to ``hold_body``
+Hold                           -6.9 ps at SS, -0.07 ps at TT, -1.0 ps at FF, ``scan_in[2]`` to its chain's first flop
+Routing                        31,267 router violations and 5,960 shorts, detailed routing stopped after iteration 0
+DRC                            679 markers in 17 rules (M4 spacing and bends, V4 spacing), from the unfinished route
+LVS                            2,708 shorts, from the unfinished route
+RTL random runs                17 macro inputs of the outbound header queue's second word differ in cycle 0
+Clock slew                     87.8 ps at TT on 24 ``tag_result`` flops of ``mmio``, whose leaf buffers stand about 50 um away
+Signal slew                    15 pins over 320 ps at SS, on two nets
+============================== ========================================================================================
+
+The RTL change of commit 8b81313 was made for the RTL random runs and the
+setup path. The next whole run, with the route taken to convergence, is to
+show its effect on both.
