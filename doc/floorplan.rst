@@ -284,7 +284,13 @@ pins are on M9, and M8 and M9 carry supply only.
      - 0.12
      - 0.072
      - 5.4
-     - straps, and across every macro to its M4 supply pins
+     - straps
+   * - M5, over each macro
+     - vertical
+     - 0.216
+     - 0.864
+     - 2.16
+     - straps to the macro's M4 supply pins
    * - M6
      - horizontal
      - 0.288
@@ -295,13 +301,13 @@ pins are on M9, and M8 and M9 carry supply only.
      - vertical
      - 0.544
      - 0.544
-     - 10.8
+     - 5.4
      - straps
    * - M8
      - horizontal
      - 1.6
-     - 1.6
-     - 21.6
+     - 3.8
+     - 10.8
      - straps
    * - M9
      - vertical
@@ -310,10 +316,12 @@ pins are on M9, and M8 and M9 carry supply only.
      - 21.6
      - straps and supply pins
 
-The M5 pitch puts at least one VDD and one VSS strap across every 8.36 um
-macro. M6 runs at twice the stock pitch, so its straps take about 7% of the
-M6 tracks, and the rest stays free for the east-west buses over the macro
-rows. The vias between M6 and M7 use a cut pitch of 0.078 um and those
+The register files draw most of the power through their M4 supply pins, so
+each macro has its own M5 straps at 2.16 um, three or four of each net. M7 at
+5.4 um puts a VDD and a VSS strap over every macro, and M8 at 10.8 um crosses
+every macro row with at least two of each. M6 runs at twice the stock pitch,
+so its straps take about 7% of the M6 tracks, and the rest stays free for the
+east-west buses over the macro rows. The vias between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 a cut pitch of 0.114 um, because the stock via arrays break
 the spacing rules of the kit's deck. M8 and M9 are given sheet resistances of
 8.4e-3 and 8.9e-3 ohm so that drop analysis can run.
