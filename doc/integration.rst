@@ -15,9 +15,9 @@ of the south edge.
 The block is not signed off. Its last whole run, run 013 (commit 521e54b),
 ended ``SIGNOFF FAIL``, and section 8 lists what is open. Every figure in this
 document is from run 013 unless another run is named, and the run that signs
-the block off will renew them. The RTL has changed since run 013 (commit
-8b81313, in ``cpl_build`` and ``rx_parse``), and no flow run has taken that
-change yet.
+the block off will renew them. The RTL (commit 8b81313, in ``cpl_build`` and
+``rx_parse``) and the flow (commits 589d626 and fadf859) have changed since
+run 013, and no flow run has taken those changes yet.
 
 The behaviour at the ports is given in the interface specification, and the
 structure, rates and latencies in the datasheet. This document gives what the
@@ -147,7 +147,10 @@ interface specification, section 7, gives the rules in full.
 
 In functional operation ``scan_en`` and ``scan_mode`` must be 0.
 ``scan_mode`` bypasses the reset synchronizers. In shift ``scan_mode`` is 1 and
-both clocks run at 10 ns. The eight chains hold 3,362 or 3,363 flops each,
+both clocks run at 10 ns from one tester source. A capture cycle must pulse
+``clk`` or ``cfg_clk``, never both, because the functional paths between the
+two clocks have no hold margin at a common edge (the datasheet, section 2.3).
+The eight chains hold 3,362 or 3,363 flops each,
 from ``scan_in[i]`` to ``scan_out[i]``, and each ends on a ``clk`` flop.
 Chain 3 passes through the ``cfg_clk`` registers by way of two lockup latches.
 The shift simulation of run 013 passed through all eight chains of the final
@@ -449,5 +452,8 @@ Signal slew                    15 pins over 320 ps at SS, on two nets
 ============================== ========================================================================================
 
 The RTL change of commit 8b81313 was made for the RTL random runs and the
-setup path. The next whole run, with the route taken to convergence, is to
-show its effect on both.
+setup path. The flow has since been set to route to convergence, to aim its
+setup repair 15 ps past zero slack and the scan inputs' hold repair 25 ps past
+their budget, to move leaf clock buffers that stand more than 10 um from their
+loads, and to repair slew to 30% under the limit. The next whole run is to show the effect of these
+changes on every item of the table.
