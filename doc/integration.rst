@@ -30,7 +30,7 @@ chip must provide around the block.
 -----------
 
 The die is 342.522 x 139.59 um (47,813 um2). The core of 338.202 x 135.27 um
-is inset by 2.16 um on every side, and the macros stand in two rows along its
+is inset by 2.16 um on each side, and the macros stand in two rows along its
 south and north edges. Positions in this document are in um from the die's
 south-west corner.
 
@@ -65,9 +65,9 @@ Ports                                      Edge  Layer Pins  Span (um)          
 Within a group the ports are sorted by name in dictionary order (bit 0 before
 bit 1, bit 9 before bit 10) and dealt alternately to the lower and the upper
 layer of the edge, the first to the lower. Each layer's share is spread evenly
-from the low end of the span. Every pin is a rectangle of the layer's minimum
+from the low end of the span. Each pin is a rectangle of the layer's minimum
 width (0.024 um on M4 and M5, 0.032 um on M6 and M7), 0.4 um deep from the die
-edge. The place of every pin is in the final database and DEF of run 013.
+edge. The place of each pin is in the final database and DEF of run 013.
 
 2.3 Clock and reset pins
 ------------------------
@@ -116,7 +116,7 @@ on-chip variation (10% on the register files).
 
 Each reset pin is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. While ``rst_n`` is low the valid and ready
-outputs and the credit outputs of every ``clk`` interface are 0, and while
+outputs and the credit outputs of the ``clk`` interfaces are 0, and while
 ``cfg_rst_n`` is low ``reg_ack`` is 0. The chip must bring the block up in
 the following order:
 
@@ -125,7 +125,7 @@ the following order:
    domain can leave reset without its clock.
 3. Assert ``rst_n`` and ``cfg_rst_n``, in either order. Hold each low across
    at least two rising edges of its own clock. A shorter pulse may release the
-   domain early. Run 013's gate-level simulation failed on exactly this,
+   domain early. Run 013's gate-level simulation failed on this,
    because its bench held ``cfg_rst_n`` for 8 ``clk`` cycles, which is one or
    two ``cfg_clk`` edges.
 4. Reset the data link layer and the NoC port with ``rst_n``, because AXI4
@@ -181,9 +181,9 @@ Register port                ``reg_*``                      ``cfg_clk`` 2,500   
 Scan                         ``scan_*``                     ``clk``     300     300     700
 ============================ ============================== =========== ======= ======= =========
 
-Every minimum input and output delay is 0. The block therefore meets hold on
+All minimum input and output delays are 0. The block therefore meets hold on
 inputs that change at the reference edge, and the partner's own hold need at
-an output of the block is the chip's to meet. In shift every budget is 30% of
+an output of the block is the chip's to meet. In shift each budget is 30% of
 the 10 ns period.
 
 The reset pins are asynchronous and have no budget. The path from each reset
@@ -191,7 +191,7 @@ pin to the registers and port gates that it reaches is bounded to one period
 of its own clock, without clock latency, and was met with 76.4 ps to spare on
 ``rst_n`` at SS (on the forcing of ``mbx_valid``).
 
-Every input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+Each input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
 into 10 fF. That load is about 55 um of M4 or M6 wire at the layer
 capacitances of the bus plan, so a longer chip route needs a buffer near the
 pin.
@@ -248,7 +248,7 @@ transmit credit, and an MMIO request enters the outbound queue only with its
 credit, so the link layer must never hold ``tx_ready`` low for a missing
 credit.
 
-Every TLP in both directions carries TD = 1 and an ECRC dword, which the link
+TLPs in both directions carry TD = 1 and an ECRC dword, which the link
 layer passes through. Each TLP starts at dword 0 of a beat, and no beat holds
 parts of two TLPs (the interface specification, section 3).
 
@@ -256,7 +256,7 @@ parts of two TLPs (the interface specification, section 3).
 --------------
 
 The AXI4 manager issues INCR bursts of 1 to 9 beats of 32 bytes at 32-byte
-aligned addresses, every write with AWID 0 and every read with ARID 0. The
+aligned addresses, all writes with AWID 0 and all reads with ARID 0. The
 NoC must keep writes of one ID in order at every address and return their
 responses in order, as AXI4 requires for one ID, and must return read data in
 order. The block relies on this for the PCIe order of posted writes, and it
@@ -285,7 +285,7 @@ to the island's registers, with their setup time and the clock skew beyond
 cannot grow.
 
 A register slice on the route would keep the valid/ready protocol but add its
-cycle to every message after the port, where the mailbox latency of the
+cycle to each message after the port, where the mailbox latency of the
 datasheet, section 7.2, is counted. A waiting message keeps ``mbx_valid`` high
 and ``mbx_data`` stable until ``mbx_ready``.
 
@@ -316,7 +316,7 @@ VDD   M9    16     9.36 to 333.36    21.6        1.6
 VSS   M9    16     6.16 to 330.16    21.6        1.6
 ===== ===== ====== ================= =========== ==========
 
-The chip must feed every strap of both nets, because the drop analysis of
+The chip must feed all 32 straps, because the drop analysis of
 section 6.3 took each strap as an ideal source over its whole length.
 
 6.2 Grid and routing over the block
@@ -371,7 +371,7 @@ These figures are estimates. The register files have typical views only, and
 their power is what those views give (126.9 mW in all) plus the fixed
 addition of the sign-off limits (3.0 mW for each 128x64 and 2.0 mW for each
 64x64 macro). The activity comes from a simulation without cell delays, so
-glitch power is left out. The drop is static, with ideal sources along every
+glitch power is left out. The drop is static, with ideal sources along each
 M9 strap and the kit's layer resistances. The chip's own drop up to the straps
 adds to it. Current density was written out but not judged.
 
@@ -384,7 +384,7 @@ The figures that rest on estimates are listed in the following table.
 Figure                          Basis
 =============================== ==============================================================
 Power, static drop              typical register-file views plus a fixed addition per macro, zero-delay activity of one bench run
-Timing of the register files    typical view only, derated by 10% at every corner in place of 5%
+Timing of the register files    typical view only, derated by 10% at all corners in place of 5%
 Slow and fast corners           one set of RC rules for both (190.4 pF of wire capacitance at each)
 Slacks, margins, bus figures    parasitics of a route stopped after its first iteration
 Repeater spacing of the buses   BUFx4 Liberty fit and layer RC (the bus plan, section 2)
@@ -455,5 +455,5 @@ The RTL change of commit 8b81313 was made for the RTL random runs and the
 setup path. The flow has since been set to route to convergence, to aim its
 setup repair 15 ps past zero slack and the scan inputs' hold repair 25 ps past
 their budget, to move leaf clock buffers that stand more than 10 um from their
-loads, and to repair slew to 30% under the limit. The next whole run is to show the effect of these
-changes on every item of the table.
+loads, and to repair slew to 30% under the limit. The next whole run is to
+show the effect of these changes on each item of the table.
