@@ -79,6 +79,7 @@ it, are given in the following table.
 | d748439 | the AXI manager ports take their handshakes from the ungated valid and ready | `crossings` reset/rst_n on the synthesized netlist of 8ed2a7e: `rst_n` reached `u_axi_read_port.address_skid_valid` and 945 more registers through the gated outputs |
 | 4849811 | each port is enabled by its pin and the domain's synchronized reset together | a pin pulse of two edges ended before the logic was cleared, so an AXI handshake could pass at the third edge |
 | 6fa3f1b | `tx_build` stops the outbound queue and sets `STATUS.FATAL` on an entry with both control copies bad | bench run `sram`, new case: the entry was dropped, the completions behind it sent and only `HDR_DROP` set, against the datasheet's section 4.3 |
+| 8b81313 | `cpl_build` registers one control copy and the used 140 body bits of the outbound header and packs the rest after the register; `rx_parse` drives the address and payload selects from a copy of the four-dword format bit | run 013, `rtl` random: 17 inputs of `u_ohdr_q.g_bank[1]` differed in cycle 0, fed by constant and duplicate register bits that synthesis removed; run 013, setup at SS: -11.0 ps from `stage1_data[5]` (fanouts 33 and 19) to `hold_body` |
 
 ## Verification
 
@@ -133,16 +134,16 @@ and run 013's record gives the causes found so far.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's
-tests, the four-state simulation, the `signoff` lock, design, bench, mutants
-and coverage checks, the flow through detailed placement, `signoff run
---early` on the placed database and the floorplan check. A run of `.ci/run`
-in a fresh clone with an empty HOME took 2,448 s
-(41 minutes) on this machine at commit 1971250, with other jobs sharing the
-cores; the flow through placement is most of it, and the coverage check
-added after it takes about 3 minutes more. `make ci NUM_CORES=4` in a fresh
-clone of commit 217c6de, with pytest installed as `.ci/run` does, passed in
-2,537 s. Other targets are given in the following table.
+The test command is `make ci`, which `.ci/run` calls. It runs two lanes side
+by side. One takes the flow through global placement and runs `signoff run
+--early` and the floorplan check on that database. The other runs the
+model's tests, the four-state simulation and the `signoff` lock, design,
+bench, mutants and coverage checks. A failing part does not stop the others,
+and `make ci` then fails. The lanes are estimated at 19 to 20 minutes from
+the stage times of an earlier run (`make ci NUM_CORES=4` at commit 217c6de,
+2,537 s with the flow through detailed placement); a full run of the
+present structure is not yet recorded. Other targets are given in the
+following table.
 
 | Target | What it does |
 |---|---|
@@ -150,7 +151,7 @@ clone of commit 217c6de, with pytest installed as `.ci/run` does, passed in
 | `make model-test` | Tests of the Python reference model |
 | `make sim` | Lock, design and bench checks of `signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages |
-| `make early`, `make check-floorplan` | Checks of the placed database |
+| `make early`, `make check-floorplan` | Checks of the globally placed database |
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make signoff` | The whole sign-off run |
 
@@ -168,8 +169,8 @@ changed in content. Runs repeat exactly only at the same `NUM_CORES`.
 ## Documents
 
 The specification is in `doc/`: the datasheet, the interface specification,
-the floorplan, the bus plan, the ordering models, the reference model and the
-design review table. `runs/` holds the table of flow runs and a record of
+the floorplan, the bus plan, the integration notes for the chip, the
+ordering models, the reference model and the design review table. `runs/` holds the table of flow runs and a record of
 each run that decided something.
 
 ## Tools
