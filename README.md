@@ -9,15 +9,17 @@ completions on the transmit stream with ECRC, carries host MMIO from a 64-bit
 AXI4 subordinate, and passes safety-island window writes to a mailbox port
 only after their earlier writes have completed.
 
-![Routed block, units in colour](doc/images/routed.png)
+![Floorplan, units in colour](doc/images/floorplan_units.png)
 
-The picture shows run 013's final database (`scripts/layout_image.tcl` with
-`LAYOUT_ROUTING=1`): registers coloured by unit (receive path green,
-transmit path yellow, ordering units and AXI ports in the east cyan, magenta
-and red, `mmio` and the register file in the north centre, mailbox port
-blue) under the signal wires of M2 to M7 and the grid's straps. The white
-outlines are the 23 macros, in rows along the south and north edges. The
-placed block of run 006 is in `doc/images/placed.png`.
+The picture shows run 013's final database drawn by
+`scripts/layout_image.tcl` with `LAYOUT_FLOORPLAN=1`, without signal wires
+or the power grid. The 23 register files are the grey-green blocks in the
+south and north rows, and each unit's registers are coloured as the legend
+under the die names them. Pin markers take their layer's colour and are
+labelled by group: `rx` and `tx` on the west edge, the AXI4 manager's write
+and read channels on the east, scan, `s_axi`, clocks and `reg` on the north,
+and `mbx` at the west end of the south edge. The routed block of run 013
+with its wires is in `doc/images/routed.png`.
 
 The block is not signed off. Run 013 (`make signoff NUM_CORES=8` in a clean
 checkout of commit 521e54b with an empty `build/`, 3 hours 9 minutes) took
