@@ -119,3 +119,13 @@ scheme = "other"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift, and the resets are held inactive"
+
+# -----------------------------------------------------------------------------
+# Faults of the own scripts
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "mailbox_valid_unknown"
+patch   = "tests/cases/xprop_mailbox_valid.patch"
+command = "bash scripts/xprop_sim.sh"
+says    = "XPROP mbx_valid unknown"
