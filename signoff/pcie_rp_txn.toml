@@ -129,3 +129,12 @@ name    = "mailbox_valid_unknown"
 patch   = "tests/cases/xprop_mailbox_valid.patch"
 command = "bash scripts/xprop_sim.sh"
 says    = "XPROP mbx_valid unknown"
+
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "python3 tests/cases/skip_scan_flop.py build/flow/results/asap7/pcie_rp_txn/base/6_final.v build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"
+command = "python3 scripts/scan_shift_sim.py --jobs 1 --netlist build/flow/results/asap7/pcie_rp_txn/base/6_final.v --chains build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"
+says    = "wrong bits from cycle"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.v",
+           "build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"]
+release = true
