@@ -138,3 +138,11 @@ says    = "wrong bits from cycle"
 needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.v",
            "build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"]
 release = true
+
+[[fault]]
+name    = "slvt_over_ceiling"
+build   = "openroad -python -no_splash -exit tests/cases/swap_to_slvt.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-slvt DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+says    = "slvt_share: FAIL: SLVT"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"]
+release = true
