@@ -146,3 +146,14 @@ command = "make check-slvt DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.
 says    = "slvt_share: FAIL: SLVT"
 needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"]
 release = true
+
+# The clock report sets no limit on skew or slew, which the clocks and
+# electrical checks judge, so its fault is a clock pin with no arrival.
+[[fault]]
+name    = "macro_clock_cut"
+build   = "openroad -python -no_splash -exit tests/cases/cut_macro_clock.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-clock DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb SPEF=build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"
+says    = "no clock arrival at"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"]
+release = true
