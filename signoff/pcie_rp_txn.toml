@@ -157,3 +157,15 @@ says    = "no clock arrival at"
 needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
            "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"]
 release = true
+
+# The bus figures do not read the layers of a wire, so a bus off its planned
+# layers cannot be planted. A bus net left without routing can.
+[[fault]]
+name    = "bus_net_unrouted"
+build   = "openroad -python -no_splash -exit tests/cases/unroute_bus_net.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-buses DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb SPEF=build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"
+says    = "nets without a dbWire"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.sdc"]
+release = true
