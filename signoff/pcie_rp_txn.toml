@@ -169,3 +169,12 @@ needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
            "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef",
            "build/flow/results/asap7/pcie_rp_txn/base/6_final.sdc"]
 release = true
+
+# The script is run directly, because make check-floorplan remakes the
+# placement first.
+[[fault]]
+name    = "macro_off_edge"
+build   = "openroad -python -no_splash -exit tests/cases/lift_macro.py build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"
+says    = "core edge"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"]
