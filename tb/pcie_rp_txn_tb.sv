@@ -1845,6 +1845,22 @@ module pcie_rp_txn_tb;
     end
     drain("DR-8 MMIO bursts");
 
+    // read and write bursts offered together take turns
+    host_gap_percent    = 0;
+    tx_ready_percent    = 100;
+    mmio_writes_in_row  = 0;
+    mmio_writes_passing = 0;
+    mmio_write(4'hC, 64'h0000_0000_E0C0_0000, 8);
+    mmio_write(4'hC, 64'h0000_0000_E0C0_0040, 8);
+    mmio_read_simple(4'hD, 64'h0000_0000_E0C0_1000, 8);
+    drain("MMIO read and write bursts together");
+    $display("MMIO turns: at most %0d MWr before an MRd", mmio_writes_passing);
+    if (mmio_writes_passing > 1) begin
+      fail($sformatf("MMIO read beat passed by %0d write beats, at most 1 allowed", mmio_writes_passing));
+    end
+    host_gap_percent = 20;
+    tx_ready_percent = 80;
+
     // unaligned or narrow first beat, then full beats
     for (int i = 0; i < 16; i++) begin
       int beats;

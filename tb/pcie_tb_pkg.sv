@@ -391,6 +391,8 @@ package pcie_tb_pkg;
   int       cpls_done;
   int       msgs_done;
   int       mmio_tlps_done;
+  int       mmio_writes_in_row;     // MWr since the last MRd on tx
+  int       mmio_writes_passing;    // most MWr in a row before an MRd
   int       poisoned_cpls;
   int       reads_issued;
 
@@ -1248,6 +1250,7 @@ package pcie_tb_pkg;
           end
         end
       end
+      mmio_writes_in_row++;
       mmio_tlps_done++;
     endfunction
 
@@ -1276,6 +1279,8 @@ package pcie_tb_pkg;
       if (tag_owner[t.tag[3:0]] != null) begin
         fail($sformatf("%s: tag %0d still in use by the read at 0x%0h", tag, t.tag, tag_owner[t.tag[3:0]].address));
       end
+      if (mmio_writes_in_row > mmio_writes_passing) mmio_writes_passing = mmio_writes_in_row;
+      mmio_writes_in_row = 0;
       m.tag       = t.tag;
       m.tlp_cycle = cycle;
       tag_owner[t.tag[3:0]] = m;
