@@ -656,6 +656,42 @@ module pcie_rp_txn_tb;
       drain($sformatf("mailbox latency case %0d", shape));
     end
 
+    // completions: last R beat to the first beat on tx
+    for (int shape = 0; shape < 5; shape++) begin
+      int latency;
+      bit [63:0] address;
+      int dwords;
+      case (shape)
+        0: begin address = 64'h0000_0000_2000_0040; dwords = 1;  end
+        1: begin address = 64'h0000_0000_2000_0104; dwords = 3;  end
+        2: begin address = 64'h0000_0000_2000_0200; dwords = 8;  end
+        3: begin address = 64'h0000_0003_2000_0400; dwords = 64; end
+        default: begin address = 64'h0000_0000_2000_0a20; dwords = 56; end
+      endcase
+      void'(send_read(address, dwords, 8'(shape)));
+      drain($sformatf("completion latency shape %0d", shape));
+      wait_cycles(20);
+      latency = int'(last_cpl_cycle - last_r_cycle);
+      $display("completion latency, %0d dwords at 0x%0h: %0d cycles for %0d beats", dwords, address, latency, last_cpl_beats);
+      if (latency > 11 + last_cpl_beats) begin
+        fail($sformatf("completion of %0d beats sent %0d cycles after its last R beat, bound %0d",
+                       last_cpl_beats, latency, 11 + last_cpl_beats));
+      end
+    end
+
+    // UR completions: last beat of the request to the first beat on tx
+    for (int shape = 0; shape < 2; shape++) begin
+      RxItem item;
+      int latency;
+      if (shape == 0) item = send(expect_unsupported(3'b000, TYPE_CFG0, REQ_C, 8'h40));
+      else            item = send(expect_unsupported(3'b010, TYPE_IO, REQ_C, 8'h41, 0, 0, 1, 1));
+      drain($sformatf("UR completion latency case %0d", shape));
+      wait_cycles(20);
+      latency = int'(last_cpl_cycle - item.last_cycle);
+      $display("UR completion latency, case %0d: %0d cycles", shape, latency);
+      if (latency > 23) fail($sformatf("UR completion sent %0d cycles after its request, bound 23", latency));
+    end
+
     $display("FIGURE posted_latency_cycles %0d", posted_worst);
     $display("FIGURE mailbox_latency_cycles %0d", mailbox_worst);
     if (posted_worst > 11) fail($sformatf("posted latency %0d cycles, bound 11", posted_worst));

@@ -437,6 +437,9 @@ package pcie_tb_pkg;
   bit [7:0] noc_memory [bit [63:0]];
   longint   last_b_cycle;
   longint   last_w_first_cycle;
+  longint   last_r_cycle;
+  longint   last_cpl_cycle;
+  int       last_cpl_beats;
   longint   last_offer_cycle;
   int       endpoint_pending;
 
@@ -1206,6 +1209,8 @@ package pcie_tb_pkg;
       end
       if (c.ep >= 0 && t.ep != c.ep[0]) fail($sformatf("%s: EP %0d, expected %0d", tag, t.ep, c.ep));
       if (t.ep) poisoned_cpls++;
+      last_cpl_cycle = t.first_cycle;
+      last_cpl_beats = (t.header_dwords + t.payload.size() + 8) / 8;
       if (c.with_data && !t.ep) begin
         byte_q_t bytes;
         foreach (t.payload[i]) for (int b = 0; b < 4; b++) bytes.push_back(t.payload[i][8*b +: 8]);

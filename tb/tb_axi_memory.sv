@@ -275,6 +275,7 @@ module tb_axi_memory (
       // data beats, one burst after another in address order
       busy = m_axi_rvalid && !m_axi_rready;
       if (m_axi_rvalid && m_axi_rready) begin
+        if (m_axi_rlast) last_r_cycle = cycle;
         read_beat++;
         if (read_beat == current_read.beats) current_read = null;
       end
