@@ -429,18 +429,18 @@ received before it has left the mailbox port.
 The outcome where requests meet on one address or resource is given in the
 following table.
 
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 Case                                                   Outcome
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 Two posted writes to one address                       Memory holds the later one (one AXI ID, in order)
 A read after a posted write to one address             The read returns the written data (the read waits for the write response)
 A posted write after a read to one address             Order is free (posted writes may pass reads)
 A mailbox message and a later posted write             Order is free (writes never wait for messages)
 An MMIO read and a completion on the transmit stream   Leave in the order of entry into the outbound queue
-An MMIO write and an MMIO read on the subordinate      Order is free between the AW and AR channels
+An MMIO write and an MMIO read on the subordinate      A read beat and a write beat that can both enter the outbound queue enter it in turn, so a waiting read beat is passed by at most one write beat
 Two bursts on one subordinate channel                  TLPs leave in the order of acceptance
 A stream-table write and a TLP in flight               TLPs whose first beat was accepted before the write use the old entry
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 
 5 Flow control
 ==============

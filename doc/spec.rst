@@ -234,6 +234,24 @@ are limited to 14 so that 14 writes of 9 beats fit in the 128-beat posted
 data queue. The credits and their return points are given in the interface
 specification.
 
+5.5 MMIO requests
+-----------------
+
+``mmio`` makes one outbound request of each beat on the subordinate and
+loads at most one request a cycle into its request queue. A read beat can be
+loaded when it holds a non-posted transmit credit, a free tag and a response
+entry, and a write beat when it holds a posted transmit credit and, on the
+last beat of its burst, a write response entry. Both also need a place in the
+request queue and one of the 16 outbound header entries that MMIO requests
+may hold.
+
+When a read beat and a write beat can both be loaded, a turn flag picks one
+and is inverted. The flag is cleared by reset and keeps its value in every
+other cycle. The two channels therefore alternate while both wait, and a
+waiting read beat is passed by at most one write beat. With no completion
+pending, the requests reach the transmit stream in the order in which they
+were loaded.
+
 6 Throughput
 ============
 
@@ -397,7 +415,8 @@ Run                                        Checks                               
 ``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
-``+test=mmio``                             Bursts of 1, 2 and 8 beats, completion outcomes, timeouts and tag reuse        DR-8, DR-16
+``+test=mmio``                             Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
+                                           outcomes, timeouts and tag reuse
 ``+test=mmio_lanes``                       Narrow and unaligned MMIO read bursts, byte lanes outside the beat read 0      \-
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
