@@ -605,3 +605,11 @@ Mailbox latency is counted from the edge at which the last outstanding write
 response that a message waits for is accepted (edge 0) to the edge after
 which ``mbx_valid`` is first high. It is at most 7, also when the window
 write's last beat is accepted at edge 0 as well.
+
+Completion latency is counted from the edge at which the last R beat of the
+AXI burst of a completion is accepted (edge 0) to the edge at which the first
+beat of the completion is accepted on the transmit stream. It is at most
+11 + *n* for a completion of *n* beats on the transmit stream, so at most 20
+for the 9 beats of a 256-byte completion. A completion with UR status is
+counted from the edge at which the last beat of its request is accepted on
+the receive stream, and its latency is at most 23.

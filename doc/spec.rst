@@ -335,6 +335,55 @@ Edge  Message already waiting                                    Window write's 
 7                                                                Release applied, ``mbx_valid`` high
 ===== ========================================================== ==========================================================
 
+7.3 Completions
+---------------
+
+The latency of a read completion is counted from the edge at which the last R
+beat of its AXI burst is accepted at the east port (edge 0) to the edge at
+which the first beat of the completion is accepted on the transmit stream,
+with every queue empty and ``tx_ready`` high. At edge 1 ``cpl_build`` takes the
+beat and registers the completion header, which reaches the head stage of the
+outbound header queue at edge 3. ``tx_build`` takes it at edge 4 and fills
+one beat a cycle from edge 5. It sends a TLP only once its ECRC is known,
+four edges after the last beat is filled, and the send stage and the port
+register take one edge each. A completion of *n* beats on the transmit stream
+is therefore accepted at edge 11 + *n*, and one of 256 bytes (9 beats) at
+edge 20.
+
+A completion with UR status has no R beat. Its latency is counted from the
+edge at which the last beat of its request is accepted at the receive port,
+and the pipeline of the following table gives 23 edges.
+
+========= ================================================================== ================================
+Edge      Step                                                               Unit
+========= ================================================================== ================================
+0         Last beat in the receive port register                             ``rx_port``
+1 to 3    Write plan, header decode, ECRC result registered (section 7.1)    ``rx_parse``
+4         Marker and request at the head stages of their header queues       ``u_phdr_q``, ``u_nphdr_q``
+5         Marker in the input stage of ``order_point``                       ``order_point``
+6         Fence compared as the marker is taken, release registered          ``order_point``
+7         Release counted                                                    ``read_issue``
+8         Request taken from the non-posted header queue                     ``read_issue``
+9         Request in the plan register                                       ``read_issue``
+10        Piece registered                                                   ``read_issue``
+11        Context issued straight into the head of the context FIFO          ``cpl_build``
+12        Completion header registered                                       ``cpl_build``
+13        Outbound header write registered                                   ``cpl_build``
+14        Entry at the head stage of the outbound header queue               ``u_ohdr_q``
+15        Header taken by the fill                                           ``tx_build``
+16        Beat in the beat buffer                                            ``tx_build``
+17 to 20  ECRC computed and written, TLP committed                           ``ecrc_gen``, ``tx_build``
+21        Beat in the send stage                                             ``tx_build``
+22        Beat in the port register                                          ``tx_build``
+23        First beat accepted                                                west port
+========= ================================================================== ================================
+
+At edge 11 the context FIFO is empty and its head is free, so the context
+is loaded into the head register on the edge of its issue. A context that
+went through a slot of the FIFO would reach the head one edge later. The
+bench measures five read shapes and two UR requests in the run ``latency``
+and fails on a completion later than its bound.
+
 8 Flow control and stations
 ===========================
 
@@ -409,7 +458,7 @@ Run                                        Checks                               
 ========================================== ============================================================================== ===============================
 ``+test=workload``                         256-byte writes back to back, 4 KB reads, MMIO and window writes; throughput   DR-6, DR-7
 ``+test=read250``                          Transmit rate at an AXI read latency of 250 cycles, reported only              DR-7
-``+test=latency``                          Posted and mailbox latency with empty queues, DR-10's case                     DR-10
+``+test=latency``                          Posted, mailbox and completion latency with empty queues, DR-10's case         DR-10
 ``+test=reset_core``                       ``rst_n`` alone in mid-traffic, an access on every interface right after       DR-3, DR-4
 ``+test=reset_cfg +cfg_phase=2.13``        ``cfg_rst_n`` alone with the core running, a register access right after       DR-4
 ``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
