@@ -487,9 +487,10 @@ An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on
 the RTL as Yosys reads it, with mutations drawn from the RTL.
 
-The mutation check of the sign-off tool passes with the three survivors of
-the following table, for which no check follows from the interface
-specification. An inverted stream compare in the tracker's
+Run 013's mutation check passed with three survivors. Checks of two rules
+now stated in the interface specification (sections 4.8 and 8) catch two of
+them, and the survivor of the following table remains, for which no check
+follows from that specification. An inverted stream compare in the tracker's
 per-stream records also survived until ``ordering`` gained a case that holds a
 window message behind a write on each stream from 1 to 15 in turn, with
 nothing else outstanding since the stream-table write; that case kills it.
@@ -498,9 +499,31 @@ nothing else outstanding since the stream-table write; that case kills it.
 Survivor                                                     Why no sequence at the ports shows it
 ============================================================ ===========================================================================
 Lost reset of ``tx_build``'s freed-space pulses              The pulse taken on the first reset edge is cleared in its station on the second, so only a reset shorter than two edges shows it
-Inverted turn flag of ``mmio``'s request arbitration         MMIO writes then always pass waiting reads, and the order between the AW and AR channels is free
-Stuck compare in ``cpl_build``'s context bypass              An idle completion context reaches the head one cycle later, and no read latency is specified
 ============================================================ ===========================================================================
 
-They stay listed until a check shows a test catching them or a proof shows
-that they change no output.
+The inverted turn flag of ``mmio``'s request arbitration keeps the flag
+instead of inverting it, so write beats pass a waiting read beat without
+limit (section 5.5). The run ``mmio`` offers an 8-beat read burst with two
+8-beat write bursts and fails when a read beat is passed by more than one
+write beat. The stuck compare in ``cpl_build``'s context bypass sends every
+context through a slot of the context FIFO, one edge later (section 7.3). The
+AR of a piece leaves ``read_issue`` on the edge of its context, and its first
+R beat reaches ``cpl_build`` two edges later at the earliest, so read
+completions keep their latency. A UR completion is accepted at edge 24
+instead, and the UR cases of the run ``latency`` fail on it.
+
+Each of the two was reproduced as a one-line change in the RTL of a copy of
+the project, and ``signoff run --only bench`` was run on the copy and on the
+RTL. On each copy the bench check failed in the one run of the following
+table alone (15 of 16 items), and on the RTL it passed 16 of 16. The
+mutation check itself has not been run again since run 013.
+
+======================================== ============ ================================================ ========================
+Change in the copy                       Run          On the copy                                      On the RTL
+======================================== ============ ================================================ ========================
+``read_first`` kept, not inverted        ``mmio``     BENCH FAIL, a read beat passed by 8 write beats  BENCH PASS, at most 1
+``context_stored == 7'd0`` stuck at 0    ``latency``  BENCH FAIL, UR completion at 24 cycles           BENCH PASS, 23
+======================================== ============ ================================================ ========================
+
+The remaining survivor stays listed until a check shows a test catching it
+or a proof shows that it changes no output.

@@ -128,8 +128,10 @@ and run 013's record gives the causes found so far.
   of the doubling is not traced.
 - The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Three mutants survive the bench (run 013). The datasheet's section 10
-  gives the reason for each.
+- Three mutants survived the bench in run 013. Checks in the `mmio` and
+  `latency` runs now catch two of them, shown on one-line copies of the RTL,
+  and the datasheet's section 10 gives the reason for the third. The
+  mutation check has not been run again.
 
 ## Use
 
