@@ -238,6 +238,24 @@ are limited to 14 so that 14 writes of 9 beats fit in the 128-beat posted
 data queue. The credits and their return points are given in the interface
 specification.
 
+5.5 MMIO requests
+-----------------
+
+``mmio`` makes one outbound request of each beat on the subordinate and
+loads at most one request a cycle into its request queue. A read beat can be
+loaded when it holds a non-posted transmit credit, a free tag and a response
+entry, and a write beat when it holds a posted transmit credit and, on the
+last beat of its burst, a write response entry. Both also need a place in the
+request queue and one of the 16 outbound header entries that MMIO requests
+may hold.
+
+When a read beat and a write beat can both be loaded, a turn flag picks one
+and is inverted. The flag is cleared by reset and keeps its value in every
+other cycle. The two channels therefore alternate while both wait, and a
+waiting read beat is passed by at most one write beat. With no completion
+pending, the requests reach the transmit stream in the order in which they
+were loaded.
+
 6 Throughput
 ============
 
@@ -321,6 +339,55 @@ Edge  Message already waiting                                    Window write's 
 7                                                                Release applied, ``mbx_valid`` high
 ===== ========================================================== ==========================================================
 
+7.3 Completions
+---------------
+
+The latency of a read completion is counted from the edge at which the last R
+beat of its AXI burst is accepted at the east port (edge 0) to the edge at
+which the first beat of the completion is accepted on the transmit stream,
+with every queue empty and ``tx_ready`` high. At edge 1 ``cpl_build`` takes the
+beat and registers the completion header, which reaches the head stage of the
+outbound header queue at edge 3. ``tx_build`` takes it at edge 4 and fills
+one beat a cycle from edge 5. It sends a TLP only once its ECRC is known,
+four edges after the last beat is filled, and the send stage and the port
+register take one edge each. A completion of *n* beats on the transmit stream
+is therefore accepted at edge 11 + *n*, and one of 256 bytes (9 beats) at
+edge 20.
+
+A completion with UR status has no R beat. Its latency is counted from the
+edge at which the last beat of its request is accepted at the receive port,
+and the pipeline of the following table gives 23 edges.
+
+========= ================================================================== ================================
+Edge      Step                                                               Unit
+========= ================================================================== ================================
+0         Last beat in the receive port register                             ``rx_port``
+1 to 3    Write plan, header decode, ECRC result registered (section 7.1)    ``rx_parse``
+4         Marker and request at the head stages of their header queues       ``u_phdr_q``, ``u_nphdr_q``
+5         Marker in the input stage of ``order_point``                       ``order_point``
+6         Fence compared as the marker is taken, release registered          ``order_point``
+7         Release counted                                                    ``read_issue``
+8         Request taken from the non-posted header queue                     ``read_issue``
+9         Request in the plan register                                       ``read_issue``
+10        Piece registered                                                   ``read_issue``
+11        Context issued straight into the head of the context FIFO          ``cpl_build``
+12        Completion header registered                                       ``cpl_build``
+13        Outbound header write registered                                   ``cpl_build``
+14        Entry at the head stage of the outbound header queue               ``u_ohdr_q``
+15        Header taken by the fill                                           ``tx_build``
+16        Beat in the beat buffer                                            ``tx_build``
+17 to 20  ECRC computed and written, TLP committed                           ``ecrc_gen``, ``tx_build``
+21        Beat in the send stage                                             ``tx_build``
+22        Beat in the port register                                          ``tx_build``
+23        First beat accepted                                                west port
+========= ================================================================== ================================
+
+At edge 11 the context FIFO is empty and its head is free, so the context
+is loaded into the head register on the edge of its issue. A context that
+went through a slot of the FIFO would reach the head one edge later. The
+bench measures five read shapes and two UR requests in the run ``latency``
+and fails on a completion later than its bound.
+
 8 Flow control and stations
 ===========================
 
@@ -395,13 +462,14 @@ Run                                        Checks                               
 ========================================== ============================================================================== ===============================
 ``+test=workload``                         256-byte writes back to back, 4 KB reads, MMIO and window writes; throughput   DR-6, DR-7
 ``+test=read250``                          Transmit rate at an AXI read latency of 250 cycles, reported only              DR-7
-``+test=latency``                          Posted and mailbox latency with empty queues, DR-10's case                     DR-10
+``+test=latency``                          Posted, mailbox and completion latency with empty queues, DR-10's case         DR-10
 ``+test=reset_core``                       ``rst_n`` alone in mid-traffic, an access on every interface right after       DR-3, DR-4
 ``+test=reset_cfg +cfg_phase=2.13``        ``cfg_rst_n`` alone with the core running, a register access right after       DR-4
 ``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
-``+test=mmio``                             Bursts of 1, 2 and 8 beats, completion outcomes, timeouts and tag reuse        DR-8, DR-16
+``+test=mmio``                             Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
+                                           outcomes, timeouts and tag reuse
 ``+test=mmio_lanes``                       Narrow and unaligned MMIO read bursts, byte lanes outside the beat read 0      \-
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
@@ -423,9 +491,10 @@ An assertion in every run checks that no handshake completes on or after the
 first edge of either reset (DR-4). The sign-off tool also runs every run on
 the RTL as Yosys reads it, with mutations drawn from the RTL.
 
-The mutation check of the sign-off tool passes with the three survivors of
-the following table, for which no check follows from the interface
-specification. An inverted stream compare in the tracker's
+Run 013's mutation check passed with three survivors. Checks of two rules
+now stated in the interface specification (sections 4.8 and 8) catch two of
+them, and the survivor of the following table remains, for which no check
+follows from that specification. An inverted stream compare in the tracker's
 per-stream records also survived until ``ordering`` gained a case that holds a
 window message behind a write on each stream from 1 to 15 in turn, with
 nothing else outstanding since the stream-table write; that case kills it.
@@ -434,9 +503,31 @@ nothing else outstanding since the stream-table write; that case kills it.
 Survivor                                                     Why no sequence at the ports shows it
 ============================================================ ===========================================================================
 Lost reset of ``tx_build``'s freed-space pulses              The pulse taken on the first reset edge is cleared in its station on the second, so only a reset shorter than two edges shows it
-Inverted turn flag of ``mmio``'s request arbitration         MMIO writes then always pass waiting reads, and the order between the AW and AR channels is free
-Stuck compare in ``cpl_build``'s context bypass              An idle completion context reaches the head one cycle later, and no read latency is specified
 ============================================================ ===========================================================================
 
-They stay listed until a check shows a test catching them or a proof shows
-that they change no output.
+The inverted turn flag of ``mmio``'s request arbitration keeps the flag
+instead of inverting it, so write beats pass a waiting read beat without
+limit (section 5.5). The run ``mmio`` offers an 8-beat read burst with two
+8-beat write bursts and fails when a read beat is passed by more than one
+write beat. The stuck compare in ``cpl_build``'s context bypass sends every
+context through a slot of the context FIFO, one edge later (section 7.3). The
+AR of a piece leaves ``read_issue`` on the edge of its context, and its first
+R beat reaches ``cpl_build`` two edges later at the earliest, so read
+completions keep their latency. A UR completion is accepted at edge 24
+instead, and the UR cases of the run ``latency`` fail on it.
+
+Each of the two was reproduced as a one-line change in the RTL of a copy of
+the project, and ``signoff run --only bench`` was run on the copy and on the
+RTL. On each copy the bench check failed in the one run of the following
+table alone (15 of 16 items), and on the RTL it passed 16 of 16. The
+mutation check itself has not been run again since run 013.
+
+======================================== ============ ================================================ ========================
+Change in the copy                       Run          On the copy                                      On the RTL
+======================================== ============ ================================================ ========================
+``read_first`` kept, not inverted        ``mmio``     BENCH FAIL, a read beat passed by 8 write beats  BENCH PASS, at most 1
+``context_stored == 7'd0`` stuck at 0    ``latency``  BENCH FAIL, UR completion at 24 cycles           BENCH PASS, 23
+======================================== ============ ================================================ ========================
+
+The remaining survivor stays listed until a check shows a test catching it
+or a proof shows that it changes no output.

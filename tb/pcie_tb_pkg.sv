@@ -391,6 +391,8 @@ package pcie_tb_pkg;
   int       cpls_done;
   int       msgs_done;
   int       mmio_tlps_done;
+  int       mmio_writes_in_row;     // MWr since the last MRd on tx
+  int       mmio_writes_passing;    // most MWr in a row before an MRd
   int       poisoned_cpls;
   int       reads_issued;
 
@@ -435,6 +437,9 @@ package pcie_tb_pkg;
   bit [7:0] noc_memory [bit [63:0]];
   longint   last_b_cycle;
   longint   last_w_first_cycle;
+  longint   last_r_cycle;
+  longint   last_cpl_cycle;
+  int       last_cpl_beats;
   longint   last_offer_cycle;
   int       endpoint_pending;
 
@@ -1204,6 +1209,8 @@ package pcie_tb_pkg;
       end
       if (c.ep >= 0 && t.ep != c.ep[0]) fail($sformatf("%s: EP %0d, expected %0d", tag, t.ep, c.ep));
       if (t.ep) poisoned_cpls++;
+      last_cpl_cycle = t.first_cycle;
+      last_cpl_beats = (t.header_dwords + t.payload.size() + 8) / 8;
       if (c.with_data && !t.ep) begin
         byte_q_t bytes;
         foreach (t.payload[i]) for (int b = 0; b < 4; b++) bytes.push_back(t.payload[i][8*b +: 8]);
@@ -1248,6 +1255,7 @@ package pcie_tb_pkg;
           end
         end
       end
+      mmio_writes_in_row++;
       mmio_tlps_done++;
     endfunction
 
@@ -1276,6 +1284,8 @@ package pcie_tb_pkg;
       if (tag_owner[t.tag[3:0]] != null) begin
         fail($sformatf("%s: tag %0d still in use by the read at 0x%0h", tag, t.tag, tag_owner[t.tag[3:0]].address));
       end
+      if (mmio_writes_in_row > mmio_writes_passing) mmio_writes_passing = mmio_writes_in_row;
+      mmio_writes_in_row = 0;
       m.tag       = t.tag;
       m.tlp_cycle = cycle;
       tag_owner[t.tag[3:0]] = m;
