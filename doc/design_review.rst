@@ -164,3 +164,51 @@ ordering-model chapter, section 8.
      - A fence FIFO that fills stalls ``order_point``, and with it every later write.
      - Each fence FIFO holds every marker that the receive credits of its class allow (32, 16 and 16), so it cannot fill while the data link layer keeps to its credits. The stall stays as a safety net, and the model shows that it drains.
      - Ordering model's stall variant
+
+4 Findings on the implementation
+================================
+
+The constraints, flow scripts and records of the first whole runs were read
+again against the requirements. The findings are listed in the following
+table. Severity is low where only a document or the time of a check is
+affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-23
+     - medium
+     - The ``shift`` constraints sourced the crossing bounds, so hold between ``clk`` and ``cfg_clk`` was cut in the mode where both clocks come from the tester and the chains pass between them through lockup latches. No check covered hold through those latches.
+     - In ``shift`` the two clocks are timed as synchronous. Functional paths between them keep a hold exception at the D pins only, because a capture cycle pulses one clock (datasheet, section 2.3). The crossing bounds stay in ``func``.
+     - Shift hold on run 013's database with the new constraints at SS: +5,330.7 ps through ``scan_lockup_3`` (``clk`` to ``cfg_clk``) and +4,812.0 ps through ``scan_lockup_3_``; run 015's sign-off
+   * - DR-24
+     - medium
+     - Repair aimed at a setup margin of 0 at global route, and extraction then took 11.1 ps from the worst path (run 013: +0.1 ps at global route, -11.0 ps signed off).
+     - ``SETUP_SLACK_MARGIN`` is 15 ps.
+     - Run 015: +15.9 ps after the tree's repair, +15.3 ps after global route's
+   * - DR-25
+     - medium
+     - Two surviving mutants showed rules that the datasheet left unstated: how often a waiting MMIO read beat may be passed by writes, and the latency of a completion.
+     - A waiting read beat is passed by at most one write beat (datasheet, section 5.5). A read completion of n beats leaves at most 11 + n edges after its last R beat, and a UR completion at most 23 edges after its request (datasheet, section 7.3).
+     - Bench runs ``mmio`` and ``latency``; each mutant, remade by hand in a scratch copy, fails its run
+   * - DR-26
+     - medium
+     - Design repair passes over nets with a constant value, and ``flow.sdc`` holds ``scan_mode`` at 0, so the INVx1 of ``scan_mode`` drove four pins 100 um away with 477 ps of slew at global route (381 ps extracted, run 013).
+     - The case is lifted for one design repair after the tree (``post_cts.tcl``).
+     - On run 013's global route, ``repair_design`` left the net at 477 ps with the case and buffered it to 50 ps without; run 015
+   * - DR-27
+     - low
+     - The README's routed picture shows wires over everything, and the macros cannot be seen.
+     - The README opens with a floorplan picture of the macro rows, the units by colour and the pins by edge.
+     - ``doc/images/floorplan_units.png``
+   * - DR-28
+     - low
+     - CI took about 44 minutes against an aim of 20, most of it the flow through detailed placement.
+     - CI takes the flow to global placement, runs the early check and the floorplan check there, and runs the simulations beside it.
+     - Estimated at 19 to 20 minutes; CI's run at landing
