@@ -21,40 +21,37 @@ and read channels on the east, scan, `s_axi`, clocks and `reg` on the north,
 and `mbx` at the west end of the south edge. The routed block of run 013
 with its wires is in `doc/images/routed.png`.
 
-The block is not signed off. Run 013 (`make signoff NUM_CORES=8` in a clean
-checkout of commit 521e54b with an empty `build/`, 3 hours 9 minutes) took
-it to GDS and through the whole `signoff run`, which ended `SIGNOFF FAIL`:
-setup -11.0 ps at the slow corner on 8 endpoints, hold -6.9 ps on the
-`scan_in[2]` path, 31,267 router violations and 679 deck markers from a
-detailed route stopped after its first iteration, and the `rtl`, `clocks`
-and `electrical` items that `signoff/pending` lists with their figures.
-Static IR drop (1.94%), the reset crossings, port skew and the scan shift
-are met. Its `gatesim` failure came from the bench's power-up reset, which
-commit 561d4e2 corrects (see "Verification"). The table below gives
-each target of the specification against its measured figure and the run
-that gave it.
+The block is not signed off. Run 015 (`make signoff NUM_CORES=14` in a
+clean checkout of commit fadf859 with an empty `build/`, 4 hours 17
+minutes) routed it to convergence and ended `SIGNOFF FAIL` with one real
+miss: setup -5.9 ps at the slow corner on 4 of 55,635 endpoints (completion
+data head into the transmit buffers). Routing, DRC, LVS, hold, clock slew,
+signal slew and the `rtl` comparison pass; the other failures were pending
+rows of run 013 that now cover nothing, and `runs/signoff.csv` is renewed.
+Every own script passes. The table below gives each target of the
+specification against its measured figure and the run that gave it.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -11.0 ps at SS, 8 endpoints, TNS -0.041 ns (extracted, unfinished route); +73.7 ps at TT, +114.6 ps at FF | run 013, commit 521e54b |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 013 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops, each ending on a `clk` flop; shift setup +3,142 ps at SS; the shift simulation passes through all eight chains of the final netlist (6,758 cycles) | run 013 |
-| Hold | 10 ps uncertainty, every corner | -6.9 ps at SS, -0.07 ps at TT, -1.0 ps at FF, only on `scan_in[2]` to its chain's first flop (1 or 2 endpoints) | run 013 |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 013 |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 013 |
-| Posted latency | at most 11 cycles | 8 | bench run `latency`, run 013 |
-| Mailbox latency | at most 7 cycles | 7, in DR-10's case | bench run `latency`, run 013 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -5.9 ps at SS, 4 of 55,635 endpoints, TNS -0.0098 ns (extracted, converged route); +112.4 ps at TT, +157.1 ps at FF | run 015, commit fadf859 |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 015 |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops, each ending on a `clk` flop; shift setup +4,479 ps at SS, with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist (6,758 cycles) | run 015 |
+| Hold | 10 ps uncertainty, every corner | met: +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | run 015 |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 015 |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 015 |
+| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes (1 to 64 dwords) | bench run `latency`, run 015 |
+| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case; 3 with the message already waiting | bench run `latency`, run 015 |
 | Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 110,720 without buffers and ties (size check passed), 133,679 placed | run 013 |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (size check passed), 134,535 placed | run 015 |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze |
-| Utilization | | 58.8% of the core after routing (clock report) | run 013 |
-| SLVT share | at most 35% of cells | 9.1% of 133,679 cells (`scripts/slvt_share.py`) | run 013 |
-| Static IR drop | 3% per rail | VDD 1.94%, VSS 1.73% (estimate: typical-only register-file views) | run 013 |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 013 |
-| DRC and LVS | no class beyond a stock block's | 679 deck markers in 17 rules on 98 of 490 windows; 2,708 shorts | run 013 |
-| Clock | skew at port registers, slew | port skew 39.5 ps at SS (limit 50); slew 87.8 ps at TT on 24 of 26,899 pins (limit 60) | run 013 |
+| Utilization | | 59.1% of the core after routing | run 015 |
+| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | run 015 |
+| Static IR drop | 3% per rail | VDD 1.94% (13.6 mV; estimate: typical-only register-file views) | run 015 |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 015 |
+| DRC and LVS | no class beyond a stock block's | clean: 0 router violations, the deck's 258 rules pass, LVS 0 shorts and 0 opens | run 015 |
+| Clock | skew at port registers, slew | port skew 27.3 ps at SS (limit 50); slew 35.6 ps at TT (limit 60) | run 015 |
 
 ## RTL freeze
 
@@ -85,56 +82,41 @@ it, are given in the following table.
 
 ## Verification
 
-The bench's twelve runs pass on the RTL and on the RTL as Yosys reads it
-(run 013). Run 013's gatesim failed all 24 runs from the all-ones start,
-because the power-up reset held `cfg_rst_n` across fewer than the two
-`cfg_clk` edges that the interface specification's section 7 asks; with the
-bench of commit 561d4e2, `signoff run --only bench,gatesim` on run 013's
-synthesized and final netlists passes 16 of 16 and 24 of 24. The mutation
-check passes with three survivors (93.3%, control 95.0%, run 013), and
+The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and
+on the synthesized and final netlists from the all-ones, all-zeros and
+random starts (run 015: bench 16 of 16, gatesim 24 of 24). The mutation
+check passes with three survivors (93.3%, control 95.0%, run 015), and
 coverage reaches 100% of the RTL's lines and 99.2% of its branches. The
 four-state simulation finds no control output unknown after reset. The
 `sram` run injects single and double-bit errors into every queue, the
 outbound header queue included, and the case of an outbound entry with
-every word bad.
+every word bad. Each own script has a fault that makes it fail
+(`[[fault]]` entries of `signoff/pcie_rp_txn.toml`); the four that need the
+routed database run only in a release run.
 
 ## What is open
 
-Every failing item of run 013 stands in `signoff/pending` with its figure,
-and run 013's record gives the causes found so far.
+The open item stands in `signoff/pending` with its figure, and run 015's
+record gives what was read.
 
-- Detailed routing stops after iteration 0 (55 minutes and 45.7 GB of the
-  machine's 47 on 8 threads), so the route is unfinished: 31,267 router
-  violations (most on M2), 5,960 shorts, 679 deck markers and 2,708 LVS
-  shorts. On the flow's stock `gcd` design, `detailed_route` on a partly
-  routed database ran track assignment and iteration 0 again from the start,
-  so the route is to be taken to convergence in one call. On 14 threads
-  iteration 0 took 28 minutes instead of 47, with the same memory and the
-  same violations (run 013's record). Global routing has no overflow (30.6%
-  of resources).
-- Setup at SS (-11.0 ps on 8 endpoints) lies in `rx_parse`, from the first
-  stage's data to `hold_body`, as in run 010 (-39.7 ps); it was +0.1 ps at
-  global route. Hold misses by up to 6.9 ps on `scan_in[2]`'s path to its
-  chain's first flop. The ECO stage for the last violations waits for a
-  converged route.
-- `rtl`: the random runs find 17 inputs of `u_ohdr_q.g_bank[1]` (check bits
-  of the outbound header queue's second word) that differ from the RTL in
-  cycle 0; 4,398 of 85,276 compare points rest on those runs. The likely
-  cause, read off the synthesized netlist and not confirmed, is the control
-  bits of `cpl_build`'s `ohdr_write_data` that synthesis removed (constant
-  or merged), while the RTL's registers start at random values.
-- Clock slew (87.8 ps at TT on 24 pins) lies on `mmio`'s `tag_result`
-  flops of five tags, whose leaf buffers stand about 50 um from them. Signal
-  slew breaks 320 ps on 15 pins at SS (run 010: 135), on an INVx1 driving
-  a 110 um net and a repair buffer with 79 loads.
-- The tree's repair inserts 6,772 hold buffers (run 012: 3,313); the cause
-  of the doubling is not traced.
+- Setup at SS is -5.9 ps on 4 endpoints (TNS -0.0098 ns), from
+  `u_cdata_q.head_read_pointer[0]` to `u_tx_build.g_buffer[4]`'s data. It
+  was +15.3 ps at global route, so extraction took 21.2 ps from it against
+  the 15 ps repair margin. The ECO stage on the routed database is not yet
+  written.
+- Detailed routing peaks at 47.8 GB, over the aim of 40 GB; run 015 needed
+  16 GB of swap on the machine, which the repository does not set up. The
+  router keeps about 40 MB for each finished window until a quarter of the
+  die is done (run 015's record, section 4.2).
+- The hold-buffer count by endpoint class (post_cts.tcl) does not add up to
+  repair's own count; the tree's repair inserted 3,695 (run 013: 6,772).
 - The cell count is 2.2 times the specification's estimate of 50,000
   (run 001 gives the causes); the `size` check passes. No function was cut.
-- Three mutants survived the bench in run 013. Checks in the `mmio` and
-  `latency` runs now catch two of them, shown on one-line copies of the RTL,
-  and the datasheet's section 10 gives the reason for the third. The
-  mutation check has not been run again.
+- Three mutants survived the bench in run 015. Checks in the `mmio` and
+  `latency` runs added after its commit catch two of them, shown on
+  one-line copies of the RTL, and the datasheet's section 10 gives the
+  reason for the third. The mutation check has not been run with them.
+- The hand-off views, the release and its tag are not done.
 
 ## Use
 
