@@ -27,7 +27,7 @@ minutes) routed it to convergence and ended `SIGNOFF FAIL` with one real
 miss: setup -5.9 ps at the slow corner on 4 of 55,635 endpoints (completion
 data head into the transmit buffers). Routing, DRC, LVS, hold, clock slew,
 signal slew and the `rtl` comparison pass; the other failures were pending
-rows of run 013 that now cover nothing, and `runs/signoff.csv` is renewed.
+rows of run 013 that now cover nothing. `runs/signoff.csv` is not yet renewed from run 015.
 Every own script passes. The table below gives each target of the
 specification against its measured figure and the run that gave it.
 
