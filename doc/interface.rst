@@ -429,18 +429,18 @@ received before it has left the mailbox port.
 The outcome where requests meet on one address or resource is given in the
 following table.
 
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 Case                                                   Outcome
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 Two posted writes to one address                       Memory holds the later one (one AXI ID, in order)
 A read after a posted write to one address             The read returns the written data (the read waits for the write response)
 A posted write after a read to one address             Order is free (posted writes may pass reads)
 A mailbox message and a later posted write             Order is free (writes never wait for messages)
 An MMIO read and a completion on the transmit stream   Leave in the order of entry into the outbound queue
-An MMIO write and an MMIO read on the subordinate      Order is free between the AW and AR channels
+An MMIO write and an MMIO read on the subordinate      A read beat and a write beat that can both enter the outbound queue enter it in turn, so a waiting read beat is passed by at most one write beat
 Two bursts on one subordinate channel                  TLPs leave in the order of acceptance
 A stream-table write and a TLP in flight               TLPs whose first beat was accepted before the write use the old entry
-====================================================== =========================================================================
+====================================================== ================================================================================================================================================
 
 5 Flow control
 ==============
@@ -605,3 +605,11 @@ Mailbox latency is counted from the edge at which the last outstanding write
 response that a message waits for is accepted (edge 0) to the edge after
 which ``mbx_valid`` is first high. It is at most 7, also when the window
 write's last beat is accepted at edge 0 as well.
+
+Completion latency is counted from the edge at which the last R beat of the
+AXI burst of a completion is accepted (edge 0) to the edge at which the first
+beat of the completion is accepted on the transmit stream. It is at most
+11 + *n* for a completion of *n* beats on the transmit stream, so at most 20
+for the 9 beats of a 256-byte completion. A completion with UR status is
+counted from the edge at which the last beat of its request is accepted on
+the receive stream, and its latency is at most 23.

@@ -121,6 +121,65 @@ modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift, and the resets are held inactive"
 
 # -----------------------------------------------------------------------------
+# Faults of the own scripts
+# -----------------------------------------------------------------------------
+
+[[fault]]
+name    = "mailbox_valid_unknown"
+patch   = "tests/cases/xprop_mailbox_valid.patch"
+command = "bash scripts/xprop_sim.sh"
+says    = "XPROP mbx_valid unknown"
+
+[[fault]]
+name    = "scan_flop_bypassed"
+build   = "python3 tests/cases/skip_scan_flop.py build/flow/results/asap7/pcie_rp_txn/base/6_final.v build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"
+command = "python3 scripts/scan_shift_sim.py --jobs 1 --netlist build/flow/results/asap7/pcie_rp_txn/base/6_final.v --chains build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"
+says    = "wrong bits from cycle"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.v",
+           "build/flow/results/asap7/pcie_rp_txn/base/scan_chains.json"]
+release = true
+
+[[fault]]
+name    = "slvt_over_ceiling"
+build   = "openroad -python -no_splash -exit tests/cases/swap_to_slvt.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-slvt DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+says    = "slvt_share: FAIL: SLVT"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"]
+release = true
+
+# The clock report sets no limit on skew or slew, which the clocks and
+# electrical checks judge, so its fault is a clock pin with no arrival.
+[[fault]]
+name    = "macro_clock_cut"
+build   = "openroad -python -no_splash -exit tests/cases/cut_macro_clock.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-clock DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb SPEF=build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"
+says    = "no clock arrival at"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"]
+release = true
+
+# The bus figures do not read the layers of a wire, so a bus off its planned
+# layers cannot be planted. A bus net left without routing can.
+[[fault]]
+name    = "bus_net_unrouted"
+build   = "openroad -python -no_splash -exit tests/cases/unroute_bus_net.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
+command = "make check-buses DB=build/flow/results/asap7/pcie_rp_txn/base/6_final.odb SPEF=build/flow/results/asap7/pcie_rp_txn/base/6_final.spef"
+says    = "nets without a dbWire"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/6_final.odb",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.spef",
+           "build/flow/results/asap7/pcie_rp_txn/base/6_final.sdc"]
+release = true
+
+# The script is run directly, because make check-floorplan remakes the
+# placement first.
+[[fault]]
+name    = "macro_off_edge"
+build   = "openroad -python -no_splash -exit tests/cases/lift_macro.py build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"
+command = "python3 scripts/check_floorplan.py build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"
+says    = "core edge"
+needs   = ["build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"]
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
