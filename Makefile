@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses ci ci-flow ci-sim signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff ci ci-flow ci-sim signoff clean
 
 all: sim
 
@@ -78,6 +78,51 @@ check-buses:
 	  --output build/own/buses/bus_routed.rst
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Views for the chip top, built from the routed database in HANDOFF_DB.
+# HANDOFF_RUN names the run in the views' headers. It stays the run of the
+# abstracts under abstract/ until a later run renews them, since sign-off
+# compares the LEF with them word for word.
+HANDOFF_DB   ?= $(FLOW_RESULTS)
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK ?= build/own/handoff
+HANDOFF_RUN  ?= run 013
+
+HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_RUN='$(HANDOFF_RUN)' LOG_DIR=$(abspath $(HANDOFF_WORK))
+
+handoff:
+	@test -f $(HANDOFF_DB)/6_final.odb -a -f $(HANDOFF_DB)/6_final.gds || \
+	  { echo "handoff: $(HANDOFF_DB) holds no 6_final.odb and 6_final.gds" >&2; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_DB)/6_final.gds $(HANDOFF_DIR)/pcie_rp_txn.gds
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_layout.tcl) RUN_LOG_NAME_STEM=layout $(HANDOFF_ENV)
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_sdc.tcl) RUN_LOG_NAME_STEM=sdc_$$mode \
+	    HANDOFF_MODE=$$mode $(HANDOFF_ENV) || exit 1; \
+	done
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/handoff_liberty.tcl) RUN_LOG_NAME_STEM=liberty_$$corner \
+	    HANDOFF_CORNER=$$corner $(HANDOFF_ENV) || exit 1; \
+	  $(PYTHON_EXE) scripts/handoff_liberty.py $(HANDOFF_WORK)/pcie_rp_txn_$$corner.model \
+	    $(HANDOFF_WORK)/pcie_rp_txn_$$corner.timing --corner $$corner --run '$(HANDOFF_RUN)' \
+	    --changes $(HANDOFF_WORK)/pcie_rp_txn_$$corner.changes \
+	    --output $(HANDOFF_DIR)/pcie_rp_txn_$$corner.lib || exit 1; \
+	done
+
+# The abstracts against the block's own timing at each corner and its routed pins.
+check-handoff:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_handoff.tcl) RUN_LOG_NAME_STEM=check_$$corner \
+	    CHECK_CORNER=$$corner $(HANDOFF_ENV) || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --output $(HANDOFF_WORK)/check.rst
+
+# -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
@@ -100,6 +145,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: finish
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \

@@ -178,3 +178,20 @@ build   = "openroad -python -no_splash -exit tests/cases/lift_macro.py build/flo
 command = "python3 scripts/check_floorplan.py build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"
 says    = "core edge"
 needs   = ["build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"]
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Abstracts for the chip top, written by make handoff from the routed database
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn.lef"
+built     = "build/handoff/pcie_rp_txn.lef"
+
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn_slow.lib"
+built     = "build/handoff/pcie_rp_txn_slow.lib"
+
+[[rebuilt]]
+committed = "abstract/pcie_rp_txn_fast.lib"
+built     = "build/handoff/pcie_rp_txn_fast.lib"
