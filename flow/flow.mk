@@ -21,7 +21,11 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # converges in one call, at a fixed thread count.
 ROUTE_END_ITERATION ?= 64
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's rules are serial: some files are written as a side effect of
+# another target's step (2_1_floorplan.sdc by the floorplan step), so a
+# parallel make from a caller's -j looks for them before they exist. -j1
+# keeps every flow make serial; the tools take NUM_CORES threads themselves.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
