@@ -88,7 +88,7 @@ check-buses:
 HANDOFF_DB   ?= $(FLOW_RESULTS)
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_WORK ?= build/own/handoff
-HANDOFF_RUN  ?= run 013
+HANDOFF_RUN  ?= run 016
 
 HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_RUN='$(HANDOFF_RUN)' LOG_DIR=$(abspath $(HANDOFF_WORK))
@@ -143,10 +143,14 @@ ci-sim:
 # failing step does not stop the others, so the run lists every miss.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures;
+# SIGNOFF_FLAGS='--record --release' also applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-clock DB=$(FINAL_ODB) SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \

@@ -137,3 +137,16 @@ export SLEW_MARGIN            = 30
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
+
+# -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+# Before the final views are written, cells on paths with less than
+# ECO_SETUP_MARGIN ps of setup slack at the slow corner, timed on the routed
+# parasitics, are swapped to their SLVT twins, which have the same outline
+# and pins, so the route is kept (flow/eco.tcl). Run 015 ended at -5.9 ps on
+# four endpoints after a route that converged in 1 h 56 min; a second
+# detailed route would take that time again.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_SETUP_MARGIN     = 15
+export ECO_ROUNDS           = 8

@@ -46,7 +46,7 @@ stage_inputs() {
     cts)       echo flow/pre_cts.tcl flow/post_cts.tcl ;;
     grt)       ;;
     route)     ;;
-    finish)    ;;
+    finish)    echo flow/eco.tcl ;;
   esac
 }
 

@@ -1,0 +1,177 @@
+# =============================================================================
+# eco.tcl
+# Threshold-voltage swap on the routed database before the final views
+# =============================================================================
+#
+# Sourced by the flow's final report step (PRE_FINAL_REPORT_TCL) after the
+# filled, routed database is loaded and before 6_final.odb is written, so the
+# final database, netlist, DEF and GDS carry the change.
+#
+# The routed parasitics are extracted with the via resistances of the
+# platform's RC table (the technology LEF carries none), the design is timed
+# at the slow corner, and every combinational cell on a path with less setup
+# slack than ECO_SETUP_MARGIN (ps) is replaced by its SLVT twin. An ASAP7 cell
+# and its SLVT twin have the same outline and pin shapes, so no wire moves and
+# the route stays as it is; the swap only changes the implant layer. The loop
+# ends when no path is below the margin or no cell on such a path can be
+# swapped. The stage fails if any pin of a swapped cell differs in place or
+# shape from its twin, or if hold at the fast corner is left worse than before
+# the swap and below zero.
+#
+# Report: reports/.../6_eco.rpt, one line per swapped cell, and the slacks
+# before and after. The flow sources this file inside a procedure, so state
+# that the procedures share is kept in global variables.
+
+utl::info FLW 900 "eco: threshold-voltage swap on the routed database"
+
+proc eco_fail {message} {
+  puts "eco: FAIL $message"
+  exit 1
+}
+
+foreach name {ECO_SETUP_MARGIN ECO_ROUNDS RCX_RULES PLATFORM_DIR REPORTS_DIR RESULTS_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { eco_fail "$name is not set" }
+}
+set eco_margin_ps $::env(ECO_SETUP_MARGIN)
+set eco_rounds    $::env(ECO_ROUNDS)
+set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+
+# -----------------------------------------------------------------------------
+# Extraction with the platform's via resistances
+# -----------------------------------------------------------------------------
+set rc_table $::env(PLATFORM_DIR)/setRC.tcl
+set via_count 0
+set rc_file [open $rc_table]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} { eco_fail "no layer $via in the technology" }
+    # setRC gives kilo-ohms per cut; the database holds ohms per cut.
+    $layer setResistance [expr {$kohm * 1000.0}]
+    incr via_count
+  }
+}
+close $rc_file
+if {$via_count == 0} { eco_fail "no via resistance read from $rc_table" }
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/6_eco.spef
+write_spef $eco_spef
+read_spef $eco_spef
+
+# -----------------------------------------------------------------------------
+# Slack figures
+# -----------------------------------------------------------------------------
+proc eco_worst {corner kind} {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 \
+              -sort_by_slack -corner $corner]
+  if {[llength $ends] == 0} { eco_fail "no $kind path at corner $corner" }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc eco_figures {label} {
+  set figures [list [eco_worst slow max] [eco_worst slow min] [eco_worst fast max] [eco_worst fast min]]
+  puts $::eco_report [format "%-7s setup slow %8.1f ps  hold slow %8.1f ps  setup fast %8.1f ps  hold fast %8.1f ps" \
+                        $label {*}$figures]
+  puts [format "eco: %-7s setup slow %.1f ps, hold slow %.1f ps, setup fast %.1f ps, hold fast %.1f ps" \
+          $label {*}$figures]
+  return $figures
+}
+
+# -----------------------------------------------------------------------------
+# SLVT twins
+# -----------------------------------------------------------------------------
+set ::db_lib [ord::get_db]
+
+proc eco_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc eco_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin_name]} { return "" }
+  set twin [$::db_lib findMaster $twin_name]
+  if {$twin eq "NULL"} { return "" }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    eco_fail "$twin_name differs in outline from $name"
+  }
+  if {[eco_pin_shapes $twin] ne [eco_pin_shapes $master]} {
+    eco_fail "$twin_name differs in pin shapes from $name"
+  }
+  return $twin
+}
+
+proc eco_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { return "" }
+  if {[$master isSequential]} { return "" }
+  # Any combinational cell may be swapped; cells that drive a clock net are
+  # left alone, so the tree keeps its balance.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return "" }
+  }
+  return [eco_twin $master]
+}
+
+# -----------------------------------------------------------------------------
+# Swap loop
+# -----------------------------------------------------------------------------
+set before [eco_figures before]
+set margin_s [expr {$eco_margin_ps * 1e-12}]
+set swapped_total 0
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+              -slack_max [sta::time_sta_ui $margin_s] -corner slow]
+  if {[llength $ends] == 0} { break }
+  set chosen [dict create]
+  foreach path_end $ends {
+    # The path's pins run from the endpoint back through the startpoint into
+    # the clock tree; the data path lies on the endpoint's side of the
+    # startpoint, whichever way the list is ordered.
+    set pins [[$path_end path] pins]
+    set start [lsearch -exact $pins [get_property $path_end startpoint]]
+    if {$start < 0} { eco_fail "startpoint not on its own path" }
+    set data_pins [expr {$start == 0 ? [lrange $pins 1 end] : [lrange $pins 0 [expr {$start - 1}]]}]
+    foreach pin $data_pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} continue
+      set twin [eco_swappable $inst]
+      if {$twin ne ""} { dict set chosen [$inst getName] [list $inst $twin] }
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    puts "eco: round $round, [llength $ends] endpoints below [format %.1f $eco_margin_ps] ps, no cell left to swap"
+    break
+  }
+  dict for {name pair} $chosen {
+    lassign $pair inst twin
+    set from [[$inst getMaster] getName]
+    $inst swapMaster $twin
+    puts $::eco_report [format "round %d  %-60s %-28s -> %s" $round $name $from [$twin getName]]
+  }
+  incr swapped_total [dict size $chosen]
+  puts "eco: round $round, [llength $ends] endpoints below [format %.1f $eco_margin_ps] ps, [dict size $chosen] cells swapped"
+}
+
+set after [eco_figures after]
+puts $::eco_report "swapped $swapped_total cells, margin $eco_margin_ps ps, rounds up to $eco_rounds"
+close $::eco_report
+
+set hold_before [expr {min([lindex $before 1], [lindex $before 3])}]
+set hold_after  [expr {min([lindex $after 1], [lindex $after 3])}]
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  eco_fail [format "hold left at %.1f ps, %.1f ps before the swap" $hold_after $hold_before]
+}
+utl::info FLW 901 "eco: $swapped_total cells swapped to SLVT"
