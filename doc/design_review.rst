@@ -211,4 +211,14 @@ affected.
      - low
      - CI took about 44 minutes against an aim of 20, most of it the flow through detailed placement.
      - CI takes the flow to global placement, runs the early check and the floorplan check there, and runs the simulations beside it.
-     - Estimated at 19 to 20 minutes; CI's run at landing
+     - ``make ci NUM_CORES=8`` in a clean clone with an empty ``build/`` (commit ``d72bee1``): 1,341 s
+   * - DR-29
+     - high
+     - The flow's make inherited the job server of CI's two parallel lanes, and looked for ``2_1_floorplan.sdc``, which the floorplan step writes as a side effect, before that step had run. CI failed after 752 s.
+     - Every make of the flow runs with ``-j1``; its tools keep ``NUM_CORES`` threads.
+     - ``make ci NUM_CORES=8`` in a clean clone: both lanes pass, 1,341 s
+   * - DR-30
+     - high
+     - Setup at SS ended at -5.9 ps on four endpoints after a converged route (run 015), and a second detailed route costs the route's two hours again.
+     - An ECO stage in the final report step swaps the combinational cells of every path under 15 ps of setup slack to their SLVT twins, which keep the outline and the pins, so the route stays (``flow/eco.tcl``). It extracts with the via resistances of the platform's RC table, as sign-off does, and fails if hold is left worse and negative.
+     - On run 015's routed database the stage read -5.9 ps at the slow corner, as sign-off did, and +19.5 ps after 60 swaps; run 016
