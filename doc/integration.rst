@@ -6,18 +6,19 @@ pcie_rp_txn integration
 ========
 
 ``pcie_rp_txn`` is the transaction and ordering block of one PCIe Gen5 x8 root
-port, hardened flat in ASAP7 at 1.0 GHz with about 133,000 placed cells and 23
-register-file macros. The data link layer connects on the west edge, the
-memory NoC on the east edge, host MMIO, the register port, scan, clocks and
-resets on the north edge, and the safety island's mailbox port at the west end
-of the south edge.
+port, hardened flat in ASAP7 at 1.0 GHz with about 134,500 placed cells
+(run 015) and 23 register-file macros. The data link layer connects on the
+west edge, the memory NoC on the east edge, host MMIO, the register port,
+scan, clocks and resets on the north edge, and the safety island's mailbox
+port at the west end of the south edge.
 
-The block is not signed off. Its last whole run, run 013 (commit 521e54b),
-ended ``SIGNOFF FAIL``, and section 8 lists what is open. Every figure in this
-document is from run 013 unless another run is named, and the run that signs
-the block off will renew them. The RTL (commit 8b81313, in ``cpl_build`` and
-``rx_parse``) and the flow (commits 589d626 and fadf859) have changed since
-run 013, and no flow run has taken those changes yet.
+Run 016 is ``make signoff NUM_CORES=14 SIGNOFF_FLAGS='--record --release'``
+in a clean checkout of commit ee369ce. Its final database is the converged
+route of run 015 after the ECO stage, which swapped 60 combinational cells on
+paths under 15 ps of setup slack to their SLVT twins with the same outline
+and pins and left the route as it was. The README gives the verdict of
+run 016, and section 8 lists the items that are still open. Every figure in
+this document is from run 016 unless another run is named.
 
 The behaviour at the ports is given in the interface specification, and the
 structure, rates and latencies in the datasheet. This document gives what the
@@ -38,7 +39,7 @@ south-west corner.
 ---------------
 
 The signal pins are placed by interface in the following table, read from the
-final DEF of run 013. Span is the range of pin centres along the edge, x on
+final DEF of run 016. Span is the range of pin centres along the edge, x on
 the north and south edges and y on the west and east edges.
 
 ========================================== ===== ===== ===== ================== ==========
@@ -67,7 +68,7 @@ bit 1, bit 9 before bit 10) and dealt alternately to the lower and the upper
 layer of the edge, the first to the lower. Each layer's share is spread evenly
 from the low end of the span. Each pin is a rectangle of the layer's minimum
 width (0.024 um on M4 and M5, 0.032 um on M6 and M7), 0.4 um deep from the die
-edge. The place of each pin is in the final database and DEF of run 013.
+edge. The place of each pin is in the final database and DEF of run 016.
 
 2.3 Clock and reset pins
 ------------------------
@@ -92,22 +93,23 @@ Port            Layer x (um)
 
 The two clocks are asynchronous to each other, and the block synchronizes the
 only crossing between them, the register access. Their mean insertion delays
-over the block's registers in run 013, from the pin, are given in the
+over the block's registers in run 016, from the pin, are given in the
 following table.
 
 =========== ======= ======= ======= =======
 Clock       Period  SS (ps) TT (ps) FF (ps)
 =========== ======= ======= ======= =======
-``clk``     1.0 ns  360.1   266.0   213.3
-``cfg_clk`` 5.0 ns  106.4   78.8    63.8
+``clk``     1.0 ns  387.9   285.8   229.1
+``cfg_clk`` 5.0 ns  93.0    67.6    54.3
 =========== ======= ======= ======= =======
 
 The port budgets of section 4 count from the clock arrival at the register
 nearest that mean at each corner. The chip's clock tree must therefore treat
 each clock pin as a sink with that insertion delay, so that the partners'
-registers and the block's registers see the same edge. The port registers of
-``clk`` lie within 39.5 ps of the mean at SS (limit 50 ps), and the 46 macro
-clock pins receive ``clk`` 398.2 to 437.4 ps after the pin at SS. Setup
+registers and the block's registers see the same edge. In run 015, whose mean
+insertion delays are those of run 016, the port registers of ``clk`` lay
+within 27.3 ps of the mean at SS (limit 50 ps), and the 46 macro clock pins
+received ``clk`` 427.6 to 464.5 ps after the pin at SS. Setup
 uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, with 5%
 on-chip variation (10% on the register files).
 
@@ -150,11 +152,11 @@ In functional operation ``scan_en`` and ``scan_mode`` must be 0.
 both clocks run at 10 ns from one tester source. A capture cycle must pulse
 ``clk`` or ``cfg_clk``, never both, because the functional paths between the
 two clocks have no hold margin at a common edge (the datasheet, section 2.3).
-The eight chains hold 3,362 or 3,363 flops each,
-from ``scan_in[i]`` to ``scan_out[i]``, and each ends on a ``clk`` flop.
-Chain 3 passes through the ``cfg_clk`` registers by way of two lockup latches.
-The shift simulation of run 013 passed through all eight chains of the final
-netlist (6,758 cycles).
+The eight chains hold 3,362 or 3,363 flops each, from ``scan_in[i]`` to
+``scan_out[i]``, and each ends on a ``clk`` flop. Chain 3 passes through the
+``cfg_clk`` registers by way of two lockup latches. The lengths and latches
+are read from the scan chain list of run 016. The shift simulation of run 015
+passed through all eight chains of its final netlist (6,758 cycles).
 
 4 Port timing
 =============
@@ -188,38 +190,42 @@ the 10 ns period.
 
 The reset pins are asynchronous and have no budget. The path from each reset
 pin to the registers and port gates that it reaches is bounded to one period
-of its own clock, without clock latency, and was met with 76.4 ps to spare on
-``rst_n`` at SS (on the forcing of ``mbx_valid``).
+of its own clock, without clock latency, and was met in run 016 with 45.8 ps
+to spare on ``rst_n`` at SS (on the gating of ``m_axi_rready``).
 
 Each input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
 into 10 fF. That load is about 55 um of M4 or M6 wire at the layer
 capacitances of the bus plan, so a longer chip route needs a buffer near the
 pin.
 
-4.2 Margins in run 013
+4.2 Margins in run 016
 ----------------------
 
 The block's worst setup slack at the ports, against those budgets at SS, is
-given in the following table. No port path fails setup in run 013, and the
-only port path that fails hold is ``scan_in[2]``'s (section 8).
+given in the following table. It was read with OpenSTA from run 016's final
+database and parasitics, with the functional constraints and the slow
+libraries, and the sign-off timing of the same database gives the same
+figures. No port path fails setup or hold in run 016.
 
 ============================ =================== ========== ==================== ==========
 Interface                    Worst input         Slack (ps) Worst output         Slack (ps)
 ============================ =================== ========== ==================== ==========
-Receive stream               ``rx_valid``        59.4       ``rx_credit_cpl``    103.5
-Transmit stream              ``tx_ready``        154.5      ``tx_valid``         134.0
-AXI4 manager, write          ``m_axi_wready``    15.5       ``m_axi_awvalid``    78.1
-AXI4 manager, read           ``m_axi_rvalid``    58.5       ``m_axi_arvalid``    91.7
-AXI4 subordinate             ``s_axi_rready``    29.7       ``s_axi_bvalid``     108.0
-Mailbox port                 ``mbx_ready``       15.3       ``mbx_valid``        2.3
-Register port                ``reg_req``         2,081.6    ``reg_rdata[1]``     2,181.3
-Scan                         ``scan_in[5]``      348.1      ``scan_out[7]``      292.8
+Receive stream               ``rx_valid``        101.3      ``rx_credit_cpl``    132.1
+Transmit stream              ``tx_ready``        132.3      ``tx_valid``         150.6
+AXI4 manager, write          ``m_axi_wready``    47.9       ``m_axi_bready``     56.7
+AXI4 manager, read           ``m_axi_rvalid``    43.0       ``m_axi_rready``     37.1
+AXI4 subordinate             ``s_axi_rready``    51.5       ``s_axi_rdata[14]``  117.8
+Mailbox port                 ``mbx_ready``       34.4       ``mbx_valid``        57.5
+Register port                ``reg_req``         2,143.2    ``reg_ack``          2,258.7
+Scan                         ``scan_in[7]``      388.9      ``scan_out[7]``      290.8
 ============================ =================== ========== ==================== ==========
 
-The worst output path of each ``clk`` interface except scan starts at the
-second stage of the core reset synchronizer, whose output gates the valid and
-ready outputs. The mailbox port and the manager's write channel have the
-least room, and their budgets cannot grow.
+The worst output path of the stream, manager and mailbox interfaces starts at
+the second stage of the core reset synchronizer, whose output gates the valid
+and ready outputs. That of the subordinate starts at the read channel's valid
+register in ``mmio``, and that of the register port at the second stage of
+the ``cfg_clk`` reset synchronizer. The mailbox port and the manager's read
+channel have the least room.
 
 5 Requirements on the partners
 ==============================
@@ -266,7 +272,7 @@ it are released on that response.
 
 The rates of the datasheet, section 6, hold while write responses return within
 125 cycles (16 tracker entries, as built) and read data within 110 cycles of
-the read address. Run 013's bench measured 100% on both streams at those
+the read address. Run 015's bench measured 100% on both streams at those
 latencies and 53% of the transmit rate at a read latency of 250 cycles. A
 response other than OKAY is counted in ``AXI_ERR``, a write is complete all the
 same, and a read's completion leaves with EP set.
@@ -280,9 +286,10 @@ across the die to the safety island. That route has no station, so it must
 cross the die inside the cycle. The wire from ``mbx_valid`` and ``mbx_data``
 to the island's registers, with their setup time and the clock skew beyond
 30 ps, must take at most 650 ps, and ``mbx_ready`` must reach its pin within
-650 ps of the reference edge. The block's side has 2.3 ps of margin on
-``mbx_valid`` and 15.3 ps on ``mbx_ready`` at SS (section 4.2), so the budget
-cannot grow.
+650 ps of the reference edge. The block's side has 57.5 ps of margin on
+``mbx_valid`` and 34.4 ps on ``mbx_ready`` at SS in run 016 (section 4.2), so
+the output budget can grow by at most 57.5 ps and the input budget by at most
+34.4 ps.
 
 A register slice on the route would keep the valid/ready protocol but add its
 cycle to each message after the port, where the mailbox latency of the
@@ -307,7 +314,7 @@ reset). The register master holds ``reg_write``, ``reg_addr`` and
 
 The supply pins are the M9 straps of the block's grid, 16 of each net, each
 running the height of the core from y 2.151 to 137.439 um. Their positions in
-the final DEF of run 013 are given in the following table.
+the final DEF of run 016 are given in the following table.
 
 ===== ===== ====== ================= =========== ==========
 Net   Layer Straps Centres x (um)    Pitch (um)  Width (um)
@@ -323,7 +330,7 @@ section 6.3 took each strap as an ideal source over its whole length.
 -----------------------------------
 
 The block's grid is built from the straps of the following table, read from
-the final DEF of run 013. Pitch is that of each net's straps.
+the final DEF of run 016. Pitch is that of each net's straps.
 
 ===== ========== ========== ========== ============================================
 Layer Direction  Width (um) Pitch (um) Use
@@ -340,43 +347,133 @@ M9    vertical   1.6        21.6       straps and supply pins, 16.8 um free per 
 The block's cells and signals use M1 to M7. Its signal routes lie on M2 to
 M7, and its pins on M4 to M7. M8 and M9 carry the block's supply only. The
 chip must not route on M1 to M7 over the block, and can use only the tracks
-of M8 and M9 between the block's straps. Run 013's parasitics were extracted
+of M8 and M9 between the block's straps. Run 016's parasitics were extracted
 with nothing above the block's own wiring, so the coupling of chip wires on
 M8 into the block's M7 signals lies outside its figures.
 
 6.3 Power and static drop
 -------------------------
 
-The power and static drop of run 013 are given in the following table. They
-were taken at the typical corner (0.7 V) on the bench run ``workload``
-(600 writes of 256 bytes back to back, a 4 KB read after every 15th write,
-MMIO reads and writes, and window messages), simulated on the final netlist
-for 8,270.5 ns with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns.
+The power and static drop are given in the following table. They were taken
+at the typical corner (0.7 V) on the bench run ``workload`` (600 writes of
+256 bytes back to back, a 4 KB read after every 15th write, MMIO reads and
+writes, and window messages), simulated on the final netlist for 8,285.5 ns
+with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns. A partial sign-off run on
+run 016's database passed its power check, and its power of each cell gives
+the Run 016 column. That run ended while the drop was being analysed, so the
+split by group and the drop are given for run 015 only.
 
-========================== ==========================================================
-Figure                     Run 013
-========================== ==========================================================
-Total power                240.2 mW (1,986.7 nJ over the workload)
-Register files             183.9 mW, of which 57.0 mW is the fixed addition per macro
-Registers                  21.5 mW
-Clock tree                 17.9 mW
-Combinational logic        17.0 mW
-Leakage                    3.2 mW, within the figures above
-Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``
-Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]``
+========================== ============================================================== ============
+Figure                     Run 015                                                        Run 016
+========================== ============================================================== ============
+Total power                240.0 mW (1,988.7 nJ over the workload)                        240.0 mW
+Register files             183.8 mW, of which 57.0 mW is the fixed addition per macro     183.8 mW
+Registers                  21.4 mW                                                        not split
+Clock tree                 17.8 mW                                                        not split
+Combinational logic        17.0 mW                                                        not split
+Leakage                    3.2 mW, within the figures above                               3.2 mW
+Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``  not analysed
+Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]`` not analysed
 Drop limit                 3% on each rail
-========================== ==========================================================
+========================== ============================================================== ============
 
 These figures are estimates. The register files have typical views only, and
-their power is what those views give (126.9 mW in all) plus the fixed
+their power is what those views give (126.8 mW in all) plus the fixed
 addition of the sign-off limits (3.0 mW for each 128x64 and 2.0 mW for each
 64x64 macro). The activity comes from a simulation without cell delays, so
 glitch power is left out. The drop is static, with ideal sources along each
 M9 strap and the kit's layer resistances. The chip's own drop up to the straps
 adds to it. Current density was written out but not judged.
 
-7 Estimates
-===========
+7 Sign-off checks
+=================
+
+7.1 Checks
+----------
+
+The checks of the sign-off are given in the following table. Run 015
+(``make signoff NUM_CORES=14`` in a fresh clone of commit fadf859) made the
+route that run 016 keeps, and was checked before the ECO stage. Its six
+failures other than slack and record came from pending rows of run 013 that
+no longer covered a fault, and their measured figures are given with them. The Run 016 column holds the slack of
+run 016's database at sign-off, and the power and electrical checks of a
+partial sign-off run on that database, which ended before its drop and clock
+checks had finished. The other cells of that column will be completed from
+run 016's own verdict.
+
+=========== ============================================================================================== ==========================
+Check       Run 015                                                                                        Run 016
+=========== ============================================================================================== ==========================
+lock        pass                                                                                           see README
+design      pass                                                                                           see README
+bench       pass, 16 of 16 runs                                                                            see README
+coverage    pass, 100% of lines and 99.2% of branches                                                      see README
+mutants     pass, 93.3% (control 95.0%)                                                                    see README
+gatesim     pass, 24 of 24 runs                                                                            see README
+size        pass, 110,351 cells without buffers and ties                                                   see README
+equiv       pass                                                                                           see README
+rtl         fail on the pending row, with 0 differences in the random runs                                 see README
+structure   pass                                                                                           see README
+crossings   pass                                                                                           see README
+frozen      not applicable                                                                                 see README
+placement   pass                                                                                           see README
+macros      pass                                                                                           see README
+grid        pass                                                                                           see README
+routing     fail on the pending row, with 0 router violations, 0 shorts and 0 opens                        see README
+antenna     not applicable                                                                                 see README
+power       pass, 240.0 mW on the workload                                                                 pass, 240.0 mW
+ir          pass, VDD 1.94% and VSS 1.73%                                                                  see README
+drc         fail on the pending row, with the deck's 258 rules passing                                     see README
+lvs         fail on the pending row, with 0 shorts and 0 opens                                             see README
+corners     pass                                                                                           see README
+parasitics  pass                                                                                           see README
+slack       fail, setup -5.9 ps at SS on 4 endpoints (TNS -0.0098 ns), hold +2.0 ps at FF                  pass: +19.5 / +2.0 ps
+clocks      fail on the pending row, with slew 35.6 ps at TT and port skew 27.3 ps at SS                   see README
+electrical  fail on the pending row, with 0 pins over 320 ps (worst 303.2 ps at SS)                        pass, 13 of 13 items
+sdc         pass                                                                                           see README
+constrained pass                                                                                           see README
+exceptions  pass                                                                                           see README
+rebuilt     not applicable                                                                                 see README
+levels      not applicable                                                                                 see README
+goals       pass                                                                                           see README
+faults      not applicable                                                                                 see README
+record      fail, 12 exceptions against 10 recorded, 4,304 excepted endpoints against 4,568, no die_aspect see README
+=========== ============================================================================================== ==========================
+
+The slack of run 016 is setup at SS and hold at FF, the worst corners of
+each. The kit has no antenna rules.
+
+7.2 Not run
+-----------
+
+The kit has no LVS deck, so LVS traced the metal to the cells' pins without
+extracting devices, and the register files were taken as their LEF pins. No
+dynamic drop, current density or crosstalk check was run, because the
+sign-off tool has none. No timing was run with slow or fast register-file
+views, because none exist.
+
+8 Open items and estimates
+==========================
+
+8.1 Open items
+--------------
+
+Setup at SS, -5.9 ps on 4 endpoints in run 015, is closed by the ECO stage
+(+19.5 ps in run 016). The items that are still open are listed in the
+following table.
+
+=============================== ========================================================================================
+Item                            Status
+=============================== ========================================================================================
+Detailed-route memory           peak 47.8 GB in run 015 against the aim of 40 GB, with 16 GB of swap needed
+Hold buffers by class           the counts by endpoint class add up to 6,733, against the 3,695 that repair inserted (run 015)
+Cell count                      110,351 without buffers and ties, 2.2 times the estimate of 50,000 (run 015)
+Mutants                         one survivor, the reset pulse mutant, 96.7% with control 100% (CI run at commit d72bee1)
+Chip-top routing                no chip-top router has read the block's LEF
+=============================== ========================================================================================
+
+8.2 Estimates
+-------------
 
 The figures that rest on estimates are listed in the following table.
 
@@ -385,75 +482,6 @@ Figure                          Basis
 =============================== ==============================================================
 Power, static drop              typical register-file views plus a fixed addition per macro, zero-delay activity of one bench run
 Timing of the register files    typical view only, derated by 10% at all corners in place of 5%
-Slow and fast corners           one set of RC rules for both (190.4 pF of wire capacitance at each)
-Slacks, margins, bus figures    parasitics of a route stopped after its first iteration
+Slow and fast corners           one set of RC rules for both (190.3 pF of wire capacitance at each in run 015)
 Repeater spacing of the buses   BUFx4 Liberty fit and layer RC (the bus plan, section 2)
 =============================== ==============================================================
-
-8 Sign-off status
-=================
-
-8.1 Checks run
---------------
-
-Run 013 ran ``make signoff NUM_CORES=8`` in a clean checkout of commit
-521e54b and ended ``SIGNOFF FAIL``. The lock, design, bench, coverage,
-mutants, size, equiv, structure, placement, macros, grid, parasitics, power,
-corners, sdc, constrained, exceptions and goals checks passed. The other
-checks ended as the following table gives.
-
-============= ======== ==================================================================================
-Check         Result   Run 013
-============= ======== ==================================================================================
-slack         fail     setup -11.0 ps at SS on 8 endpoints in ``rx_parse`` (TNS -0.041 ns), hold -6.9 ps on ``scan_in[2]``
-rtl           fail     17 macro inputs of ``u_ohdr_q`` bank 1 differ from the RTL in cycle 0 of the random runs
-gatesim       fail     all 24 runs, from the bench's short ``cfg_rst_n``, which pass with the bench of commit 561d4e2 on run 013's netlists
-crossings     fail     a pending row that covered nothing, with the reset crossings met
-ir            fail     a pending row that covered nothing, with the drop met (section 6.3)
-record        fail     slack, wire length and excepted endpoints moved from run 009's record, since renewed
-routing       open     31,267 router violations and 5,960 shorts
-drc           open     679 markers in 17 rules that stock blocks do not break, on 98 of 490 windows
-lvs           open     2,708 shorts, all from the unfinished route
-clocks        open     clock slew 87.8 ps at TT against 60 ps on 24 of 26,899 pins, with port skew met
-electrical    open     signal slew over 320 ps on 15 pins at SS
-============= ======== ==================================================================================
-
-The frozen, antenna, rebuilt, levels and faults checks did not apply. The kit
-has no antenna rules, and the flow's ``check_antennas`` found no violation.
-
-8.2 Not run
------------
-
-Detailed routing stopped after its first iteration, so the route is not
-finished and the ECO stage for the last timing violations has not run. The kit
-has no LVS deck, so LVS traced the metal to the cells' pins without extracting
-devices, and the register files were taken as their LEF pins. No dynamic drop,
-current density or crosstalk check was run, because the sign-off tool has
-none. No timing was run with slow or fast register-file views, because none
-exist.
-
-8.3 Open items
---------------
-
-The items that stay open after run 013 are listed in the following table, as
-the sign-off's pending list holds them.
-
-============================== ========================================================================================
-Item                           Run 013
-============================== ========================================================================================
-Setup at SS                    -11.0 ps on 8 endpoints, ``rx_parse`` first-stage data to ``hold_body``
-Hold                           -6.9 ps at SS, -0.07 ps at TT, -1.0 ps at FF, ``scan_in[2]`` to its chain's first flop
-Routing                        31,267 router violations and 5,960 shorts, detailed routing stopped after iteration 0
-DRC                            679 markers in 17 rules (M4 spacing and bends, V4 spacing), from the unfinished route
-LVS                            2,708 shorts, from the unfinished route
-RTL random runs                17 macro inputs of the outbound header queue's second word differ in cycle 0
-Clock slew                     87.8 ps at TT on 24 ``tag_result`` flops of ``mmio``, whose leaf buffers stand about 50 um away
-Signal slew                    15 pins over 320 ps at SS, on two nets
-============================== ========================================================================================
-
-The RTL change of commit 8b81313 was made for the RTL random runs and the
-setup path. The flow has since been set to route to convergence, to aim its
-setup repair 15 ps past zero slack and the scan inputs' hold repair 25 ps past
-their budget, to move leaf clock buffers that stand more than 10 um from their
-loads, and to repair slew to 30% under the limit. The next whole run is to
-show the effect of these changes on each item of the table.
