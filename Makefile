@@ -143,8 +143,9 @@ ci-sim:
 # failing step does not stop the others, so the run lists every miss.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures;
-# SIGNOFF_FLAGS='--record --release' also applies the release bars.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures,
+# and --release applies the release bars. The two cannot be given together,
+# because a release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
 signoff: finish

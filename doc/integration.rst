@@ -12,9 +12,9 @@ west edge, the memory NoC on the east edge, host MMIO, the register port,
 scan, clocks and resets on the north edge, and the safety island's mailbox
 port at the west end of the south edge.
 
-Run 016 is ``make signoff NUM_CORES=14 SIGNOFF_FLAGS='--record --release'``
-in a clean checkout of commit ee369ce. Its final database is the converged
-route of run 015 after the ECO stage, which swapped 60 combinational cells on
+Run 016 is ``make signoff NUM_CORES=14`` in a clean checkout of commit
+ee369ce, with ``signoff run --record`` on its final database. That database
+is the converged route of run 015 after the ECO stage, which swapped 60 combinational cells on
 paths under 15 ps of setup slack to their SLVT twins with the same outline
 and pins and left the route as it was. The README gives the verdict of
 run 016, and section 8 lists the items that are still open. Every figure in

@@ -7,6 +7,12 @@
 # filled, routed database is loaded and before 6_final.odb is written, so the
 # final database, netlist, DEF and GDS carry the change.
 #
+# The swaps are chosen in a second OpenROAD session on the same database and
+# applied here from its list. Extraction rewrites the order of every net's
+# wires, and a DEF written after it lost 18 wire shapes on the way to the GDS
+# (run 016), so the session that writes the final views never extracts
+# before it writes them.
+#
 # The routed parasitics are extracted with the via resistances of the
 # platform's RC table (the technology LEF carries none), the design is timed
 # at the slow corner, and every combinational cell on a path with less setup
@@ -29,36 +35,14 @@ proc eco_fail {message} {
   exit 1
 }
 
+set eco_script [file normalize [info script]]
+set eco_list   $::env(RESULTS_DIR)/6_eco_swaps.txt
+
 foreach name {ECO_SETUP_MARGIN ECO_ROUNDS RCX_RULES PLATFORM_DIR REPORTS_DIR RESULTS_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { eco_fail "$name is not set" }
 }
 set eco_margin_ps $::env(ECO_SETUP_MARGIN)
 set eco_rounds    $::env(ECO_ROUNDS)
-set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
-
-# -----------------------------------------------------------------------------
-# Extraction with the platform's via resistances
-# -----------------------------------------------------------------------------
-set rc_table $::env(PLATFORM_DIR)/setRC.tcl
-set via_count 0
-set rc_file [open $rc_table]
-foreach line [split [read $rc_file] \n] {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
-    set layer [[ord::get_db_tech] findLayer $via]
-    if {$layer eq "NULL"} { eco_fail "no layer $via in the technology" }
-    # setRC gives kilo-ohms per cut; the database holds ohms per cut.
-    $layer setResistance [expr {$kohm * 1000.0}]
-    incr via_count
-  }
-}
-close $rc_file
-if {$via_count == 0} { eco_fail "no via resistance read from $rc_table" }
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $eco_spef
-read_spef $eco_spef
 
 # -----------------------------------------------------------------------------
 # Slack figures
@@ -124,12 +108,81 @@ proc eco_swappable {inst} {
   return [eco_twin $master]
 }
 
+# The technology LEF has no via resistance, so both sessions take the
+# platform's RC table, and the flow's final extraction after this step uses
+# it too.
+proc eco_via_resistance {} {
+  set rc_table $::env(PLATFORM_DIR)/setRC.tcl
+  set via_count 0
+  set rc_file [open $rc_table]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL"} { eco_fail "no layer $via in the technology" }
+      # setRC gives kilo-ohms per cut; the database holds ohms per cut.
+      $layer setResistance [expr {$kohm * 1000.0}]
+      incr via_count
+    }
+  }
+  close $rc_file
+  if {$via_count == 0} { eco_fail "no via resistance read from $rc_table" }
+}
+
+# -----------------------------------------------------------------------------
+# Final report session: apply the chosen swaps
+# -----------------------------------------------------------------------------
+if {![info exists ::env(ECO_SESSION)]} {
+  file delete $eco_list
+  set ::env(ECO_SESSION) choose
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 $eco_script >@ stdout 2>@ stderr}]} {
+    eco_fail "the session that chooses the swaps failed"
+  }
+  unset ::env(ECO_SESSION)
+  if {![file exists $eco_list]} { eco_fail "no swap list $eco_list" }
+  set list_file [open $eco_list]
+  set swapped 0
+  foreach line [split [string trim [read $list_file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name twin_name
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { eco_fail "no instance $name" }
+    set twin [eco_twin [$inst getMaster]]
+    if {$twin eq "" || [$twin getName] ne $twin_name} { eco_fail "$name has no twin $twin_name" }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  close $list_file
+  eco_via_resistance
+  utl::info FLW 901 "eco: $swapped cells swapped to SLVT"
+  return
+}
+
+# -----------------------------------------------------------------------------
+# Second session: load, extract and choose
+# -----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+
+# -----------------------------------------------------------------------------
+# Extraction with the platform's via resistances
+# -----------------------------------------------------------------------------
+eco_via_resistance
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/6_eco.spef
+write_spef $eco_spef
+read_spef $eco_spef
+
 # -----------------------------------------------------------------------------
 # Swap loop
 # -----------------------------------------------------------------------------
 set before [eco_figures before]
 set margin_s [expr {$eco_margin_ps * 1e-12}]
 set swapped_total 0
+set eco_swaps [dict create]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -159,6 +212,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign $pair inst twin
     set from [[$inst getMaster] getName]
     $inst swapMaster $twin
+    dict set eco_swaps $name [$twin getName]
     puts $::eco_report [format "round %d  %-60s %-28s -> %s" $round $name $from [$twin getName]]
   }
   incr swapped_total [dict size $chosen]
@@ -174,4 +228,7 @@ set hold_after  [expr {min([lindex $after 1], [lindex $after 3])}]
 if {$hold_after < 0 && $hold_after < $hold_before} {
   eco_fail [format "hold left at %.1f ps, %.1f ps before the swap" $hold_after $hold_before]
 }
-utl::info FLW 901 "eco: $swapped_total cells swapped to SLVT"
+set list_file [open $eco_list w]
+dict for {name master} $eco_swaps { puts $list_file [list $name $master] }
+close $list_file
+puts "eco: $swapped_total cells chosen for SLVT, list in $eco_list"
