@@ -13,46 +13,119 @@ only after their earlier writes have completed.
 
 The picture shows run 013's final database drawn by
 `scripts/layout_image.tcl` with `LAYOUT_FLOORPLAN=1`, without signal wires
-or the power grid. The 23 register files are the grey-green blocks in the
-south and north rows, and each unit's registers are coloured as the legend
-under the die names them. Pin markers take their layer's colour and are
-labelled by group: `rx` and `tx` on the west edge, the AXI4 manager's write
-and read channels on the east, scan, `s_axi`, clocks and `reg` on the north,
-and `mbx` at the west end of the south edge. The routed block of run 013
-with its wires is in `doc/images/routed.png`.
+or the power grid. Run 016 has the same floorplan, placement and macro rows.
+The 23 register files are the grey-green blocks in the south and north rows,
+and each unit's registers are coloured as the legend under the die names
+them. Pin markers take their layer's colour and are labelled by group: `rx`
+and `tx` on the west edge, the AXI4 manager's write and read channels on the
+east, scan, `s_axi`, clocks and `reg` on the north, and `mbx` at the west
+end of the south edge.
 
-The block is not signed off. Run 015 (`make signoff NUM_CORES=14` in a
-clean checkout of commit fadf859 with an empty `build/`, 4 hours 17
-minutes) routed it to convergence and ended `SIGNOFF FAIL` with one real
-miss: setup -5.9 ps at the slow corner on 4 of 55,635 endpoints (completion
-data head into the transmit buffers). Routing, DRC, LVS, hold, clock slew,
-signal slew and the `rtl` comparison pass; the other failures were pending
-rows of run 013 that now cover nothing. `runs/signoff.csv` is not yet renewed from run 015.
-Every own script passes. The table below gives each target of the
-specification against its measured figure and the run that gave it.
+## Status
+
+The block is not signed off. Run 016 ended `SIGNOFF FAIL` with 27 checks
+passed and three failed, `routing`, `drc` and `lvs`, all from one defect of
+the new ECO stage: it extracted the database in the session that then wrote
+the final DEF, so the wires lost their M2 end extensions on the way to the
+GDS. Setup and hold pass in every mode and corner. The stage is fixed at
+commit d60618e, and on run 016's filled database rerun with it `signoff run
+--only drc,lvs,routing` passes all three (run 016's record, section 5). A
+whole run at the present commit has not been made.
+
+Run 016 is `make signoff NUM_CORES=14` in a clean checkout of commit
+ee369ce with an empty `build/` (4 hours 37 minutes for the flow, the hand-off views and the own scripts, and 1 hour 14 minutes for the sign-off run), with `signoff run --record` on
+its final database, because `signoff` takes `--record` and `--release` only
+apart. The commits after ee369ce change the ECO stage (d60618e), documents,
+records and a comment of the Makefile. Release 1.0 is
+not yet made: the release run (`signoff run signoff/pcie_rp_txn.toml
+--release`), which compares its figures with the record that run 016 wrote,
+has not been run, so there is no release verdict, mark or tag yet.
 
 ## Targets
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | -5.9 ps at SS, 4 of 55,635 endpoints, TNS -0.0098 ns (extracted, converged route); +112.4 ps at TT, +157.1 ps at FF | run 015, commit fadf859 |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | run 015 |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops, each ending on a `clk` flop; shift setup +4,479 ps at SS, with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist (6,758 cycles) | run 015 |
-| Hold | 10 ps uncertainty, every corner | met: +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | run 015 |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles) | bench run `workload`, run 015 |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles | bench runs `workload`, `read250`, run 015 |
-| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes (1 to 64 dwords) | bench run `latency`, run 015 |
-| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case; 3 with the message already waiting | bench run `latency`, run 015 |
-| Tracker entries | 16 to 48 | 16 | run 001 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (size check passed), 134,535 placed | run 015 |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um; 50.6% of the frozen RTL (datasheet, section 9.1) | RTL freeze |
-| Utilization | | 59.1% of the core after routing | run 015 |
-| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | run 015 |
-| Static IR drop | 3% per rail | VDD 1.94% (13.6 mV; estimate: typical-only register-file views) | run 015 |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | run 015 |
-| DRC and LVS | no class beyond a stock block's | clean: 0 router violations, the deck's 258 rules pass, LVS 0 shorts and 0 opens | run 015 |
-| Clock | skew at port registers, slew | port skew 27.3 ps at SS (limit 50); slew 35.6 ps at TT (limit 60) | run 015 |
+The following table gives each target of the specification against its
+figure in run 016 (commit ee369ce).
 
+| Target | Specification | Measured in run 016 |
+|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles, bench run `workload`) |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) |
+| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) |
+| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case, 3 with the message already waiting (bench run `latency`) |
+| Tracker entries | 16 to 48 | 16 |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) |
+| Utilization | | 59.1% of the core after routing |
+| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) |
+| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) |
+| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 |
+| DRC and LVS | no class beyond a stock block's | run 016 failed (27,622 V1.M2.EN.2 and 1,663 M3.S.6 markers, 18 database shapes missing from the GDS) through the ECO stage's DEF; with the stage fixed, `--only drc,lvs,routing` on the same route passes: the deck's rules, LVS 0 shorts and 0 opens, 0 router violations |
+| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 33 min, router peak 47.8 GB |
+
+## Closed and open
+
+Closed, each at its cause (the records of runs 015 and 016 give the reports):
+
+- Detailed routing converges in one call on 14 threads (run 015 clean in
+  routing, deck and LVS; run 016's route is the same).
+- Setup at SS, by the rx_parse format-bit copy (RTL), a 15 ps repair margin
+  and the ECO stage on the routed database (60 cells swapped to SLVT on run
+  015's route, +19.5 ps after it).
+- Hold, by a scan-in repair aimed past the port budget; clock slew, by leaf
+  buffers moved to their loads; signal slew, by one design repair with the
+  `scan_mode` case lifted and a 30% slew margin.
+- The `rtl` random item, by registering only the used control copy of the
+  outbound header.
+- Shift timing of the two clocks as synchronous, the two arbitration and
+  latency rules in the datasheet and the bench, the floorplan picture, and
+  CI in two lanes (1,341 s in a clean clone).
+
+Open:
+
+- Run 016's routing check, deck and GDS trace failed, because the ECO stage extracted the
+  database in the session that then wrote the DEF, and the DEF lost the M2
+  end extensions (run 016's record, section 5). The ECO stage now chooses
+  its swaps in a second session. On run 016's filled database rerun with it,
+  the final DEF differs from run 015's only in the 60 swapped cells, and
+  `signoff run --only drc,lvs,routing` gives a pass of all three. A whole run at
+  the present commit has not been made.
+- The release run and release 1.0 (see Status), and `runs/signoff.csv`,
+  which run 016 rewrote from the defective database and which is therefore
+  not committed.
+- Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
+  on a 47 GB machine, which the repository does not set up. The router keeps
+  about 40 MB for each finished window until a quarter of the die is done
+  (run 015's record, section 4.2), and no router setting changes it.
+- The hold-buffer count by endpoint class (`post_cts.tcl`) does not add up
+  to repair's own count.
+- The cell count is 2.2 times the specification's estimate of 50,000 (run
+  001 gives the causes); the `size` check passes. No function was cut.
+- One mutant survives the bench, the lost reset of `tx_build`'s freed-space
+  pulses (datasheet, section 10 gives why no sequence at the ports shows it).
+- No chip-top router has read the LEF abstract.
+
+## Hand-off views
+
+`make handoff` builds the views for the chip top from the routed database in
+`HANDOFF_DB` (default the flow's results) into `build/handoff/`, and `make
+signoff` builds them before the sign-off run. The views are the GDS, the
+netlist with scan chains, the SPEF of the slow, typical and fast corners
+(one extraction, since ASAP7 has one set of rules), the `func` and `shift`
+constraints resolved with `write_sdc`, a LEF abstract, and Liberty
+abstracts at the slow and fast corners in `func` mode, each written in a
+session of its own. The LEF and the two Liberty files are committed under
+`abstract/`, and sign-off's `rebuilt` check holds them to the views just
+built. They are labelled run 016 (`HANDOFF_RUN`). `make check-handoff`
+compares them with the block: on the final database, 124 port timing figures
+of the Liberty abstracts lie within 0.5 ps of the block's own timing and the
+LEF's 1,775 pins equal the routed database (run 016's record). The
+integration notes (`doc/integration.rst`) give what the chip must provide.
 ## RTL freeze
 
 The RTL is frozen at commit f56af4d. A later RTL change needs a reason from a
@@ -84,41 +157,16 @@ it, are given in the following table.
 
 The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and
 on the synthesized and final netlists from the all-ones, all-zeros and
-random starts (run 015: bench 16 of 16, gatesim 24 of 24). The mutation
-check passes with three survivors (93.3%, control 95.0%, run 015), and
-coverage reaches 100% of the RTL's lines and 99.2% of its branches. The
-four-state simulation finds no control output unknown after reset. The
+random starts (run 016: bench 16 of 16, gatesim 24 of 24). The mutation check passes
+with one survivor (96.7%, control 100.0%, run 016), and coverage reaches
+100% of the RTL's lines and 99.2% of its branches.
+The four-state simulation finds no control output unknown after reset. The
 `sram` run injects single and double-bit errors into every queue, the
 outbound header queue included, and the case of an outbound entry with
 every word bad. Each own script has a fault that makes it fail
 (`[[fault]]` entries of `signoff/pcie_rp_txn.toml`); the four that need the
-routed database run only in a release run.
-
-## What is open
-
-The open item stands in `signoff/pending` with its figure, and run 015's
-record gives what was read.
-
-- Setup at SS is -5.9 ps on 4 endpoints (TNS -0.0098 ns), from
-  `u_cdata_q.head_read_pointer[0]` to `u_tx_build.g_buffer[4]`'s data. It
-  was +15.3 ps at global route, so extraction took 21.2 ps from it against
-  the 15 ps repair margin. The ECO stage on the routed database is not yet
-  written.
-- Detailed routing peaks at 47.8 GB, over the aim of 40 GB; run 015 needed
-  16 GB of swap on the machine, which the repository does not set up. The
-  router keeps about 40 MB for each finished window until a quarter of the
-  die is done (run 015's record, section 4.2).
-- The hold-buffer count by endpoint class (post_cts.tcl) does not add up to
-  repair's own count; the tree's repair inserted 3,695 (run 013: 6,772).
-- The cell count is 2.2 times the specification's estimate of 50,000
-  (run 001 gives the causes); the `size` check passes. No function was cut.
-- Three mutants survived the bench in run 015. Checks in the `mmio` and
-  `latency` runs added after its commit catch two of them, shown on
-  one-line copies of the RTL, and the datasheet's section 10 gives the
-  reason for the third. The mutation check has not been run with them.
-- The hand-off views are built from run 013's database (run 014), not yet
-  from run 015's, and are to be renewed from the release run. The release
-  and its tag are not done.
+routed database run only in a release run. The ECO stage's hold guard was
+seen to fail on a 400 ps margin (run 016's record).
 
 ## Use
 
@@ -127,10 +175,8 @@ by side. One takes the flow through global placement and runs `signoff run
 --early` and the floorplan check on that database. The other runs the
 model's tests, the four-state simulation and the `signoff` lock, design,
 bench, mutants and coverage checks. A failing part does not stop the others,
-and `make ci` then fails. The lanes are estimated at 19 to 20 minutes from
-the stage times of an earlier run (`make ci NUM_CORES=4` at commit 217c6de,
-2,537 s with the flow through detailed placement); a full run of the
-present structure is not yet recorded. Other targets are given in the
+and `make ci` then fails. `make ci NUM_CORES=8` took 1,341 s in a clean clone
+with an empty `build/` (commit d72bee1). Other targets are given in the
 following table.
 
 | Target | What it does |
@@ -142,20 +188,11 @@ following table.
 | `make early`, `make check-floorplan` | Checks of the globally placed database |
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
-| `make signoff` | The hand-off views, then the whole sign-off run |
+| `make signoff` | The whole flow with its ECO stage, the hand-off views, the whole sign-off run and the own scripts on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
 250-cycle write responses, which the sign-off bench cannot do because it may
 not override parameters.
-
-The hand-off views are the GDS, the netlist with scan chains, the SPEF of the
-slow, typical and fast corners (one extraction, since ASAP7 has one set of
-rules), the `func` and `shift` constraints resolved with `write_sdc`, the LEF
-abstract and Liberty abstracts at the slow and fast corners in `func` mode.
-The LEF and the two Liberty files are committed under `abstract/`, and
-sign-off's `rebuilt` check holds them to the views just built. They come
-from run 013 (`HANDOFF_RUN`), and run 014's record
-compares them with the block.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machine; in a fresh clone it is an ordinary folder. Each flow stage is keyed
