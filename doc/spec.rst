@@ -519,8 +519,9 @@ instead, and the UR cases of the run ``latency`` fail on it.
 Each of the two was reproduced as a one-line change in the RTL of a copy of
 the project, and ``signoff run --only bench`` was run on the copy and on the
 RTL. On each copy the bench check failed in the one run of the following
-table alone (15 of 16 items), and on the RTL it passed 16 of 16. The
-mutation check itself has not been run again since run 013.
+table alone (15 of 16 items), and on the RTL it passed 16 of 16. Run 016's
+mutation check left one survivor, the one of the table above (96.7% of the
+mutants caught, 100% of the control mutants).
 
 ======================================== ============ ================================================ ========================
 Change in the copy                       Run          On the copy                                      On the RTL
