@@ -301,11 +301,21 @@ foreach end $hold_ends {
     }
   }
 }
+# Repair's own count (RSZ-0032) starts again part-way through its iterations
+# and leaves out the buffers inserted before, so the total is counted here.
+set hold_total 0
+foreach instance [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$instance getName]]} {
+    incr hold_total
+  }
+}
 puts "post_cts: hold endpoints under the margin before repair, and hold buffers on their paths after"
 foreach class $hold_classes {
   puts [format "  %-12s %6d endpoints %6d buffers" $class [dict get $hold_before $class] \
     [dict get $hold_buffers $class]]
 }
+puts [format "  %-12s %6s           %6d buffers" unattributed "" [expr {$hold_total - [dict size $counted]}]]
+puts [format "  %-12s %6s           %6d buffers" total "" $hold_total]
 
 detailed_placement
 check_placement -verbose
