@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff ci ci-flow ci-sim signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim signoff clean
 
 all: sim
 
@@ -122,6 +122,14 @@ check-handoff:
 	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	  --output $(HANDOFF_WORK)/check.rst
 
+# A chip top that holds the block as its LEF abstract, with one net from each
+# signal pin to the nearest die edge, routed on two threads.
+LEF_ROUTE_ABSTRACT ?= abstract/pcie_rp_txn.lef
+
+check-lef-route:
+	LEF_CHECK_ABSTRACT=$(abspath $(LEF_ROUTE_ABSTRACT)) LEF_CHECK_WORK=$(abspath build/own/lef_route) \
+	  openroad -no_init -no_splash -exit scripts/lef_route_check.tcl
+
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
@@ -134,7 +142,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-flow ci-sim
 
 ci-flow:
-	$(MAKE) early check-floorplan
+	$(MAKE) early check-floorplan check-lef-route
 
 ci-sim:
 	$(MAKE) MUTANT_JOBS=4 model-test check-xprop sim mutants coverage
@@ -151,6 +159,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-lef-route LEF_ROUTE_ABSTRACT=$(HANDOFF_DIR)/pcie_rp_txn.lef || status=1; \
 	signoff run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-slvt DB=$(FINAL_ODB) || status=1; \

@@ -179,6 +179,12 @@ command = "python3 scripts/check_floorplan.py build/flow/results/asap7/pcie_rp_t
 says    = "core edge"
 needs   = ["build/flow/results/asap7/pcie_rp_txn/base/3_place.odb"]
 
+[[fault]]
+name    = "abstract_pin_buried"
+build   = "python3 tests/cases/bury_abstract_pin.py abstract/pcie_rp_txn.lef abstract/pcie_rp_txn.lef"
+command = "make check-lef-route"
+says    = "No access point for block/rx_valid"
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
