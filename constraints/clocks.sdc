@@ -39,5 +39,17 @@ set_timing_derate -late  -cell_delay 1.10 [must_lib_cells */fakeregfile_*]
 # -----------------------------------------------------------------------------
 # Port drive and load
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block is timed with each input driven by a BUFx4. Its timing views are
+# written without a driver, because write_timing_model counts an input's
+# driving cell into every arc from that pin, and the chip top times its own
+# driver into the pin's capacitance, so the delay would count twice. With
+# the driver, the views put clk's outputs up to 29 ps late at SS, which makes
+# hold at the top look better than it is. The scripts that write and check
+# the views set ::inputs_undriven, and each input then takes 30 ps of
+# transition, about what the BUFx4 gives at a data pin at SS.
+if {[info exists ::inputs_undriven] && $::inputs_undriven} {
+  set_input_transition 30 [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]

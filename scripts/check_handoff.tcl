@@ -10,26 +10,14 @@ set work     $::env(HANDOFF_WORK)
 if {$corner ni {slow fast}} {
   error "check_handoff: CHECK_CORNER must be slow or fast, not '$corner'"
 }
-foreach file [list $database $views/pcie_rp_txn_$corner.spef] {
+set parasitics $views/pcie_rp_txn_$corner.spef
+foreach file [list $database $parasitics] {
   if {![file isfile $file]} {
     error "check_handoff: no $file"
   }
 }
 
-# -----------------------------------------------------------------------------
-# Block at one corner, as sign-off times it
-# -----------------------------------------------------------------------------
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $database
-read_spef $views/pcie_rp_txn_$corner.spef
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+source scripts/view_timing.tcl
 
 # -----------------------------------------------------------------------------
 # Port paths of each interface

@@ -283,7 +283,9 @@ def header_text(corner, run, corrector):
         f"pcie_rp_txn timing abstract, {corner} corner, func mode. Written by scripts/handoff_liberty.tcl "
         f"and scripts/handoff_liberty.py (make handoff) from {run}'s final database.",
         "The figures are the block's sign-off figures at this corner: extracted parasitics, propagated "
-        "clocks and constraints/func.sdc. write_timing_model leaves out the derates and the clock "
+        "clocks and constraints/func.sdc, except that the inputs, the clock pins among them, have no driving "
+        "cell and take the fixed transition that the SDC gives for the views, since the top times its own "
+        "driver into each pin. write_timing_model leaves out the derates and the clock "
         "uncertainty, and its output delays end at each port's buffer without the wire to the pin "
         f"(up to {shortfall:.1f} ps, {short_pin}). Both are added to its figures here. Setup and hold "
         "count from the edge at the clock pin.",

@@ -18,23 +18,7 @@ if {![file isfile $parasitics]} {
   error "handoff_liberty: no parasitics $parasitics (handoff_layout.tcl writes them first)"
 }
 
-# -----------------------------------------------------------------------------
-# Design at one corner, as sign-off times it
-# -----------------------------------------------------------------------------
-
-# One corner per session: with both loaded, write_timing_model gives the fast
-# view the slow corner's delays.
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $database
-read_spef $parasitics
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
+source scripts/view_timing.tcl
 
 # -----------------------------------------------------------------------------
 # Port timing with and without derates and uncertainty
