@@ -1,4 +1,4 @@
-.. Generated from run 016's final database by scripts/bus_routed.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb --spef build/flow/results/asap7/pcie_rp_txn/base/6_final.spef --threads 1 --run 016 --output doc/bus_routed.rst
+.. Generated from run 017's final database by scripts/bus_routed.py build/flow/results/asap7/pcie_rp_txn/base/6_final.odb --spef build/flow/results/asap7/pcie_rp_txn/base/6_final.spef --threads 4 --run 017 --output doc/bus_routed.rst
 
 Database build/flow/results/asap7/pcie_rp_txn/base/6_final.odb, with parasitics from build/flow/results/asap7/pcie_rp_txn/base/6_final.spef at the slow corner.
 
@@ -49,18 +49,18 @@ The routed figures of the same buses are given in the following table. The route
 ===  ====  ===========  ================  ==  ==  ==  ==  ==  ==  =======  ================
 Bus  Nets  Routed (um)  Longest net (um)  M2  M3  M4  M5  M6  M7  On plan  Worst slack (ps)
 ===  ====  ===========  ================  ==  ==  ==  ==  ==  ==  =======  ================
-B1   7     249          90.3              5   37  10  10  38  0   48       165.5
-B2   16    255          93.1              10  21  6   11  35  16  62       181.6
-B3   57    1012         124.5             4   19  36  16  24  0   76       710.9
-B4   5     204          109.0             1   12  16  30  41  0   71       349.7
+B1   7     249          90.4              5   37  10  10  38  0   48       165.5
+B2   16    256          93.2              10  21  6   11  35  16  62       181.6
+B3   57    1013         124.5             4   19  36  16  24  0   76       710.9
+B4   5     204          109.1             1   12  16  30  41  0   71       349.7
 B5   3     162          116.2             1   6   22  12  58  0   71       681.4
-B6   4     184          153.1             5   17  39  9   26  5   39       434.8
-B7   59    885          110.1             5   27  40  14  10  4   68       652.3
+B6   4     184          153.2             5   17  39  9   26  5   39       434.8
+B7   59    886          110.1             5   27  40  14  10  4   68       652.3
 B8   18    290          116.0             13  18  69  0   0   0   69       188.6
-B9   1321  43716        230.8             6   17  29  15  32  1   48       72.6
-B10  1451  63039        230.8             4   15  24  24  28  5   81       23.7
-B11  98    1407         124.7             21  46  28  3   3   0   30       119.4
-B12  1336  53959        230.8             5   15  26  20  31  3   57       111.5
-B13  2732  17902        128.7             16  29  42  1   11  0   55       21.2
-B14  3     125          116.0             2   17  25  22  33  0   80       729.7
+B9   1321  43746        230.8             6   17  29  15  32  1   48       72.6
+B10  1451  63076        230.8             4   15  24  24  28  5   81       23.7
+B11  98    1409         124.8             21  46  28  3   3   0   30       119.4
+B12  1336  53994        230.8             5   15  26  20  31  3   57       111.5
+B13  2732  17926        129.0             16  29  42  1   11  0   55       21.2
+B14  3     125          116.1             2   17  25  22  33  0   80       729.7
 ===  ====  ===========  ================  ==  ==  ==  ==  ==  ==  =======  ================

@@ -222,3 +222,18 @@ affected.
      - Setup at SS ended at -5.9 ps on four endpoints after a converged route (run 015), and a second detailed route costs the route's two hours again.
      - An ECO stage in the final report step swaps the combinational cells of every path under 15 ps of setup slack to their SLVT twins, which keep the outline and the pins, so the route stays (``flow/eco.tcl``). It extracts with the via resistances of the platform's RC table, as sign-off does, and fails if hold is left worse and negative.
      - On run 015's routed database the stage read -5.9 ps at the slow corner, as sign-off did, and +19.5 ps after 60 swaps; run 016
+   * - DR-31
+     - high
+     - The timing views were written with the SDC's BUFx4 driving cell on every input. write_timing_model counts a driving cell into every arc from its pin, and the chip top times its own driver into the pin, so the driver's delay counted twice. On ``clk`` it put the outputs late, which makes hold at the top look better than it is.
+     - The scripts that write and check the views read the SDC with ``::inputs_undriven`` set, and every input then has no driving cell and a transition of 30 ps (``constraints/clocks.sdc``). The block's own timing keeps the driving cell.
+     - On run 017's final database the new abstracts put ``clk``'s outputs 28.9 ps earlier at SS (median of 1,764 arcs) and 6.1 ps earlier at FF, and the hold constraints 32.1 and 11.8 ps lower; ``make check-handoff``: 124 figures within 0.5 ps of the block timed the same way
+   * - DR-32
+     - low
+     - The hold buffers counted by endpoint class after the tree's repair added up to 6,733, against the 3,695 that repair reported (RSZ-0032).
+     - Repair's count starts again part-way through its iterations (3,377 buffers up to iteration 1,540, then 3,695), so ``post_cts.tcl`` counts the hold buffers in the database and prints the ones on no class's path.
+     - Run 017's clock tree database holds 7,073 hold buffers, the sum of the two counts
+   * - DR-33
+     - medium
+     - No chip-top router had read the LEF abstract, and the integration notes offered M8 and M9 over the block while the abstract obstructs them.
+     - ``make check-lef-route`` routes one net to each of the 1,773 signal pins from the die edge of a chip top, in CI and in ``make signoff``. The notes state that the abstract obstructs M1 to M9.
+     - 0 violations and 1,773 of 1,773 nets connected in 60 s; fails on a pin moved 2 um into the obstruction (fault ``abstract_pin_buried``)
