@@ -12,13 +12,17 @@ west edge, the memory NoC on the east edge, host MMIO, the register port,
 scan, clocks and resets on the north edge, and the safety island's mailbox
 port at the west end of the south edge.
 
-Run 016 is ``make signoff NUM_CORES=14`` in a clean checkout of commit
-ee369ce, with ``signoff run --record`` on its final database. That database
-is the converged route of run 015 after the ECO stage, which swapped 60 combinational cells on
-paths under 15 ps of setup slack to their SLVT twins with the same outline
-and pins and left the route as it was. The README gives the verdict of
-run 016, and section 8 lists the items that are still open. Every figure in
-this document is from run 016 unless another run is named.
+The block is signed off by run 017, ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 10f88c5, which ended
+``SIGNOFF PASS``. Its stages repeat those of runs 015 and 016: the same
+placement, the converged route of run 015, and the ECO stage, which swapped
+60 combinational cells on paths under 15 ps of setup slack to their SLVT
+twins with the same outline and pins and left the route as it was. Run 016
+had the same database apart from wire shapes lost on the way to its GDS,
+and the figures below that name run 016 or run 015 are equal in run 017
+wherever run 017 reports them (pins, slack, clocks, power and drop). The
+hand-off views are those of run 017's database, and section 8 lists the
+items that are still open.
 
 The behaviour at the ports is given in the interface specification, and the
 structure, rates and latencies in the datasheet. This document gives what the
@@ -113,6 +117,14 @@ received ``clk`` 427.6 to 464.5 ps after the pin at SS. Setup
 uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, with 5%
 on-chip variation (10% on the register files).
 
+These insertion delays, like the block's own sign-off, count from a BUFx4
+that drives each clock pin. The Liberty abstracts leave that driver out,
+because the chip times its own, and take a transition of 30 ps at every
+input pin, the clock pins included. Their clock tree figures are therefore
+11 to 28 ps lower at SS and up to 7 ps lower at FF than the block's own
+timing gives (run 017's record, section 4). A slower edge at a clock pin
+delays the block's registers and outputs beyond the abstracts' figures.
+
 3.2 Reset sequence
 ------------------
 
@@ -194,7 +206,8 @@ of its own clock, without clock latency, and was met in run 016 with 45.8 ps
 to spare on ``rst_n`` at SS (on the gating of ``m_axi_rready``).
 
 Each input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
-into 10 fF. That load is about 55 um of M4 or M6 wire at the layer
+into 10 fF. The Liberty abstracts take the inputs undriven, at a transition
+of 30 ps, and add no driver delay to their arcs. That load is about 55 um of M4 or M6 wire at the layer
 capacitances of the bus plan, so a longer chip route needs a buffer near the
 pin.
 
@@ -346,10 +359,23 @@ M9    vertical   1.6        21.6       straps and supply pins, 16.8 um free per 
 
 The block's cells and signals use M1 to M7. Its signal routes lie on M2 to
 M7, and its pins on M4 to M7. M8 and M9 carry the block's supply only. The
-chip must not route on M1 to M7 over the block, and can use only the tracks
-of M8 and M9 between the block's straps. Run 016's parasitics were extracted
-with nothing above the block's own wiring, so the coupling of chip wires on
-M8 into the block's M7 signals lies outside its figures.
+LEF abstract obstructs M1 to M9 and the cuts between them over the whole
+outline, so a chip router passes no wire over the block and joins the
+supply at the M9 pins. The tracks of M8 and M9 between the block's straps
+could carry chip wires, but an abstract that opens them has not been made.
+The block's parasitics were extracted with nothing above its own wiring.
+
+``make check-lef-route`` reads the LEF abstract into a chip top with a
+margin of 24.96 um on every side, gives each of the 1,773 signal pins one
+net to the nearest die edge on the pin's own layer and track, and routes
+them with OpenROAD's global and detailed routers on two threads. On the
+committed abstract every pin had 5 to 8 access points, and the route left 0
+violations and no wire over the block after one iteration (43,627 um of
+wire on M4 to M7, 60 s). The check fails on a copy of the abstract with
+``rx_valid`` moved 2 um into the M4 obstruction (no access point for the
+pin). Each net is a straight run from the edge, so the check shows that
+every pin can be reached from outside the block, not that it can be reached
+from every direction or among the chip's own wiring.
 
 6.3 Power and static drop
 -------------------------
@@ -358,24 +384,22 @@ The power and static drop are given in the following table. They were taken
 at the typical corner (0.7 V) on the bench run ``workload`` (600 writes of
 256 bytes back to back, a 4 KB read after every 15th write, MMIO reads and
 writes, and window messages), simulated on the final netlist for 8,285.5 ns
-with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns. A partial sign-off run on
-run 016's database passed its power check, and its power of each cell gives
-the Run 016 column. That run ended while the drop was being analysed, so the
-split by group and the drop are given for run 015 only.
+with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns. The figures are those of
+run 017's sign-off, and run 015's were the same.
 
-========================== ============================================================== ============
-Figure                     Run 015                                                        Run 016
-========================== ============================================================== ============
-Total power                240.0 mW (1,988.7 nJ over the workload)                        240.0 mW
-Register files             183.8 mW, of which 57.0 mW is the fixed addition per macro     183.8 mW
-Registers                  21.4 mW                                                        not split
-Clock tree                 17.8 mW                                                        not split
-Combinational logic        17.0 mW                                                        not split
-Leakage                    3.2 mW, within the figures above                               3.2 mW
-Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``  not analysed
-Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]`` not analysed
+========================== ==============================================================
+Figure                     Run 017
+========================== ==============================================================
+Total power                240.0 mW (1,988.8 nJ over the workload)
+Register files             183.8 mW, of which 57.0 mW is the fixed addition per macro
+Registers                  21.4 mW
+Clock tree                 17.8 mW
+Combinational logic        17.0 mW
+Leakage                    3.2 mW, within the figures above
+Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``
+Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]``
 Drop limit                 3% on each rail
-========================== ============================================================== ============
+========================== ==============================================================
 
 These figures are estimates. The register files have typical views only, and
 their power is what those views give (126.8 mW in all) plus the fixed
@@ -391,57 +415,53 @@ adds to it. Current density was written out but not judged.
 7.1 Checks
 ----------
 
-The checks of the sign-off are given in the following table. Run 015
-(``make signoff NUM_CORES=14`` in a fresh clone of commit fadf859) made the
-route that run 016 keeps, and was checked before the ECO stage. Its six
-failures other than slack and record came from pending rows of run 013 that
-no longer covered a fault, and their measured figures are given with them. The Run 016 column holds the slack of
-run 016's database at sign-off, and the power and electrical checks of a
-partial sign-off run on that database, which ended before its drop and clock
-checks had finished. The other cells of that column will be completed from
-run 016's own verdict.
+The checks of run 017's sign-off are given in the following table. The
+sign-off ended ``SIGNOFF PASS pcie_rp_txn: 30 passed; not applicable:
+frozen, antenna, levels, record``.
 
-=========== ============================================================================================== ==========================
-Check       Run 015                                                                                        Run 016
-=========== ============================================================================================== ==========================
-lock        pass                                                                                           see README
-design      pass                                                                                           see README
-bench       pass, 16 of 16 runs                                                                            see README
-coverage    pass, 100% of lines and 99.2% of branches                                                      see README
-mutants     pass, 93.3% (control 95.0%)                                                                    see README
-gatesim     pass, 24 of 24 runs                                                                            see README
-size        pass, 110,351 cells without buffers and ties                                                   see README
-equiv       pass                                                                                           see README
-rtl         fail on the pending row, with 0 differences in the random runs                                 see README
-structure   pass                                                                                           see README
-crossings   pass                                                                                           see README
-frozen      not applicable                                                                                 see README
-placement   pass                                                                                           see README
-macros      pass                                                                                           see README
-grid        pass                                                                                           see README
-routing     fail on the pending row, with 0 router violations, 0 shorts and 0 opens                        see README
-antenna     not applicable                                                                                 see README
-power       pass, 240.0 mW on the workload                                                                 pass, 240.0 mW
-ir          pass, VDD 1.94% and VSS 1.73%                                                                  see README
-drc         fail on the pending row, with the deck's 258 rules passing                                     see README
-lvs         fail on the pending row, with 0 shorts and 0 opens                                             see README
-corners     pass                                                                                           see README
-parasitics  pass                                                                                           see README
-slack       fail, setup -5.9 ps at SS on 4 endpoints (TNS -0.0098 ns), hold +2.0 ps at FF                  pass: +19.5 / +2.0 ps
-clocks      fail on the pending row, with slew 35.6 ps at TT and port skew 27.3 ps at SS                   see README
-electrical  fail on the pending row, with 0 pins over 320 ps (worst 303.2 ps at SS)                        pass, 13 of 13 items
-sdc         pass                                                                                           see README
-constrained pass                                                                                           see README
-exceptions  pass                                                                                           see README
-rebuilt     not applicable                                                                                 see README
-levels      not applicable                                                                                 see README
-goals       pass                                                                                           see README
-faults      not applicable                                                                                 see README
-record      fail, 12 exceptions against 10 recorded, 4,304 excepted endpoints against 4,568, no die_aspect see README
-=========== ============================================================================================== ==========================
+=========== ==================================================================================
+Check       Run 017
+=========== ==================================================================================
+lock        pass
+design      pass, 14 of 14 items
+bench       pass, 16 of 16 runs
+coverage    pass, 100% of lines and 99.2% of branches
+mutants     pass, 96.7% (control 100%)
+gatesim     pass, 24 of 24 runs
+size        pass, 110,351 cells without buffers and ties
+equiv       pass
+rtl         pass, 7 of 7 items
+structure   pass
+crossings   pass
+frozen      not applicable, the configuration freezes nothing
+placement   pass
+macros      pass
+grid        pass
+routing     pass, 0 router violations, 0 shorts and 0 of 134,662 signal nets open
+antenna     not applicable, the kit has no antenna rules
+power       pass, 240.0 mW on the workload
+ir          pass, VDD 1.94% and VSS 1.73%
+drc         pass, the deck's 258 rules and no database shape missing from the GDS
+lvs         pass, 0 shorts and 0 of 134,664 nets open
+corners     pass
+parasitics  pass
+slack       pass, setup +19.5 ps at SS, hold +2.0 ps at FF (both modes)
+clocks      pass, slew 35.6 ps at TT and port skew 27.3 ps at SS
+electrical  pass, 13 of 13 items
+sdc         pass
+constrained pass
+exceptions  pass
+rebuilt     pass, the LEF and both Liberty abstracts equal to those of commit 10f88c5
+levels      not applicable, no macro is a hardened block
+goals       pass
+faults      pass, the two faults of a non-release run
+record      not applicable, the run wrote the record
+=========== ==================================================================================
 
-The slack of run 016 is setup at SS and hold at FF, the worst corners of
-each. The kit has no antenna rules.
+The abstracts now committed were written again from run 017's database
+without the inputs' driving cell (section 4.1), so the ``rebuilt`` figure of
+run 017 applies to the earlier ones. The four faults that need the routed
+database run only in a release run, which has not been made.
 
 7.2 Not run
 -----------
@@ -458,18 +478,16 @@ views, because none exist.
 8.1 Open items
 --------------
 
-Setup at SS, -5.9 ps on 4 endpoints in run 015, is closed by the ECO stage
-(+19.5 ps in run 016). The items that are still open are listed in the
-following table.
+The items that are still open are listed in the following table.
 
 =============================== ========================================================================================
 Item                            Status
 =============================== ========================================================================================
-Detailed-route memory           peak 47.8 GB in run 015 against the aim of 40 GB, with 16 GB of swap needed
-Hold buffers by class           the counts by endpoint class add up to 6,733, against the 3,695 that repair inserted (run 015)
+Release run                     not made; run 017's figures are the record that it compares with
+Detailed-route memory           peak 47.8 GB in runs 015 to 017 against the aim of 40 GB, with swap needed
 Cell count                      110,351 without buffers and ties, 2.2 times the estimate of 50,000 (run 015)
 Mutants                         one survivor, the reset pulse mutant, 96.7% with control 100% (CI run at commit d72bee1)
-Chip-top routing                no chip-top router has read the block's LEF
+Routing over the block          the LEF abstract obstructs M8 and M9, so no chip wire passes over the block
 =============================== ========================================================================================
 
 8.2 Estimates

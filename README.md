@@ -13,7 +13,7 @@ only after their earlier writes have completed.
 
 The picture shows run 013's final database drawn by
 `scripts/layout_image.tcl` with `LAYOUT_FLOORPLAN=1`, without signal wires
-or the power grid. Run 016 has the same floorplan, placement and macro rows.
+or the power grid. Runs 016 and 017 have the same floorplan, placement and macro rows.
 The 23 register files are the grey-green blocks in the south and north rows,
 and each unit's registers are coloured as the legend under the die names
 them. Pin markers take their layer's colour and are labelled by group: `rx`
@@ -23,30 +23,29 @@ end of the south edge.
 
 ## Status
 
-The block is not signed off. Run 016 ended `SIGNOFF FAIL` with 27 checks
-passed and three failed, `routing`, `drc` and `lvs`, all from one defect of
-the new ECO stage: it extracted the database in the session that then wrote
-the final DEF, so the wires lost their M2 end extensions on the way to the
-GDS. Setup and hold pass in every mode and corner. The stage is fixed at
-commit d60618e, and on run 016's filled database rerun with it `signoff run
---only drc,lvs,routing` passes all three (run 016's record, section 5). A
-whole run at the present commit has not been made.
+The block is signed off. Run 017, `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` in a clean checkout of commit 10f88c5 with an empty
+`build/`, ended `SIGNOFF PASS pcie_rp_txn: 30 passed; not applicable:
+frozen, antenna, levels, record` and renewed `runs/signoff.csv`. Every own
+script passed on its final database. The whole run took 5 hours 7 minutes
+on 14 threads (flow 3 hours 52 minutes, detailed routing 2 hours 12 minutes
+of it, sign-off 50 minutes).
 
-Run 016 is `make signoff NUM_CORES=14` in a clean checkout of commit
-ee369ce with an empty `build/` (4 hours 37 minutes for the flow, the hand-off views and the own scripts, and 1 hour 14 minutes for the sign-off run), with `signoff run --record` on
-its final database, because `signoff` takes `--record` and `--release` only
-apart. The commits after ee369ce change the ECO stage (d60618e), documents,
-records and a comment of the Makefile. Release 1.0 is
-not yet made: the release run (`signoff run signoff/pcie_rp_txn.toml
---release`), which compares its figures with the record that run 016 wrote,
-has not been run, so there is no release verdict, mark or tag yet.
+Release 1.0 is not yet made. The release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout, which compares its figures
+with run 017's record) has not been run, so there is no release verdict,
+mark or tag. The commits after 10f88c5 renew the hand-off abstracts from
+run 017's database without the inputs' driving cell, add the chip-top route
+check of the LEF, count the hold buffers in the database, and update the
+records and documents. Of the flow's scripts only `flow/post_cts.tcl`
+changed, by report lines.
 
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 016 (commit ee369ce).
+figure in run 017 (commit 10f88c5).
 
-| Target | Specification | Measured in run 016 |
+| Target | Specification | Measured in run 017 |
 |---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) |
@@ -64,19 +63,21 @@ figure in run 016 (commit ee369ce).
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) |
 | Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) |
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 |
-| DRC and LVS | no class beyond a stock block's | run 016 failed (27,622 V1.M2.EN.2 and 1,663 M3.S.6 markers, 18 database shapes missing from the GDS) through the ECO stage's DEF; with the stage fixed, `--only drc,lvs,routing` on the same route passes: the deck's rules, LVS 0 shorts and 0 opens, 0 router violations |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 33 min, router peak 47.8 GB |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 12 min, router peak 47.8 GB |
 
 ## Closed and open
 
-Closed, each at its cause (the records of runs 015 and 016 give the reports):
+Closed, each at its cause (the records of runs 015 to 017 give the reports):
 
-- Detailed routing converges in one call on 14 threads (run 015 clean in
-  routing, deck and LVS; run 016's route is the same).
+- Detailed routing converges in one call on 14 threads, and routing, deck
+  and LVS are clean (runs 015 and 017).
 - Setup at SS, by the rx_parse format-bit copy (RTL), a 15 ps repair margin
-  and the ECO stage on the routed database (60 cells swapped to SLVT on run
-  015's route, +19.5 ps after it).
+  and the ECO stage on the routed database (60 cells swapped to SLVT, +19.5
+  ps after it). The stage chooses its swaps in a second session, so the
+  session that writes the DEF never extracts (run 016 lost wire shapes that
+  way; run 017 is clean).
 - Hold, by a scan-in repair aimed past the port budget; clock slew, by leaf
   buffers moved to their loads; signal slew, by one design repair with the
   `scan_mode` case lifted and a 30% slew margin.
@@ -84,31 +85,30 @@ Closed, each at its cause (the records of runs 015 and 016 give the reports):
   outbound header.
 - Shift timing of the two clocks as synchronous, the two arbitration and
   latency rules in the datasheet and the bench, the floorplan picture, and
-  CI in two lanes (1,341 s in a clean clone).
+  CI in two lanes.
+- The hold-buffer count by class: repair's own count starts again part-way
+  through its iterations, and run 017's tree holds 7,073 hold buffers, the
+  sum of its two counts. `post_cts.tcl` now counts them in the database.
+- The timing views no longer count the inputs' driving cell into their arcs
+  (design review, DR-31), and a chip top has routed to every signal pin of
+  the LEF abstract (`make check-lef-route`, DR-33).
 
 Open:
 
-- Run 016's routing check, deck and GDS trace failed, because the ECO stage extracted the
-  database in the session that then wrote the DEF, and the DEF lost the M2
-  end extensions (run 016's record, section 5). The ECO stage now chooses
-  its swaps in a second session. On run 016's filled database rerun with it,
-  the final DEF differs from run 015's only in the 60 swapped cells, and
-  `signoff run --only drc,lvs,routing` gives a pass of all three. A whole run at
-  the present commit has not been made.
-- The release run and release 1.0 (see Status), and `runs/signoff.csv`,
-  which run 016 rewrote from the defective database and which is therefore
-  not committed.
+- The release run and release 1.0 (see Status).
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
-  on a 47 GB machine, which the repository does not set up. The router keeps
-  about 40 MB for each finished window until a quarter of the die is done
-  (run 015's record, section 4.2), and no router setting changes it.
-- The hold-buffer count by endpoint class (`post_cts.tcl`) does not add up
-  to repair's own count.
+  on a 47 GB machine, which the repository does not set up (run 017 used up
+  to 4.2 GB of a 16 GB swap file). The router keeps about 40 MB for each
+  finished window until a quarter of the die is done (run 015's record,
+  section 4.2), and no router setting changes it.
+- Hold at FF is +2.0 ps, which leaves little room for the chip's own
+  variation around the block.
 - The cell count is 2.2 times the specification's estimate of 50,000 (run
   001 gives the causes); the `size` check passes. No function was cut.
 - One mutant survives the bench, the lost reset of `tx_build`'s freed-space
   pulses (datasheet, section 10 gives why no sequence at the ports shows it).
-- No chip-top router has read the LEF abstract.
+- The LEF abstract obstructs M8 and M9 over the whole block, so no chip wire
+  can pass over it.
 
 ## Hand-off views
 
@@ -121,11 +121,20 @@ constraints resolved with `write_sdc`, a LEF abstract, and Liberty
 abstracts at the slow and fast corners in `func` mode, each written in a
 session of its own. The LEF and the two Liberty files are committed under
 `abstract/`, and sign-off's `rebuilt` check holds them to the views just
-built. They are labelled run 016 (`HANDOFF_RUN`). `make check-handoff`
-compares them with the block: on the final database, 124 port timing figures
-of the Liberty abstracts lie within 0.5 ps of the block's own timing and the
-LEF's 1,775 pins equal the routed database (run 016's record). The
-integration notes (`doc/integration.rst`) give what the chip must provide.
+built. They are labelled run 017 (`HANDOFF_RUN`) and were written from run
+017's final database. The Liberty abstracts take every input undriven at a
+transition of 30 ps, because write_timing_model would count the SDC's
+driving cell into each arc and the chip times its own driver. `make
+check-handoff` compares them with the block timed the same way: 124 port
+timing figures lie within 0.5 ps, and the LEF's 1,775 pins equal the routed
+database (run 017's record, section 4). `make check-lef-route` builds a chip
+top around the LEF abstract with one net from each of its 1,773 signal pins
+to the die edge, and routes it with OpenROAD on two threads: 0 violations,
+every net connected, no wire over the block, in about a minute. It runs in
+CI and in `make signoff`, and fails on a pin buried in the obstruction
+(fault `abstract_pin_buried`). The integration notes (`doc/integration.rst`)
+give what the chip must provide.
+
 ## RTL freeze
 
 The RTL is frozen at commit f56af4d. A later RTL change needs a reason from a
@@ -157,8 +166,8 @@ it, are given in the following table.
 
 The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and
 on the synthesized and final netlists from the all-ones, all-zeros and
-random starts (run 016: bench 16 of 16, gatesim 24 of 24). The mutation check passes
-with one survivor (96.7%, control 100.0%, run 016), and coverage reaches
+random starts (run 017: bench 16 of 16, gatesim 24 of 24). The mutation check passes
+with one survivor (96.7%, control 100.0%, run 017), and coverage reaches
 100% of the RTL's lines and 99.2% of its branches.
 The four-state simulation finds no control output unknown after reset. The
 `sram` run injects single and double-bit errors into every queue, the
@@ -172,7 +181,8 @@ seen to fail on a 400 ps margin (run 016's record).
 
 The test command is `make ci`, which `.ci/run` calls. It runs two lanes side
 by side. One takes the flow through global placement and runs `signoff run
---early` and the floorplan check on that database. The other runs the
+--early` and the floorplan check on that database, then the chip-top route
+check of the LEF abstract. The other runs the
 model's tests, the four-state simulation and the `signoff` lock, design,
 bench, mutants and coverage checks. A failing part does not stop the others,
 and `make ci` then fails. `make ci NUM_CORES=8` took 1,341 s in a clean clone
@@ -188,6 +198,7 @@ following table.
 | `make early`, `make check-floorplan` | Checks of the globally placed database |
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
+| `make check-lef-route` | A chip-top route to every signal pin of the LEF abstract (`LEF_ROUTE_ABSTRACT`, default the committed one) |
 | `make signoff` | The whole flow with its ECO stage, the hand-off views, the whole sign-off run and the own scripts on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
