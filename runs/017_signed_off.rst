@@ -146,7 +146,21 @@ routed database. The LEF differs from run 016's only in its label. These
 views are committed under ``abstract/``, so this run's ``rebuilt`` figures
 do not apply to them, and the next whole run holds them to its own.
 
-5 Open
+5 Release checks on this database
+---------------------------------
+
+At commit ``cfce926``, with the views of section 4 in ``build/handoff/``,
+``signoff run signoff/pcie_rp_txn.toml -j 7 --release`` was started on this
+run's database beside a CI run, as a rehearsal of the release bars and of
+the four faults that need the routed database, which no run has yet planted.
+Eighteen checks had passed and none had failed when this record was written
+(lock, rebuilt, size, placement, structure, grid, design, crossings, equiv,
+lvs, macros, bench, coverage, electrical, parasitics, slack, corners and
+power, with frozen and antenna not applicable). The run was not let finish,
+so the release faults, the deck, the drop, the clocks and the record
+comparison were not judged in it.
+
+6 Open
 ------
 
 - The release run has not been made. ``runs/signoff.csv`` now holds this
