@@ -187,8 +187,8 @@ model's tests, the four-state simulation and the `signoff` lock, design,
 bench, mutants and coverage checks. A failing part does not stop the others,
 and `make ci` then fails. `make ci NUM_CORES=8` took 1,341 s in a clean clone
 with an empty `build/` (commit d72bee1), and 1,646 s at commit cfce926 with
-the chip-top route check added, while a sign-off run on 7 cores shared the
-machine. Other targets are given in the
+the chip-top route check added, while a sign-off run on 7 cores ran beside
+it. Other targets are given in the
 following table.
 
 | Target | What it does |
