@@ -24,7 +24,10 @@ layers and worst setup slack are read back from the final database. The
 figures of sections 3 and 4 are those of run 017's final database, the
 signed-off run. Its route repeats that of run 015, which converged with no
 router violation left (run 015's record, section 4.1), and the ECO stage
-changed only the threshold voltage of 60 cells on it.
+changed only the threshold voltage of 60 cells on it. Run 018, the release
+run, rebuilt the same database, and its bus figures (``make check-buses``
+in the run) are equal to those of section 4 apart from the paths in the
+generated file's header.
 
 1 Units and buses
 -----------------

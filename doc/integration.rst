@@ -12,16 +12,20 @@ west edge, the memory NoC on the east edge, host MMIO, the register port,
 scan, clocks and resets on the north edge, and the safety island's mailbox
 port at the west end of the south edge.
 
-The block is signed off by run 017, ``make signoff NUM_CORES=14
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 10f88c5, which ended
-``SIGNOFF PASS``. Its stages repeat those of runs 015 and 016: the same
-placement, the converged route of run 015, and the ECO stage, which swapped
-60 combinational cells on paths under 15 ps of setup slack to their SLVT
-twins with the same outline and pins and left the route as it was. Run 016
-had the same database apart from wire shapes lost on the way to its GDS,
-and the figures below that name run 016 or run 015 are equal in run 017
-wherever run 017 reports them (pins, slack, clocks, power and drop). The
-hand-off views are those of run 017's database, and section 8 lists the
+Release 1.0 of the block comes from run 018, ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit 847fb88, which ended
+``SIGNOFF PASS pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels`` with the release bars. Run 018 rebuilt the database of run 017
+(``make signoff SIGNOFF_FLAGS=--record`` at commit 10f88c5, the first
+``SIGNOFF PASS``) with the same final DEF. Their stages repeat those of runs
+015 and 016: the same placement, the converged route of run 015, and the
+ECO stage, which swapped 60 combinational cells on paths under 15 ps of
+setup slack to their SLVT twins with the same outline and pins and left the
+route as it was. Run 016 had the same database apart from wire shapes lost
+on the way to its GDS, and the figures below that name run 016 or run 015
+are equal in runs 017 and 018 wherever those runs report them (pins, slack,
+clocks, power and drop). The hand-off views committed under ``abstract/``
+were written from run 017's database, and run 018's ``rebuilt`` check found
+the views built from its own database equal to them. Section 8 lists the
 items that are still open.
 
 The behaviour at the ports is given in the interface specification, and the
@@ -415,12 +419,11 @@ adds to it. Current density was written out but not judged.
 7.1 Checks
 ----------
 
-The checks of run 017's sign-off are given in the following table. The
-sign-off ended ``SIGNOFF PASS pcie_rp_txn: 30 passed; not applicable:
-frozen, antenna, levels, record``.
+The checks of run 018's sign-off, the release run, are given in the
+following table. The sign-off ended ``SIGNOFF PASS pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels``.
 
 =========== ==================================================================================
-Check       Run 017
+Check       Run 018
 =========== ==================================================================================
 lock        pass
 design      pass, 14 of 14 items
@@ -451,17 +454,21 @@ electrical  pass, 13 of 13 items
 sdc         pass
 constrained pass
 exceptions  pass
-rebuilt     pass, the LEF and both Liberty abstracts equal to those of commit 10f88c5
+rebuilt     pass, the LEF and both Liberty abstracts equal to those committed from run 017's database
 levels      not applicable, no macro is a hardened block
 goals       pass
-faults      pass, the two faults of a non-release run
-record      not applicable, the run wrote the record
+faults      pass, all seven faults, the four that need the routed database among them
+record      pass, 19 figures within 2% of run 017's record (every one equal)
 =========== ==================================================================================
 
-The abstracts now committed were written again from run 017's database
-without the inputs' driving cell (section 4.1), so the ``rebuilt`` figure of
-run 017 applies to the earlier ones. The four faults that need the routed
-database run only in a release run, which has not been made.
+The abstracts committed under ``abstract/`` were written from run 017's
+database without the inputs' driving cell (section 4.1), and run 018 built
+them again from its own database. Run 017, the non-release sign-off at
+commit 10f88c5, passed the same checks with the same figures, planted the
+two faults of its configuration that need no routed database, and wrote
+the record that run 018 was compared with. The chip-top route of the LEF
+abstract (``make check-lef-route``) passed in run 018 on the LEF that the
+run built.
 
 7.2 Not run
 -----------
@@ -483,8 +490,7 @@ The items that are still open are listed in the following table.
 =============================== ========================================================================================
 Item                            Status
 =============================== ========================================================================================
-Release run                     not made; run 017's figures are the record that it compares with
-Detailed-route memory           peak 47.8 GB in runs 015 to 017 against the aim of 40 GB, with swap needed
+Detailed-route memory           peak 47.8 GB in runs 015 to 018 against the aim of 40 GB, with swap needed
 Cell count                      110,351 without buffers and ties, 2.2 times the estimate of 50,000 (run 015)
 Mutants                         one survivor, the reset pulse mutant, 96.7% with control 100% (CI run at commit d72bee1)
 Routing over the block          the LEF abstract obstructs M8 and M9, so no chip wire passes over the block

@@ -7,7 +7,7 @@ and overflow the global-route overflow, each at the last stage reached. The
 area is that of the flow's report at that stage (for runs 005 and 006, after
 the tree and before its repair; for run 007 after its repair, with WNS and
 hold from the tree stage; for run 008 after repair at global route, with the
-DRC count of detailed routing's iteration 0; for runs 009, 010, 013, 015, 016 and 017 the
+DRC count of detailed routing's iteration 0; for runs 009, 010, 013, 015, 016, 017 and 018 the
 figures of ``signoff run`` on the final database, with extracted parasitics,
 where the DRC count is the router's and the area that of cells and macros;
 for run 011 the placement's figures with ideal clocks; for run 012, cut off
@@ -36,6 +36,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 015 fadf859 sign-off       -5.9   -0.010 +2.0    0        0      26,877   Detailed routing to convergence
 016 ee369ce sign-off       +19.5  0      +2.0    0        50,784 26,877   ECO stage; its DEF lost wire shapes
 017 10f88c5 sign-off       +19.5  0      +2.0    0        0      26,877   SIGNOFF PASS from a clean checkout
+018 847fb88 sign-off       +19.5  0      +2.0    0        0      26,877   Release run: SIGNOFF PASS with the release bars
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

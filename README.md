@@ -23,29 +23,32 @@ end of the south edge.
 
 ## Status
 
-The block is signed off. Run 017, `make signoff NUM_CORES=14
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 10f88c5 with an empty
-`build/`, ended `SIGNOFF PASS pcie_rp_txn: 30 passed; not applicable:
-frozen, antenna, levels, record` and renewed `runs/signoff.csv`. Every own
-script passed on its final database. The whole run took 5 hours 7 minutes
-on 14 threads (flow 3 hours 52 minutes, detailed routing 2 hours 12 minutes
-of it, sign-off 50 minutes).
+Release 1.0 is made from run 018 and tagged `v1.0`. Run 018, `make
+signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` in a clean checkout of commit
+847fb88 with an empty `build/`, ended `SIGNOFF PASS pcie_rp_txn: 31
+passed; not applicable: frozen, antenna, levels`. With the release bars the
+sign-off runs every check, plants every fault of `signoff/pcie_rp_txn.toml`
+(the four that need the routed database among them), fails on an open
+item, and compares its figures with run 017's record in
+`runs/signoff.csv`. Every own script passed on its final database, and the
+chip-top route check passed on the LEF that the run built. The whole run
+took 5 hours 42 minutes on 14 threads (flow 4 hours 8 minutes, detailed
+routing 2 hours 25 minutes of it, sign-off 70 minutes, own scripts 17
+minutes). The commit that carries the tag changes only documents against
+847fb88: run 018's record, the release marks in this README and the
+datasheet, and the run's figures in the integration notes and the bus plan.
 
-Release 1.0 is not yet made. The release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, which compares its figures
-with run 017's record) has not been run, so there is no release verdict,
-mark or tag. The commits after 10f88c5 renew the hand-off abstracts from
-run 017's database without the inputs' driving cell, add the chip-top route
-check of the LEF, count the hold buffers in the database, and update the
-records and documents. Of the flow's scripts only `flow/post_cts.tcl`
-changed, by report lines.
+Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
+ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
+database: the same synthesized netlist, the same route after every
+iteration of detailed routing and the same final DEF.
 
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 017 (commit 10f88c5).
+figure in run 018, the release run (commit 847fb88).
 
-| Target | Specification | Measured in run 017 |
+| Target | Specification | Measured in run 018 |
 |---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) |
@@ -65,19 +68,19 @@ figure in run 017 (commit 10f88c5).
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 |
 | DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 12 min, router peak 47.8 GB |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB |
 
 ## Closed and open
 
-Closed, each at its cause (the records of runs 015 to 017 give the reports):
+Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 - Detailed routing converges in one call on 14 threads, and routing, deck
-  and LVS are clean (runs 015 and 017).
+  and LVS are clean (runs 015, 017 and 018).
 - Setup at SS, by the rx_parse format-bit copy (RTL), a 15 ps repair margin
   and the ECO stage on the routed database (60 cells swapped to SLVT, +19.5
   ps after it). The stage chooses its swaps in a second session, so the
   session that writes the DEF never extracts (run 016 lost wire shapes that
-  way; run 017 is clean).
+  way; runs 017 and 018 are clean).
 - Hold, by a scan-in repair aimed past the port budget; clock slew, by leaf
   buffers moved to their loads; signal slew, by one design repair with the
   `scan_mode` case lifted and a 30% slew margin.
@@ -87,18 +90,18 @@ Closed, each at its cause (the records of runs 015 to 017 give the reports):
   latency rules in the datasheet and the bench, the floorplan picture, and
   CI in two lanes.
 - The hold-buffer count by class: repair's own count starts again part-way
-  through its iterations, and run 017's tree holds 7,073 hold buffers, the
-  sum of its two counts. `post_cts.tcl` now counts them in the database.
+  through its iterations, and the tree of runs 017 and 018 holds 7,073 hold
+  buffers, the sum of its two counts. `post_cts.tcl` now counts them in the database.
 - The timing views no longer count the inputs' driving cell into their arcs
   (design review, DR-31), and a chip top has routed to every signal pin of
   the LEF abstract (`make check-lef-route`, DR-33).
+- The release run (run 018) and release 1.0.
 
 Open:
 
-- The release run and release 1.0 (see Status).
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
-  on a 47 GB machine, which the repository does not set up (run 017 used up
-  to 4.2 GB of a 16 GB swap file). The router keeps about 40 MB for each
+  on a 47 GB machine, which the repository does not set up (run 018 used up
+  to 4.4 GB of a 16 GB swap file). The router keeps about 40 MB for each
   finished window until a quarter of the die is done (run 015's record,
   section 4.2), and no router setting changes it.
 - Hold at FF is +2.0 ps, which leaves little room for the chip's own
@@ -122,7 +125,8 @@ abstracts at the slow and fast corners in `func` mode, each written in a
 session of its own. The LEF and the two Liberty files are committed under
 `abstract/`, and sign-off's `rebuilt` check holds them to the views just
 built. They are labelled run 017 (`HANDOFF_RUN`) and were written from run
-017's final database. The Liberty abstracts take every input undriven at a
+017's final database; run 018 built them again from its own and `rebuilt`
+found them equal. The Liberty abstracts take every input undriven at a
 transition of 30 ps, because write_timing_model would count the SDC's
 driving cell into each arc and the chip times its own driver. `make
 check-handoff` compares them with the block timed the same way: 124 port
@@ -166,16 +170,17 @@ it, are given in the following table.
 
 The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and
 on the synthesized and final netlists from the all-ones, all-zeros and
-random starts (run 017: bench 16 of 16, gatesim 24 of 24). The mutation check passes
-with one survivor (96.7%, control 100.0%, run 017), and coverage reaches
-100% of the RTL's lines and 99.2% of its branches.
+random starts (run 018: bench 16 of 16, gatesim 24 of 24). The mutation
+check passes with one survivor (96.7%, control 100.0%, run 018), and
+coverage reaches 100% of the RTL's lines and 99.2% of its branches.
 The four-state simulation finds no control output unknown after reset. The
 `sram` run injects single and double-bit errors into every queue, the
 outbound header queue included, and the case of an outbound entry with
 every word bad. Each own script has a fault that makes it fail
 (`[[fault]]` entries of `signoff/pcie_rp_txn.toml`); the four that need the
-routed database run only in a release run. The ECO stage's hold guard was
-seen to fail on a 400 ps margin (run 016's record).
+routed database run only in a release run, and run 018 planted all seven,
+each of which made its script fail with the expected line. The ECO stage's
+hold guard was seen to fail on a 400 ps margin (run 016's record).
 
 ## Use
 
