@@ -41,10 +41,20 @@ REUSE = FLOW_WORK_DIR=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_C
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan place-gp place cts route finish
+.PHONY: synth floorplan place-gp place cts route finish check-route-memory
+
+# Detailed routing peaked at 47.8 GB in the router, with 52.7 GB of memory
+# and swap in use on the machine (run 018), so routing needs 58 GB of both
+# together. Without them the router is killed about two hours in, and the
+# check stops the route or finish target before its first stage instead.
+ROUTE_MEMORY_GB ?= 58
+
+check-route-memory:
+	ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) bash flow/check_memory.sh
 
 synth floorplan place cts route finish:
 	$(REUSE) prepare $@
+	$(if $(filter route finish,$@),test -f $(FLOW_RESULTS)/5_route.odb || $(MAKE) --no-print-directory check-route-memory)
 	$(ORFS) $@
 	$(REUSE) stamp $@
 
