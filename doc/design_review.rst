@@ -237,3 +237,63 @@ affected.
      - No chip-top router had read the LEF abstract, and the integration notes offered M8 and M9 over the block while the abstract obstructs them.
      - ``make check-lef-route`` routes one net to each of the 1,773 signal pins from the die edge of a chip top, in CI and in ``make signoff``. The notes state that the abstract obstructs M1 to M9.
      - 0 violations and 1,773 of 1,773 nets connected in 60 s; fails on a pin moved 2 um into the obstruction (fault ``abstract_pin_buried``)
+
+5 Findings on the window lock
+=============================
+
+The window lock of release 1.1 was read with the datasheet and the interface
+specification against the release 1.0 design, whose register file, register
+port, window match and table markers the lock must fit. The cases of the
+following table were worked through edge by edge. Edge 0 is the edge at which
+the core applies the register write in question. Two cases that were found
+sound are listed with severity none because each needs a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - high
+     - Boot software has set the window and the table and writes ``WIN_CTRL`` = 0x3. The core applies it at edge 0 and raises its acknowledge. ``rst_n`` falls before edge 1 and is low across edges 1 and 2, so the registers and ``LOCK`` are cleared at edges 3 and 4. ``reg_port`` sees the acknowledge through two ``cfg_clk`` edges and drops its request no earlier than about edge 10, so the request is still up when the core leaves reset, and ``reg_file`` applies the held write once more at edge 7. ``LOCK`` and the enable are set over a base and mask of 0, so every address hits the window. Aligned 8-byte writes become messages, every other write is dropped in ``WIN_DROP``, and boot software's new window and table writes end with ``reg_err`` = 1 until the next ``rst_n``. Any ``rst_n`` pulse whose pin rises before about edge 9 does this. A lock write whose request waits in the crossing while the core is in reset ends the same way. The interface specification allows it, because section 7 lets a caught write be performed after the reset, while section 6.5 says that ``rst_n`` clears ``LOCK``.
+     - No write caught by ``rst_n`` sets ``LOCK``. In ``reg_file`` a flag is set while the core is in reset and cleared in the first cycle after it with the request low. A ``WIN_CTRL`` write applied while the flag is set writes bit 0 only. Section 7 of the interface specification states the rule.
+     - Bench run ``reset_core``: ``WIN_CTRL`` = 0x3 applied, then ``rst_n`` low for 2 to 8 edges from the next edge, and once more with ``rst_n`` falling before the request reaches the core. ``WIN_CTRL`` must then read 0 and a new window write must end with ``reg_err`` = 0
+   * - DR-35
+     - high
+     - ``LOCK`` is set. A stray write of ``WIN_CTRL`` = 0x2 is refused at edge 0 with ``access_error`` = 1, and its acknowledge is raised. ``rst_n`` then falls as in DR-34. ``replay_pending`` takes the acknowledge and the write flag but not the error, so the held write is applied again at edge 7, when ``LOCK`` is clear. It sets ``LOCK`` and clears the enable, and ``reg_ack`` still carries ``reg_err`` = 1, because the replay keeps the error of edge 0. After the reset the window is off and locked, so window writes go to memory as AXI writes and no message leaves until the next ``rst_n``. Software was told that the write changed nothing. A refused write of ``WIN_BASE_HI`` moves the base the same way, and boot software that leaves that register at its reset value then locks a window at the wrong address.
+     - Only a write acknowledged with ``reg_err`` = 0 is applied again after ``rst_n``, so ``replay_pending`` also needs ``access_error`` low. Section 7 of the interface specification states that a write ending with ``reg_err`` = 1 has no effect, also when ``rst_n`` catches it.
+     - Bench run ``reset_core``: refused writes of ``WIN_CTRL`` = 0x2, ``WIN_BASE_HI`` and ``STREAM[5]``, each followed by a short ``rst_n`` as in DR-34. After the reset every register must read its reset value and no table marker may be taken
+   * - DR-36
+     - low
+     - ``cfg_rst_n`` falls after the core has taken the write ``WIN_CTRL`` = 0x3. The write takes effect and is not acknowledged. Software repeats the write after the reset and gets ``reg_err`` = 1, with the window and the lock exactly as it asked. A testbench that expects a repeated write to a mapped register to succeed, as every such write did in release 1.0, fails on this case.
+     - The RTL needs no change. Section 7 of the interface specification states that a write caught by ``cfg_rst_n`` may have set ``LOCK`` and that a repeat of it then ends with ``reg_err`` = 1. Software reads ``WIN_CTRL`` before it repeats a write to a register that the lock holds.
+     - Bench run ``reset_cfg``: lock write caught by ``cfg_rst_n`` at several phases of the crossing, then ``WIN_CTRL`` read and the write repeated. ``reg_err`` must be 1 exactly when the read showed ``LOCK`` set
+   * - DR-37
+     - low
+     - ``WIN_CTRL`` holds 0x3 with ``LOCK`` set, and software writes 0x0. The second paragraph of section 6.5 says that a write of 0 to ``LOCK`` has no effect and that every ``WIN_CTRL`` write also writes the enable, which reads as the window turned off with no error. The third paragraph says that nothing changes and the write ends with ``reg_err`` = 1. A testbench written from the second paragraph expects the wrong outcome for 0x0 and 0x1.
+     - The RTL needs no change. The second paragraph of section 6.5 is rewritten so that the enable is written only by the write that sets ``LOCK``, and every later ``WIN_CTRL`` write is refused as the third paragraph states.
+     - Bench run ``lock``: with ``LOCK`` set, writes of 0x0, 0x1, 0x2 and 0x3 to ``WIN_CTRL``, each ending with ``reg_err`` = 1 and ``WIN_CTRL`` still reading 0x3
+   * - DR-38
+     - low
+     - A refused write to ``WIN_MASK_LO`` is acknowledged with ``reg_err`` = 1. Section 6.1 gives read data 0 only for an unmapped address and says nothing of the read data of a write, so a testbench may check for the held mask value, for 0, or for nothing. The release 1.0 register file returns 0 for every write.
+     - The RTL needs no change. Section 6.1 of the interface specification states that every write returns read data 0, with or without an error.
+     - Bench run ``lock``: read data checked on every write, refused or not, and on writes to unmapped addresses while ``LOCK`` is set
+   * - DR-39
+     - low
+     - A mutant that leaves ``stream_table_written`` ungated puts a table marker into the posted header queue for every refused ``STREAM`` write, so the next message waits for the writes of every stream. Neither it nor a mutant with ``LOCK`` stuck at 0 fails any run of the datasheet's section 10, because no run writes ``WIN_CTRL`` bit 1.
+     - A run ``lock`` is added to the table of runs in section 10 of the datasheet and listed against the findings that it covers. The mutation check draws mutants from the lock logic.
+     - Bench run ``lock``, and the sign-off's mutation check on the release 1.1 RTL
+   * - DR-40
+     - none
+     - With the window disabled, software writes ``WIN_CTRL`` = 0x3 while window writes arrive. ``rx_parse`` samples the live enable one edge after a first beat is taken, so a first beat taken before edge 0 gives an AXI write and one taken at edge 0 or later gives a message. Edge 0 always lies between ``reg_req`` and ``reg_ack``. A window write already in the queues keeps the class it was given, and a multi-beat write is classified at its first beat.
+     - No fault. Section 6.5 of the interface specification allows either outcome for a write whose first beat is taken while the lock write is in progress.
+     - Bench run ``lock``: window writes with first beats on every ``clk`` edge across a lock write, and one between its first and last beat. Either outcome is accepted between ``reg_req`` and ``reg_ack``, an AXI write is required before and a message after
+   * - DR-41
+     - none
+     - ``STREAM[3]`` is written just before the lock, and its table marker is still in the posted header queue when ``LOCK`` is set. The marker is taken as usual, and messages after it wait for the writes of every stream until the tracker passes it. A ``STREAM[3]`` write just after the lock is refused and puts no marker, so once the first marker has been passed, a message on stream 5 leaves while a write on stream 3 still waits for its B.
+     - No fault. Section 6.5 of the interface specification and section 5.3 of the datasheet state that a refused write adds no marker.
+     - Bench run ``lock``: table write, lock and refused table write in one sequence, with ``m_axi_bvalid`` held low for the stream 3 write and the release of the stream 5 message checked

@@ -2,7 +2,7 @@
 pcie_rp_txn datasheet
 =====================
 
-:Release: 1.0, tag ``v1.0``
+:Release: 1.0, commit 847fb88
 :Built and signed off: run 018, ``make signoff SIGNOFF_FLAGS=--release`` at
     commit 847fb88 (the runs' records give the figures)
 
