@@ -23,7 +23,7 @@ end of the south edge.
 
 ## Status
 
-Release 1.0 is made from run 018 and tagged `v1.0`. Run 018, `make
+Release 1.0 is commit 847fb88, built and signed off by run 018. Run 018, `make
 signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` in a clean checkout of commit
 847fb88 with an empty `build/`, ended `SIGNOFF PASS pcie_rp_txn: 31
 passed; not applicable: frozen, antenna, levels`. With the release bars the
@@ -34,8 +34,7 @@ item, and compares its figures with run 017's record in
 chip-top route check passed on the LEF that the run built. The whole run
 took 5 hours 42 minutes on 14 threads (flow 4 hours 8 minutes, detailed
 routing 2 hours 25 minutes of it, sign-off 70 minutes, own scripts 17
-minutes). The commit that carries the tag changes only documents against
-847fb88: run 018's record, the release marks in this README and the
+minutes). Commit 7174cfc, which follows it, changes only documents: run 018's record, the release marks in this README and the
 datasheet, and the run's figures in the integration notes and the bus plan.
 
 Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
