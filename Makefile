@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim signoff clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim signoff signoff-1.0 clean
 
 all: sim
 
@@ -55,8 +55,10 @@ check-floorplan: place-gp
 # Own checks beside sign-off
 # -----------------------------------------------------------------------------
 
+XPROP_DESIGN ?= design.json
+
 check-xprop:
-	bash scripts/xprop_sim.sh
+	XPROP_DESIGN=$(XPROP_DESIGN) bash scripts/xprop_sim.sh
 
 check-slvt:
 	$(if $(DB),,$(error DB=<database.odb or netlist.v> is required))
@@ -131,6 +133,100 @@ check-lef-route:
 	  openroad -no_init -no_splash -exit scripts/lef_route_check.tcl
 
 # -----------------------------------------------------------------------------
+# Release 1.1, a functional ECO on the release 1.0 database
+# -----------------------------------------------------------------------------
+
+# The sources of release 1.0 stay as they are, and the patches in eco/ are
+# applied to a copy, so that the flow above still rebuilds the 1.0 database.
+ECO_CONFIG   := signoff/pcie_rp_txn_eco.toml
+ECO_DIR      := build/eco
+ECO_SOURCE   := $(ECO_DIR)/src
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_SYNTH_WORK = $(abspath $(ECO_DIR)/flow)
+ECO_SYNTH      = $(ECO_SYNTH_WORK)/results/asap7/pcie_rp_txn/base/1_2_yosys.v
+ECO_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/pcie_rp_txn/eco
+ECO_WORK       = $(abspath $(ECO_DIR)/work)
+ECO_THREADS   ?= 8
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model doc tests design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || \
+	    { echo "eco-source: $$patch does not apply" >&2; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/eco_design.py $(ECO_SOURCE) --output $(ECO_DESIGN)
+
+# The patched RTL through the flow's own synthesis, kept while the content of
+# its inputs is unchanged.
+ECO_SYNTH_KEY = { cat $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)) constraints/*.sdc constraints/*.tcl flow/config.mk; \
+  yosys -V; echo '$(FLOW_DONT_USE)'; } | sha256sum | cut -d' ' -f1
+
+eco-synth: eco-source
+	key=$$($(ECO_SYNTH_KEY)); \
+	if [ -f $(ECO_SYNTH) ] && [ "$$(cat $(ECO_DIR)/synth.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco-synth: kept, key $$key"; exit 0; \
+	fi; \
+	rm -rf $(ECO_SYNTH_WORK) $(ECO_DIR)/synth.key; \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	  WORK_HOME=$(ECO_SYNTH_WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  VERILOG_FILES="$(abspath $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))" synth && \
+	echo $$key > $(ECO_DIR)/synth.key
+
+# The ECO stage on release 1.0's final database: the changed registers' cones
+# from the patched synthesis, placement of the new cells around the fixed
+# ones, hold repair and routing of the changed nets only, then the flow's own
+# final report and GDS in the variant eco. It is kept while the content of its
+# inputs and of the start database's stage keys is unchanged. Its time and
+# peak memory are written to build/eco/work/stage.rpt.
+ECO_START     = $(FLOW_RESULTS)
+ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_route*.tcl flow/eco_timing.tcl \
+  $(FLOW_WORK)/stamps/base/finish; echo threads $(ECO_THREADS); } | sha256sum | cut -d' ' -f1
+ECO_ORFS      = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+
+eco: finish eco-synth
+	key=$$($(ECO_STAGE_KEY)); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_DIR)/stage.key 2>/dev/null)" = "$$key" ]; then \
+	  echo "eco: kept, key $$key"; exit 0; \
+	fi; \
+	rm -rf $(ECO_WORK) $(ECO_RESULTS) $(ECO_DIR)/stage.key; \
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS); \
+	start=$$(date +%s); \
+	ECO_START_DB=$(ECO_START)/6_final.odb ECO_START_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+	ECO_NETLIST=$(ECO_SYNTH) ECO_CHAINS=$(ECO_START)/scan_chains.json ECO_WORK=$(ECO_WORK) \
+	  /usr/bin/time -v -o $(ECO_WORK)/patch.time \
+	  openroad -python -no_splash -exit -threads $(ECO_THREADS) flow/eco_patch.py || exit 1; \
+	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_RESULTS) ECO_START_DB=$(ECO_START)/6_final.odb \
+	  /usr/bin/time -v -o $(ECO_WORK)/route.time \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route || exit 1; \
+	cp $(ECO_WORK)/scan_chains.json $(ECO_RESULTS)/scan_chains.json; \
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	$(ECO_ORFS) do-6_report do-gds || exit 1; \
+	rm -f $(ECO_WORK)/timing.rpt; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner \
+	    ECO_TIMING_DB=$(ECO_RESULTS)/6_final.odb ECO_TIMING_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner ECO_TIMING_REPORT=$(ECO_WORK)/timing.rpt || exit 1; \
+	done; done; \
+	{ echo "eco stage: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	  for step in patch route; do \
+	    echo "$$step: peak $$(awk -F': ' '/Maximum resident/ { printf "%.1f GB", $$2 / 1048576 }' $(ECO_WORK)/$$step.time)," \
+	         "$$(awk -F': ' '/Elapsed \(wall/ { print $$2 }' $(ECO_WORK)/$$step.time) wall"; \
+	  done; cat $(ECO_WORK)/timing.rpt; } | tee $(ECO_WORK)/stage.rpt; \
+	echo $$key > $(ECO_DIR)/stage.key
+
+# The patched model, bench and RTL, as CI runs them for release 1.0
+eco-model-test: eco-source
+	cd $(ECO_SOURCE) && PYTHONPYCACHEPREFIX=$(abspath $(ECO_DIR))/pycache $(PYTHON_EXE) -m pytest -q \
+	  -o cache_dir=$(abspath $(ECO_DIR))/pytest_cache tests/model
+
+eco-sim: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_sim
+
+# -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
@@ -145,18 +241,37 @@ ci-flow:
 	$(MAKE) early check-floorplan check-lef-route
 
 ci-sim:
-	$(MAKE) MUTANT_JOBS=4 model-test check-xprop sim mutants coverage
+	$(MAKE) MUTANT_JOBS=4 model-test check-xprop sim mutants coverage eco-model-test eco-sim
 
-# The whole flow to GDS, then every check of signoff and the own scripts; a
-# failing step does not stop the others, so the run lists every miss.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# Release 1.0 to GDS, the ECO stage on its final database, the views of
+# release 1.1, then every check of signoff and the own scripts on the ECO
+# database. A failing step does not stop the others, so the run lists every
+# miss. signoff-1.0 signs off release 1.0 alone, as it was released.
+FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
+ECO_ODB    = $(ECO_RESULTS)/6_final.odb
+ECO_VIEWS  = build/eco/handoff
+ECO_RUN   ?= run 019
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures,
 # and --release applies the release bars. The two cannot be given together,
 # because a release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: eco
+	status=0; \
+	$(MAKE) handoff HANDOFF_DB=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_VIEWS) HANDOFF_WORK=build/eco/own/handoff \
+	  HANDOFF_RUN='$(ECO_RUN)' || status=1; \
+	$(MAKE) check-lef-route LEF_ROUTE_ABSTRACT=$(ECO_VIEWS)/pcie_rp_txn.lef || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-xprop XPROP_DESIGN=$(ECO_DESIGN) || status=1; \
+	$(MAKE) check-slvt DB=$(ECO_ODB) || status=1; \
+	$(MAKE) check-clock DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) check-buses DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(ECO_RESULTS)/scan_chains.json || status=1; \
+	exit $$status
+
+signoff-1.0: finish
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) check-lef-route LEF_ROUTE_ABSTRACT=$(HANDOFF_DIR)/pcie_rp_txn.lef || status=1; \

@@ -20,12 +20,13 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 # Sources from design.json
+design=${XPROP_DESIGN:-design.json}
 mapfile -t rtl < <(cd "$root" && python3 -c '
-import json
-for name in json.load(open("design.json"))["files"]:
+import json, sys
+for name in json.load(open(sys.argv[1]))["files"]:
     print(name)
-') || fail "design.json not readable"
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL"
+' "$design") || fail "$design not readable"
+[ "${#rtl[@]}" -gt 0 ] || fail "$design lists no RTL"
 
 sources=(
   tb/sram/sram_fault_pkg.sv
