@@ -260,13 +260,13 @@ sound are listed with severity none because each needs a test.
    * - DR-34
      - high
      - Boot software has set the window and the table and writes ``WIN_CTRL`` = 0x3. The core applies it at edge 0 and raises its acknowledge. ``rst_n`` falls before edge 1 and is low across edges 1 and 2, so the registers and ``LOCK`` are cleared at edges 3 and 4. ``reg_port`` sees the acknowledge through two ``cfg_clk`` edges and drops its request no earlier than about edge 10, so the request is still up when the core leaves reset, and ``reg_file`` applies the held write once more at edge 7. ``LOCK`` and the enable are set over a base and mask of 0, so every address hits the window. Aligned 8-byte writes become messages, every other write is dropped in ``WIN_DROP``, and boot software's new window and table writes end with ``reg_err`` = 1 until the next ``rst_n``. Any ``rst_n`` pulse whose pin rises before about edge 9 does this. A lock write whose request waits in the crossing while the core is in reset ends the same way. The interface specification allows it, because section 7 lets a caught write be performed after the reset, while section 6.5 says that ``rst_n`` clears ``LOCK``.
-     - No write caught by ``rst_n`` sets ``LOCK``. In ``reg_file`` a flag is set while the core is in reset and cleared in the first cycle after it with the request low. A ``WIN_CTRL`` write applied while the flag is set writes bit 0 only. Section 7 of the interface specification states the rule.
-     - Bench run ``reset_core``: ``WIN_CTRL`` = 0x3 applied, then ``rst_n`` low for 2 to 8 edges from the next edge, and once more with ``rst_n`` falling before the request reaches the core. ``WIN_CTRL`` must then read 0 and a new window write must end with ``reg_err`` = 0
+     - No write caught by ``rst_n`` sets ``LOCK``. In ``reg_file`` a flag is set while the core is in reset, and cleared only after 16 ``clk`` cycles with no request and no access in the pipeline. A ``WIN_CTRL`` write applied while the flag is set writes bit 0 only. A flag cleared at the first cycle with the request low failed the bench twice: a request made just before the reset reached the core after it, and a replay was still being applied after its request had fallen. Section 7 of the interface specification states the rule with the 16 cycles.
+     - Bench run ``reset_core``: ``WIN_CTRL`` = 0x3, ``rst_n`` falling 0 to 27 edges after ``reg_req`` and low for 2 to 8 edges, and requests made during the reset. ``LOCK`` must read 0 after it, the access must be acknowledged once and new window writes must end with ``reg_err`` = 0
    * - DR-35
      - high
      - ``LOCK`` is set. A stray write of ``WIN_CTRL`` = 0x2 is refused at edge 0 with ``access_error`` = 1, and its acknowledge is raised. ``rst_n`` then falls as in DR-34. ``replay_pending`` takes the acknowledge and the write flag but not the error, so the held write is applied again at edge 7, when ``LOCK`` is clear. It sets ``LOCK`` and clears the enable, and ``reg_ack`` still carries ``reg_err`` = 1, because the replay keeps the error of edge 0. After the reset the window is off and locked, so window writes go to memory as AXI writes and no message leaves until the next ``rst_n``. Software was told that the write changed nothing. A refused write of ``WIN_BASE_HI`` moves the base the same way, and boot software that leaves that register at its reset value then locks a window at the wrong address.
      - Only a write acknowledged with ``reg_err`` = 0 is applied again after ``rst_n``, so ``replay_pending`` also needs ``access_error`` low. Section 7 of the interface specification states that a write ending with ``reg_err`` = 1 has no effect, also when ``rst_n`` catches it.
-     - Bench run ``reset_core``: refused writes of ``WIN_CTRL`` = 0x2, ``WIN_BASE_HI`` and ``STREAM[5]``, each followed by a short ``rst_n`` as in DR-34. After the reset every register must read its reset value and no table marker may be taken
+     - Bench run ``reset_core``: refused writes of ``WIN_CTRL`` = 0x2, ``WIN_BASE_HI`` and ``STREAM[5]`` over the reset timings of DR-34. A write that ended with ``reg_err`` = 1 must leave every register at its reset value, and a stream 5 message must not be held behind a stream 3 write afterwards
    * - DR-36
      - low
      - ``cfg_rst_n`` falls after the core has taken the write ``WIN_CTRL`` = 0x3. The write takes effect and is not acknowledged. Software repeats the write after the reset and gets ``reg_err`` = 1, with the window and the lock exactly as it asked. A testbench that expects a repeated write to a mapped register to succeed, as every such write did in release 1.0, fails on this case.

@@ -3,7 +3,7 @@ Release 1.1: window lock in the register file, applied by make eco-source to a c
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 --- a/rtl/reg_file.sv
 +++ b/rtl/reg_file.sv
-@@ -61,7 +61,7 @@
+@@ -61,9 +61,13 @@
    localparam logic [5:0]  WORD_EVENT        = 6'd48;   // 8 words, ECC_CORR first
  
    localparam logic [63:0] WORD_MAPPED       = 64'h00FF_FFFF_FFFF_03F7;
@@ -11,8 +11,14 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 +  localparam logic [31:0] BLOCK_ID_VALUE    = 32'h5250_0101;
    localparam logic [23:0] CPL_TIMEOUT_RESET = 24'h00_4000;
  
++  // three cfg_clk periods: reg_port's wait for an earlier acknowledge to
++  // fall, its request register and the synchronizer
++  localparam logic [4:0]  REQUEST_QUIET_CYCLES = 5'd16;
++
    localparam int EVENT_ECC_CORR     = 0;
-@@ -111,6 +111,11 @@
+   localparam int EVENT_ECC_UNCORR   = 1;
+   localparam int EVENT_WIN_DROP     = 2;
+@@ -111,6 +115,12 @@
  
    logic              apply_write;
    logic [5:0]        apply_word;
@@ -21,10 +27,11 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 +  logic              config_write;
 +  logic              window_lock;
 +  logic              request_in_reset;
++  logic [4:0]        request_quiet;
  
    sync_2ff #(
      .WIDTH (1)
-@@ -135,7 +140,7 @@
+@@ -135,7 +145,7 @@
        decode_replay  <= 1'b0;
        apply_valid    <= 1'b0;
        apply_replay   <= 1'b0;
@@ -33,7 +40,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      end else begin
        decode_valid   <= start | replay_start;
        decode_replay  <= replay_start;
-@@ -184,10 +189,17 @@
+@@ -184,10 +194,17 @@
    assign apply_write = apply_valid & held_write & held_mapped;
    assign apply_word  = held_index[5:0];
  
@@ -52,18 +59,26 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
      end
    end
  
-@@ -195,6 +207,25 @@
+@@ -195,6 +212,33 @@
    // Configuration registers
    // ---------------------------------------------------------------------------
  
 +  // A write whose request was up while reset_n was low never sets the lock,
 +  // whether it is replayed or done after the reset, because the reset has
-+  // cleared the window that the lock would hold.
++  // cleared the window that the lock would hold. A request made just before
++  // the reset may still be crossing from cfg_clk when the core leaves it, so
++  // the first request seen within REQUEST_QUIET_CYCLES counts as caught too.
++  // A replay goes on after its request has fallen, so the flag waits for it.
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      request_in_reset <= 1'b1;
-+    end else if (!request_seen) begin
++      request_quiet    <= 5'd0;
++    end else if (request_seen | decode_valid | apply_valid) begin
++      request_quiet <= REQUEST_QUIET_CYCLES;
++    end else if (request_quiet == REQUEST_QUIET_CYCLES) begin
 +      request_in_reset <= 1'b0;
++    end else begin
++      request_quiet <= request_quiet + 5'd1;
 +    end
 +  end
 +
@@ -78,7 +93,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        own_id               <= 16'd0;
-@@ -206,7 +237,7 @@
+@@ -206,7 +250,7 @@
        stream_table_written <= 1'b0;
      end else begin
        stream_table_written <= 1'b0;
@@ -87,7 +102,7 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
          case (apply_word)
            WORD_OWN_ID:      own_id              <= held_data[15:0];
            WORD_WIN_BASE_LO: window_base[31:12]  <= held_data[31:12];
-@@ -391,7 +422,7 @@
+@@ -391,7 +435,7 @@
      end else if (w == WORD_WIN_MASK_HI) begin : g_mask_hi
        assign read_word[w] = window_mask[63:32];
      end else if (w == WORD_WIN_CTRL) begin : g_control

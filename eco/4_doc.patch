@@ -75,14 +75,17 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  7 Reset
  =======
  
-@@ -591,6 +619,15 @@
+@@ -591,6 +619,18 @@
  from before the reset, or after the core leaves reset, with the values that
  the reset left. Either way it is acknowledged once.
  
 +A write whose request is still up when the core leaves ``rst_n`` never sets
 +``LOCK``, because the reset has cleared the window that the lock would hold.
-+``LOCK`` therefore reads 0 after ``rst_n`` until a write of 1 whose request
-+starts after the core has left reset. A write that ended with ``reg_err`` = 1
++A request made just before the reset may still be crossing from ``cfg_clk``
++then, so the first write that reaches the core within 16 ``clk`` cycles after
++it leaves reset, or while such a write is still being done, is taken as
++caught too. ``LOCK`` therefore reads 0 after ``rst_n`` until a later write of
++1. A write that ended with ``reg_err`` = 1
 +is not performed again after ``rst_n``. A write caught by ``cfg_rst_n`` may
 +have set ``LOCK``, and a repeat of it then ends with ``reg_err`` = 1, so
 +software reads ``WIN_CTRL`` before it repeats a write to a register that the
