@@ -297,3 +297,34 @@ sound are listed with severity none because each needs a test.
      - ``STREAM[3]`` is written just before the lock, and its table marker is still in the posted header queue when ``LOCK`` is set. The marker is taken as usual, and messages after it wait for the writes of every stream until the tracker passes it. A ``STREAM[3]`` write just after the lock is refused and puts no marker, so once the first marker has been passed, a message on stream 5 leaves while a write on stream 3 still waits for its B.
      - No fault. Section 6.5 of the interface specification and section 5.3 of the datasheet state that a refused write adds no marker.
      - Bench run ``lock``: table write, lock and refused table write in one sequence, with ``m_axi_bvalid`` held low for the stream 3 write and the release of the stream 5 message checked
+
+6 Findings from reading release 1.0
+===================================
+
+Release 1.0 was read again, as a new user would take it, before the ECO of
+release 1.1. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-42
+     - low
+     - The README said that release 1.0 was tagged, but a clone of the repository holds no tag, so the name led nowhere.
+     - Each release is named by its commit (1.0 is 847fb88, signed off by run 018). A tag is claimed only where the repository holds it.
+     - README status and the datasheet's title block
+   * - DR-43
+     - high
+     - Detailed routing peaked at 47.8 GB in the router and 52.7 GB of memory and swap on the machine (run 018). On a fresh 47 GB machine without swap, ``make signoff`` would be killed about two hours into the route.
+     - ``make route`` and ``make finish`` check memory and swap together against 58 GB (the measured peak with 10% margin) before their first stage, unless the route is kept, and stop with a plain message that says how much swap to add (``flow/check_memory.sh``). The README's tools section states the need.
+     - A machine of 47 GB without swap (``tests/cases/meminfo_no_swap.txt``) fails the check with its message; fault ``route_memory_short`` of the release 1.1 sign-off configuration
+   * - DR-44
+     - medium
+     - The 1.0 ECO stage read hold at FF as -0.1 ps before and after its swaps, while sign-off read +2.0 ps on the same database, so its hold guard judged a figure that sign-off does not use.
+     - The stage loads both corners in one session and reads the SPEF once without ``-corner``. Only the slow corner is then annotated, and the fast corner keeps placement estimates for 2,214 drivers. Read for each corner, the same session reads +2.0 ps at the endpoint that sign-off names. The 1.0 stage stays as released. The 1.1 ECO stage times each mode and corner in a session of its own with the sign-off SDC (``flow/eco_timing.tcl``), and reads the SPEF for each corner where it loads both.
+     - On the rebuilt 1.0 final database: one ``read_spef``, hold at FF -0.1 ps at ``u_ohdr_q.g_bank[0]`` ``wdata_in[8]``; with ``read_spef -corner fast`` added, +2.0 ps at ``u_tx_build.g_buffer[13].slot_data[89]``/SI, as sign-off read in run 018; ``flow/eco_timing.tcl`` with ``func.sdc`` and with ``flow.sdc``: +2.0 ps

@@ -229,5 +229,12 @@ each run that decided something.
 
 The project needs the installed `signoff` command, which is its sign-off,
 Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and
-`rumur` (Debian package).
+platform, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, `patch`,
+and `rumur` (Debian package).
+
+`make signoff` needs 58 GB of memory and swap together. Detailed routing
+peaked at 47.8 GB in the router and 52.7 GB on the whole machine (run 018),
+and 58 GB adds 10% to that. On a machine of 47 GB, add a swap file of 16 GB
+before the run (`fallocate -l 16G FILE; chmod 600 FILE; mkswap FILE; swapon
+FILE`). `make route` and `make finish` check this before their first stage
+and stop with that message when the machine has less (`flow/check_memory.sh`).
