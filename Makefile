@@ -183,9 +183,9 @@ eco-synth: eco-source
 # inputs and of the start database's stage keys is unchanged. Its time and
 # peak memory are written to build/eco/work/stage.rpt.
 ECO_START     = $(FLOW_RESULTS)
-ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_route*.tcl flow/eco_timing.tcl \
+ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_route*.tcl flow/eco_timing.tcl $(FLOW_CONFIG) \
   $(FLOW_WORK)/stamps/base/finish; echo threads $(ECO_THREADS); } | sha256sum | cut -d' ' -f1
-ECO_ORFS      = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+ECO_ORFS      = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)))
 
 eco: finish eco-synth
 	key=$$($(ECO_STAGE_KEY)); \
@@ -197,9 +197,11 @@ eco: finish eco-synth
 	start=$$(date +%s); \
 	ECO_START_DB=$(ECO_START)/6_final.odb ECO_START_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	ECO_NETLIST=$(ECO_SYNTH) ECO_CHAINS=$(ECO_START)/scan_chains.json ECO_WORK=$(ECO_WORK) \
+	ECO_SCOPE=u_reg_file. ECO_JOBS=$(ECO_THREADS) \
 	  /usr/bin/time -v -o $(ECO_WORK)/patch.time \
 	  openroad -python -no_splash -exit -threads $(ECO_THREADS) flow/eco_patch.py || exit 1; \
-	ECO_WORK=$(ECO_WORK) ECO_RESULTS=$(ECO_RESULTS) ECO_START_DB=$(ECO_START)/6_final.odb \
+	ECO_ODB=$(ECO_WORK)/eco_patched.odb ECO_CHANGES=$(ECO_WORK)/eco_changes.json \
+	ECO_SDC=$(ECO_START)/6_final.sdc \
 	  /usr/bin/time -v -o $(ECO_WORK)/route.time \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route || exit 1; \
 	cp $(ECO_WORK)/scan_chains.json $(ECO_RESULTS)/scan_chains.json; \
