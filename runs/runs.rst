@@ -13,7 +13,9 @@ where the DRC count is the router's and the area that of cells and macros;
 for run 011 the placement's figures with ideal clocks; for run 012, cut off
 during ``signoff run``, the flow's final report and detailed routing's
 iteration 0; run 014 builds the hand-off views from run 013's database and
-times nothing of its own). A dash marks a figure that the stage reached does
+times nothing of its own; for run 019 the figures of release 1.0's
+final database as its ECO stages read them, the stage's own hold figure
+among them, before the 1.1 route failed). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -37,6 +39,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 016 ee369ce sign-off       +19.5  0      +2.0    0        50,784 26,877   ECO stage; its DEF lost wire shapes
 017 10f88c5 sign-off       +19.5  0      +2.0    0        0      26,877   SIGNOFF PASS from a clean checkout
 018 847fb88 sign-off       +19.5  0      +2.0    0        0      26,877   Release run: SIGNOFF PASS with the release bars
+019 c98f263 ECO route      +19.5  0      -0.1    0        0      26,877   Release 1.0 rebuilt; first ECO stage of 1.1, route failed
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

@@ -37,6 +37,21 @@ routing 2 hours 25 minutes of it, sign-off 70 minutes, own scripts 17
 minutes). Commit 7174cfc, which follows it, changes only documents: run 018's record, the release marks in this README and the
 datasheet, and the run's figures in the integration notes and the bus plan.
 
+Release 1.1 is in progress and not signed off. It adds the window lock
+(`WIN_CTRL` bit 1, interface specification section 6.5, after the patches
+in `eco/`) as a functional ECO on the final database of release 1.0: `make
+eco-source` applies the patches to a copy under `build/eco/src`, `make
+eco-synth` synthesizes the patched RTL, and `make eco` patches the 1.0
+database and places and routes the change in the flow variant `eco`. `make
+signoff` now rebuilds 1.0, runs the ECO stage and signs off
+`signoff/pcie_rp_txn_eco.toml`, and `make signoff-1.0` signs off release 1.0
+alone. In run 019 (commit c586a00's patches) the bench passed 16 of 16 runs
+on the patched RTL, and the netlist patch proved all 437 changed register
+inputs equal to the patched synthesis with 81 cells added and 49 removed,
+but the route of the change failed on congestion in its window of the die,
+so there is no 1.1 database, no 1.1 views and no 1.1 sign-off yet. The
+figures below are release 1.0's.
+
 Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
 ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
 database: the same synthesized netlist, the same route after every
@@ -98,9 +113,16 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
+- Release 1.1: the ECO stage's placement and route of the change
+  (`flow/eco_route.tcl`) fails on congestion in its route window (run 019),
+  and its timing reads the SPEF once for two corners (DR-44). The 1.1
+  database, its views, `signoff run` on `signoff/pcie_rp_txn_eco.toml`, the
+  own scripts on it and the committed 1.1 abstracts under
+  `abstract/release_1.1/` follow once it routes.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
-  on a 47 GB machine, which the repository does not set up (run 018 used up
-  to 4.4 GB of a 16 GB swap file). The router keeps about 40 MB for each
+  on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
+  route` and `make finish` now stop at their start without 58 GB of memory
+  and swap together (DR-43). The router keeps about 40 MB for each
   finished window until a quarter of the die is done (run 015's record,
   section 4.2), and no router setting changes it.
 - Hold at FF is +2.0 ps, which leaves little room for the chip's own
@@ -205,7 +227,10 @@ following table.
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
 | `make check-lef-route` | A chip-top route to every signal pin of the LEF abstract (`LEF_ROUTE_ABSTRACT`, default the committed one) |
-| `make signoff` | The whole flow with its ECO stage, the hand-off views, the whole sign-off run and the own scripts on the final database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make eco-source`, `make eco-synth`, `make eco` | Release 1.1: the patched copy of the sources, its synthesis, and the ECO stage on the 1.0 final database (variant `eco`) |
+| `make eco-sim`, `make eco-model-test` | Lock, design and bench checks, and the model's tests, on the patched copy (in CI) |
+| `make signoff` | Release 1.0 to GDS, the ECO stage, the 1.1 hand-off views, `signoff run` on `signoff/pcie_rp_txn_eco.toml` and the own scripts on the ECO database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff-1.0` | The same for release 1.0 alone, on `signoff/pcie_rp_txn.toml` |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
 250-cycle write responses, which the sign-off bench cannot do because it may
