@@ -1,0 +1,704 @@
+# =============================================================================
+# eco_route.tcl
+# Placement, hold repair and routing of a netlist ECO
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+package require json
+
+set eco_start  [clock milliseconds]
+set eco_script [file dirname [file normalize [info script]]]
+
+proc eco_fail {message} {
+  puts "eco_route: FAIL $message"
+  exit 1
+}
+
+foreach name {ECO_ODB ECO_CHANGES ECO_SDC RESULTS_DIR REPORTS_DIR OBJECTS_DIR PLATFORM_DIR
+              RCX_RULES FILL_CELLS HOLD_BUF_CELL HOLD_SLACK_MARGIN OPENROAD_EXE NUM_CORES} {
+  if {![env_var_exists_and_non_empty $name]} { eco_fail "$name is not set" }
+}
+
+set work [file join $::env(OBJECTS_DIR) eco_route]
+file mkdir $work
+set eco_report [open $::env(REPORTS_DIR)/6_eco_route.rpt w]
+
+proc eco_note {text} {
+  puts "eco_route: $text"
+  puts $::eco_report $text
+  flush $::eco_report
+}
+
+# -----------------------------------------------------------------------------
+# Sessions, timing and wires
+# -----------------------------------------------------------------------------
+
+# Helper sessions run one at a time under /usr/bin/time, and their time and
+# peak memory go into the report beside the main session's own.
+set eco_sessions {}
+
+proc eco_session {label script settings} {
+  foreach {name value} $settings { set ::env($name) $value }
+  set time_file $::work/$label.time
+  set command [list /usr/bin/time -v -o $time_file $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+                 -threads $::env(NUM_CORES) $::eco_script/$script]
+  if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    eco_fail "session $label: $message"
+  }
+  set time_text [read [set time_channel [open $time_file]]]
+  close $time_channel
+  if {![regexp {Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (\S+)} $time_text -> elapsed]
+      || ![regexp {Maximum resident set size \(kbytes\): (\d+)} $time_text -> peak_kb]} {
+    eco_fail "session $label: no time or memory in $time_file"
+  }
+  set seconds 0.0
+  foreach part [split $elapsed :] { set seconds [expr {$seconds * 60 + $part}] }
+  lappend ::eco_sessions [list $label $seconds $peak_kb]
+  eco_note [format "session %-16s %8.1f s  %6.2f GB" $label $seconds [expr {$peak_kb / 1048576.0}]]
+}
+
+proc eco_peak_kb {} {
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+  close $status
+  return $peak_kb
+}
+
+proc eco_slack {pin kind corner} {
+  set ends [find_timing_paths -to $pin -path_delay $kind -corner $corner \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { return "" }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc eco_worst {kind corner} {
+  set ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} { eco_fail "no $kind path at corner $corner" }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Worst slacks of the whole block and of the ECO's own endpoints, in ps.
+proc eco_figures {label} {
+  set figures {}
+  foreach {kind corner} {max slow min slow max fast min fast} {
+    lappend figures [eco_worst $kind $corner]
+  }
+  foreach {kind corner} {max slow min fast} {
+    set worst ""
+    foreach pin $::eco_endpoints {
+      set slack [eco_slack $pin $kind $corner]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+    }
+    lappend figures [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+  }
+  eco_note [format "%-8s %9.1f %9.1f %9.1f %9.1f %9s %9s" $label {*}$figures]
+  return $figures
+}
+
+proc eco_extract {label} {
+  write_db $::work/$label.odb
+  eco_session extract_$label eco_route_extract.tcl \
+    [list ECO_EXTRACT_DB $::work/$label.odb ECO_EXTRACT_SPEF $::work/$label.spef]
+  if {[catch {read_spef $::work/$label.spef} message]} { eco_fail "read_spef $label: $message" }
+  file delete $::work/$label.odb
+}
+
+# Record count and a sum over the records of a net's wire, to show that
+# held nets keep theirs.
+proc eco_wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set count [$wire length]
+  set sum 0
+  for {set index 0} {$index < $count} {incr index} {
+    set sum [expr {($sum * 31 + [$wire getData $index] * 64 + [$wire getOpcode $index]) % 2147483647}]
+  }
+  return [list $count $sum]
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+set sdc_file $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[file normalize $::env(ECO_SDC)] ne [file normalize $sdc_file]} {
+  file copy -force $::env(ECO_SDC) $sdc_file
+}
+read_sdc $sdc_file
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# -----------------------------------------------------------------------------
+# Change list
+# -----------------------------------------------------------------------------
+set change_channel [open $::env(ECO_CHANGES)]
+set changes [json::json2dict [read $change_channel]]
+close $change_channel
+
+# Entries are names, or objects with a name. A list may come under any of
+# several keys, and the lists found are joined.
+proc eco_change_items {changes keys} {
+  set items {}
+  set found 0
+  foreach key $keys {
+    if {![dict exists $changes $key]} continue
+    set found 1
+    foreach item [dict get $changes $key] {
+      if {[catch {dict get $item name} name]} { set item [dict create name $item] }
+      lappend items $item
+    }
+  }
+  if {!$found} { eco_fail "change list has none of the keys $keys" }
+  return $items
+}
+
+# Names may come without the escapes that the database keeps in bus indices.
+proc eco_find {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} { set object [$::block find$kind [string map {[ \\[ ] \\]} $name]] }
+  return $object
+}
+
+set added_items   [eco_change_items $changes {added_instances added_cells added}]
+set removed_items [eco_change_items $changes {removed_instances removed_cells removed}]
+set net_items     [eco_change_items $changes {changed_nets nets_changed nets_added nets}]
+
+set added     [dict create]
+set suggested [dict create]
+foreach item $added_items {
+  set inst [eco_find Inst [dict get $item name]]
+  if {$inst eq "NULL"} { eco_fail "added instance [dict get $item name] is not in the database" }
+  dict set added [$inst getName] $inst
+  if {[dict exists $item suggested_x] && [dict exists $item suggested_y]} {
+    dict set suggested [$inst getName] [list [ord::microns_to_dbu [dict get $item suggested_x]] \
+                                             [ord::microns_to_dbu [dict get $item suggested_y]]]
+  }
+}
+# A routed start has no unplaced cell, so any that the list leaves out is new.
+set unlisted 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} && ![dict exists $added [$inst getName]]} {
+    dict set added [$inst getName] $inst
+    incr unlisted
+  }
+}
+
+foreach item $removed_items {
+  if {[eco_find Inst [dict get $item name]] ne "NULL"} {
+    eco_fail "removed instance [dict get $item name] is still in the database"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Nets to route
+# -----------------------------------------------------------------------------
+
+# Listed nets, every net of a new cell, and any signal net with two or more
+# pins and no wire are routed. A net gone from the database was removed by
+# the patch with its wires.
+set reroute [dict create]
+
+proc eco_mark {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return }
+  dict set ::reroute [$net getName] $net
+}
+
+set gone 0
+foreach item $net_items {
+  set net [eco_find Net [dict get $item name]]
+  if {$net eq "NULL"} { incr gone; continue }
+  eco_mark $net
+}
+dict for {name inst} $added {
+  foreach iterm [$inst getITerms] { eco_mark [$iterm getNet] }
+}
+set listed [dict size $reroute]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" || [dict exists $reroute [$net getName]]} continue
+  if {[$net getITermCount] + [$net getBTermCount] >= 2} { eco_mark $net }
+}
+eco_note "change list: [dict size $added] added ($unlisted unplaced but not listed),\
+  [llength $removed_items] removed, [llength $net_items] nets ($gone gone); $listed nets to route, [expr {[dict size $reroute] - $listed}] more without wire"
+
+# -----------------------------------------------------------------------------
+# Start cells and held wires
+# -----------------------------------------------------------------------------
+set start_cells [dict create]
+set held_wires  [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  dict set start_cells [$inst getName] [list $inst {*}[$inst getLocation] [$inst getOrient] \
+                                          [$inst getPlacementStatus]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  dict set held_wires [$net getName] [list $net [eco_wire_print $net]]
+}
+
+# -----------------------------------------------------------------------------
+# ECO endpoints
+# -----------------------------------------------------------------------------
+
+# Endpoints in the fanout of every new cell and of every changed data net,
+# so the new flop's paths, those of the changed registers, and those that
+# lost a removed cell.
+set seeds {}
+dict for {name inst} $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend seeds [sta::find_pin [$iterm getName]]
+    }
+  }
+}
+dict for {name net} $reroute {
+  if {[$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend seeds [sta::find_pin [$iterm getName]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend seeds [sta::find_pin [$bterm getName]] }
+  }
+}
+set eco_endpoints [get_fanout -from $seeds -endpoints_only -flat]
+eco_note "[llength $eco_endpoints] endpoints on the ECO's paths"
+
+# -----------------------------------------------------------------------------
+# Timing before
+# -----------------------------------------------------------------------------
+eco_note [format "%-8s %9s %9s %9s %9s %9s %9s" "" "setup SS" "hold SS" "setup FF" "hold FF" \
+            "ECO setup" "ECO hold"]
+
+# Changed nets keep their old wires here, so a clock net that gained a sink
+# still times its old sinks as routed.
+eco_extract before
+set before [eco_figures before]
+
+# -----------------------------------------------------------------------------
+# Placement of the new cells
+# -----------------------------------------------------------------------------
+remove_fillers
+
+# Unplaced cells start at the location that the change list suggests, or
+# else at the centre of the cells and ports that they connect to, so chains
+# of new cells take a few passes.
+proc eco_centre {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [$other_inst getPlacementStatus] in {NONE UNPLACED}} continue
+      set box [$other_inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} { return "" }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set unplaced {}
+dict for {name inst} $added {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced $inst
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+set unplaced_count [llength $unplaced]
+for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
+  set left {}
+  foreach inst $unplaced {
+    if {[dict exists $suggested [$inst getName]]} {
+      set centre [dict get $suggested [$inst getName]]
+    } else {
+      set centre [eco_centre $inst]
+    }
+    if {$centre eq ""} { lappend left $inst; continue }
+    set master [$inst getMaster]
+    $inst setLocation [expr {[lindex $centre 0] - [$master getWidth] / 2}] \
+                      [expr {[lindex $centre 1] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if {[llength $unplaced] > 0} {
+  eco_fail "[llength $unplaced] new cells connect to nothing placed, first [[lindex $unplaced 0] getName]"
+}
+
+# Legalization with every start cell FIRM, so only new cells move.
+proc eco_legalize {} {
+  set firm {}
+  dict for {name record} $::start_cells {
+    set inst [lindex $record 0]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend firm $inst
+    }
+  }
+  set result [catch {detailed_placement} message]
+  foreach inst $firm { $inst setPlacementStatus PLACED }
+  if {$result} { eco_fail "detailed_placement: $message" }
+}
+
+global_connect
+eco_legalize
+eco_note "placement: $unplaced_count new cells placed from suggestions or connections,\
+  [expr {[dict size $added] - $unplaced_count}] from the patch's locations"
+
+# -----------------------------------------------------------------------------
+# Hold repair on the ECO's endpoints
+# -----------------------------------------------------------------------------
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set setup_guard  [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_cell    $::env(HOLD_BUF_CELL)
+set hold_buffers {}
+set hold_index   0
+set hold_stopped [dict create]
+
+# One buffer in front of each endpoint below the hold margin at FF a pass,
+# taken out again if setup at SS falls below the guard. New nets without a
+# wire are timed without parasitics, which is pessimistic for hold.
+proc eco_hold_round {} {
+  set touched [dict create]
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set inserted 0
+    foreach pin $::eco_endpoints {
+      set pin_name [get_full_name $pin]
+      if {[dict exists $::hold_stopped $pin_name]} continue
+      set hold [eco_slack $pin min fast]
+      if {$hold eq "" || $hold >= $::hold_margin} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} { dict set ::hold_stopped $pin_name port; continue }
+      set old_net [$iterm getNet]
+      while {[$::block findInst eco_hold_[incr ::hold_index]] ne "NULL"} {}
+      set name eco_hold_$::hold_index
+      set box [[$iterm getInst] getBBox]
+      insert_buffer -buffer_cell $::hold_cell -load_pins [list $pin] -buffer_name $name \
+        -net_name eco_hold_net_$::hold_index \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+
+      # The resizer appends a count to both names, so they are set again.
+      set new_net [$iterm getNet]
+      set buffer [[$new_net getFirstOutput] getInst]
+      $buffer rename $name
+      $new_net rename eco_hold_net_$::hold_index
+      set setup [eco_slack $pin max slow]
+      if {$setup ne "" && $setup < $::setup_guard} {
+        foreach buffer_iterm [$buffer getITerms] { $buffer_iterm disconnect }
+        $iterm disconnect
+        $iterm connect $old_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+        dict set ::hold_stopped $pin_name setup
+        continue
+      }
+      lappend ::hold_buffers $name
+      dict set touched [$old_net getName] $old_net
+      dict set touched [[$iterm getNet] getName] [$iterm getNet]
+      incr inserted
+    }
+    if {$inserted == 0} break
+  }
+  if {[dict size $touched] > 0} {
+    global_connect
+    eco_legalize
+  }
+  return $touched
+}
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+# The router runs in a scratch session on a DEF of the placed design, where
+# every other net is special wiring. Its wires for the changed nets are then
+# written into this database, so no held wire is touched.
+set released {}
+
+proc eco_route_nets {label nets} {
+  for {set attempt 1} {1} {incr attempt} {
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $net clearGuides
+    }
+    set def_file   $::work/$label.def
+    set nets_file  $::work/$label.nets
+    set wires_file $::work/$label.wires
+    write_def $def_file
+    set channel [open $nets_file w]
+    puts $channel [join [dict keys $nets] \n]
+    close $channel
+    eco_session route_${label}_$attempt eco_route_scratch.tcl \
+      [list ECO_SCRATCH_DEF $def_file ECO_SCRATCH_NETS $nets_file ECO_SCRATCH_WIRES $wires_file]
+
+    set channel [open $wires_file.summary]
+    set summary [read $channel]
+    close $channel
+    set violations [dict get $summary violations]
+    if {$violations == 0} break
+
+    # Held nets in a violation are released and routed with the change.
+    set channel [open $wires_file.drc.rpt]
+    set release [dict create]
+    foreach word [regexp -all -inline {net:\S+} [read $channel]] {
+      set net [$::block findNet [string range $word 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+        dict set release [$net getName] $net
+      }
+    }
+    close $channel
+    if {[dict size $release] == 0 || $attempt == 3} {
+      eco_fail "$label: $violations router violations left, see $wires_file.drc.rpt"
+    }
+    eco_note "$label: $violations violations, [dict size $release] held nets released: [dict keys $release]"
+    set nets [dict merge $nets $release]
+    lappend ::released {*}[dict keys $release]
+  }
+
+  # Splice
+  set channel [open $wires_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[lindex $line 0] ne "block_via"} continue
+    lassign $line - name boxes
+    if {[$::block findVia $name] ne "NULL"} continue
+    set via [odb::dbVia_create $::block $name]
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      odb::dbBox_create $via [$::tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  set open 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    set args [lrange $line 1 end]
+    switch [lindex $line 0] {
+      net {
+        if {$open} { $encoder end }
+        set net [$::block findNet [lindex $args 0]]
+        if {$net eq "NULL"} { eco_fail "$label: routed net [lindex $args 0] is not in the database" }
+        $encoder begin [odb::dbWire_create $net]
+        set ids [dict create]
+        set open 1
+      }
+      path {
+        lassign $args layer type rule
+        set layer [$::tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type [eco_layer_rule $rule $layer]
+        }
+      }
+      junction {
+        lassign $args source layer type rule
+        if {$rule eq ""} {
+          $encoder newPath [dict get $ids $source] $type
+        } else {
+          $encoder newPath [dict get $ids $source] $type [eco_layer_rule $rule [$::tech findLayer $layer]]
+        }
+      }
+      short {
+        lassign $args source layer type rule
+        set layer [$::tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPathShort [dict get $ids $source] $layer $type
+        } else {
+          $encoder newPathShort [dict get $ids $source] $layer $type [eco_layer_rule $rule $layer]
+        }
+      }
+      vwire {
+        lassign $args source layer type rule
+        set layer [$::tech findLayer $layer]
+        if {$rule eq ""} {
+          $encoder newPathVirtualWire [dict get $ids $source] $layer $type
+        } else {
+          $encoder newPathVirtualWire [dict get $ids $source] $layer $type [eco_layer_rule $rule $layer]
+        }
+      }
+      point     { dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+      point_ext { dict set ids [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]] }
+      tech_via  { dict set ids [lindex $args 0] [$encoder addTechVia [$::tech findVia [lindex $args 1]]] }
+      via       { dict set ids [lindex $args 0] [$encoder addVia [$::block findVia [lindex $args 1]]] }
+      rect      { $encoder addRect {*}$args }
+      iterm     { $encoder addITerm [[$::block findInst [lindex $args 0]] findITerm [lindex $args 1]] }
+      bterm     { $encoder addBTerm [$::block findBTerm [lindex $args 0]] }
+      block_via {}
+      default   { eco_fail "$label: unknown wire record $line" }
+    }
+  }
+  if {$open} { $encoder end }
+
+  set unrouted {}
+  dict for {name net} $nets {
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] >= 2} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    eco_fail "$label: [llength $unrouted] changed nets without wire, first [lindex $unrouted 0]"
+  }
+  eco_note "$label: [dict size $nets] nets routed,\
+    [dict get $summary held] nets held as special wiring, 0 violations,\
+    [dict get $summary antennas] antenna violations"
+  return $nets
+}
+
+proc eco_layer_rule {rule_name layer} {
+  set rule [$::block findNonDefaultRule $rule_name]
+  if {$rule eq "NULL"} { set rule [$::tech findNonDefaultRule $rule_name] }
+  if {$rule eq "NULL"} { eco_fail "no non-default rule $rule_name" }
+  return [$rule getLayerRule $layer]
+}
+
+# -----------------------------------------------------------------------------
+# Rounds
+# -----------------------------------------------------------------------------
+
+# The first round routes the change and the hold buffers found without wire
+# parasitics. Later rounds repair what extraction still shows and route
+# only the nets of their own buffers.
+set route_nets $reroute
+set after      $before
+for {set round 1} {1} {incr round} {
+  set touched [eco_hold_round]
+  dict for {name net} $touched { dict set route_nets $name $net }
+  if {[dict size $route_nets] == 0} break
+  set reroute [dict merge $reroute [eco_route_nets round$round $route_nets]]
+  eco_extract round$round
+  set after [eco_figures round$round]
+  set route_nets [dict create]
+
+  set short 0
+  foreach pin $eco_endpoints {
+    if {[dict exists $hold_stopped [get_full_name $pin]]} continue
+    set slack [eco_slack $pin min fast]
+    if {$slack ne "" && $slack < $hold_margin} { incr short }
+  }
+  if {$short == 0 || $round == 3} break
+}
+eco_note "hold: [llength $hold_buffers] buffers ($hold_cell, prefix eco_hold_),\
+  [dict size $hold_stopped] endpoints left to setup or ports"
+
+# -----------------------------------------------------------------------------
+# Fill and checks
+# -----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+if {[catch {check_placement -verbose} message]} { eco_fail "check_placement: $message" }
+
+set moved {}
+dict for {name record} $start_cells {
+  lassign $record inst x y orient status
+  if {[$block findInst $name] eq "NULL"} { lappend moved "$name (deleted)"; continue }
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient
+      || [$inst getPlacementStatus] ne $status} {
+    lappend moved $name
+  }
+}
+
+set rewired {}
+dict for {name record} $held_wires {
+  lassign $record net print
+  if {[dict exists $reroute $name]} continue
+  if {[$block findNet $name] eq "NULL" || [eco_wire_print $net] ne $print} { lappend rewired $name }
+}
+
+eco_note "checks: [llength $moved] start cells moved, [llength $rewired] held nets with other wiring,\
+  [dict size $reroute] nets routed, [llength $released] of them released from the held wiring"
+
+# A routed net whose driver is only partly annotated after extraction has
+# a load that its wire does not reach.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set partial_start [lsearch -regexp $annotation {partially unannotated drivers}]
+if {$partial_start < 0} { eco_fail "no partial annotation count in report_parasitic_annotation" }
+set partial {}
+foreach line [lrange $annotation [expr {$partial_start + 1}] end] {
+  if {[regexp {^ (\S+)$} $line -> driver]} { dict set partial $driver 1 }
+}
+set opens {}
+dict for {name net} $reroute {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin ne "NULL" && [dict exists $partial [get_full_name $pin]]} { lappend opens $name }
+  }
+}
+eco_note "annotation: [dict size $partial] drivers partly annotated, [llength $opens] of them on routed nets"
+
+set failures {}
+if {[llength $opens] > 0} { lappend failures "routed nets open after extraction: [lrange $opens 0 9]" }
+if {[llength $moved] > 0} { lappend failures "start cells moved: [lrange $moved 0 9]" }
+if {[llength $rewired] > 0} { lappend failures "held nets rewired: [lrange $rewired 0 9]" }
+
+# Timing against the start: setup at SS and hold at FF may not fall below
+# zero where they were not already, and the ECO's own endpoints must meet hold.
+lassign $before setup_before - - hold_before
+lassign $after  setup_after  - - hold_after - eco_hold_after
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  lappend failures [format "setup at SS %.1f ps, %.1f ps before" $setup_after $setup_before]
+}
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  lappend failures [format "hold at FF %.1f ps, %.1f ps before" $hold_after $hold_before]
+}
+if {$eco_hold_after ne "-" && $eco_hold_after < 0} {
+  lappend failures "hold at FF on the ECO's endpoints $eco_hold_after ps"
+}
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+foreach name [lsort [dict keys $reroute]] { puts $eco_report "routed   $name" }
+foreach name $released { puts $eco_report "released $name" }
+foreach name $hold_buffers { puts $eco_report "buffer   $name" }
+dict for {name reason} $hold_stopped { puts $eco_report "left     $name ($reason)" }
+foreach name $moved { puts $eco_report "moved    $name" }
+foreach name $rewired { puts $eco_report "rewired  $name" }
+
+# A failed stage leaves its database under another name, so that the final
+# report step cannot take it.
+set result_file $::env(RESULTS_DIR)/6_1_fill.odb
+file delete $result_file
+if {[llength $failures] > 0} { set result_file $::env(RESULTS_DIR)/6_1_fill-failed.odb }
+write_db $result_file
+
+set seconds [expr {([clock milliseconds] - $eco_start) / 1000.0}]
+set peak_kb [eco_peak_kb]
+set session_kb 0
+foreach session $eco_sessions { set session_kb [expr {max($session_kb, [lindex $session 2])}] }
+eco_note [format "stage: %.1f s, peak memory %.2f GB here and %.2f GB in a helper session" \
+            $seconds [expr {$peak_kb / 1048576.0}] [expr {$session_kb / 1048576.0}]]
+
+if {[llength $failures] > 0} {
+  foreach failure $failures { eco_note "FAIL $failure" }
+  close $eco_report
+  eco_fail [join $failures "; "]
+}
+eco_note "result: $result_file"
+close $eco_report
