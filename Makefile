@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim signoff signoff-1.0 clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim eco-mutants signoff signoff-1.0 clean
 
 all: sim
 
@@ -227,6 +227,11 @@ eco-model-test: eco-source
 
 eco-sim: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_sim
+
+# Hand-made mutants of the lock logic (tests/cases/lock_mutants) against the
+# bench runs that set LOCK
+eco-mutants: eco-source
+	$(PYTHON_EXE) scripts/eco_mutants.py --jobs 2 --build-jobs 2
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off

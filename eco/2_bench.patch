@@ -3,6 +3,15 @@ Release 1.1: testbench runs for the window lock and the new BLOCK_ID, applied by
 diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
 --- a/tb/pcie_rp_txn_tb.sv
 +++ b/tb/pcie_rp_txn_tb.sv
+@@ -21,7 +21,7 @@
+   int     tracker       = 16;
+   int     b_latency     = 125;
+   int     b_spread      = 50;
+-  longint cycle_limit   = 60000;
++  longint cycle_limit   = 70000;
+ 
+   // ---------------------------------------------------------------------------
+   // Design ports
 @@ -803,6 +803,7 @@
        program_block();
      end
@@ -19,7 +28,7 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2066,13 +2068,726 @@
+@@ -2066,13 +2068,780 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -421,6 +430,59 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
 +    expect_named(REG_WIN_CTRL, 32'h0, $sformatf("after a lock write %s and a write of 0", when));
 +  endtask
 +
++  // DR-34 at the end of the quiet window: a lock write that reaches the
++  // register file 16 clk edges or less after its reset_n rises counts as
++  // caught, one at 17 edges or later sets LOCK. The edges are taken from the
++  // register file's own reset_n and request_seen, because the crossing delay
++  // of reg_port decides where the window ends. A request crosses on cfg_clk
++  // edges, five clk edges apart, and each pass starts on one, so the reset
++  // is moved by zero to four clk edges against cfg_clk to reach every
++  // distance.
++  longint quiet_release_edge;
++  longint quiet_request_edge;
++  bit     quiet_watch;
++  bit     quiet_reset_seen;
++
++  always @(posedge clk) begin
++    if (quiet_watch) begin
++      if (!dut.u_reg_file.reset_n) quiet_reset_seen = 1;
++      if (quiet_reset_seen && quiet_release_edge < 0 && dut.u_reg_file.reset_n) quiet_release_edge = cycle;
++      if (quiet_release_edge >= 0 && quiet_request_edge < 0 && dut.u_reg_file.request_seen) quiet_request_edge = cycle;
++    end
++  end
++
++  task automatic lock_write_after_release();
++    int covered[int];
++    for (int step = 0; step < 15; step++) begin
++      bit [31:0] value;
++      bit err;
++      bit acked;
++      int gap;
++      int delay = 10 + step / 5;
++      wait_cycles(step % 5);
++      quiet_release_edge = -1;
++      quiet_request_edge = -1;
++      quiet_reset_seen = 0;
++      quiet_watch = 1;
++      assert_core_reset();
++      wait_cycles(4);
++      release_core_reset();
++      wait_cycles(delay);
++      u_reg.access(1, REG_WIN_CTRL, 32'h3, value, err, acked);
++      quiet_watch = 0;
++      if (!acked || err) fail($sformatf("DR-34: lock write %0d edges after rst_n acknowledged %0d with reg_err %0d", delay, acked, err));
++      idle_register_port();
++      reg_access(0, REG_WIN_CTRL, 0, value, err, acked);
++      gap = int'(quiet_request_edge - quiet_release_edge);
++      covered[gap] = 1;
++      if (gap <= 16 && value[1]) fail($sformatf("DR-34: lock write seen %0d edges after the core left reset set LOCK", gap));
++      if (gap >= 17 && !value[1]) fail($sformatf("DR-34: lock write seen %0d edges after the core left reset left LOCK clear", gap));
++      core_reset();
++    end
++    if (!covered.exists(16) || !covered.exists(17)) fail("DR-34 setup: no lock write reached the core 16 and 17 edges after reset");
++    $display("[%0d] DR-34: lock writes at the end of the quiet window, LOCK set from 17 edges on", cycle);
++  endtask
++
 +  // DR-35: a refused write caught by rst_n is not performed after it
 +  task automatic refused_write_in_reset(bit [15:0] address, bit [31:0] data, int offset, int hold);
 +    bit [31:0] value;
@@ -482,6 +544,7 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
 +    for (int offset = 0; offset <= span; offset++) lock_write_in_reset(offset, 2 + offset % 7, 0);
 +    lock_write_in_reset(1, 16, 1);
 +    lock_write_in_reset(3, 16, 1);
++    lock_write_after_release();
 +
 +    // DR-35
 +    for (int offset = 0; offset <= span; offset++) begin
@@ -750,7 +813,7 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
        "workload": run_workload(600, 15, 110, 0);
        "read250":  run_workload(240, 6, 250, 1);
        "latency":  run_latency();
-@@ -2084,8 +2799,37 @@
+@@ -2084,8 +2853,37 @@
        "mmio":     run_mmio();
        "mmio_lanes": run_mmio_lanes();
        "stress":   run_stress();
