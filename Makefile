@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim eco-mutants signoff signoff-1.0 clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim eco-mutants signoff signoff-1.0 stage-times clean
 
 all: sim
 
@@ -179,9 +179,11 @@ eco-synth: eco-source
 # The ECO stage on release 1.0's final database: the changed registers' cones
 # from the patched synthesis, placement of the new cells around the fixed
 # ones, hold repair and routing of the changed nets only, then the flow's own
-# final report and GDS in the variant eco. It is kept while the content of its
-# inputs and of the start database's stage keys is unchanged. Its time and
-# peak memory are written to build/eco/work/stage.rpt.
+# final report and GDS in the variant eco. The final report runs without the
+# 1.0 threshold-voltage swap (flow/eco.tcl), which would resize start cells
+# after the stage's own timing checks. The stage is kept while the content of
+# its inputs and of the start database's stage keys is unchanged. Its time
+# and peak memory are written to build/eco/work/stage.rpt.
 ECO_START     = $(FLOW_RESULTS)
 ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_route*.tcl flow/eco_timing.tcl $(FLOW_CONFIG) \
   $(FLOW_WORK)/stamps/base/finish; echo threads $(ECO_THREADS); } | sha256sum | cut -d' ' -f1
@@ -206,7 +208,7 @@ eco: finish eco-synth
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route || exit 1; \
 	cp $(ECO_WORK)/scan_chains.json $(ECO_RESULTS)/scan_chains.json; \
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
-	$(ECO_ORFS) do-6_report do-gds || exit 1; \
+	$(ECO_ORFS) do-6_report do-gds PRE_FINAL_REPORT_TCL= || exit 1; \
 	rm -f $(ECO_WORK)/timing.rpt; \
 	for mode in func shift; do for corner in slow fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=eco_timing_$${mode}_$$corner \
@@ -257,26 +259,42 @@ ci-sim:
 FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
 ECO_ODB    = $(ECO_RESULTS)/6_final.odb
 ECO_VIEWS  = build/eco/handoff
-ECO_RUN   ?= run 019
+ECO_RUN   ?= run 020
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures,
 # and --release applies the release bars. The two cannot be given together,
 # because a release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
+# Each step's time goes to build/stage_times.txt, beside the flow's own
+# stage table and the ECO stage's report.
+STAGE_TIMES = build/stage_times.txt
+
 signoff: eco
-	status=0; \
-	$(MAKE) handoff HANDOFF_DB=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_VIEWS) HANDOFF_WORK=build/eco/own/handoff \
-	  HANDOFF_RUN='$(ECO_RUN)' || status=1; \
-	$(MAKE) check-lef-route LEF_ROUTE_ABSTRACT=$(ECO_VIEWS)/pcie_rp_txn.lef || status=1; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-xprop XPROP_DESIGN=$(ECO_DESIGN) || status=1; \
-	$(MAKE) check-slvt DB=$(ECO_ODB) || status=1; \
-	$(MAKE) check-clock DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) check-buses DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
-	$(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
-	  --chains $(ECO_RESULTS)/scan_chains.json || status=1; \
+	status=0; : > $(STAGE_TIMES).steps; \
+	step() { name=$$1; shift; start=$$(date +%s); "$$@" || status=1; \
+	  echo "$$name: $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES).steps; }; \
+	step handoff $(MAKE) handoff HANDOFF_DB=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_VIEWS) \
+	  HANDOFF_WORK=build/eco/own/handoff HANDOFF_RUN='$(ECO_RUN)'; \
+	step check-lef-route $(MAKE) check-lef-route LEF_ROUTE_ABSTRACT=$(ECO_VIEWS)/pcie_rp_txn.lef; \
+	step signoff signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); \
+	step check-xprop $(MAKE) check-xprop XPROP_DESIGN=$(ECO_DESIGN); \
+	step check-slvt $(MAKE) check-slvt DB=$(ECO_ODB); \
+	step check-clock $(MAKE) check-clock DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef; \
+	step check-buses $(MAKE) check-buses DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef; \
+	step scan-shift $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(ECO_RESULTS)/scan_chains.json; \
+	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
+
+# The flow's stage table of release 1.0, the ECO stage's report and the
+# times of the sign-off steps
+stage-times:
+	{ echo "Release 1.0 flow stages"; \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/genElapsedTime.py -d $(FLOW_WORK)/logs/asap7/pcie_rp_txn/base; \
+	  echo; echo "ECO stage"; cat $(ECO_WORK)/stage.rpt; \
+	  echo; echo "Sign-off steps"; cat $(STAGE_TIMES).steps; } > $(STAGE_TIMES)
+	cat $(STAGE_TIMES)
 
 signoff-1.0: finish
 	status=0; \

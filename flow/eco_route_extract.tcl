@@ -2,12 +2,11 @@
 # eco_route_extract.tcl
 # Extraction session for the ECO stage
 # =============================================================================
-#
-# Started by eco_route.tcl with ECO_EXTRACT_DB and ECO_EXTRACT_SPEF. RCX
-# reorders the wires of every net it extracts, so it never runs in the
-# session that writes the ECO database.
 
 set extract_start [clock milliseconds]
+
+# RCX reorders the wires of every net it extracts, so it runs on a copy of
+# the database in this session and never in the one that writes the result.
 read_db $::env(ECO_EXTRACT_DB)
 
 # Via resistance

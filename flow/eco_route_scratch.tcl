@@ -2,14 +2,6 @@
 # eco_route_scratch.tcl
 # Scratch session that routes only the changed nets
 # =============================================================================
-#
-# Started by eco_route.tcl with ECO_SCRATCH_DEF (the placed design),
-# ECO_SCRATCH_NETS (one net name a line) and ECO_SCRATCH_WIRES (the wiring
-# written back). Every other net is made special, with its shapes as special
-# wires, so that the router sees them as fixed and routes nothing else.
-# Outside a window around the routed nets, cells and shapes are deleted and
-# every routing layer is blocked, because pin access and the first routing
-# pass otherwise still work over the whole die.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set scratch_start [clock milliseconds]
@@ -40,11 +32,67 @@ foreach name [split [string trim [read $list_file]] \n] {
 close $list_file
 
 # -----------------------------------------------------------------------------
+# Held nets as special wiring
+# -----------------------------------------------------------------------------
+
+# The router rips up and reroutes any regular net it sees, so every net
+# that is not to be routed becomes special, with its shapes as special wires
+# that the router takes as fixed. The DEF, not the database, is read,
+# because the router crashed on a database made special this way.
+set held 0
+set held_shapes 0
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lassign [$shape getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts [format "eco_route_scratch: %d nets held as special wiring (%d shapes), %d nets to route, %.1f s" \
+        $held $held_shapes [dict size $route_nets] [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Held wires are real blockages here, so the flow's capacity margins would
+# count them twice. Congestion left in the global route is passed on to the
+# detailed router, whose violations release held nets.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+global_route -allow_congestion -congestion_report_file $::env(ECO_SCRATCH_WIRES).congestion.rpt
+
+# -----------------------------------------------------------------------------
 # Window
 # -----------------------------------------------------------------------------
 
-# The window is a set of 5 um bins. It starts around the routed nets' pins
-# and is cut down to their global route once that exists.
+# The window is a set of 5 um bins around the routed nets' pins and guides.
 set dbu     [$block getDbUnitsPerMicron]
 set bin     [expr {5 * $dbu}]
 set die     [$block getDieArea]
@@ -82,135 +130,71 @@ proc mark {box margin} {
   }
 }
 
-# Cells, pins and special shapes outside the window are deleted, its gaps
-# are blocked on every routing layer, and the die shrinks to its bounding
-# box, since the router's passes cover the whole die even where it has
-# nothing to route.
-proc crop {label} {
-  set block $::block
-  set columns [lmap key [dict keys $::window] {lindex [split $key ,] 0}]
-  set rows    [lmap key [dict keys $::window] {lindex [split $key ,] 1}]
-  set column_min [tcl::mathfunc::min {*}$columns]
-  set column_max [tcl::mathfunc::max {*}$columns]
-  set row_min    [tcl::mathfunc::min {*}$rows]
-  set row_max    [tcl::mathfunc::max {*}$rows]
-  set box [odb::new_Rect \
-    [expr {[$::die xMin] + $column_min * $::bin}] [expr {[$::die yMin] + $row_min * $::bin}] \
-    [expr {min([$::die xMax], [$::die xMin] + ($column_max + 1) * $::bin)}] \
-    [expr {min([$::die yMax], [$::die yMin] + ($row_max + 1) * $::bin)}]]
-
-  set removed 0
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {![in_window [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    set pin_box [$bterm getBBox]
-    if {![dict exists $::route_nets [[$bterm getNet] getName]]
-        && ![in_window [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]} {
-      odb::dbBTerm_destroy $bterm
-    }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![in_window [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} { odb::dbSBox_destroy $sbox }
-      }
-    }
-  }
-  for {set row $row_min} {$row <= $row_max} {incr row} {
-    set start -1
-    for {set column $column_min} {$column <= $column_max + 1} {incr column} {
-      set open [expr {$column <= $column_max && ![dict exists $::window $column,$row]}]
-      if {$open && $start < 0} { set start $column }
-      if {!$open && $start >= 0} {
-        set x1 [expr {[$::die xMin] + $start * $::bin}]
-        set y1 [expr {[$::die yMin] + $row * $::bin}]
-        set x2 [expr {min([$::die xMax], [$::die xMin] + $column * $::bin)}]
-        set y2 [expr {min([$::die yMax], $y1 + $::bin)}]
-        foreach layer $::routing_layers { odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2 }
-        set start -1
-      }
-    }
-  }
-  $block setDieArea $box
-  puts [format "eco_route_scratch: %s window of %d bins of %d in %.1f x %.1f um,\
-    %d cells outside removed, %.1f s" $label [dict size $::window] [expr {$::columns * $::rows}] \
-          [expr {[$box dx] / double($::dbu)}] [expr {[$box dy] / double($::dbu)}] $removed \
-          [expr {([clock milliseconds] - $::scratch_start) / 1000.0}]]
-}
-
-set window [dict create]
-dict for {name net} $route_nets {
-  foreach iterm [$net getITerms] { mark [$iterm getBBox] [expr {10 * $dbu}] }
-  foreach bterm [$net getBTerms] { mark [$bterm getBBox] [expr {10 * $dbu}] }
-}
-crop pin
-
-# -----------------------------------------------------------------------------
-# Held nets as special wiring
-# -----------------------------------------------------------------------------
-set held 0
-set held_shapes 0
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $route_nets [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![in_window [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} continue
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr held_shapes
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-  incr held
-}
-puts [format "eco_route_scratch: %d nets held as special wiring (%d shapes), %d nets to route, %.1f s" \
-        $held $held_shapes [dict size $route_nets] [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]
-
-# -----------------------------------------------------------------------------
-# Global route
-# -----------------------------------------------------------------------------
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-
-# Held wires are real blockages here, so the flow's capacity margins would
-# count them twice. Congestion left in the global route is passed on to the
-# detailed router, whose violations release held nets.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
-global_route -allow_congestion -congestion_report_file $::env(ECO_SCRATCH_WIRES).congestion.rpt
-
 set window [dict create]
 dict for {name net} $route_nets {
   foreach iterm [$net getITerms] { mark [$iterm getBBox] [expr {2 * $dbu}] }
   foreach bterm [$net getBTerms] { mark [$bterm getBBox] [expr {2 * $dbu}] }
   foreach guide [$net getGuides] { mark [$guide getBox] [expr {2 * $dbu}] }
 }
-crop route
+
+# Cells, pins and special shapes outside the window are deleted, its gaps
+# are blocked on every routing layer, and the die shrinks to its bounding
+# box, since the router's passes cover the whole die even where it has
+# nothing to route.
+set window_columns [lmap key [dict keys $window] {lindex [split $key ,] 0}]
+set window_rows    [lmap key [dict keys $window] {lindex [split $key ,] 1}]
+set column_min [tcl::mathfunc::min {*}$window_columns]
+set column_max [tcl::mathfunc::max {*}$window_columns]
+set row_min    [tcl::mathfunc::min {*}$window_rows]
+set row_max    [tcl::mathfunc::max {*}$window_rows]
+set window_box [odb::new_Rect \
+  [expr {[$die xMin] + $column_min * $bin}] [expr {[$die yMin] + $row_min * $bin}] \
+  [expr {min([$die xMax], [$die xMin] + ($column_max + 1) * $bin)}] \
+  [expr {min([$die yMax], [$die yMin] + ($row_max + 1) * $bin)}]]
+
+set removed_cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {![dict exists $route_nets [[$bterm getNet] getName]]
+      && ![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![in_window [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} { odb::dbSBox_destroy $sbox }
+    }
+  }
+}
+for {set row $row_min} {$row <= $row_max} {incr row} {
+  set start -1
+  for {set column $column_min} {$column <= $column_max + 1} {incr column} {
+    set open [expr {$column <= $column_max && ![dict exists $window $column,$row]}]
+    if {$open && $start < 0} { set start $column }
+    if {!$open && $start >= 0} {
+      set x1 [expr {[$die xMin] + $start * $bin}]
+      set y1 [expr {[$die yMin] + $row * $bin}]
+      set x2 [expr {min([$die xMax], [$die xMin] + $column * $bin)}]
+      set y2 [expr {min([$die yMax], $y1 + $bin)}]
+      foreach layer $routing_layers { odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2 }
+      set start -1
+    }
+  }
+}
+$block setDieArea $window_box
+puts [format "eco_route_scratch: window of %d bins of %d in %.1f x %.1f um, %d cells outside removed, %.1f s" \
+        [dict size $window] [expr {$columns * $rows}] [expr {[$window_box dx] / double($dbu)}] \
+        [expr {[$window_box dy] / double($dbu)}] $removed_cells \
+        [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]
 
 # -----------------------------------------------------------------------------
 # Detailed route
@@ -223,10 +207,11 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 
-# Violations left after passes 0 to 5 are against held wires, which this
-# session cannot move. eco_route.tcl then releases those nets and routes
-# again, which is faster than the stubborn passes that would follow (3.5 min
-# and up to 15 GB a pass on the block).
+# Violations left after pass 5 are against held wires, which this session
+# cannot move, and eco_route.tcl then releases those nets and routes again.
+# The stubborn passes from pass 6 on take 1.5 min each in the window and
+# left 11 violations as they were over pass 6 to 11 (run 020), while pass 5
+# still lowers the count.
 lappend route_args -droute_end_iter 5
 
 detailed_route -output_drc $::env(ECO_SCRATCH_WIRES).drc.rpt -verbose 1 {*}$route_args
