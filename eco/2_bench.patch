@@ -28,7 +28,7 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2066,13 +2068,780 @@
+@@ -2066,13 +2068,770 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -431,25 +431,17 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
 +  endtask
 +
 +  // DR-34 at the end of the quiet window: a lock write that reaches the
-+  // register file 16 clk edges or less after its reset_n rises counts as
-+  // caught, one at 17 edges or later sets LOCK. The edges are taken from the
-+  // register file's own reset_n and request_seen, because the crossing delay
-+  // of reg_port decides where the window ends. A request crosses on cfg_clk
-+  // edges, five clk edges apart, and each pass starts on one, so the reset
-+  // is moved by zero to four clk edges against cfg_clk to reach every
-+  // distance.
-+  longint quiet_release_edge;
-+  longint quiet_request_edge;
-+  bit     quiet_watch;
-+  bit     quiet_reset_seen;
-+
-+  always @(posedge clk) begin
-+    if (quiet_watch) begin
-+      if (!dut.u_reg_file.reset_n) quiet_reset_seen = 1;
-+      if (quiet_reset_seen && quiet_release_edge < 0 && dut.u_reg_file.reset_n) quiet_release_edge = cycle;
-+      if (quiet_release_edge >= 0 && quiet_request_edge < 0 && dut.u_reg_file.request_seen) quiet_request_edge = cycle;
-+    end
-+  end
++  // register file 16 clk edges or less after the core leaves reset is caught,
++  // one at 17 edges or later sets LOCK. The core leaves reset three edges
++  // after rst_n rises, through its two-stage synchronizer, and a request
++  // reaches it five edges after clk first sees reg_req, through reg_port's
++  // capture on cfg_clk and the two-stage synchronizer, in this run's clock
++  // phase. So at the ports a write whose reg_req clk first sees 14 edges or
++  // less after rst_n rises leaves LOCK clear, and one at 15 or more sets it.
++  // A request starts on a cfg_clk edge, five clk edges apart, and each pass
++  // starts on one, so the reset is moved by zero to four clk edges against
++  // cfg_clk to reach every distance.
++  localparam int QUIET_PORT_EDGES = 15;
 +
 +  task automatic lock_write_after_release();
 +    int covered[int];
@@ -457,30 +449,28 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
 +      bit [31:0] value;
 +      bit err;
 +      bit acked;
-+      int gap;
++      int distance;
++      longint release_cycle;
 +      int delay = 10 + step / 5;
 +      wait_cycles(step % 5);
-+      quiet_release_edge = -1;
-+      quiet_request_edge = -1;
-+      quiet_reset_seen = 0;
-+      quiet_watch = 1;
 +      assert_core_reset();
 +      wait_cycles(4);
 +      release_core_reset();
++      release_cycle = cycle;
 +      wait_cycles(delay);
 +      u_reg.access(1, REG_WIN_CTRL, 32'h3, value, err, acked);
-+      quiet_watch = 0;
-+      if (!acked || err) fail($sformatf("DR-34: lock write %0d edges after rst_n acknowledged %0d with reg_err %0d", delay, acked, err));
++      distance = int'(req_rise_cycle - release_cycle);
++      if (!acked || err) fail($sformatf("DR-34: lock write %0d edges after rst_n acknowledged %0d with reg_err %0d", distance, acked, err));
 +      idle_register_port();
 +      reg_access(0, REG_WIN_CTRL, 0, value, err, acked);
-+      gap = int'(quiet_request_edge - quiet_release_edge);
-+      covered[gap] = 1;
-+      if (gap <= 16 && value[1]) fail($sformatf("DR-34: lock write seen %0d edges after the core left reset set LOCK", gap));
-+      if (gap >= 17 && !value[1]) fail($sformatf("DR-34: lock write seen %0d edges after the core left reset left LOCK clear", gap));
++      covered[distance] = 1;
++      if (distance < QUIET_PORT_EDGES && value[1]) fail($sformatf("DR-34: lock write seen %0d edges after rst_n rose set LOCK", distance));
++      if (distance >= QUIET_PORT_EDGES && !value[1]) fail($sformatf("DR-34: lock write seen %0d edges after rst_n rose left LOCK clear", distance));
 +      core_reset();
 +    end
-+    if (!covered.exists(16) || !covered.exists(17)) fail("DR-34 setup: no lock write reached the core 16 and 17 edges after reset");
-+    $display("[%0d] DR-34: lock writes at the end of the quiet window, LOCK set from 17 edges on", cycle);
++    if (!covered.exists(QUIET_PORT_EDGES - 1) || !covered.exists(QUIET_PORT_EDGES))
++      fail($sformatf("DR-34 setup: no lock write seen %0d and %0d edges after rst_n rose", QUIET_PORT_EDGES - 1, QUIET_PORT_EDGES));
++    $display("[%0d] DR-34: lock writes at the end of the quiet window, LOCK set from %0d edges after rst_n on", cycle, QUIET_PORT_EDGES);
 +  endtask
 +
 +  // DR-35: a refused write caught by rst_n is not performed after it
@@ -813,7 +803,7 @@ diff -ruN a/tb/pcie_rp_txn_tb.sv b/tb/pcie_rp_txn_tb.sv
        "workload": run_workload(600, 15, 110, 0);
        "read250":  run_workload(240, 6, 250, 1);
        "latency":  run_latency();
-@@ -2084,8 +2853,37 @@
+@@ -2084,8 +2843,37 @@
        "mmio":     run_mmio();
        "mmio_lanes": run_mmio_lanes();
        "stress":   run_stress();

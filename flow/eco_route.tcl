@@ -767,6 +767,80 @@ proc eco_layer_rule {rule_name layer} {
 }
 
 # -----------------------------------------------------------------------------
+# Held wires over new cells
+# -----------------------------------------------------------------------------
+
+# A new cell placed where the start had fill can sit under a held wire on a
+# layer of its own shapes (M1, and M2 and V1 in the scan flops), which then
+# shorts to its pins or its inside. The router takes held wires as fixed and
+# does not report them (run 020: 7 shorts in the sign-off LVS), so a held net
+# with a wire or via on such a layer over a new cell's outline is released
+# and routed with the change.
+proc eco_covered_nets {nets} {
+  set bin [ord::microns_to_dbu 5.0]
+  set boxes [dict create]
+  dict for {name inst} $::added {
+    set master [$inst getMaster]
+    set layers [dict create]
+    foreach shape [$master getObstructions] { dict set layers [[$shape getTechLayer] getName] 1 }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] { dict set layers [[$shape getTechLayer] getName] 1 }
+      }
+    }
+    set box [$inst getBBox]
+    set record [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict keys $layers]]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend boxes $x,$y $record
+      }
+    }
+  }
+  set covered [dict create]
+  set path_iterator [odb::dbWirePathItr]
+  set path          [odb::dbWirePath]
+  set path_shape    [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    set hit 0
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {!$hit && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set shape_layers [list [[$shape getTechLayer] getName]]
+        }
+        if {[lindex $shape_layers 0] ni {M1 M2}} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set x [expr {$x1 / $bin}]} {!$hit && $x <= $x2 / $bin} {incr x} {
+          for {set y [expr {$y1 / $bin}]} {!$hit && $y <= $y2 / $bin} {incr y} {
+            if {![dict exists $boxes $x,$y]} continue
+            foreach record [dict get $boxes $x,$y] {
+              lassign $record bx1 by1 bx2 by2 cell_layers
+              if {$x2 <= $bx1 || $x1 >= $bx2 || $y2 <= $by1 || $y1 >= $by2} continue
+              foreach layer $shape_layers {
+                if {$layer in $cell_layers} { set hit 1 }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} { dict set covered [$net getName] $net }
+  }
+  return $covered
+}
+
+# -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
 
@@ -780,6 +854,12 @@ for {set round 1} {1} {incr round} {
   set touched [dict merge $touched [eco_hold_round]]
   dict for {name net} $touched { dict set route_nets $name $net }
   if {[dict size $route_nets] == 0} break
+  set covered [eco_covered_nets [dict merge $reroute $route_nets]]
+  if {[dict size $covered] > 0} {
+    eco_note "round$round: [dict size $covered] held nets over new cells released: [dict keys $covered]"
+    set route_nets [dict merge $route_nets $covered]
+    lappend released {*}[dict keys $covered]
+  }
   set reroute [dict merge $reroute [eco_route_nets round$round $route_nets]]
   eco_extract round$round
   set after [eco_figures round$round]
@@ -824,6 +904,8 @@ dict for {name record} $held_wires {
   if {[$block findNet $name] eq "NULL" || [eco_wire_print $net] ne $print} { lappend rewired $name }
 }
 
+set covered [eco_covered_nets $reroute]
+
 eco_note "checks: [llength $moved] start cells moved or resized, [llength $rewired] held nets with other wiring,\
   [dict size $reroute] nets routed, [llength $released] of them released from the held wiring"
 
@@ -852,6 +934,7 @@ set failures {}
 if {[llength $opens] > 0} { lappend failures "routed nets open after extraction: [lrange $opens 0 9]" }
 if {[llength $moved] > 0} { lappend failures "start cells moved or resized: [lrange $moved 0 9]" }
 if {[llength $rewired] > 0} { lappend failures "held nets rewired: [lrange $rewired 0 9]" }
+if {[dict size $covered] > 0} { lappend failures "held nets over new cells: [lrange [dict keys $covered] 0 9]" }
 
 # Timing against the start: setup at SS and hold at FF may not fall below
 # zero where they were not already, and the ECO's own endpoints must meet
