@@ -327,4 +327,4 @@ release 1.1. The findings are listed in the following table.
      - medium
      - The 1.0 ECO stage read hold at FF as -0.1 ps before and after its swaps, while sign-off read +2.0 ps on the same database, so its hold guard judged a figure that sign-off does not use.
      - The stage loads both corners in one session and reads the SPEF once without ``-corner``. Only the slow corner is then annotated, and the fast corner keeps placement estimates for 2,214 drivers. Read for each corner, the same session reads +2.0 ps at the endpoint that sign-off names. The 1.0 stage stays as released. The 1.1 ECO stage times each mode and corner in a session of its own with the sign-off SDC (``flow/eco_timing.tcl``), and reads the SPEF for each corner where it loads both.
-     - On the rebuilt 1.0 final database: one ``read_spef``, hold at FF -0.1 ps at ``u_ohdr_q.g_bank[0]`` ``wdata_in[8]``; with ``read_spef -corner fast`` added, +2.0 ps at ``u_tx_build.g_buffer[13].slot_data[89]``/SI, as sign-off read in run 018; ``flow/eco_timing.tcl`` with ``func.sdc`` and with ``flow.sdc``: +2.0 ps
+     - On the rebuilt 1.0 final database: one ``read_spef``, hold at FF -0.1 ps at ``u_ohdr_q.g_bank[0]`` ``wdata_in[8]``; with ``read_spef -corner fast`` added, +2.0 ps at ``u_tx_build.g_buffer[13].slot_data[89]``/SI, as sign-off read in run 018; ``flow/eco_timing.tcl`` with ``func.sdc`` and with ``flow.sdc``: +2.0 ps; run 020, the 1.1 stage's own reading of the start database: +2.0 ps at FF, and +2.0 ps in ``flow/eco_timing.tcl`` on its result

@@ -40,6 +40,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 017 10f88c5 sign-off       +19.5  0      +2.0    0        0      26,877   SIGNOFF PASS from a clean checkout
 018 847fb88 sign-off       +19.5  0      +2.0    0        0      26,877   Release run: SIGNOFF PASS with the release bars
 019 c98f263 ECO route      +19.5  0      -0.1    0        0      26,877   Release 1.0 rebuilt; first ECO stage of 1.1, route failed
+020 170684a ECO sign-off   +19.7  0      +2.0    0        157    \-       ECO stage routed; sign-off FAIL (equiv, routing, drc, lvs)
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

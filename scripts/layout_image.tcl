@@ -6,6 +6,9 @@
 # Run in 'openroad -gui' with QT_QPA_PLATFORM=offscreen; LAYOUT_DB names the
 # database and LAYOUT_IMAGE the picture. LAYOUT_ROUTING=1 adds the signal
 # wires, and LAYOUT_FLOORPLAN=1 shows the macros and the pins by edge instead.
+# LAYOUT_ECO=1 draws the cells of a netlist ECO (prefix eco_, and the
+# registers that LAYOUT_ECO_REGISTERS names by pattern) in red over the rest
+# of u_reg_file, around the change only.
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set floorplan [expr {[info exists ::env(LAYOUT_FLOORPLAN)] && $::env(LAYOUT_FLOORPLAN)}]
@@ -62,18 +65,44 @@ set units {
   u_reg_port       6
   u_mbx_port       7
 }
+set eco [expr {[info exists ::env(LAYOUT_ECO)] && $::env(LAYOUT_ECO)}]
+set eco_registers [expr {[info exists ::env(LAYOUT_ECO_REGISTERS)] ? $::env(LAYOUT_ECO_REGISTERS) : ""}]
+set eco_box {}
 set counts [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set unit [lindex [split $name ./] 0]
-  if {[dict exists $units $unit]} {
+  if {$eco} {
+    set changed [string match eco_* $name]
+    foreach pattern $eco_registers {
+      if {[string match $pattern $name]} { set changed 1 }
+    }
+    if {$changed} {
+      gui::highlight_inst $name 4
+      dict incr counts eco
+      set box [$inst getBBox]
+      if {$eco_box eq ""} {
+        set eco_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lassign $eco_box x0 y0 x1 y1
+        set eco_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+      }
+    } elseif {$unit eq "u_reg_file"} {
+      gui::highlight_inst $name 5
+      dict incr counts $unit
+    }
+  } elseif {[dict exists $units $unit]} {
     gui::highlight_inst $name [dict get $units $unit]
     dict incr counts $unit
   }
 }
 dict for {unit count} $counts {
   puts "layout_image: $unit $count cells"
+}
+if {$eco && $eco_box eq ""} {
+  error "layout_image: no ECO cell in the database"
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -160,6 +189,11 @@ if {$floorplan} {
 if {$floorplan} {
   set area [list [expr {$die_x0 - 40}] [expr {$die_y0 - 32}] [expr {$die_x1 + 40}] [expr {$die_y1 + 18}]]
   set width 1200
+} elseif {$eco} {
+  lassign $eco_box x0 y0 x1 y1
+  set area [list [expr {max($die_x0, double($x0) / $dbu - 10)}] [expr {max($die_y0, double($y0) / $dbu - 10)}] \
+                 [expr {min($die_x1, double($x1) / $dbu + 10)}] [expr {min($die_y1, double($y1) / $dbu + 10)}]]
+  set width 600
 } else {
   set area $die_box
   set width 1000

@@ -26,8 +26,48 @@ gds   = "build/flow/results/asap7/pcie_rp_txn/eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/pcie_rp_txn/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_reg_file.window_lock*", "u_reg_file.request_in_reset*"]
-reason = "the ECO adds the lock register, the register that keeps a write caught by rst_n from setting it, and the new cells of the changed cones (prefix eco_), and removes the gates that the old cones left dead"
+
+# The registers are the clock tree's new sinks, on leaves of u_reg_file. The
+# removed cells are the 49 gates and buffers of the old cones that the
+# patch's sweep leaves without a load, as its change list names them.
+except = ["u_reg_file.window_lock*", "u_reg_file.request_in_reset*", "u_reg_file.request_quiet*",
+          "_147781_", "_147786_", "_147787_", "_147788_", "_147789_", "_147790_", "_147791_",
+          "_147792_", "_147793_", "_147794_", "_147795_", "_180010_", "_180332_", "_180333_",
+          "_180334_", "_182121_", "_182124_", "_182127_", "_182130_", "_182134_", "_182137_",
+          "_182140_", "_182143_", "_182146_", "_182149_", "_182152_", "_182157_", "_182160_",
+          "_182163_", "_182167_", "_182170_", "_182173_", "_182176_", "_182179_", "_182182_",
+          "_196212_", "_196213_", "_196214_", "_200029_", "_200152_", "_200158_", "_200159_",
+          "_200160_", "_200161_", "_200177_", "_200178_", "place19605", "place19613", "place19614"]
+reason = "the lock adds seven scan flops to clock leaves of u_reg_file (window_lock, request_in_reset and request_quiet[4:0]), and its new cones leave 49 cells of the old ones without a load, which the sweep removes; the cells that the ECO adds (prefix eco_) are not start cells, so placement and the clock tree do not list them"
+
+# -----------------------------------------------------------------------------
+# Targets of the ECO
+# -----------------------------------------------------------------------------
+
+# Bounds from the change as run 020 made it: 81 cells of the patched cones,
+# 18 buffers of the design repair and 17 hold buffers added, the 49 cells
+# of the sweep removed, no start cell resized or moved, and 369 nets
+# rerouted as this check counts them (the stage's own count is 347 routed
+# nets, 35 of them held nets that it released)
+[[goal]]
+figure = "cells_added"
+max    = 116
+
+[[goal]]
+figure = "cells_removed"
+max    = 49
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 369
 
 # -----------------------------------------------------------------------------
 # Modes

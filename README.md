@@ -43,14 +43,24 @@ in `eco/`) as a functional ECO on the final database of release 1.0: `make
 eco-source` applies the patches to a copy under `build/eco/src`, `make
 eco-synth` synthesizes the patched RTL, and `make eco` patches the 1.0
 database and places and routes the change in the flow variant `eco`. `make
-signoff` now rebuilds 1.0, runs the ECO stage and signs off
-`signoff/pcie_rp_txn_eco.toml`, and `make signoff-1.0` signs off release 1.0
-alone. In run 019 (commit c586a00's patches) the bench passed 16 of 16 runs
-on the patched RTL, and the netlist patch proved all 437 changed register
-inputs equal to the patched synthesis with 81 cells added and 49 removed,
-but the route of the change failed on congestion in its window of the die,
-so there is no 1.1 database, no 1.1 views and no 1.1 sign-off yet. The
-figures below are release 1.0's.
+signoff` rebuilds 1.0, runs the ECO stage, builds the 1.1 views and signs
+off `signoff/pcie_rp_txn_eco.toml`, and `make signoff-1.0` signs off
+release 1.0 alone.
+
+In run 020 (commit 170684a's ECO scripts, on run 019's rebuild of the 1.0
+database) the ECO stage routed the change in 50 minutes with a peak of 10.0
+GB: 116 cells added, 49 removed, no start cell moved or resized, and the
+`frozen` check passed all seven items. Each mode and corner of the ECO
+database times as 1.0 does (setup +19.7 ps at SS, hold +2.0 ps at FF).
+`signoff run` on the ECO configuration then ended `SIGNOFF FAIL` with 22
+checks passed. Of its failures, the bench's reach into the design (which
+also stopped the gate-level, mutation and power checks) and the LVS shorts
+under new scan flops are fixed in the scripts of this commit, not yet judged
+by a whole sign-off run, and the router's corner-spacing violations against held nets (`routing`, `drc`)
+and the unpaired unnamed registers in `equiv` are open (run 020's record,
+section 6). There is no 1.1 record in `runs/signoff.csv` and no 1.1 release
+run yet. The figures below are release 1.0's, with the ECO database's
+timing beside them.
 
 Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
 ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
@@ -60,29 +70,30 @@ iteration of detailed routing and the same final DEF.
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run (commit 847fb88).
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 020
+on the first database of the 1.1 ECO stage, which is not signed off.
 
-| Target | Specification | Measured in run 018 |
-|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles, bench run `workload`) |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) |
-| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) |
-| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case, 3 with the message already waiting (bench run `latency`) |
-| Tracker entries | 16 to 48 | 16 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) |
-| Utilization | | 59.1% of the core after routing |
-| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) |
-| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) |
-| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 |
-| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open |
-| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 020's first ECO database (scripts of commit 170684a), not signed off |
+|---|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup +19.7 ps at SS, +156.9 ps at FF (`flow/eco_timing.tcl`) |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met (func mode's figures) |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | 7 new flops on chain 3; shift setup +3,077 ps at SS; the shift simulation passes on the ECO netlist |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | +22.6 ps at SS, +2.0 ps at FF, both modes |
+| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles, bench run `workload`) | 100% (bench on the patched RTL) |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53% at 250 cycles (bench on the patched RTL) |
+| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 (bench on the patched RTL) |
+| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case, 3 with the message already waiting (bench run `latency`) | 7 (bench on the patched RTL) |
+| Tracker entries | 16 to 48 | 16 | 16 |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 134,602 placed (116 added, 49 removed) |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged (`frozen`: outline, pins, pin order) |
+| Utilization | | 59.1% of the core after routing | not measured |
+| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | 6.5% of 134,602 cells |
+| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not judged (the bench did not build for the activity) |
+| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not judged (as IR drop) |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | unchanged |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | open: 7 LVS shorts (fixed since, not judged), `drc` M2.S.6 11, M3.S.6 34, M4.S.2 2 |
+| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | `clocks` passed |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | changed nets only: 347 nets in windowed sessions, 34 min, peak 10.0 GB; `routing` finds 157 corner-spacing, end-of-line and spacing violations between routed and held nets (open) |
 
 ## Closed and open
 
@@ -113,12 +124,17 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1: the ECO stage's placement and route of the change
-  (`flow/eco_route.tcl`) fails on congestion in its route window (run 019),
-  and its timing reads the SPEF once for two corners (DR-44). The 1.1
-  database, its views, `signoff run` on `signoff/pcie_rp_txn_eco.toml`, the
-  own scripts on it and the committed 1.1 abstracts under
-  `abstract/release_1.1/` follow once it routes.
+- Release 1.1 (run 020's record, sections 6 and 7): the router of the ECO
+  stage's windowed route session does not see corner-spacing and end-of-line
+  violations against the held nets, which are special wiring there, and
+  `routing` and `drc` found 157 and 47 of them around the change; `equiv`
+  finds no partner for the 11 registers that synthesis leaves unnamed,
+  since the patched synthesis names them otherwise, and 516 registers
+  behind them differ. The second ECO database of run 020 has not been
+  through a whole sign-off, `runs/signoff.csv` has no 1.1 record, the
+  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` and the abstracts
+  under `abstract/release_1.1/` come from the first ECO database, and the
+  1.1 release run has not been made.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
   on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
   route` and `make finish` now stop at their start without 58 GB of memory
@@ -159,6 +175,14 @@ every net connected, no wire over the block, in about a minute. It runs in
 CI and in `make signoff`, and fails on a pin buried in the obstruction
 (fault `abstract_pin_buried`). The integration notes (`doc/integration.rst`)
 give what the chip must provide.
+
+The views of release 1.1 are built by `make signoff` from the ECO database
+into `build/eco/handoff/`, and its abstracts are committed under
+`abstract/release_1.1/`, labelled run 020 and written from run 020's first
+ECO database; they are written again from the ECO database that signs off. Their LEF equals release 1.0's apart from the run named in its
+header, so the pins are unchanged. The Liberty arcs differ from 1.0's by
+small amounts (run 020's record, section 4). The chip-top route check
+passed on the 1.1 LEF in run 020.
 
 ## RTL freeze
 
@@ -202,6 +226,12 @@ every word bad. Each own script has a fault that makes it fail
 routed database run only in a release run, and run 018 planted all seven,
 each of which made its script fail with the expected line. The ECO stage's
 hold guard was seen to fail on a 400 ps margin (run 016's record).
+For release 1.1 the bench passes 16 of 16 runs on the patched RTL (run 020's
+first ECO sign-off), and `make eco-mutants` kills all 16 hand-made mutants
+of the lock logic, its unpatched baseline passing and a null mutant failing
+the runner (run 020). The bench, gate-level and mutation checks of
+`signoff` have not yet run on the ECO netlist with the bench as it now
+stands.
 
 ## Use
 
@@ -229,7 +259,8 @@ following table.
 | `make check-lef-route` | A chip-top route to every signal pin of the LEF abstract (`LEF_ROUTE_ABSTRACT`, default the committed one) |
 | `make eco-source`, `make eco-synth`, `make eco` | Release 1.1: the patched copy of the sources, its synthesis, and the ECO stage on the 1.0 final database (variant `eco`) |
 | `make eco-sim`, `make eco-model-test` | Lock, design and bench checks, and the model's tests, on the patched copy (in CI) |
-| `make signoff` | Release 1.0 to GDS, the ECO stage, the 1.1 hand-off views, `signoff run` on `signoff/pcie_rp_txn_eco.toml` and the own scripts on the ECO database; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
+| `make eco-mutants` | The 16 hand-made mutants of the lock logic in `tests/cases/lock_mutants/` against the bench runs that set `LOCK` (`scripts/eco_mutants.py`, about 20 minutes on four cores, outside CI) |
+| `make signoff` | Release 1.0 to GDS, the ECO stage, the 1.1 hand-off views, `signoff run` on `signoff/pcie_rp_txn_eco.toml` and the own scripts on the ECO database, with each step's time in `build/stage_times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make signoff-1.0` | The same for release 1.0 alone, on `signoff/pcie_rp_txn.toml` |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
