@@ -203,19 +203,46 @@ not kept.
 7 Second ECO database
 ---------------------
 
-The eighth ``make eco``, with the release of held nets over new cells,
-released 21 such nets in round 1 and routed in five sessions of round 1
-(13, 1, 1, 1 and 0 violations left). Its figures are given in this run's
-stage report (``build/eco/work/stage.rpt``); ``signoff`` was run on it only
-for the checks named in section 8.
+The eighth ``make eco``, at commit 38402ce, released 21 held nets over new
+cells in round 1, routed in five sessions of round 1 (13, 1, 1, 1 and 0
+violations left) and two of round 2, and ended:
+
+.. code-block:: text
+
+   round2        19.7      22.6     155.4       2.0      29.3      11.6
+   setup: 5 new cells sized to SLVT cells of their function
+   hold: 17 buffers (BUFx2_ASAP7_75t_L, prefix eco_hold_), 0 endpoints left to setup or ports
+   checks: 0 start cells moved or resized, 0 held nets with other wiring, 391 nets routed, 78 of them released from the held wiring
+   eco stage: 59 min
+   route: peak 10.1 GB, 44:17.30 wall
+
+Each mode and corner read as on the first database (setup +19.7 ps at SS,
+hold +2.0 ps at FF). ``signoff run --only frozen,lvs,routing`` on it read
+the following figures, against the first database.
+
+====================== ================ =================
+Item                   First database   Second database
+====================== ================ =================
+``frozen``             7 of 7           7 of 7
+``nets_rerouted``      369              403
+``lvs`` shorts         7                0
+``lvs`` opens          0                0 of 134,731
+``routing`` violations 157              152
+====================== ================ =================
+
+The corner-spacing violations (52 on M2, 85 on M3, 3 on M4) and the
+end-of-line ones remain, so the release of nets in a violation does not
+reach them: the route session does not report them at all. The
+``nets_rerouted`` goal of 369 no longer holds on this database.
 
 8 Not run
 ---------
 
 The release 1.0 flow was not run again (its database is run 019's), and
 ``make signoff`` did not run as one command: the ECO stage, the views, the
-sign-off run and the own scripts were started one after another. The own
-scripts ran on the first ECO database: ``check-lef-route`` on the 1.1 LEF,
+sign-off run and the own scripts were started one after another. The views
+were not built again from the second ECO database. The own scripts ran on
+the first ECO database: ``check-lef-route`` on the 1.1 LEF,
 ``check-xprop`` (XPROP PASS, 35 ports over 400 cycles), ``check-slvt``
 (6.5% of 134,602 cells), ``check-clock``, ``check-buses`` and the scan shift
 simulation all exited 0.

@@ -55,8 +55,8 @@ database times as 1.0 does (setup +19.7 ps at SS, hold +2.0 ps at FF).
 `signoff run` on the ECO configuration then ended `SIGNOFF FAIL` with 22
 checks passed. Of its failures, the bench's reach into the design (which
 also stopped the gate-level, mutation and power checks) and the LVS shorts
-under new scan flops are fixed in the scripts of this commit, not yet judged
-by a whole sign-off run, and the router's corner-spacing violations against held nets (`routing`, `drc`)
+under new scan flops are fixed at commit 38402ce (the second ECO database
+of run 020 has 0 shorts and 0 opens in `lvs`), and the router's corner-spacing violations against held nets (`routing`, `drc`)
 and the unpaired unnamed registers in `equiv` are open (run 020's record,
 section 6). There is no 1.1 record in `runs/signoff.csv` and no 1.1 release
 run yet. The figures below are release 1.0's, with the ECO database's
@@ -91,7 +91,7 @@ on the first database of the 1.1 ECO stage, which is not signed off.
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not judged (the bench did not build for the activity) |
 | Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not judged (as IR drop) |
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | unchanged |
-| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | open: 7 LVS shorts (fixed since, not judged), `drc` M2.S.6 11, M3.S.6 34, M4.S.2 2 |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | open: `drc` M2.S.6 11, M3.S.6 34, M4.S.2 2; `lvs` 7 shorts, 0 on the second ECO database |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | `clocks` passed |
 | Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | changed nets only: 347 nets in windowed sessions, 34 min, peak 10.0 GB; `routing` finds 157 corner-spacing, end-of-line and spacing violations between routed and held nets (open) |
 
@@ -127,12 +127,14 @@ Open:
 - Release 1.1 (run 020's record, sections 6 and 7): the router of the ECO
   stage's windowed route session does not see corner-spacing and end-of-line
   violations against the held nets, which are special wiring there, and
-  `routing` and `drc` found 157 and 47 of them around the change; `equiv`
+  `routing` and `drc` found 157 and 47 of them around the change (152 in
+  `routing` on the second ECO database); `equiv`
   finds no partner for the 11 registers that synthesis leaves unnamed,
   since the patched synthesis names them otherwise, and 516 registers
   behind them differ. The second ECO database of run 020 has not been
   through a whole sign-off, `runs/signoff.csv` has no 1.1 record, the
-  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` and the abstracts
+  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` (`nets_rerouted` is
+  403 on the second database, above its bound of 369) and the abstracts
   under `abstract/release_1.1/` come from the first ECO database, and the
   1.1 release run has not been made.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
