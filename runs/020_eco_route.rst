@@ -142,7 +142,10 @@ commit c586a00, 15 were killed and one survived: the quiet window one cycle
 short (15 edges). ``reset_core`` now writes the lock 13 to 19 edges after
 the core leaves reset and checks the boundary of the 16-cycle window. On
 the bench of commit 0da7084 all 16 mutants were killed, the unpatched
-baseline passed, and a null mutant was reported as surviving, with exit 1.
+baseline passed, and a null mutant was reported as surviving, with exit 1. After the
+case was rewritten to measure at the ports (commit 38402ce), ``quiet_short``
+was killed again, and ``make eco-sim`` at commit 771ef43 passed ``lock``,
+``design`` (14 of 14) and ``bench`` (16 of 16) on the patched RTL.
 
 6 Sign-off of the first ECO database
 ------------------------------------
