@@ -9,7 +9,7 @@ NUM_CORES  ?= 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 export PYTHON_EXE
 
-.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim eco-mutants signoff signoff-1.0 stage-times clean
+.PHONY: all model model-test sim mutants coverage early check-floorplan check-xprop check-slvt check-clock check-buses handoff check-handoff check-lef-route ci ci-flow ci-sim eco-source eco-synth eco eco-model-test eco-sim eco-mutants check-eco-equiv check-eco-equiv-fault signoff signoff-1.0 stage-times clean
 
 all: sim
 
@@ -147,7 +147,9 @@ ECO_SYNTH_WORK = $(abspath $(ECO_DIR)/flow)
 ECO_SYNTH      = $(ECO_SYNTH_WORK)/results/asap7/pcie_rp_txn/base/1_2_yosys.v
 ECO_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/pcie_rp_txn/eco
 ECO_WORK       = $(abspath $(ECO_DIR)/work)
-ECO_THREADS   ?= 8
+# The ECO stage runs alone in make signoff, so it takes the flow's thread
+# count; like the flow's, its result repeats only at a fixed count.
+ECO_THREADS   ?= $(NUM_CORES)
 
 eco-source:
 	rm -rf $(ECO_SOURCE)
@@ -178,14 +180,17 @@ eco-synth: eco-source
 
 # The ECO stage on release 1.0's final database: the changed registers' cones
 # from the patched synthesis, placement of the new cells around the fixed
-# ones, hold repair and routing of the changed nets only, then the flow's own
+# ones, hold repair and routing of the changed nets only with a rule check of
+# the result, a copy of the patched synthesis netlist whose unnamed registers
+# carry their start names (flow/eco_synth_names.py, the sign-off
+# configuration's files.synth), then the flow's own
 # final report and GDS in the variant eco. The final report runs without the
 # 1.0 threshold-voltage swap (flow/eco.tcl), which would resize start cells
 # after the stage's own timing checks. The stage is kept while the content of
 # its inputs and of the start database's stage keys is unchanged. Its time
 # and peak memory are written to build/eco/work/stage.rpt.
 ECO_START     = $(FLOW_RESULTS)
-ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_route*.tcl flow/eco_timing.tcl $(FLOW_CONFIG) \
+ECO_STAGE_KEY = { cat $(ECO_SYNTH) flow/eco_patch.py flow/eco_synth_names.py flow/eco_route*.tcl flow/eco_timing.tcl $(FLOW_CONFIG) \
   $(FLOW_WORK)/stamps/base/finish; echo threads $(ECO_THREADS); } | sha256sum | cut -d' ' -f1
 ECO_ORFS      = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ECO_THREADS),$(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS)))
 
@@ -202,6 +207,8 @@ eco: finish eco-synth
 	ECO_SCOPE=u_reg_file. ECO_JOBS=$(ECO_THREADS) \
 	  /usr/bin/time -v -o $(ECO_WORK)/patch.time \
 	  openroad -python -no_splash -exit -threads $(ECO_THREADS) flow/eco_patch.py || exit 1; \
+	$(PYTHON_EXE) flow/eco_synth_names.py --netlist $(ECO_SYNTH) --changes $(ECO_WORK)/eco_changes.json \
+	  --out $(ECO_RESULTS)/1_2_yosys.v || exit 1; \
 	ECO_ODB=$(ECO_WORK)/eco_patched.odb ECO_CHANGES=$(ECO_WORK)/eco_changes.json \
 	ECO_SDC=$(ECO_START)/6_final.sdc \
 	  /usr/bin/time -v -o $(ECO_WORK)/route.time \
@@ -229,6 +236,29 @@ eco-model-test: eco-source
 
 eco-sim: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out build/signoff/eco_sim
+
+# The ECO database against the patched synthesis netlist, endpoint by
+# endpoint (flow/eco_equiv.py): the own check that stands in for the points
+# that the sign-off equivalence check leaves undecided (signoff/pending).
+# Its fault is release 1.0's synthesis netlist with its first XNOR gate
+# made an XOR, against the 1.0 database, which must fail.
+EQUIV_SYNTH ?= $(ECO_RESULTS)/1_2_yosys.v
+EQUIV_DB    ?= $(ECO_RESULTS)/6_final.odb
+EQUIV_WORK  ?= build/eco/own/equiv
+
+check-eco-equiv:
+	rm -rf $(EQUIV_WORK); mkdir -p $(EQUIV_WORK)
+	openroad -python -no_splash -exit -threads $(NUM_CORES) flow/eco_equiv.py --synth $(EQUIV_SYNTH) \
+	  --database $(EQUIV_DB) --work $(EQUIV_WORK) --report $(EQUIV_WORK)/equiv.rpt --jobs $(NUM_CORES)
+
+check-eco-equiv-fault:
+	mkdir -p build/eco/own
+	sed '0,/XNOR2x2_ASAP7_75t_\([A-Z]*\) /s//XOR2x2_ASAP7_75t_\1 /' $(FLOW_RESULTS)/1_2_yosys.v \
+	  > build/eco/own/equiv_fault.v
+	! $(MAKE) --no-print-directory check-eco-equiv EQUIV_SYNTH=build/eco/own/equiv_fault.v \
+	  EQUIV_DB=$(FLOW_RESULTS)/6_final.odb EQUIV_WORK=build/eco/own/equiv_fault
+	grep -q "^different .*/D$$" build/eco/own/equiv_fault/equiv.rpt
+	@echo "check-eco-equiv-fault: the check failed on the changed gate, as it must"
 
 # Hand-made mutants of the lock logic (tests/cases/lock_mutants) against the
 # bench runs that set LOCK
@@ -284,6 +314,8 @@ signoff: eco
 	step check-buses $(MAKE) check-buses DB=$(ECO_ODB) SPEF=$(ECO_RESULTS)/6_final.spef; \
 	step scan-shift $(PYTHON_EXE) scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
 	  --chains $(ECO_RESULTS)/scan_chains.json; \
+	step check-eco-equiv $(MAKE) check-eco-equiv; \
+	step check-eco-equiv-fault $(MAKE) check-eco-equiv-fault; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 

@@ -594,6 +594,7 @@ proc eco_hold_round {} {
 # every other net is special wiring. Its wires for the changed nets are then
 # written into this database, so no held wire is touched.
 set released {}
+set keepouts {}
 
 proc eco_route_nets {label nets} {
   for {set attempt 1} {1} {incr attempt} {
@@ -608,8 +609,13 @@ proc eco_route_nets {label nets} {
     set channel [open $nets_file w]
     puts $channel [join [dict keys $nets] \n]
     close $channel
+    set keepouts_file $::work/$label.keepouts
+    set channel [open $keepouts_file w]
+    puts $channel [join $::keepouts \n]
+    close $channel
     eco_session route_${label}_$attempt eco_route_scratch.tcl \
-      [list ECO_SCRATCH_DEF $def_file ECO_SCRATCH_NETS $nets_file ECO_SCRATCH_WIRES $wires_file]
+      [list ECO_SCRATCH_DEF $def_file ECO_SCRATCH_NETS $nets_file ECO_SCRATCH_WIRES $wires_file \
+            ECO_SCRATCH_KEEPOUTS $keepouts_file]
 
     set channel [open $wires_file.summary]
     set summary [read $channel]
@@ -617,29 +623,66 @@ proc eco_route_nets {label nets} {
     set violations [dict get $summary violations]
     if {$violations == 0} break
 
-    # Held nets in a violation are released and routed with the change.
-    # From the second attempt on, so are the held signal nets on standard
-    # cells within 0.5 um of it, so that the router can move what lies around
-    # the spot as well as what touches it: a release of the two nets alone
-    # left a new pair next to the old one in run 020. Macro pins and clock
-    # nets are released only where they are in a violation themselves,
-    # because they reach far across the die.
+    # The router's violations fall in three kinds. A held net's wire inside a
+    # keep-out is no fault, since the keep-out is only there for the routed
+    # nets; it is counted and left. A routed net against a keep-out (at a pin
+    # that it must reach, say) drops the keep-outs at that spot. Every other
+    # violation releases the held nets in it, and from the second attempt
+    # on also the held signal nets on standard cells within 0.5 um of it, so
+    # that the router can move what lies around the spot as well as what
+    # touches it: a release of the two nets alone left a new pair next to
+    # the old one in run 020. Macro pins and clock nets are released only
+    # where they are in a violation themselves, because they reach far
+    # across the die.
     set channel [open $wires_file.drc.rpt]
     set drc_report [read $channel]
     close $channel
+    set records [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $drc_report]
+    if {[llength $records] == 0} { eco_fail "$label: $violations violations, but none read from $wires_file.drc.rpt" }
     set release [dict create]
     set spots {}
+    set blocked {}
+    set benign 0
     set margin [ord::microns_to_dbu 0.5]
-    foreach {- sources x1 y1 x2 y2} [regexp -all -inline \
-        {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $drc_report] {
-      foreach word [regexp -all -inline {net:\S+} $sources] {
-        eco_release [$::block findNet [string range $word 4 end]] $nets
+    foreach {- sources x1 y1 x2 y2} $records {
+      set spot [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+                     [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+      set names [lmap word [regexp -all -inline {net:\S+} $sources] { string range $word 4 end }]
+      set routed [lmap name $names { expr {[dict exists $nets $name] ? $name : [continue]} }]
+      if {[string match *obstruction:* $sources]} {
+        if {[llength $routed] == 0} { incr benign; continue }
+        set hits 0
+        foreach keepout $::keepouts {
+          lassign $keepout - kx1 ky1 kx2 ky2
+          lassign $spot sx1 sy1 sx2 sy2
+          if {$kx2 >= $sx1 && $kx1 <= $sx2 && $ky2 >= $sy1 && $ky1 <= $sy2} { incr hits }
+        }
+        if {$hits > 0} { lappend blocked $spot; continue }
       }
-      lappend spots [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
-                          [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+      foreach name $names { eco_release [$::block findNet $name] $nets }
+      lappend spots $spot
     }
-    if {[llength $spots] == 0} { eco_fail "$label: $violations violations, but none read from $wires_file.drc.rpt" }
-    foreach inst [expr {$attempt > 1 ? [$::block getInsts] : {}}] {
+    if {[llength $spots] == 0 && [llength $blocked] == 0} {
+      eco_note "$label: $violations violations, all $benign of held wires inside keep-outs"
+      break
+    }
+    if {[llength $blocked] > 0} {
+      set kept {}
+      foreach keepout $::keepouts {
+        lassign $keepout - kx1 ky1 kx2 ky2
+        set hit 0
+        foreach spot $blocked {
+          lassign $spot x1 y1 x2 y2
+          if {$kx2 >= $x1 && $kx1 <= $x2 && $ky2 >= $y1 && $ky1 <= $y2} { set hit 1 }
+        }
+        if {!$hit} { lappend kept $keepout }
+      }
+      eco_note "$label: [llength $blocked] violations of routed nets against keep-outs,\
+        [expr {[llength $::keepouts] - [llength $kept]}] keep-outs at them dropped"
+      set ::keepouts $kept
+    }
+    foreach inst [expr {$attempt > 1 && [llength $spots] > 0 ? [$::block getInsts] : {}}] {
       if {![string match CORE* [[$inst getMaster] getType]]} continue
       set box [$inst getBBox]
       foreach spot $spots {
@@ -652,7 +695,7 @@ proc eco_route_nets {label nets} {
         break
       }
     }
-    if {[dict size $release] == 0 || $attempt == 5} {
+    if {$attempt == 5 || ([dict size $release] == 0 && [llength $blocked] == 0)} {
       eco_fail "$label: $violations router violations left, see $wires_file.drc.rpt"
     }
     eco_note "$label: $violations violations, [dict size $release] held nets released: [dict keys $release]"
@@ -746,8 +789,8 @@ proc eco_route_nets {label nets} {
     eco_fail "$label: [llength $unrouted] changed nets without wire, first [lindex $unrouted 0]"
   }
   eco_note "$label: [dict size $nets] nets routed,\
-    [dict get $summary held] nets held as special wiring, 0 violations,\
-    [dict get $summary antennas] antenna violations"
+    [dict get $summary held] nets held as special wiring, [dict get $summary violations] violations\
+    (none but held wires inside keep-outs), [dict get $summary antennas] antenna violations"
   return $nets
 }
 
@@ -764,6 +807,135 @@ proc eco_layer_rule {rule_name layer} {
   if {$rule eq "NULL"} { set rule [$::tech findNonDefaultRule $rule_name] }
   if {$rule eq "NULL"} { eco_fail "no non-default rule $rule_name" }
   return [$rule getLayerRule $layer]
+}
+
+# -----------------------------------------------------------------------------
+# Rule check of the routed change
+# -----------------------------------------------------------------------------
+
+# The router of the scratch session does not report corner spacing and
+# end-of-line rules against held nets (run 020: 152 such violations in the
+# sign-off routing check, each between a routed and a held net). After the
+# rounds, the detailed router's rule check runs on this database, where
+# every net is regular, in a box 2 um around the pins of the routed nets
+# (eco_route_check.tcl). A marker between two nets of which one is routed
+# here is the ECO's. Markers of held nets alone are counted and not
+# acted on: the same check on the 1.0 database finds such pairs too (12 in
+# the box of run 020's change), which the sign-off routing check does not
+# report, and markers of one net are against a cell or a macro's
+# obstruction.
+proc eco_check_markers {label nets} {
+  set margin [ord::microns_to_dbu 2.0]
+  set die [$::block getDieArea]
+  set x1 [$die xMax]; set y1 [$die yMax]; set x2 [$die xMin]; set y2 [$die yMin]
+  dict for {name net} $nets {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+  }
+  if {$x1 > $x2} { eco_fail "$label: no pins on the routed nets" }
+  set box [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
+                [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
+  set report $::work/$label.drc.rpt
+  write_db $::work/$label.odb
+  eco_session $label eco_route_check.tcl \
+    [list ECO_CHECK_DB $::work/$label.odb ECO_CHECK_BOX $box ECO_CHECK_REPORT $report]
+  file delete $::work/$label.odb
+
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set channel [open $report.count]
+  set count [string trim [read $channel]]
+  close $channel
+  set records [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+  if {[llength $records] / 8 != $count || [regexp -all {violation type:} $text] != $count} {
+    eco_fail "$label: [expr {[llength $records] / 8}] markers read from $report, $count written"
+  }
+  set markers {}
+  set held_pairs 0
+  set single 0
+  foreach {- type sources mx1 my1 mx2 my2 layer} $records {
+    set marker_nets [lsort -unique [lmap word [regexp -all -inline {net:\S+} $sources] { string range $word 4 end }]]
+    if {[llength $marker_nets] < 2} { incr single; continue }
+    set routed 0
+    foreach name $marker_nets { if {[dict exists $nets $name]} { set routed 1 } }
+    if {!$routed} { incr held_pairs; continue }
+    lappend markers [list $type $layer $marker_nets \
+      [ord::microns_to_dbu $mx1] [ord::microns_to_dbu $my1] [ord::microns_to_dbu $mx2] [ord::microns_to_dbu $my2]]
+  }
+  eco_note "$label: $count markers in [lmap value $box { format %.1f [ord::dbu_to_microns $value] }] um,\
+    [llength $markers] between a routed and another net, $held_pairs between held nets, $single of one net"
+  foreach marker [lrange $markers 0 19] {
+    lassign $marker type layer marker_nets mx1 my1
+    eco_note [format "  %s/%s: %s at %.3f %.3f um" $type $layer [join $marker_nets " and "] \
+                [ord::dbu_to_microns $mx1] [ord::dbu_to_microns $my1]]
+  }
+  return $markers
+}
+
+# Nets to route again for the markers. Releasing the held net of every
+# marker and the nets of the cells around it made more markers than it
+# removed (run 021: 152 markers, then 2,229 nets routed again and 443
+# markers), since each net routed again can break the same rules against
+# other held nets. So the routed net of a marker is routed again with a
+# keep-out on the marker's layer around the spot, 0.06 um wider than the
+# marker on each side, the largest rule distance of M2 to M7 that the
+# markers name (end-of-line keep-out 0.05 um on M6 and M7). The held net is
+# released instead where the keep-out would cover a pin of the routed net,
+# where a keep-out is already at the spot, or where the marker is not on a
+# routing layer above M1.
+proc eco_fix_plan {markers nets} {
+  set fix [dict create]
+  set released [dict create]
+  set added 0
+  set grow [ord::microns_to_dbu 0.06]
+  set previous $::keepouts
+  foreach marker $markers {
+    lassign $marker type layer_name marker_nets x1 y1 x2 y2
+    set routed {}
+    set held {}
+    foreach name $marker_nets {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} { eco_fail "marker net $name is not in the database" }
+      if {[dict exists $nets $name]} {
+        lappend routed $net
+      } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend held $net
+      }
+    }
+    foreach net $routed { dict set fix [$net getName] $net }
+    set box [list $layer_name [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+    lassign $box - bx1 by1 bx2 by2
+    set release [expr {[llength $held] > 0 && ![regexp {^M[2-7]$} $layer_name]}]
+    foreach net $routed {
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= $bx1 && [$pin xMin] <= $bx2 && [$pin yMax] >= $by1 && [$pin yMin] <= $by2} {
+          set release 1
+        }
+      }
+    }
+    foreach keepout $previous {
+      lassign $keepout layer kx1 ky1 kx2 ky2
+      if {$layer eq $layer_name && $kx2 >= $bx1 && $kx1 <= $bx2 && $ky2 >= $by1 && $ky1 <= $by2} { set release 1 }
+    }
+    if {$release} {
+      foreach net $held {
+        dict set fix [$net getName] $net
+        dict set released [$net getName] 1
+      }
+    } elseif {[llength $held] > 0} {
+      lappend ::keepouts $box
+      incr added
+    }
+  }
+  return [list $fix [dict keys $released] $added]
 }
 
 # -----------------------------------------------------------------------------
@@ -875,6 +1047,30 @@ for {set round 1} {1} {incr round} {
   }
   if {$short == 0 || $round == 3} break
 }
+# Rule check of the whole change, and a route of the nets of each of its
+# markers, until no marker is left (ECO_RULE_CHECKS checks at most, 12 by
+# default; run 021 went from 152 markers to 88, 46, 42, 17, 17, 4 and 5 over
+# its first eight).
+set rule_checks [expr {[env_var_exists_and_non_empty ECO_RULE_CHECKS] ? $::env(ECO_RULE_CHECKS) : 12}]
+set failures {}
+for {set check 1} {1} {incr check} {
+  set markers [eco_check_markers check$check $reroute]
+  if {[llength $markers] == 0} break
+  if {$check >= $rule_checks} {
+    lappend failures "[llength $markers] rule markers between routed and held nets after $check checks"
+    break
+  }
+  lassign [eco_fix_plan $markers $reroute] fix_nets fresh keepouts_added
+  eco_note "fix$check: [dict size $fix_nets] nets routed again with $keepouts_added new keep-outs\
+    ([llength $::keepouts] in all), [llength $fresh] held nets released: $fresh"
+  lappend released {*}$fresh
+  set reroute [dict merge $reroute [eco_route_nets fix$check $fix_nets]]
+}
+if {$check > 1} {
+  eco_extract fixed
+  set after [eco_figures fixed]
+}
+
 eco_note "setup: [dict size $sized] new cells sized to SLVT cells of their function"
 eco_note "hold: [llength $hold_buffers] buffers ($hold_cell, prefix eco_hold_),\
   [dict size $hold_stopped] endpoints left to setup or ports"
@@ -930,7 +1126,6 @@ dict for {name net} $reroute {
 }
 eco_note "annotation: [dict size $partial] drivers partly annotated, [llength $opens] of them on routed nets"
 
-set failures {}
 if {[llength $opens] > 0} { lappend failures "routed nets open after extraction: [lrange $opens 0 9]" }
 if {[llength $moved] > 0} { lappend failures "start cells moved or resized: [lrange $moved 0 9]" }
 if {[llength $rewired] > 0} { lappend failures "held nets rewired: [lrange $rewired 0 9]" }

@@ -191,9 +191,31 @@ for {set row $row_min} {$row <= $row_max} {incr row} {
   }
 }
 $block setDieArea $window_box
-puts [format "eco_route_scratch: window of %d bins of %d in %.1f x %.1f um, %d cells outside removed, %.1f s" \
+
+# Keep-outs that the main session sets around spots where an earlier route
+# broke a rule against a held net, so that the net routed there again keeps
+# away from it.
+set keepouts 0
+if {[env_var_exists_and_non_empty ECO_SCRATCH_KEEPOUTS]} {
+  set channel [open $::env(ECO_SCRATCH_KEEPOUTS)]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { scratch_fail "keep-out on unknown layer $layer_name" }
+    set x1 [expr {max($x1, [$window_box xMin])}]
+    set y1 [expr {max($y1, [$window_box yMin])}]
+    set x2 [expr {min($x2, [$window_box xMax])}]
+    set y2 [expr {min($y2, [$window_box yMax])}]
+    if {$x1 >= $x2 || $y1 >= $y2} continue
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $channel
+}
+puts [format "eco_route_scratch: window of %d bins of %d in %.1f x %.1f um, %d cells outside removed, %d keep-outs, %.1f s" \
         [dict size $window] [expr {$columns * $rows}] [expr {[$window_box dx] / double($dbu)}] \
-        [expr {[$window_box dy] / double($dbu)}] $removed_cells \
+        [expr {[$window_box dy] / double($dbu)}] $removed_cells $keepouts \
         [expr {([clock milliseconds] - $scratch_start) / 1000.0}]]
 
 # -----------------------------------------------------------------------------

@@ -13,9 +13,13 @@ patience = 4
 # -----------------------------------------------------------------------------
 
 # The patched RTL through the flow's synthesis, so that equiv proves the
-# change, and the ECO stage's database.
+# change, and the ECO stage's database. The synthesis netlist is the copy
+# that the ECO stage writes with flow/eco_synth_names.py: the registers that
+# Yosys leaves unnamed carry the names of their partners in the start
+# database, as the stage paired them, so that equiv pairs them by name and
+# proves or refutes the pairing.
 [files]
-synth = "build/eco/flow/results/asap7/pcie_rp_txn/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/pcie_rp_txn/eco/1_2_yosys.v"
 odb   = "build/flow/results/asap7/pcie_rp_txn/eco/6_final.odb"
 gds   = "build/flow/results/asap7/pcie_rp_txn/eco/6_final.gds"
 
