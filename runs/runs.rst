@@ -15,7 +15,9 @@ during ``signoff run``, the flow's final report and detailed routing's
 iteration 0; run 014 builds the hand-off views from run 013's database and
 times nothing of its own; for run 019 the figures of release 1.0's
 final database as its ECO stages read them, the stage's own hold figure
-among them, before the 1.1 route failed). A dash marks a figure that the stage reached does
+among them, before the 1.1 route failed; for run 021 the ECO stage's own
+timing after its last rule check, with the markers between routed and held
+nets that the check left as the DRC count). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -41,6 +43,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 018 847fb88 sign-off       +19.5  0      +2.0    0        0      26,877   Release run: SIGNOFF PASS with the release bars
 019 c98f263 ECO route      +19.5  0      -0.1    0        0      26,877   Release 1.0 rebuilt; first ECO stage of 1.1, route failed
 020 170684a ECO sign-off   +19.7  0      +2.0    0        157    \-       ECO stage routed; sign-off FAIL (equiv, routing, drc, lvs)
+021 f60585f ECO route      +19.6  0      +2.0    \-       5      \-       ECO rule check: 152 markers to 5 in eight checks; equiv names
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

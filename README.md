@@ -53,14 +53,28 @@ GB: 116 cells added, 49 removed, no start cell moved or resized, and the
 `frozen` check passed all seven items. Each mode and corner of the ECO
 database times as 1.0 does (setup +19.7 ps at SS, hold +2.0 ps at FF).
 `signoff run` on the ECO configuration then ended `SIGNOFF FAIL` with 22
-checks passed. Of its failures, the bench's reach into the design (which
-also stopped the gate-level, mutation and power checks) and the LVS shorts
-under new scan flops are fixed at commit 38402ce (the second ECO database
-of run 020 has 0 shorts and 0 opens in `lvs`), and the router's corner-spacing violations against held nets (`routing`, `drc`)
-and the unpaired unnamed registers in `equiv` are open (run 020's record,
-section 6). There is no 1.1 record in `runs/signoff.csv` and no 1.1 release
-run yet. The figures below are release 1.0's, with the ECO database's
-timing beside them.
+checks passed. The bench's reach into the design and the LVS shorts under
+new scan flops were fixed at commit 38402ce (0 shorts and 0 opens in `lvs`
+on the second ECO database of run 020).
+
+Run 021 took up the rest (its record, sections 2 and 3). `equiv` now gets a
+synthesis netlist in which the 11 registers that synthesis leaves unnamed
+carry their start names (`flow/eco_synth_names.py`): the 516 differing
+registers are gone, and 66 registers and 3 macro inputs stay undecided,
+all of them XOR trees (the ECRC terms and SEC-DED check bits) that the
+patched synthesis regrouped while the ECO kept release 1.0's. The check
+sweeps one miter with a conflict limit and cannot decide them; they stand
+in `signoff/pending` as a `tool:` item, and `make check-eco-equiv`
+(`flow/eco_equiv.py`) stands in for them: on the database of run 021's
+fourth `make eco`, stopped after its first rule check, it proved all 31,387
+endpoints, ten CRC terms by `&cec` alone. The ECO stage now checks its
+routed change with the detailed router's rule check in a box around it,
+and routes the nets of each marker again with a keep-out at the spot:
+152 markers between routed and held nets fell to 88, 46, 42, 17, 17, 4 and
+5 over eight checks, so the stage did not yet end clean and wrote no
+database. There is no 1.1 record in `runs/signoff.csv` and no 1.1 release
+run. The figures below are release 1.0's, with run 020's ECO database
+beside them.
 
 Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
 ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
@@ -124,19 +138,17 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (run 020's record, sections 6 and 7): the router of the ECO
-  stage's windowed route session does not see corner-spacing and end-of-line
-  violations against the held nets, which are special wiring there, and
-  `routing` and `drc` found 157 and 47 of them around the change (152 in
-  `routing` on the second ECO database); `equiv`
-  finds no partner for the 11 registers that synthesis leaves unnamed,
-  since the patched synthesis names them otherwise, and 516 registers
-  behind them differ. The second ECO database of run 020 has not been
-  through a whole sign-off, `runs/signoff.csv` has no 1.1 record, the
-  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` (`nets_rerouted` is
-  403 on the second database, above its bound of 369) and the abstracts
-  under `abstract/release_1.1/` come from the first ECO database, and the
-  1.1 release run has not been made.
+- Release 1.1 (run 021's record): the ECO stage's rule check still finds 5
+  corner-spacing and end-of-line markers between routed and held nets after
+  eight checks, so the stage stops without a database; why its route
+  session does not see these rules is not yet found. `equiv` leaves 66
+  registers and 3 macro inputs undecided (a `tool:` item in
+  `signoff/pending`, with `make check-eco-equiv` in its place, which proved
+  all 31,387 endpoints on run 021's unfinished ECO database). No ECO database has been through a whole
+  sign-off since run 020's first, `runs/signoff.csv` has no 1.1 record, the
+  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` and the abstracts
+  under `abstract/release_1.1/` come from run 020's first ECO database, and
+  the 1.1 release run has not been made.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
   on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
   route` and `make finish` now stop at their start without 58 GB of memory
@@ -261,6 +273,7 @@ following table.
 | `make check-lef-route` | A chip-top route to every signal pin of the LEF abstract (`LEF_ROUTE_ABSTRACT`, default the committed one) |
 | `make eco-source`, `make eco-synth`, `make eco` | Release 1.1: the patched copy of the sources, its synthesis, and the ECO stage on the 1.0 final database (variant `eco`) |
 | `make eco-sim`, `make eco-model-test` | Lock, design and bench checks, and the model's tests, on the patched copy (in CI) |
+| `make check-eco-equiv`, `make check-eco-equiv-fault` | The ECO database against the patched synthesis netlist, endpoint by endpoint (`flow/eco_equiv.py`), and the same check on a synthesis netlist with one gate changed, which must fail |
 | `make eco-mutants` | The 16 hand-made mutants of the lock logic in `tests/cases/lock_mutants/` against the bench runs that set `LOCK` (`scripts/eco_mutants.py`, about 20 minutes on four cores, outside CI) |
 | `make signoff` | Release 1.0 to GDS, the ECO stage, the 1.1 hand-off views, `signoff run` on `signoff/pcie_rp_txn_eco.toml` and the own scripts on the ECO database, with each step's time in `build/stage_times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 | `make signoff-1.0` | The same for release 1.0 alone, on `signoff/pcie_rp_txn.toml` |
