@@ -180,14 +180,25 @@ stage wrote no database. The loop now uses a name of its own, and allows
 
 The route session cannot see corner spacing against held nets, and routing
 the nets of each marker again cleared 97% of the markers in eight checks
-but not the last five. Two ways were not tried: a detailed route of the
-change on this database itself, where every net is regular
-(``global_route -start_incremental``, the changed nets' wires destroyed,
-``detailed_route``), whose memory on the whole die is not known beyond the
-20 GB that run 020 saw in its first seconds; and keep-outs at the held
-wires' convex corners near the routed nets before the first route. A
-routed net that crosses a keep-out can also be left to the rule check
-instead of a second route session, which would halve a loop's time.
+but not the last five.
+
+A detailed route of the change on the ECO database itself, where every net
+is regular, was tried by hand on the fourth run's database: ``global_route
+-start_incremental``, the wires of the 228 nets of the 152 markers
+destroyed, ``global_route -end_incremental`` (8 s) and ``detailed_route``
+on 14 threads. Pin access and data preparation took 4 minutes at 4.7 GB;
+pass 0 then grew to 22.3 GB at 10% of the die and 38.5 GB at 20%, with 0
+violations, and a watchdog stopped it at 42 GB. On the whole die the
+router's memory grows with the windows it has done, however few nets are
+dirty, so this way needs the route session's trimmed die.
+
+Not tried: a route session that keeps the held nets lying wholly inside
+its window as regular wiring, so that the router sees every rule against
+them and may move them, with only the nets that leave the window held as
+special wiring; and keep-outs at the held wires' convex corners near the
+routed nets before the first route. A routed net that crosses a keep-out
+can also be left to the rule check instead of a second route session,
+which would halve a loop's time.
 
 5 Not run
 ---------

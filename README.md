@@ -140,8 +140,10 @@ Open:
 
 - Release 1.1 (run 021's record): the ECO stage's rule check still finds 5
   corner-spacing and end-of-line markers between routed and held nets after
-  eight checks, so the stage stops without a database; why its route
-  session does not see these rules is not yet found. `equiv` leaves 66
+  eight checks, so the stage stops without a database. The route session's
+  router does not apply corner spacing against the held nets, which it
+  holds as special wiring, and a route of the change on the whole
+  database grew past 42 GB in its first pass and was stopped. `equiv` leaves 66
   registers and 3 macro inputs undecided (a `tool:` item in
   `signoff/pending`, with `make check-eco-equiv` in its place, which proved
   all 31,387 endpoints on run 021's unfinished ECO database). No ECO database has been through a whole
