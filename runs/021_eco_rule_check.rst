@@ -192,11 +192,18 @@ violations, and a watchdog stopped it at 42 GB. On the whole die the
 router's memory grows with the windows it has done, however few nets are
 dirty, so this way needs the route session's trimmed die.
 
-Not tried: a route session that keeps the held nets lying wholly inside
-its window as regular wiring, so that the router sees every rule against
-them and may move them, with only the nets that leave the window held as
-special wiring; and keep-outs at the held wires' convex corners near the
-routed nets before the first route. A routed net that crosses a keep-out
+A route session that keeps held nets as regular wiring where every pin
+lies in the 5 um bins round the routed nets' pins (16,051 nets; the rest
+and every net with a port or on a clock held as special wiring) was tried
+once by hand on round 1's inputs, on 14 threads: its router, which may move
+those nets, ended pass 0 with 470 violations and stopped in pass 2 with
+DRT-1231 (``u_pdata_q.g_head[1].slot_data[268]$_DFF_P_/SE`` has no access
+point) after 5 min 31 s at 14.1 GB. Its result was not judged.
+
+Not tried: that session with the nets of such a pin's cell destroyed and
+routed again, as the sign-off's closing notes advise for DRT-1231; and
+keep-outs at the held wires' convex corners near the routed nets before the
+first route. A routed net that crosses a keep-out
 can also be left to the rule check instead of a second route session,
 which would halve a loop's time.
 
