@@ -201,7 +201,7 @@ DRT-1231 (``u_pdata_q.g_head[1].slot_data[268]$_DFF_P_/SE`` has no access
 point) after 5 min 31 s at 14.1 GB. Its result was not judged.
 
 Not tried: that session with the nets of such a pin's cell destroyed and
-routed again, as the sign-off's closing notes advise for DRT-1231; and
+routed again, as ``signoff help closing`` (section asap7) advises for DRT-1231; and
 keep-outs at the held wires' convex corners near the routed nets before the
 first route. A routed net that crosses a keep-out
 can also be left to the rule check instead of a second route session,
