@@ -207,7 +207,21 @@ first route. A routed net that crosses a keep-out
 can also be left to the rule check instead of a second route session,
 which would halve a loop's time.
 
-5 Not run
+5 Simulation checks on the patched RTL
+-------------------------------------
+
+``make -n signoff`` at commit 1c00ef2, meant only to list the steps, ran
+``signoff run signoff/pcie_rp_txn_eco.toml -j 14`` (make runs a recipe that
+calls make even under ``-n``), with no ECO database in place. In its 12
+minutes the checks that need no layout passed on the patched RTL:
+``bench`` 16 of 16 runs, ``mutants`` 96.7% (29 of 30 caught, one proved
+equivalent; control 100%), ``coverage`` 100% of lines and 99.2% of
+branches, ``design``, ``lock`` and ``size``, and ``gatesim`` passed its 12
+runs on the patched synthesis netlist; every check of the layout failed
+for want of ``6_final.odb``. The same three checks had failed in run 020's
+first ECO sign-off, when the bench could not be built on a netlist.
+
+6 Not run
 ---------
 
 No ECO database of this run went through ``signoff run`` as a whole, the
