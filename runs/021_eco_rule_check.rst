@@ -218,8 +218,9 @@ minutes the checks that need no layout passed on the patched RTL:
 equivalent; control 100%), ``coverage`` 100% of lines and 99.2% of
 branches, ``design``, ``lock`` and ``size``, and ``gatesim`` passed its 12
 runs on the patched synthesis netlist; every check of the layout failed
-for want of ``6_final.odb``. The same three checks had failed in run 020's
-first ECO sign-off, when the bench could not be built on a netlist.
+for want of ``6_final.odb``. ``design``, ``mutants`` and ``gatesim`` had
+failed in run 020's first ECO sign-off, when the bench could not be built
+on a netlist.
 
 6 Not run
 ---------

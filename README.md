@@ -245,9 +245,11 @@ hold guard was seen to fail on a 400 ps margin (run 016's record).
 For release 1.1 the bench passes 16 of 16 runs on the patched RTL (run 020's
 first ECO sign-off), and `make eco-mutants` kills all 16 hand-made mutants
 of the lock logic, its unpatched baseline passing and a null mutant failing
-the runner (run 020). The bench, gate-level and mutation checks of
-`signoff` have not yet run on the ECO netlist with the bench as it now
-stands.
+the runner (run 020). With the bench as it now stands, `signoff` passed
+the bench (16 of 16), mutation (96.7%, 29 of 30 caught) and coverage
+checks on the patched RTL and the gate-level runs on the patched synthesis
+netlist (run 021, section 5); the gate-level runs on an ECO netlist have
+not yet been made with it.
 
 ## Use
 
