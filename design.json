@@ -79,10 +79,10 @@
       "+test=ecrc",
       "+test=sram",
       "+test=ordering",
-      "+test=mmio",
-      "+test=mmio_lanes",
+      "+test=mmio,mmio_lanes",
       "+test=stress +seed=1",
-      "+test=stress +seed=2 +cfg_phase=3.71"
+      "+test=stress +seed=2 +cfg_phase=3.71",
+      "+test=lock"
     ]
   },
   "spec": "doc/spec.rst",

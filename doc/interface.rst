@@ -180,7 +180,7 @@ Port            Dir   Width Description
 ``reg_addr``    in    16    Byte address, bits [1:0] ignored
 ``reg_wdata``   in    32    Write data
 ``reg_rdata``   out   32    Read data, valid with ``reg_ack``
-``reg_err``     out   1     Unmapped address, valid with ``reg_ack``
+``reg_err``     out   1     Unmapped address or locked register, valid with ``reg_ack``
 =============== ===== ===== ==================================================
 
 2.7 Mailbox port (south, west corner)
@@ -489,8 +489,10 @@ one-cycle ``reg_ack``. The master holds ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` until it samples ``reg_ack``, and lowers ``reg_req`` after it,
 or keeps it high for its next access with new values. An unmapped address
 returns ``reg_err`` = 1 and read data 0, and a write to it has no effect. A
-write to a read-only register is ignored without an error. Each access
-crosses into ``clk`` and back, so it takes about 4 ``cfg_clk`` cycles.
+write to a read-only register is ignored without an error. A write to a
+register that the window lock holds has no effect and returns ``reg_err`` = 1
+(section 6.5). Every write returns read data 0, with or without an error. Each access crosses into ``clk`` and back, so it takes about 4
+``cfg_clk`` cycles.
 
 6.2 Register map
 ----------------
@@ -503,14 +505,14 @@ beat with a response other than OKAY. Unused bits read 0.
 ========= ================ ====== ============ ==============================================================
 Address   Name             Access Reset        Description
 ========= ================ ====== ============ ==============================================================
-0x0000    ``BLOCK_ID``     RO     0x52500100   Block identifier and version
+0x0000    ``BLOCK_ID``     RO     0x52500101   Block identifier and version
 0x0004    ``OWN_ID``       RW     0x00000000   Bits [15:0]: bus, device and function of the root port
 0x0008    ``STATUS``       RO/W1C 0x00000000   See section 6.4
 0x0010    ``WIN_BASE_LO``  RW     0x00000000   Window base, address bits [31:12] in bits [31:12]
 0x0014    ``WIN_BASE_HI``  RW     0x00000000   Window base, address bits [63:32]
 0x0018    ``WIN_MASK_LO``  RW     0x00000000   Window mask, bits [31:12]
 0x001C    ``WIN_MASK_HI``  RW     0x00000000   Window mask, bits [63:32]
-0x0020    ``WIN_CTRL``     RW     0x00000000   Bit 0: window enable
+0x0020    ``WIN_CTRL``     RW     0x00000000   Bit 0: window enable, bit 1: ``LOCK`` (section 6.5)
 0x0024    ``CPL_TIMEOUT``  RW     0x00004000   Bits [23:0]: MMIO completion timeout in ``clk`` cycles, at least 16
 0x0040+4s ``STREAM[s]``    RW     0x00000000   Stream table entry s (0 to 15), section 6.3
 0x0080+4s ``ECRC_ERR[s]``  WC     0            ECRC failures on stream s
@@ -560,6 +562,32 @@ Bit    Name             Access Description
 2      ``DATA_UNCORR``  W1C    An uncorrectable error in a data queue or a mailbox word
 ====== ================ ====== ==============================================================
 
+6.5 Window lock
+---------------
+
+The safety-island window and the stream table decide which posted writes
+become mailbox messages and which earlier writes a message waits for. Boot
+software sets them and then sets ``LOCK`` (``WIN_CTRL`` bit 1), which holds
+them until ``rst_n``.
+
+A write of 1 to ``LOCK`` sets it, and the same write also writes the window
+enable (bit 0). Software therefore sets the enable and the lock together with
+0x3, or locks a disabled window with 0x2. ``LOCK`` reads back as stored and
+stays set until ``rst_n``, and every later write to ``WIN_CTRL``, of 0 to
+``LOCK`` too, is refused as the next paragraph states.
+
+While ``LOCK`` is set, a write to ``WIN_BASE_LO``, ``WIN_BASE_HI``,
+``WIN_MASK_LO``, ``WIN_MASK_HI``, ``WIN_CTRL`` or any ``STREAM[s]`` changes
+no register and puts no table marker into the posted header queue, and it is
+acknowledged with ``reg_err`` = 1. Reads of these registers and accesses to
+every other register behave as without the lock. The write that sets
+``LOCK`` is accepted like any other ``WIN_CTRL`` write, so a TLP whose first
+beat is accepted while it is in progress sees the window enable before or
+after it (section 6.3 gives the same rule for the stream table).
+
+``rst_n`` clears ``LOCK`` together with the other registers on ``clk``.
+``cfg_rst_n`` alone leaves it set, since the registers are on ``clk``.
+
 7 Reset
 =======
 
@@ -590,6 +618,18 @@ acknowledged. One caught by ``rst_n`` is performed in the core either
 before the reset, which then clears what it wrote and leaves the read data
 from before the reset, or after the core leaves reset, with the values that
 the reset left. Either way it is acknowledged once.
+
+A write whose request is still up when the core leaves ``rst_n`` never sets
+``LOCK``, because the reset has cleared the window that the lock would hold.
+A request made just before the reset may still be crossing from ``cfg_clk``
+then, so the first write that reaches the core within 16 ``clk`` cycles after
+it leaves reset, or while such a write is still being done, is taken as
+caught too. ``LOCK`` therefore reads 0 after ``rst_n`` until a later write of
+1. A write that ended with ``reg_err`` = 1
+is not performed again after ``rst_n``. A write caught by ``cfg_rst_n`` may
+have set ``LOCK``, and a repeat of it then ends with ``reg_err`` = 1, so
+software reads ``WIN_CTRL`` before it repeats a write to a register that the
+lock holds.
 
 8 Latency
 =========

@@ -2,9 +2,10 @@
 pcie_rp_txn datasheet
 =====================
 
-:Release: 1.0, commit 847fb88
-:Built and signed off: run 018, ``make signoff SIGNOFF_FLAGS=--release`` at
-    commit 847fb88 (the runs' records give the figures)
+:Release: 1.1, a functional ECO on the database of release 1.0 (commit 847fb88)
+:Built and signed off: by ``make signoff``, which rebuilds release 1.0 and
+    runs the ECO stage on its final database (the runs' records give the
+    figures)
 
 1 Design
 ========
@@ -232,6 +233,11 @@ complete is released at once.
 
 Retirement releases the read to ``read_issue``, the completion to ``mmio``,
 or the message to ``mbx_port``. Writes never wait for markers.
+
+The window and the stream table can be locked by ``WIN_CTRL`` bit 1 until
+``rst_n`` (interface specification, section 6.5). A refused write leaves
+both, and the posted header queue, untouched, so a message is ordered by the
+table that boot software set.
 
 5.4 Receive credits
 -------------------
@@ -472,11 +478,13 @@ Run                                        Checks                               
 ``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
-``+test=mmio``                             Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
-                                           outcomes, timeouts and tag reuse
-``+test=mmio_lanes``                       Narrow and unaligned MMIO read bursts, byte lanes outside the beat read 0      \-
+``+test=mmio,mmio_lanes``                  Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
+                                           outcomes, timeouts and tag reuse; then, after a core reset, narrow and
+                                           unaligned MMIO read bursts, byte lanes outside the beat read 0
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
+``+test=lock``                             Window lock: refused writes and their responses, other registers, window      DR-34 to DR-41
+                                           writes and table writes around the lock, each reset alone
 ========================================== ============================================================================== ===============================
 
 In ``sram``, a double-bit error in one word of an outbound header entry is
@@ -536,3 +544,19 @@ Change in the copy                       Run          On the copy               
 
 The remaining survivor stays listed until a check shows a test catching it
 or a proof shows that it changes no output.
+
+11 Revisions
+============
+
+The releases are listed in the following table. Pins, clocks, port budgets,
+latencies and throughput are the same in both.
+
+======= ==========================================================================
+Release Change
+======= ==========================================================================
+1.0     First release, commit 847fb88
+1.1     ``WIN_CTRL`` bit 1 (``LOCK``) holds the window and the stream table until
+        ``rst_n``, and a write to them while it is set ends with ``reg_err`` = 1.
+        ``BLOCK_ID`` reads 0x52500101. Made as a functional ECO on the final
+        database of release 1.0.
+======= ==========================================================================

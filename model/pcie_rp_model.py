@@ -23,7 +23,7 @@ MAX_WRITE_DWORDS  = 64
 SPLIT_BYTES       = 256
 INITIAL_CREDITS   = {POSTED: 14, NONPOSTED: 32, COMPLETION: 16}
 
-BLOCK_ID          = 0x52500100
+BLOCK_ID          = 0x52500101
 CPL_TIMEOUT_RESET = 0x00004000
 
 OKAY   = 0
@@ -61,6 +61,13 @@ STATUS_HDR_DROP    = 1 << 1
 STATUS_DATA_UNCORR = 1 << 2
 
 STREAM_VALID = 1 << 31
+
+WIN_CTRL_ENABLE = 1 << 0
+WIN_CTRL_LOCK   = 1 << 1
+
+# held by LOCK until rst_n
+LOCKED_REGISTERS = frozenset([REG_WIN_BASE_LO, REG_WIN_BASE_HI, REG_WIN_MASK_LO, REG_WIN_MASK_HI, REG_WIN_CTRL] +
+                             [REG_STREAM + 4 * stream for stream in range(STREAMS)])
 
 # -----------------------------------------------------------------------------
 # Queue entry kinds
@@ -316,6 +323,7 @@ class PcieRpModel:
         self.win_base = 0
         self.win_mask = 0
         self.win_enable = 0
+        self.win_lock = 0
         self.cpl_timeout = CPL_TIMEOUT_RESET
         self.stream_table = [0] * STREAMS
         self.ecrc_errors = [0] * STREAMS
@@ -451,7 +459,7 @@ class PcieRpModel:
         if address == REG_WIN_MASK_HI:
             return self.win_mask >> 32, 0
         if address == REG_WIN_CTRL:
-            return self.win_enable, 0
+            return self.win_lock << 1 | self.win_enable, 0
         if address == REG_CPL_TIMEOUT:
             return self.cpl_timeout, 0
         if REG_STREAM <= address < REG_STREAM + 4 * STREAMS:
@@ -466,6 +474,10 @@ class PcieRpModel:
         self._log("reg_write", address, value)
         address &= 0xFFFC
         value &= 0xFFFFFFFF
+
+        # A locked write changes nothing and takes no table marker.
+        if self.win_lock and address in LOCKED_REGISTERS:
+            return 1
         if address in (REG_BLOCK_ID, REG_STATUS):
             if address == REG_STATUS:
                 self.status &= ~(value & (STATUS_HDR_DROP | STATUS_DATA_UNCORR))
@@ -481,7 +493,8 @@ class PcieRpModel:
         elif address == REG_WIN_MASK_HI:
             self.win_mask = (self.win_mask & 0xFFFFFFFF) | value << 32
         elif address == REG_WIN_CTRL:
-            self.win_enable = value & 1
+            self.win_enable = value & WIN_CTRL_ENABLE
+            self.win_lock = int(bool(value & WIN_CTRL_LOCK))
         elif address == REG_CPL_TIMEOUT:
             self.cpl_timeout = value & 0xFFFFFF
         elif REG_STREAM <= address < REG_STREAM + 4 * STREAMS:

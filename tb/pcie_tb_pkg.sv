@@ -55,13 +55,14 @@ package pcie_tb_pkg;
   localparam bit [15:0] REG_AXI_ERR      = 16'h00D8;
   localparam bit [15:0] REG_POISONED     = 16'h00DC;
 
-  localparam bit [31:0] BLOCK_ID_VALUE   = 32'h5250_0100;
+  localparam bit [31:0] BLOCK_ID_VALUE   = 32'h5250_0101;
 
   // model of the programmed registers
   bit [15:0] own_id;
   bit [63:0] win_base;
   bit [63:0] win_mask;
   bit        win_enable;
+  bit        win_lock;
   bit [31:0] stream_table [16];
 
   // rx sequence number at the last stream-table write
@@ -92,6 +93,20 @@ package pcie_tb_pkg;
 
   function automatic bit in_window(bit [63:0] address);
     return Impl::in_window(address);
+  endfunction
+
+  // window and stream-table registers, which LOCK holds until rst_n
+  function automatic bit lock_holds(bit [15:0] address);
+    return Impl::lock_holds(address);
+  endfunction
+
+  function automatic string register_name(bit [15:0] address);
+    return Impl::register_name(address);
+  endfunction
+
+  // value that a read of a programmed register returns
+  function automatic bit [31:0] register_value(bit [15:0] address);
+    return Impl::register_value(address);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -701,6 +716,14 @@ package pcie_tb_pkg;
 
     static function void finish_access(RegAccess request);
       if (!request.acked) fail($sformatf("register %s at 0x%04h cut off", request.write ? "write" : "read", request.address));
+      if (request.write && request.rdata != 0) begin
+        fail($sformatf("write of 0x%08h to %s returned read data 0x%08h, expected 0", request.wdata,
+                       register_name(request.address), request.rdata));
+      end
+      if (request.write && win_lock && lock_holds(request.address)) begin
+        if (!request.err) fail($sformatf("write to %s with LOCK set returned reg_err 0", register_name(request.address)));
+        return;
+      end
       if (request.err) fail($sformatf("reg_err on the access to 0x%04h", request.address));
       if (!request.write) return;
       case (request.address)
@@ -709,7 +732,10 @@ package pcie_tb_pkg;
         REG_WIN_BASE_HI: win_base[63:32] = request.wdata;
         REG_WIN_MASK_LO: win_mask[31:12] = request.wdata[31:12];
         REG_WIN_MASK_HI: win_mask[63:32] = request.wdata;
-        REG_WIN_CTRL:    win_enable      = request.wdata[0];
+        REG_WIN_CTRL: begin
+          win_enable = request.wdata[0];
+          win_lock   = request.wdata[1];
+        end
         REG_CPL_TIMEOUT: cpl_timeout     = request.wdata[23:0];
         default: begin
           if (request.address >= REG_STREAM && request.address < REG_STREAM + 64) begin
@@ -810,6 +836,7 @@ package pcie_tb_pkg;
       win_base        = '0;
       win_mask        = '0;
       win_enable      = 0;
+      win_lock        = 0;
       table_fence_seq = 0;
       cpl_timeout     = 32'h4000;
       foreach (stream_table[s]) stream_table[s] = '0;
@@ -839,6 +866,42 @@ package pcie_tb_pkg;
 
     static function bit in_window(bit [63:0] address);
       return win_enable && ((address[63:12] & win_mask[63:12]) == (win_base[63:12] & win_mask[63:12]));
+    endfunction
+
+    static function bit lock_holds(bit [15:0] address);
+      if (address >= REG_STREAM && address < REG_STREAM + 64) return 1;
+      return address inside {REG_WIN_BASE_LO, REG_WIN_BASE_HI, REG_WIN_MASK_LO, REG_WIN_MASK_HI, REG_WIN_CTRL};
+    endfunction
+
+    static function string register_name(bit [15:0] address);
+      if (address >= REG_STREAM && address < REG_STREAM + 64) return $sformatf("STREAM[%0d]", (address - REG_STREAM) / 4);
+      case (address)
+        REG_BLOCK_ID:    return "BLOCK_ID";
+        REG_OWN_ID:      return "OWN_ID";
+        REG_STATUS:      return "STATUS";
+        REG_WIN_BASE_LO: return "WIN_BASE_LO";
+        REG_WIN_BASE_HI: return "WIN_BASE_HI";
+        REG_WIN_MASK_LO: return "WIN_MASK_LO";
+        REG_WIN_MASK_HI: return "WIN_MASK_HI";
+        REG_WIN_CTRL:    return "WIN_CTRL";
+        REG_CPL_TIMEOUT: return "CPL_TIMEOUT";
+        default:         return $sformatf("register 0x%04h", address);
+      endcase
+    endfunction
+
+    static function bit [31:0] register_value(bit [15:0] address);
+      if (address >= REG_STREAM && address < REG_STREAM + 64) return stream_table[(address - REG_STREAM) / 4] & 32'h8007_FFFF;
+      case (address)
+        REG_BLOCK_ID:    return BLOCK_ID_VALUE;
+        REG_OWN_ID:      return {16'h0, own_id};
+        REG_WIN_BASE_LO: return {win_base[31:12], 12'h0};
+        REG_WIN_BASE_HI: return win_base[63:32];
+        REG_WIN_MASK_LO: return {win_mask[31:12], 12'h0};
+        REG_WIN_MASK_HI: return win_mask[63:32];
+        REG_WIN_CTRL:    return {30'h0, win_lock, win_enable};
+        REG_CPL_TIMEOUT: return cpl_timeout;
+        default:         return 0;
+      endcase
     endfunction
 
     static function bit [7:0] memory_pattern(bit [63:0] address);

@@ -19,6 +19,8 @@ REQUESTER   = 0x0100
 COMPLETER   = 0x0200
 STREAM_BASE = 0x0040
 ECRC_BASE   = 0x0080
+WIN_CTRL    = 0x0020
+LOCKED      = [0x0010, 0x0014, 0x0018, 0x001C, WIN_CTRL] + [STREAM_BASE + 4 * stream for stream in range(16)]
 
 
 # -----------------------------------------------------------------------------
@@ -678,13 +680,13 @@ def test_transmit_credits_saturate(model):
 
 def test_register_map(model):
     block = PcieRpModel()
-    assert block.reg_read(0x0000) == (0x52500100, 0)
+    assert block.reg_read(0x0000) == (0x52500101, 0)
     assert block.reg_read(0x0024) == (0x4000, 0)
-    assert block.reg_read(0x0003) == (0x52500100, 0)
+    assert block.reg_read(0x0003) == (0x52500101, 0)
     assert block.reg_read(0x000C) == (0, 1)
     assert block.reg_write(0x0030, 5) == 1
     assert block.reg_write(0x0000, 5) == 0
-    assert block.reg_read(0x0000) == (0x52500100, 0)
+    assert block.reg_read(0x0000) == (0x52500101, 0)
 
 
 def test_counters_clear_on_write_and_saturate(model):
@@ -714,3 +716,97 @@ def test_core_reset_clears_state_and_resyncs(model):
     for beat in beats:
         model.receive_beat(beat)
     assert [burst.address for burst in model.aw] == [0x2000]
+
+
+# -----------------------------------------------------------------------------
+# Window lock
+# -----------------------------------------------------------------------------
+
+def test_lock_holds_window_and_stream_table(model):
+    model.reg_write(STREAM_BASE + 4 * 3, stream_entry(REQUESTER))
+    assert model.reg_write(WIN_CTRL, 0x3) == 0
+    assert model.reg_read(WIN_CTRL) == (0x3, 0)
+    before = [model.reg_read(address) for address in LOCKED]
+    for address in LOCKED:
+        assert model.reg_write(address, 0x5A5A5000) == 1
+    assert [model.reg_read(address) for address in LOCKED] == before
+    assert before[LOCKED.index(STREAM_BASE + 4 * 3)] == (stream_entry(REQUESTER), 0)
+
+
+def test_write_of_zero_leaves_lock_and_enable(model):
+    model.reg_write(WIN_CTRL, 0x3)
+    assert model.reg_write(WIN_CTRL, 0) == 1
+    assert model.reg_write(WIN_CTRL, 0x1) == 1
+    assert model.reg_read(WIN_CTRL) == (0x3, 0)
+    model.receive(window_write(0x42))
+    assert model.mailbox_accept() == 0x42
+
+
+def test_write_that_sets_lock_also_writes_enable(model):
+    assert model.reg_write(WIN_CTRL, 0x2) == 0
+    assert model.reg_read(WIN_CTRL) == (0x2, 0)
+    model.receive(window_write(0x42))
+    assert model.mailbox == [] and [burst.address for burst in model.aw] == [WINDOW]
+    assert model.reg_write(WIN_CTRL, 0x3) == 1
+    assert model.reg_read(WIN_CTRL) == (0x2, 0)
+
+
+def test_unused_control_bits_read_zero(model):
+    model.reg_write(WIN_CTRL, 0xFFFFFFFD)
+    assert model.reg_read(WIN_CTRL) == (0x1, 0)
+    assert model.reg_write(0x0010, 0x12345000) == 0
+
+
+def test_other_registers_stay_writable_while_locked(model):
+    model.reg_write(WIN_CTRL, 0x3)
+    assert model.reg_write(0x0004, 0x0123) == 0
+    assert model.reg_read(0x0004) == (0x0123, 0)
+    assert model.reg_write(0x0024, 0x300) == 0
+    assert model.reg_read(0x0024) == (0x300, 0)
+    model.receive(tlp.message(REQUESTER))
+    assert model.reg_write(0x00CC, 0) == 0
+    assert counter(model, "UNSUPPORTED") == 0
+    model.status |= STATUS_HDR_DROP | STATUS_DATA_UNCORR
+    assert model.reg_write(0x0008, STATUS_HDR_DROP) == 0
+    assert model.reg_read(0x0008) == (STATUS_DATA_UNCORR, 0)
+    assert model.reg_write(0x0000, 0) == 0
+    assert model.reg_write(0x0030, 0) == 1
+
+
+def test_locked_window_message_waits_for_its_stream(model):
+    model.reg_write(STREAM_BASE + 4 * 3, stream_entry(REQUESTER))
+    model.reg_write(WIN_CTRL, 0x3)
+    model.receive(write(0x1000, 1))
+    model.receive(window_write(0x99))
+    message = model.mailbox[0]
+    assert message.stream == 3 and message.waits_for_writes == (0,)
+    model.write_response()
+    assert message.state == "valid"
+
+
+def test_locked_stream_write_takes_no_table_marker(model):
+    model.reg_write(STREAM_BASE + 4 * 3, stream_entry(REQUESTER))
+    model.reg_write(STREAM_BASE + 4 * 5, stream_entry(0x0222))
+    model.reg_write(WIN_CTRL, 0x3)
+    model.receive(write(0x1000, 1, requester_id=0x0222))
+    assert model.reg_write(STREAM_BASE + 4 * 3, 0) == 1
+    assert model.reg_write(STREAM_BASE + 4 * 7, stream_entry(0x0333)) == 1
+    model.receive(window_write(0x77))
+    message = model.mailbox[0]
+    assert message.stream == 3
+    assert message.waits_for_writes == () and message.table_write is None
+    assert message.state == "valid"
+
+
+def test_core_reset_clears_lock_and_configuration_reset_keeps_it(model):
+    model.reg_write(WIN_CTRL, 0x3)
+    model.cfg_reset()
+    assert model.reg_read(WIN_CTRL) == (0x3, 0)
+    assert model.reg_write(0x0010, 0) == 1
+
+    model.reset()
+    assert [model.reg_read(address) for address in LOCKED] == [(0, 0)] * len(LOCKED)
+    for address in LOCKED:
+        assert model.reg_write(address, 0x80001000) == 0
+    assert model.reg_read(WIN_CTRL) == (0x0, 0)
+    assert model.reg_read(0x0010) == (0x80001000, 0)
