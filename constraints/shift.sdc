@@ -11,6 +11,11 @@ source constraints/clocks.sdc
 # scan_en stays free, and both shift and capture paths are timed.
 set_case_analysis 1 [must_ports scan_mode]
 
+# With the synchronizers bypassed, a falling reset pin would reset registers
+# in the middle of a pattern. The tester holds both pins high through shift
+# and capture (integration notes, scan section), so they are constants here.
+set_case_analysis 1 [must_ports rst_n cfg_rst_n]
+
 set link_delay        [expr {0.3 * $clk_period}]
 set manager_delay     [expr {0.3 * $clk_period}]
 set subordinate_delay [expr {0.3 * $clk_period}]
@@ -21,7 +26,6 @@ set scan_in_early     0
 set register_delay    [expr {0.3 * $cfg_clk_period}]
 source constraints/ports_clk.sdc
 source constraints/ports_cfg_clk.sdc
-source constraints/resets.sdc
 
 # -----------------------------------------------------------------------------
 # clk and cfg_clk
