@@ -43,10 +43,12 @@ Call                              Port event
 ``inject(queue, word, bits)``     Code bits flipped in the next entry of one queue (section 5)
 ================================= ===================================================================
 
-A TLP sent without a credit of its class raises ``CreditError``. A TLP
-whose length does not match its Length field, whose Fmt and Type have no
-action in the specification, or whose memory request crosses 4 KB raises
-``MalformedTlp``, because these are errors of the stimulus.
+A TLP sent without a credit of its class raises ``CreditError``, and a
+memory request that crosses 4 KB raises ``MalformedTlp``, because both are
+errors of the stimulus. Any other TLP is taken as the port would take it,
+including one whose size on the stream does not match its Length and one
+whose Fmt and Type are not in the table of the interface specification,
+section 3.3.
 
 3 Outputs
 =========
@@ -97,6 +99,29 @@ beats and one CplD for each piece. Byte Count and Lower Address follow the
 PCIe rules for the request's byte enables. UR completions take their place
 in the order of the non-posted queue.
 
+A received TLP is dropped for the first cause in the following table that
+applies and counted in that cause's counter only. A dropped TLP returns its
+receive credit at once and makes no AXI access, message or completion.
+
+=================================================================== ==========================
+Cause                                                               Counter
+=================================================================== ==========================
+ECRC check failed, or TD = 0                                        ``ECRC_ERR`` of its stream
+EP = 1 on an MWr, or on a TLP that one of the rows below drops      ``POISONED``
+Size on the stream not matching Length                              ``UNSUPPORTED``
+Fmt and Type not in the table, or a Msg                             ``UNSUPPORTED``
+MWr of more than 64 dwords, in the window or not                    ``UNSUPPORTED``
+Window write other than 8 aligned bytes with both byte enables 0xF  ``WIN_DROP``
+=================================================================== ==========================
+
+The size on the stream is compared with the header's dwords, plus Length
+for a Fmt with data, plus the ECRC dword, and the ECRC is checked over the
+bytes on the stream. A UR request with EP = 1 is answered, not dropped, and
+counted in both ``POISONED`` and ``UNSUPPORTED``. The credit class follows
+Fmt and Type alone. Type 0 101x takes a completion credit, Fmt 010 or 011
+with Type 0 0000 and Fmt 001 or 011 with Type 1 0rrr a posted credit, and
+every other encoding a non-posted credit.
+
 MMIO bursts are split into one TLP per beat with strobes. Each TLP enters
 the outbound queue only with a transmit credit, and an MRd only with a free
 tag. The lowest free tag is used. A tag whose read timed out is held until
@@ -145,10 +170,10 @@ Tag chosen for an MMIO read                 Lowest free tag, and a checker accep
 Timeout start and stop                      Starts at entry into the outbound queue, stops when the completion reaches the subordinate after its fence
 Timeout value used                          ``CPL_TIMEOUT`` at the time of entry, expiry at exactly that many cycles
 Late completion of a timed-out tag          Discarded and not counted in ``CPL_UNEXPECT``
+Dropped completion                          Not counted in ``CPL_UNEXPECT``, and a checker accepts a count there
 UR request fence                            Waits for earlier writes and messages like an MRd
 UR Lower Address                            0
 MRd with EP = 1 and good ECRC               Counted in ``POISONED`` and served
-MWr checks                                  EP first, then more than 64 dwords, then the window rules
 ``AXI_ERR``                                 One count for every B and every R beat other than OKAY
 Mailbox double-bit error                    Sets ``DATA_UNCORR``
 Header drop of an ordering marker           The marked item is dropped as well
@@ -178,9 +203,10 @@ run from the repository root with the caches kept under ``build/``:
    PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q \
        -o cache_dir=build/model/pytest_cache tests/model
 
-The 53 tests cover ECRC against a bitwise CRC-32 and the check value
+The 91 tests cover ECRC against a bitwise CRC-32 and the check value
 0xCBF43926, header fields, misaligned and nine-beat writes, a 4 KB read
 split into 16 completions, a misaligned read across a 256-byte boundary,
-UR order, every ordering rule of the interface specification, sections 4.2
-to 4.8, the MMIO tag and timeout rules, SEC-DED on every single and double
-flip, each injected error effect, credits, registers and reset.
+UR order, every drop cause with its counter and credit class, every
+ordering rule of the interface specification, sections 4.2 to 4.8, the MMIO
+tag and timeout rules, SEC-DED on every single and double flip, each
+injected error effect, credits, registers and reset.

@@ -549,12 +549,10 @@ class PcieRpModel:
             self.receive(raw)
 
     def receive(self, raw):
-        received = tlp.parse(raw)
+        received = tlp.parse(raw, strict=False)
         self._log("rx", received.kind, received.fmt, received.type)
-        if received.kind is None:
-            raise tlp.MalformedTlp(f"Fmt {received.fmt:03b} Type {received.type:05b} has no defined action")
 
-        credit_class = tlp.CREDIT_CLASS[received.kind]
+        credit_class = tlp.credit_class(received.fmt, received.type)
         if self.link_credits[credit_class] == 0:
             raise CreditError(f"no {credit_class} credit held by the link")
         self.link_credits[credit_class] -= 1
@@ -569,16 +567,22 @@ class PcieRpModel:
         if received.ep:
             self._count("POISONED")
 
-        if received.kind == "mwr":
+        if not received.sized or received.kind in (None, "msg"):
+            self._drop(received, credit_class, "UNSUPPORTED")
+        elif received.kind == "mwr":
             self._receive_write(received, stream)
         elif received.kind in ("mrd", "np_other"):
             self._receive_nonposted(received, stream)
-        elif received.kind == "cpl":
-            self._receive_completion(received, stream)
         else:
-            self._count("UNSUPPORTED")
-            self._return_credit(POSTED)
+            self._receive_completion(received, stream)
         self._settle()
+
+    def _drop(self, received, credit_class, counter):
+        # A poisoned TLP is already counted in POISONED, the first counter
+        # that applies, so it takes no second count.
+        if not received.ep:
+            self._count(counter)
+        self._return_credit(credit_class)
 
     def _fence(self):
         return Fence(writes=len(self.aw), messages=self.messages_received)
@@ -598,8 +602,7 @@ class PcieRpModel:
             self._return_credit(POSTED)
             return
         if write.length > MAX_WRITE_DWORDS:
-            self._count("UNSUPPORTED")
-            self._return_credit(POSTED)
+            self._drop(write, POSTED, "UNSUPPORTED")
             return
         if self.in_window(write.address):
             self._receive_message(write, stream)
@@ -642,8 +645,7 @@ class PcieRpModel:
 
     def _receive_message(self, write, stream):
         if write.length != 2 or write.first_be != 0xF or write.last_be != 0xF or write.address % 8:
-            self._count("WIN_DROP")
-            self._return_credit(POSTED)
+            self._drop(write, POSTED, "WIN_DROP")
             return
 
         header_flips = self._take_word_flips("posted_header")

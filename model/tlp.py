@@ -80,13 +80,14 @@ def classify(fmt, type_):
     return None
 
 
-CREDIT_CLASS = {
-    "mwr":      POSTED,
-    "msg":      POSTED,
-    "mrd":      NONPOSTED,
-    "np_other": NONPOSTED,
-    "cpl":      COMPLETION,
-}
+def credit_class(fmt, type_):
+    if type_ >> 1 == TYPE_COMPLETION >> 1:
+        return COMPLETION
+    if fmt >> 1 == 0b01 and type_ == TYPE_MEMORY:
+        return POSTED
+    if fmt in (FMT_4DW, FMT_4DW_DATA) and type_ >> 3 == TYPE_MESSAGE >> 3:
+        return POSTED
+    return NONPOSTED
 
 
 # -----------------------------------------------------------------------------
@@ -106,6 +107,7 @@ class Tlp:
     header:        bytes
     payload:       bytes
     ecrc:          bytes
+    sized:         bool = True
     requester_id:  int = 0
     tag:           int = 0
     first_be:      int = 0
@@ -126,9 +128,11 @@ class Tlp:
         return self.td == 1 and self.ecrc == ecrc(self.body)
 
 
-def parse(raw):
+def parse(raw, strict=True):
+    """Fields of a TLP, raising MalformedTlp on a size that does not match
+    Length unless strict is False."""
     raw = bytes(raw)
-    if len(raw) < 12 or len(raw) % 4:
+    if len(raw) < (12 if strict else 4) or len(raw) % 4:
         raise MalformedTlp(f"{len(raw)} bytes")
 
     fmt = raw[0] >> 5
@@ -145,8 +149,16 @@ def parse(raw):
     header_bytes = 16 if fmt & 0b001 else 12
     payload_bytes = 4 * length if fmt & 0b010 else 0
     ecrc_bytes = 4 if td else 0
-    if len(raw) != header_bytes + payload_bytes + ecrc_bytes:
+    sized = len(raw) == header_bytes + payload_bytes + ecrc_bytes
+    if strict and not sized:
         raise MalformedTlp(f"{len(raw)} bytes for Fmt {fmt:03b} and Length {length}")
+
+    # stream bytes split as the receiver sees them
+    if sized:
+        ecrc_start = header_bytes + payload_bytes
+    else:
+        ecrc_start = len(raw) - 4
+        header_bytes = min(header_bytes, ecrc_start)
 
     tlp = Tlp(
         fmt=fmt,
@@ -158,9 +170,13 @@ def parse(raw):
         ep=ep,
         length=length,
         header=raw[:header_bytes],
-        payload=raw[header_bytes:header_bytes + payload_bytes],
-        ecrc=raw[header_bytes + payload_bytes:],
+        payload=raw[header_bytes:ecrc_start],
+        ecrc=raw[ecrc_start:],
+        sized=sized,
     )
+
+    # fields of a short header read as 0
+    raw = raw + bytes(max(0, 16 - len(raw)))
 
     if tlp.kind == "cpl":
         tlp.completer_id = int.from_bytes(raw[4:6], "big")
@@ -175,7 +191,7 @@ def parse(raw):
         tlp.tag = raw[6]
         tlp.last_be = raw[7] >> 4
         tlp.first_be = raw[7] & 0xF
-        if header_bytes == 16:
+        if fmt & 0b001:
             tlp.address = int.from_bytes(raw[8:16], "big") & ~0x3
         else:
             tlp.address = int.from_bytes(raw[8:12], "big") & ~0x3

@@ -62,6 +62,27 @@ def completion_for(tag, payload, **options):
     return tlp.completion(COMPLETER, OWN_ID, tag, payload=payload, **options)
 
 
+def carrying(type_, length, dwords, address=0x6_0000, with_data=True, **options):
+    return tlp.request(type_, REQUESTER, 5, 0xF, 0xF if length > 1 else 0, length=length,
+                       payload=bytes(range(4 * dwords)), address=address, with_data=with_data,
+                       **options)
+
+
+def encoded(fmt, type_):
+    with_data = bool(fmt & 0b010)
+    body = bytearray(tlp.request(tlp.TYPE_MEMORY, REQUESTER, 5, 0xF, 0, length=1,
+                                 payload=bytes(4) if with_data else b"", address=0x3000,
+                                 four_dword=bool(fmt & 0b001), with_data=with_data)[:-4])
+    body[0] = fmt << 5 | type_
+    return tlp.seal(body)
+
+
+def poisoned(raw):
+    raw = bytearray(raw)
+    raw[2] |= 0x40
+    return bytes(raw)
+
+
 @pytest.fixture
 def model():
     block = PcieRpModel()
@@ -298,6 +319,93 @@ def test_case6_read_failing_ecrc_gets_no_completion(model):
     assert model.tx == []
     assert model.reg_read(ECRC_BASE + 4 * 6) == (2, 0)
     assert model.credits_returned[NONPOSTED] == 2
+
+
+# -----------------------------------------------------------------------------
+# Dropped TLPs
+# -----------------------------------------------------------------------------
+
+SIZE_MISMATCHES = [
+    pytest.param(carrying(tlp.TYPE_MEMORY, 2, 3), POSTED, id="write_2_carrying_3"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 20, 21), POSTED, id="write_20_carrying_21"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 3, 2), POSTED, id="write_3_carrying_2"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 21, 20), POSTED, id="write_21_carrying_20"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 2, 1, with_data=False), NONPOSTED, id="read_2_carrying_1"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 20, 1, with_data=False), NONPOSTED, id="read_20_carrying_1"),
+    pytest.param(completion_for(0, bytes(4), length=2), COMPLETION, id="completion_2_carrying_1"),
+    pytest.param(carrying(tlp.TYPE_MEMORY, 2, 3, address=WINDOW), POSTED, id="window_2_carrying_3"),
+    pytest.param(carrying(tlp.TYPE_CONFIG0, 1, 2, word=0x00100000), NONPOSTED, id="config_1_carrying_2"),
+]
+
+
+@pytest.mark.parametrize("raw, credit_class", SIZE_MISMATCHES)
+def test_size_not_matching_length_is_dropped(model, raw, credit_class):
+    model.tx_credit(NONPOSTED)
+    model.mmio_read(id=1, address=0x9000_0000)
+    model.receive(raw)
+    model.serve(Memory())
+
+    assert model.aw == [] and model.ar == [] and model.mailbox == []
+    assert [item.kind for item in model.tx] == ["mrd"]
+    assert model.mmio_r == []
+    assert counter(model, "UNSUPPORTED") == 1
+    assert counter(model, "WIN_DROP") == 0
+    assert model.credits_returned == {POSTED: 0, NONPOSTED: 0, COMPLETION: 0} | {credit_class: 1}
+    assert model.link_credits == {POSTED: 14, NONPOSTED: 32, COMPLETION: 16}
+
+
+OUTSIDE_TABLE = [(0b100, 0x00), (0b100, 0x0A), (0b100, 0x10),
+                 (0b000, 0x03), (0b000, 0x06), (0b000, 0x09), (0b000, 0x0B), (0b000, 0x0C),
+                 (0b000, 0x10), (0b000, 0x1F),
+                 (0b010, 0x0B), (0b010, 0x10), (0b010, 0x17),
+                 (0b001, 0x02), (0b001, 0x04), (0b001, 0x05),
+                 (0b001, 0x0A), (0b011, 0x0A)]
+
+
+@pytest.mark.parametrize("fmt, type_", OUTSIDE_TABLE,
+                         ids=[f"fmt{fmt:03b}_type{type_:02x}" for fmt, type_ in OUTSIDE_TABLE])
+def test_fmt_and_type_outside_table_are_dropped(model, fmt, type_):
+    credit_class = COMPLETION if type_ >> 1 == 0b0101 else NONPOSTED
+    model.receive(encoded(fmt, type_))
+    model.serve(Memory())
+
+    assert model.tx == [] and model.aw == [] and model.ar == []
+    assert counter(model, "UNSUPPORTED") == 1
+    assert counter(model, "CPL_UNEXPECT") == 0
+    assert model.credits_returned == {POSTED: 0, NONPOSTED: 0, COMPLETION: 0} | {credit_class: 1}
+
+
+def test_dropped_poisoned_tlps_count_in_poisoned_only(model):
+    model.receive(poisoned(tlp.message(REQUESTER)))
+    model.receive(poisoned(tlp.message(REQUESTER, payload=bytes(8))))
+    model.receive(write(0x7000, 65, ep=1))
+    assert (counter(model, "POISONED"), counter(model, "UNSUPPORTED")) == (3, 0)
+
+    model.receive(carrying(tlp.TYPE_MEMORY, 2, 3, ep=1))
+    model.receive(poisoned(encoded(0b100, 0x00)))
+    model.serve(Memory())
+
+    assert model.aw == [] and model.tx == []
+    assert counter(model, "POISONED") == 5
+    assert counter(model, "UNSUPPORTED") == 0
+    assert model.credits_returned[POSTED] == 4
+    assert model.credits_returned[NONPOSTED] == 1
+
+
+def test_poisoned_ur_request_is_answered_and_counted_twice(model):
+    model.receive(tlp.request(tlp.TYPE_CONFIG0, REQUESTER, 2, 0xF, 0, length=1, word=0x00100000, ep=1))
+    model.serve(Memory())
+    assert [(item.kind, item.fields.status) for item in model.tx] == [("cpl", tlp.STATUS_UNSUPPORTED)]
+    assert counter(model, "POISONED") == 1
+    assert counter(model, "UNSUPPORTED") == 1
+
+
+def test_long_window_write_is_unsupported(model):
+    for length in (65, 100, 256):
+        model.receive(write(WINDOW, length))
+    assert model.mailbox == [] and model.aw == []
+    assert counter(model, "UNSUPPORTED") == 3
+    assert counter(model, "WIN_DROP") == 0
 
 
 # -----------------------------------------------------------------------------
