@@ -168,7 +168,7 @@ Point                                       Reading in the model
 =========================================== =============================================================
 Tag chosen for an MMIO read                 Lowest free tag, and a checker accepts any free tag
 Timeout start and stop                      Starts at entry into the outbound queue, stops when the completion reaches the subordinate after its fence
-Timeout value used                          ``CPL_TIMEOUT`` at the time of entry, expiry at exactly that many cycles
+Timeout value used                          ``CPL_TIMEOUT`` at the time of entry (16 for values below 16), expiry at exactly that many cycles
 Late completion of a timed-out tag          Discarded and not counted in ``CPL_UNEXPECT``
 Dropped completion                          Not counted in ``CPL_UNEXPECT``, and a checker accepts a count there
 UR request fence                            Waits for earlier writes and messages like an MRd
@@ -203,10 +203,10 @@ run from the repository root with the caches kept under ``build/``:
    PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q \
        -o cache_dir=build/model/pytest_cache tests/model
 
-The 91 tests cover ECRC against a bitwise CRC-32 and the check value
+The 94 tests cover ECRC against a bitwise CRC-32 and the check value
 0xCBF43926, header fields, misaligned and nine-beat writes, a 4 KB read
 split into 16 completions, a misaligned read across a 256-byte boundary,
 UR order, every drop cause with its counter and credit class, every
 ordering rule of the interface specification, sections 4.2 to 4.8, the MMIO
-tag and timeout rules, SEC-DED on every single and double flip, each
-injected error effect, credits, registers and reset.
+tag and timeout rules with the floor of 16 cycles, SEC-DED on every single
+and double flip, each injected error effect, credits, registers and reset.

@@ -25,6 +25,7 @@ INITIAL_CREDITS   = {POSTED: 14, NONPOSTED: 32, COMPLETION: 16}
 
 BLOCK_ID          = 0x52500101
 CPL_TIMEOUT_RESET = 0x00004000
+CPL_TIMEOUT_MIN   = 16
 
 OKAY   = 0
 SLVERR = 2
@@ -1023,7 +1024,7 @@ class PcieRpModel:
             self.tx_credits[NONPOSTED] -= 1
             read.tag = free[0]
             read.entered = self.now
-            read.timeout = self.cpl_timeout
+            read.timeout = max(CPL_TIMEOUT_MIN, self.cpl_timeout)
             self.outstanding_tags[read.tag] = read
             raw = tlp.memory_read(read.address, read.length, requester_id=self.own_id,
                                   tag=read.tag, first_be=read.first_be, last_be=read.last_be)

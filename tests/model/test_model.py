@@ -673,6 +673,23 @@ def test_completion_failing_ecrc_matches_no_tag(model):
     assert model.mmio_r[0].resp == SLVERR
 
 
+@pytest.mark.parametrize("value", [0, 1, 15])
+def test_timeout_below_16_acts_as_16(model, value):
+    assert model.reg_write(0x0024, value) == 0
+    assert model.reg_read(0x0024) == (value, 0)
+    model.tx_credit(NONPOSTED, 2)
+    model.mmio_read(id=1, address=0x4000_0000)
+    model.advance(15)
+    assert model.mmio_r == []
+    model.advance(1)
+    assert (model.mmio_r[0].resp, counter(model, "CPL_TIMEOUTS")) == (SLVERR, 1)
+
+    model.mmio_read(id=2, address=0x4000_0008)
+    model.advance(2)
+    model.receive(completion_for(model.tx[-1].fields.tag, bytes(range(8))))
+    assert (model.mmio_r[1].id, model.mmio_r[1].resp) == (2, OKAY)
+
+
 # -----------------------------------------------------------------------------
 # SEC-DED
 # -----------------------------------------------------------------------------
