@@ -47,8 +47,8 @@ A TLP sent without a credit of its class raises ``CreditError``, and a
 memory request that crosses 4 KB raises ``MalformedTlp``, because both are
 errors of the stimulus. Any other TLP is taken as the port would take it,
 including one whose size on the stream does not match its Length and one
-whose Fmt and Type are not in the table of the interface specification,
-section 3.3.
+whose Fmt and Type are not in the receive table of the interface
+specification, section 3.3.
 
 3 Outputs
 =========
@@ -109,7 +109,7 @@ Cause                                                               Counter
 ECRC check failed, or TD = 0                                        ``ECRC_ERR`` of its stream
 EP = 1 on an MWr, or on a TLP that one of the rows below drops      ``POISONED``
 Size on the stream not matching Length                              ``UNSUPPORTED``
-Fmt and Type not in the table, or a Msg                             ``UNSUPPORTED``
+Fmt and Type outside the receive table, or a Msg                    ``UNSUPPORTED``
 MWr of more than 64 dwords, in the window or not                    ``UNSUPPORTED``
 Window write other than 8 aligned bytes with both byte enables 0xF  ``WIN_DROP``
 =================================================================== ==========================
