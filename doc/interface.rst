@@ -210,6 +210,9 @@ On the last beat, dwords 0 to n-1 are valid, for n from 1 to 8. The same rules
 hold for the transmit stream. ``rx_data`` and ``tx_data`` in invalid dwords
 are don't-care.
 
+``rx_valid`` may be low between the beats of a TLP. Once ``tx_valid`` is
+high, it and the beat stay unchanged until ``tx_ready``.
+
 Header fields use the PCIe numbering of wire bytes. For example, Fmt is bits
 [7:5] of wire byte 0 (``rx_data[7:5]``), and the Length field is bits [1:0] of
 byte 2 and all of byte 3 (``{rx_data[17:16], rx_data[31:24]}``). A memory
@@ -260,7 +263,8 @@ A received TLP with EP = 1 is counted in ``POISONED``. A poisoned MWr is
 dropped, a poisoned completion returns SLVERR on the subordinate, and any
 other poisoned TLP is handled as if EP were 0. Each dropped TLP is counted in
 one counter only, the first that applies of ``ECRC_ERR``, ``POISONED``,
-``UNSUPPORTED`` and ``WIN_DROP``.
+``UNSUPPORTED`` and ``WIN_DROP``. ``CPL_UNEXPECT`` counts a dropped
+completion besides.
 
 Memory requests may carry from 1 to 1024 dwords and must not cross a 4 KB
 boundary. A posted write carries at most 256 bytes (the maximum payload
@@ -314,9 +318,11 @@ its first wire byte in the lowest byte.
 A message leaves only after every posted write received before it on its
 stream has its write response. After a write to the stream table, a message
 waits for every posted write of every stream received before that table
-write to have its response. Messages leave in the order in which they were
-received. A message that waits at the port keeps ``mbx_valid`` high and
-``mbx_data`` stable until ``mbx_ready``.
+write to have its response. A message also waits while an earlier posted
+write of any stream waits for a tracker entry or for ``m_axi_awready``.
+Messages leave in the order in which they were received. A message that waits
+at the port keeps ``mbx_valid`` high and ``mbx_data`` stable until
+``mbx_ready``, unless ``rst_n`` withdraws it (section 7).
 
 4.3 Read requests
 -----------------
@@ -338,7 +344,8 @@ Completer ID         ``OWN_ID`` register
 Status               000 (successful)
 BCM                  0
 Byte Count           Bytes of the request not yet completed, this completion included
-Requester ID, Tag    From the request
+Requester ID         From the request
+Tag                  Tag bits 7:0 from the request, T9 and T8 0 (no 10-bit tag completer capability)
 TC, Attr             From the request
 Lower Address        Bits [6:0] of the address of the first byte that this completion returns
 Length               Dwords of this completion
@@ -388,9 +395,9 @@ Each beat of an AXI read burst becomes one MRd TLP, in order, with the
 address rule of section 4.5. The TLP reads the bytes of the beat:
 length 1 if they lie in one dword (first byte enables set for the beat's
 bytes), else length 2 with first and last byte enables for the beat's bytes
-in each dword. Requester ID is ``OWN_ID``, and the tag is the lowest free one
-of 16 (0 to 15). A TLP is taken into the outbound queue only when the block holds a
-non-posted transmit credit and a free tag.
+in each dword. Requester ID is ``OWN_ID``, TC and Attr 0, and the tag is the
+lowest free one of 16 (0 to 15). A TLP is taken into the outbound queue only
+when the block holds a non-posted transmit credit and a free tag.
 
 R beats return in order, with the RID of the burst and ``s_axi_rlast`` on
 the last beat. A beat returns OKAY with the completion's data on the beat's
@@ -449,9 +456,9 @@ A stream-table write and a TLP in flight               TLPs whose first beat was
 -------------------
 
 The data link layer may send a TLP only while it holds a credit of its class.
-After ``rst_n`` is released it holds the credits of the following table, and
-each pulse on a credit output returns one credit. ``rx_ready`` may still be
-low at any time, and beats wait while it is.
+After ``rst_n`` is released it holds the credits of the following table. Each
+``clk`` cycle in which a credit output is high returns one credit.
+``rx_ready`` may still be low at any time, and beats wait while it is.
 
 ============== =========== ===================================================== =======================================
 Class          Initial     A credit covers                                       Returned when
@@ -462,7 +469,10 @@ Completion     16          One completion with up to 8 bytes of payload         
 ============== =========== ===================================================== =======================================
 
 A TLP that fails its ECRC check returns a credit of the class that its
-received header names, as the data link layer charged it.
+received header names, as the data link layer charged it. A TLP whose Fmt and
+Type are not in the table of section 3.3 returns a completion credit for
+Type 0 101x, a posted credit for an MWr or Msg encoding, and a non-posted
+credit otherwise.
 
 The initial credits are sized so that the posted header queue, which takes
 one entry for every received TLP, cannot overflow (14 + 32 + 16 is below 64),
@@ -472,11 +482,12 @@ and the posted data queue holds 14 writes of 9 beats.
 --------------------
 
 Completions need no transmit credit. An MMIO MWr needs a posted credit and an
-MMIO MRd a non-posted credit, each granted by one pulse on ``tx_credit_p`` or
-``tx_credit_np``. The block holds no credit after ``rst_n``, and counts up to
-255 of each class. Further pulses are lost. Because a TLP enters the outbound queue only with its
-credit, the data link layer must never hold ``tx_ready`` low for a missing
-credit, and a completion never waits behind a blocked request.
+MMIO MRd a non-posted credit. Each ``clk`` cycle in which ``tx_credit_p`` or
+``tx_credit_np`` is high grants one credit of its class. The block holds no
+credit after ``rst_n``, and counts up to 255 of each class. Further grants
+are lost. Because a TLP enters the outbound queue only with its credit, the
+data link layer must never hold ``tx_ready`` low for a missing credit, and a
+completion never waits behind a blocked request.
 
 6 Registers
 ===========
@@ -491,16 +502,19 @@ or keeps it high for its next access with new values. An unmapped address
 returns ``reg_err`` = 1 and read data 0, and a write to it has no effect. A
 write to a read-only register is ignored without an error. A write to a
 register that the window lock holds has no effect and returns ``reg_err`` = 1
-(section 6.5). Every write returns read data 0, with or without an error. Each access crosses into ``clk`` and back, so it takes about 4
-``cfg_clk`` cycles.
+(section 6.5). Every write returns read data 0, with or without an error.
+
+Each access crosses into ``clk`` and back. It takes at most 8 ``cfg_clk``
+cycles, from the edge that samples ``reg_req`` to the one that samples
+``reg_ack``, outside resets. A TLP built while ``OWN_ID`` is written may carry
+the old or the new value.
 
 6.2 Register map
 ----------------
 
 The registers are listed in the following table. Addresses are byte
 addresses. Counters (access WC) are 16 bits, read-only, saturate at 0xFFFF,
-and are cleared by a write of any value. ``AXI_ERR`` counts each B and each R
-beat with a response other than OKAY. Unused bits read 0.
+and are cleared by a write of any value. Unused bits read 0.
 
 ========= ================ ====== ============ ==============================================================
 Address   Name             Access Reset        Description
@@ -513,16 +527,16 @@ Address   Name             Access Reset        Description
 0x0018    ``WIN_MASK_LO``  RW     0x00000000   Window mask, bits [31:12]
 0x001C    ``WIN_MASK_HI``  RW     0x00000000   Window mask, bits [63:32]
 0x0020    ``WIN_CTRL``     RW     0x00000000   Bit 0: window enable, bit 1: ``LOCK`` (section 6.5)
-0x0024    ``CPL_TIMEOUT``  RW     0x00004000   Bits [23:0]: MMIO completion timeout in ``clk`` cycles, at least 16
+0x0024    ``CPL_TIMEOUT``  RW     0x00004000   Bits [23:0]: MMIO completion timeout in ``clk`` cycles. Values below 16 act as 16 and read back as written.
 0x0040+4s ``STREAM[s]``    RW     0x00000000   Stream table entry s (0 to 15), section 6.3
 0x0080+4s ``ECRC_ERR[s]``  WC     0            ECRC failures on stream s
 0x00C0    ``ECC_CORR``     WC     0            Single-bit errors corrected, every queue
 0x00C4    ``ECC_UNCORR``   WC     0            Double-bit errors, every queue
 0x00C8    ``WIN_DROP``     WC     0            Window writes dropped for their length or alignment
-0x00CC    ``UNSUPPORTED``  WC     0            Dropped posted TLPs of an unsupported kind, UR completions sent
+0x00CC    ``UNSUPPORTED``  WC     0            Dropped TLPs of an unsupported kind or size, and UR requests, counted when received
 0x00D0    ``CPL_TIMEOUTS`` WC     0            MMIO reads ended by the completion timeout
 0x00D4    ``CPL_UNEXPECT`` WC     0            Inbound completions dropped for their tag or requester ID
-0x00D8    ``AXI_ERR``      WC     0            B or R responses other than OKAY
+0x00D8    ``AXI_ERR``      WC     0            B and R beats received on the AXI4 manager with a response other than OKAY
 0x00DC    ``POISONED``     WC     0            Received TLPs with EP = 1
 ========= ================ ====== ============ ==============================================================
 
@@ -606,10 +620,13 @@ rises. Each reset pin must stay low across at least two rising edges of its
 clock; a shorter pulse may release the domain early.
 
 ``rst_n`` resets every queue, counter and register on ``clk``, including the
-register file. The data link layer and the NoC port are reset with it, so no
-transfer is left half done on either side. After ``rst_n``, beats are dropped
-until one with ``rx_sop``. A register request made while the core is in reset
-is held, unacknowledged, until the core leaves reset.
+register file. The data link layer, the NoC port and the host MMIO manager on
+the AXI4 subordinate are reset with it, so no transfer is left half done at
+any of them. The safety island is not. ``rst_n`` withdraws a waiting message,
+and ``mbx_valid`` falls with the pin, asynchronously to ``clk``. After
+``rst_n``, beats are dropped until one with ``rx_sop``, and they are not
+counted. A register request made while the core is in reset is held,
+unacknowledged, until the core leaves reset.
 
 ``cfg_rst_n`` resets only the register port's ``cfg_clk`` side. The core and
 its registers keep running. A register access caught in the crossing by
