@@ -146,8 +146,9 @@ the following order:
    domain early. Run 013's gate-level simulation failed on this,
    because its bench held ``cfg_rst_n`` for 8 ``clk`` cycles, which is one or
    two ``cfg_clk`` edges.
-4. Reset the data link layer and the NoC port with ``rst_n``, because AXI4
-   has no one-sided reset and the link layer's credit counts start again.
+4. Reset the data link layer, the NoC port and the host MMIO manager on the
+   AXI4 subordinate with ``rst_n``, because AXI4 has no one-sided reset and
+   the link layer's credit counts start again.
 5. Release the resets. Each domain leaves reset two edges after its pin rises,
    and a port may take its first transfer from the fourth edge.
 6. Program ``OWN_ID``, the window and the stream table before the link carries
@@ -275,6 +276,8 @@ TLPs in both directions carry TD = 1 and an ECRC dword, which the link
 layer passes through. Each TLP starts at dword 0 of a beat, and no beat holds
 parts of two TLPs (the interface specification, section 3).
 
+The root port must not report 10-Bit Tag Completer Supported.
+
 5.2 Memory NoC
 --------------
 
@@ -311,7 +314,9 @@ the output budget can grow by at most 57.5 ps and the input budget by at most
 A register slice on the route would keep the valid/ready protocol but add its
 cycle to each message after the port, where the mailbox latency of the
 datasheet, section 7.2, is counted. A waiting message keeps ``mbx_valid`` high
-and ``mbx_data`` stable until ``mbx_ready``.
+and ``mbx_data`` stable until ``mbx_ready``, except that ``rst_n`` withdraws
+it, with ``mbx_valid`` falling asynchronously to ``clk``. An island that runs
+on through a reset of the block must accept this.
 
 5.4 Host MMIO and register master
 ---------------------------------
@@ -320,8 +325,8 @@ The AXI4 subordinate takes INCR bursts with ``s_axi_awsize`` and
 ``s_axi_arsize`` of at most 3 and answers any other with SLVERR. A read that
 gets no completion ends with SLVERR after ``CPL_TIMEOUT`` cycles (16,384 after
 reset). The register master holds ``reg_write``, ``reg_addr`` and
-``reg_wdata`` until it samples ``reg_ack``, and an access takes about four
-``cfg_clk`` cycles.
+``reg_wdata`` until it samples ``reg_ack``, and an access takes at most eight
+``cfg_clk`` cycles outside resets (the interface specification, section 6.1).
 
 6 Supply and power
 ==================

@@ -355,8 +355,9 @@ Rule checked: a tag freed at its completion timeout. The model failed with
 "tag issued while the device still holds it", which leads to a late
 completion being returned as the data of the newer read.
 
-1. Issue 16 MMIO reads on the subordinate so that every tag is in use, and
-   let the device answer none of them.
+1. Issue 16 MMIO reads on the subordinate so that every tag is in use. Let
+   the device answer none of them until the completion timeout of the first
+   read, and the other 15 right after it.
 2. Wait for the completion timeout of the first read.
 3. Issue one more MMIO read, then send the late completion of the first.
 

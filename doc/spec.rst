@@ -72,9 +72,10 @@ the ungated valid and ready, so the logic behind the ports runs on for up to
 two edges after the pin falls, with its ports idle, before its reset clears it.
 
 A reset of ``clk``'s domain alone clears every queue, the tracker, the fences,
-the tags, the counters and the registers. The data link layer and the NoC
-port are reset with it, because AXI has no one-sided reset, and ``rx_parse``
-drops beats until the first ``rx_sop`` after it. The register port keeps
+the tags, the counters and the registers. The data link layer, the NoC port
+and the host MMIO manager are reset with it, because AXI4 has no one-sided
+reset, and ``rx_parse`` drops beats until the first ``rx_sop`` after it. The
+safety island is not, and a waiting message is withdrawn. The register port keeps
 running and holds a request unacknowledged until the core leaves reset.
 
 A reset of ``cfg_clk``'s domain alone clears the register port's request
@@ -270,7 +271,8 @@ were loaded.
 ============
 
 The block accepts one beat a cycle on the receive stream and sends one beat
-a cycle on the transmit stream under the conditions of this section.
+a cycle on the transmit stream under the conditions of this section. A write
+takes at least one receive cycle for each beat of its AXI burst.
 
 A 256-byte write takes nine beats and holds a tracker entry for its response
 time plus about 12 cycles (AW to the last W beat, and B to the free). The
