@@ -658,10 +658,12 @@ Posted latency is counted from the edge at which the last beat of a posted
 TLP is accepted on the receive stream (edge 0) to the edge at which the first
 W beat of its burst is accepted with ``m_axi_wready`` high. It is at most 11.
 
-Mailbox latency is counted from the edge at which the last outstanding write
-response that a message waits for is accepted (edge 0) to the edge after
-which ``mbx_valid`` is first high. It is at most 7, also when the window
-write's last beat is accepted at edge 0 as well.
+Mailbox latency is counted from the edge at which the last write response
+that a message waits for is accepted on the AXI4 manager (edge 0) to the edge
+at which the message is accepted on the mailbox port, with ``mbx_ready`` held
+high throughout. A message that waits for no write response is counted from
+the edge at which its last beat is accepted on the receive stream. It is at
+most 7, also when the window write's last beat is accepted at edge 0.
 
 Completion latency is counted from the edge at which the last R beat of the
 AXI burst of a completion is accepted (edge 0) to the edge at which the first

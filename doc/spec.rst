@@ -331,25 +331,23 @@ each posted write in the run ``latency`` and prints the worst as
 7.2 Mailbox messages
 --------------------
 
-The mailbox latency is counted from the edge at which the last outstanding
-write response that a message waits for is accepted (edge 0) to the edge
-after which ``mbx_valid`` is first high. The release crosses from
-``order_point`` to the mailbox port without a station, in one cycle. The two
-cases of the following table are measured by the bench, which prints the
+The mailbox latency is counted as the posted latency is. It runs from the
+edge at which the last write response that a message waits for is accepted
+at the east port (edge 0) to the edge at which the message is accepted at the
+mailbox port, with ``mbx_ready`` held high throughout. A message that waits
+for no write response is counted from the edge at which its last beat is
+accepted at the receive port. The release crosses from ``order_point`` to
+the mailbox port without a station. The cases are given in the following
+table. The bench measures the messages of the run ``latency`` and prints the
 worst as ``mailbox_latency_cycles``.
 
-===== ========================================================== ==========================================================
-Edge  Message already waiting                                    Window write's last beat also at edge 0 (DR-10)
-===== ========================================================== ==========================================================
-0     Last B in the east port register                           Last B in the east port register, last beat at the west port
-1     Tracker tail advanced, fence done bit set                  Tracker tail advanced
-2     ``mailbox_release`` registered                             Realignment and decode
-3     Release applied, ``mbx_valid`` high                        ECRC result registered
-4                                                                Marker at the head of the posted header queue, message staged
-5                                                                Marker in ``order_point``'s input stage
-6                                                                Fence compared as the marker is taken, release registered
-7                                                                Release applied, ``mbx_valid`` high
-===== ========================================================== ==========================================================
+==================================================================== ============================= ===============
+Case                                                                 Edge 0                        Latency (edges)
+==================================================================== ============================= ===============
+Message already waiting                                              Last B accepted               at most 7
+Window write's last beat and the last B accepted on one edge (DR-10) Last B and last beat accepted at most 7
+Window write that waits for no write response                        Last beat accepted            at most 7
+==================================================================== ============================= ===============
 
 7.3 Completions
 ---------------
