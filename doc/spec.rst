@@ -483,7 +483,7 @@ Run                                        Checks                               
                                            unaligned MMIO read bursts, byte lanes outside the beat read 0
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
-``+test=lock``                             Window lock: refused writes and their responses, other registers, window      DR-34 to DR-41
+``+test=lock``                             Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
                                            writes and table writes around the lock, each reset alone
 ========================================== ============================================================================== ===============================
 
