@@ -169,6 +169,14 @@ In functional operation ``scan_en`` and ``scan_mode`` must be 0.
 both clocks run at 10 ns from one tester source. A capture cycle must pulse
 ``clk`` or ``cfg_clk``, never both, because the functional paths between the
 two clocks have no hold margin at a common edge (the datasheet, section 2.3).
+
+Both ``rst_n`` and ``cfg_rst_n`` must stay high through shift and capture.
+With ``scan_mode`` at 1 the reset synchronizers pass each pin straight to the
+synchronous reset of every resettable register on its clock, so a pin that
+falls during a scan pattern resets registers mid-pattern. The shift
+constraints hold both pins at 1 by case analysis, so the block's shift timing
+covers no reset transition.
+
 The eight chains hold 3,362 or 3,363 flops each, from ``scan_in[i]`` to
 ``scan_out[i]``, and each ends on a ``clk`` flop. Chain 3 passes through the
 ``cfg_clk`` registers by way of two lockup latches. The lengths and latches

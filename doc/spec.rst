@@ -101,6 +101,12 @@ through the lockup latches have hold checks. A capture cycle must pulse
 ``clk`` or ``cfg_clk``, never both, because the functional paths between the
 two clocks have no hold margin at a common edge.
 
+Both reset pins must stay high through shift and capture. With ``scan_mode``
+at 1 the reset synchronizers pass each pin straight to the synchronous reset
+of every resettable register on its clock, so a pin that falls during a scan
+pattern resets registers mid-pattern. The ``shift`` constraints hold
+``rst_n`` and ``cfg_rst_n`` at 1 by case analysis.
+
 3 Units
 =======
 
