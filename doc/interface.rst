@@ -250,9 +250,10 @@ Other non-posted requests       MRdLk, IO, Cfg, AtomicOp     Completion with UR 
 Other posted requests           001 or 011, 1 0rrr (Msg)     Dropped and counted
 =============================== ============================ ===============================================
 
-Any TLP with a Fmt and Type not in the table, or whose size on the stream does
-not match its header's Length, is dropped and counted in ``UNSUPPORTED``,
-without a completion.
+A TLP is dropped and counted in ``UNSUPPORTED``, without a completion, when
+its Fmt and Type are not in the table, or when its dwords on the stream, up to
+the last valid dword of its last beat, are more or fewer than its header and
+ECRC dwords plus, for a Fmt with data, Length payload dwords.
 
 A TLP that fails its ECRC check is dropped and counted on its stream. It is
 not issued on AXI, no completion is sent for it, and no tag is matched from
@@ -264,12 +265,13 @@ dropped, a poisoned completion returns SLVERR on the subordinate, and any
 other poisoned TLP is handled as if EP were 0. Each dropped TLP is counted in
 one counter only, the first that applies of ``ECRC_ERR``, ``POISONED``,
 ``UNSUPPORTED`` and ``WIN_DROP``. ``CPL_UNEXPECT`` counts a dropped
-completion besides.
+completion besides. A poisoned request answered with UR is not dropped, and
+is counted in both ``POISONED`` and ``UNSUPPORTED``.
 
 Memory requests may carry from 1 to 1024 dwords and must not cross a 4 KB
 boundary. A posted write carries at most 256 bytes (the maximum payload
-size). A write with more than 64 dwords is dropped and counted as
-unsupported.
+size). A write with more than 64 dwords is dropped and counted in
+``UNSUPPORTED``, also when its address hits the mailbox window.
 
 3.4 Streams
 -----------
@@ -474,9 +476,10 @@ Type are not in the table of section 3.3 returns a completion credit for
 Type 0 101x, a posted credit for an MWr or Msg encoding, and a non-posted
 credit otherwise.
 
-The initial credits are sized so that the posted header queue, which takes
-one entry for every received TLP, cannot overflow (14 + 32 + 16 is below 64),
-and the posted data queue holds 14 writes of 9 beats.
+The initial credits bound the received TLPs, each of which takes at most one
+of the 64 entries of the posted header queue (14 + 32 + 16 is below 64). A
+stream-table write also adds a table marker to that queue, and the marker
+waits for a free entry. The posted data queue holds 14 writes of 9 beats.
 
 5.2 Transmit credits
 --------------------

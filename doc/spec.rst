@@ -196,13 +196,14 @@ or mailbox word sets ``STATUS.DATA_UNCORR``.
 5.1 Posted header queue
 -----------------------
 
-Every received TLP that passes its ECRC check takes one posted header entry
-in receive order. A write entry issues AW and W. Any other entry is a marker
-for its item (a read, an inbound completion or a mailbox message) and carries
-its stream. A write to the stream table adds a table marker between the last
-TLP looked up with the old table and the first looked up with the new one. A
-write that failed its ECRC check, or was dropped after its beats were
-written, leaves a drain entry whose beats ``order_point`` discards.
+Every received TLP takes at most one posted header entry, in receive order.
+A write entry issues AW and W. Any other entry is a marker for its item (a
+read, an inbound completion or a mailbox message) and carries its stream. A
+write to the stream table adds a table marker between the last TLP looked up
+with the old table and the first looked up with the new one, once the queue
+has a free entry. A write that failed its ECRC check, or was found bad after
+its beats were written, such as one whose size on the stream does not match
+its Length, leaves a drain entry whose beats ``order_point`` discards.
 
 5.2 Write tracker
 -----------------
@@ -249,11 +250,12 @@ table that boot software set.
 5.4 Receive credits
 -------------------
 
-Every received TLP takes one posted header entry, so the receive credits of
-the three classes together stay below the queue's 64 entries. Posted credits
-are limited to 14 so that 14 writes of 9 beats fit in the 128-beat posted
-data queue. The credits and their return points are given in the interface
-specification.
+Every received TLP takes at most one posted header entry, so the receive
+credits of the three classes (14 + 32 + 16) keep the received TLPs in the
+queue below its 64 entries. The credits do not bound table markers, which
+wait for a free entry (section 5.1). Posted credits are limited to 14 so that
+14 writes of 9 beats fit in the 128-beat posted data queue. The credits and
+their return points are given in the interface specification.
 
 5.5 MMIO requests
 -----------------
@@ -278,7 +280,9 @@ were loaded.
 
 The block accepts one beat a cycle on the receive stream and sends one beat
 a cycle on the transmit stream under the conditions of this section. A write
-takes at least one receive cycle for each beat of its AXI burst.
+takes at least one receive cycle for each beat of its AXI burst. The burst of
+a 256-byte write has no more beats than its TLP, so 256-byte writes take one
+receive beat a cycle whatever their start dword and header size.
 
 A 256-byte write takes nine beats and holds a tracker entry for its response
 time plus about 12 cycles (AW to the last W beat, and B to the free). The
