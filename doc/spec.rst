@@ -72,9 +72,10 @@ the ungated valid and ready, so the logic behind the ports runs on for up to
 two edges after the pin falls, with its ports idle, before its reset clears it.
 
 A reset of ``clk``'s domain alone clears every queue, the tracker, the fences,
-the tags, the counters and the registers. The data link layer and the NoC
-port are reset with it, because AXI has no one-sided reset, and ``rx_parse``
-drops beats until the first ``rx_sop`` after it. The register port keeps
+the tags, the counters and the registers. The data link layer, the NoC port
+and the host MMIO manager are reset with it, because AXI4 has no one-sided
+reset, and ``rx_parse`` drops beats until the first ``rx_sop`` after it. The
+safety island is not, and a waiting message is withdrawn. The register port keeps
 running and holds a request unacknowledged until the core leaves reset.
 
 A reset of ``cfg_clk``'s domain alone clears the register port's request
@@ -99,6 +100,12 @@ one tester source, so they are timed as synchronous and the chain links
 through the lockup latches have hold checks. A capture cycle must pulse
 ``clk`` or ``cfg_clk``, never both, because the functional paths between the
 two clocks have no hold margin at a common edge.
+
+Both reset pins must stay high through shift and capture. With ``scan_mode``
+at 1 the reset synchronizers pass each pin straight to the synchronous reset
+of every resettable register on its clock, so a pin that falls during a scan
+pattern resets registers mid-pattern. The ``shift`` constraints hold
+``rst_n`` and ``cfg_rst_n`` at 1 by case analysis.
 
 3 Units
 =======
@@ -189,13 +196,14 @@ or mailbox word sets ``STATUS.DATA_UNCORR``.
 5.1 Posted header queue
 -----------------------
 
-Every received TLP that passes its ECRC check takes one posted header entry
-in receive order. A write entry issues AW and W. Any other entry is a marker
-for its item (a read, an inbound completion or a mailbox message) and carries
-its stream. A write to the stream table adds a table marker between the last
-TLP looked up with the old table and the first looked up with the new one. A
-write that failed its ECRC check, or was dropped after its beats were
-written, leaves a drain entry whose beats ``order_point`` discards.
+Every received TLP takes at most one posted header entry, in receive order.
+A write entry issues AW and W. Any other entry is a marker for its item (a
+read, an inbound completion or a mailbox message) and carries its stream. A
+write to the stream table adds a table marker between the last TLP looked up
+with the old table and the first looked up with the new one, once the queue
+has a free entry. A write that failed its ECRC check, or was found bad after
+its beats were written, such as one whose size on the stream does not match
+its Length, leaves a drain entry whose beats ``order_point`` discards.
 
 5.2 Write tracker
 -----------------
@@ -242,11 +250,12 @@ table that boot software set.
 5.4 Receive credits
 -------------------
 
-Every received TLP takes one posted header entry, so the receive credits of
-the three classes together stay below the queue's 64 entries. Posted credits
-are limited to 14 so that 14 writes of 9 beats fit in the 128-beat posted
-data queue. The credits and their return points are given in the interface
-specification.
+Every received TLP takes at most one posted header entry, so the receive
+credits of the three classes (14 + 32 + 16) keep the received TLPs in the
+queue below its 64 entries. The credits do not bound table markers, which
+wait for a free entry (section 5.1). Posted credits are limited to 14 so that
+14 writes of 9 beats fit in the 128-beat posted data queue. The credits and
+their return points are given in the interface specification.
 
 5.5 MMIO requests
 -----------------
@@ -270,7 +279,10 @@ were loaded.
 ============
 
 The block accepts one beat a cycle on the receive stream and sends one beat
-a cycle on the transmit stream under the conditions of this section.
+a cycle on the transmit stream under the conditions of this section. A write
+takes at least one receive cycle for each beat of its AXI burst. The burst of
+a 256-byte write has no more beats than its TLP, so 256-byte writes take one
+receive beat a cycle whatever their start dword and header size.
 
 A 256-byte write takes nine beats and holds a tracker entry for its response
 time plus about 12 cycles (AW to the last W beat, and B to the free). The
@@ -329,25 +341,23 @@ each posted write in the run ``latency`` and prints the worst as
 7.2 Mailbox messages
 --------------------
 
-The mailbox latency is counted from the edge at which the last outstanding
-write response that a message waits for is accepted (edge 0) to the edge
-after which ``mbx_valid`` is first high. The release crosses from
-``order_point`` to the mailbox port without a station, in one cycle. The two
-cases of the following table are measured by the bench, which prints the
+The mailbox latency is counted as the posted latency is. It runs from the
+edge at which the last write response that a message waits for is accepted
+at the east port (edge 0) to the edge at which the message is accepted at the
+mailbox port, with ``mbx_ready`` held high throughout. A message that waits
+for no write response is counted from the edge at which its last beat is
+accepted at the receive port. The release crosses from ``order_point`` to
+the mailbox port without a station. The cases are given in the following
+table. The bench measures the messages of the run ``latency`` and prints the
 worst as ``mailbox_latency_cycles``.
 
-===== ========================================================== ==========================================================
-Edge  Message already waiting                                    Window write's last beat also at edge 0 (DR-10)
-===== ========================================================== ==========================================================
-0     Last B in the east port register                           Last B in the east port register, last beat at the west port
-1     Tracker tail advanced, fence done bit set                  Tracker tail advanced
-2     ``mailbox_release`` registered                             Realignment and decode
-3     Release applied, ``mbx_valid`` high                        ECRC result registered
-4                                                                Marker at the head of the posted header queue, message staged
-5                                                                Marker in ``order_point``'s input stage
-6                                                                Fence compared as the marker is taken, release registered
-7                                                                Release applied, ``mbx_valid`` high
-===== ========================================================== ==========================================================
+==================================================================== ============================= ===============
+Case                                                                 Edge 0                        Latency (edges)
+==================================================================== ============================= ===============
+Message already waiting                                              Last B accepted               at most 7
+Window write's last beat and the last B accepted on one edge (DR-10) Last B and last beat accepted at most 7
+Window write that waits for no write response                        Last beat accepted            at most 7
+==================================================================== ============================= ===============
 
 7.3 Completions
 ---------------
@@ -483,7 +493,7 @@ Run                                        Checks                               
                                            unaligned MMIO read bursts, byte lanes outside the beat read 0
 ``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
-``+test=lock``                             Window lock: refused writes and their responses, other registers, window      DR-34 to DR-41
+``+test=lock``                             Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
                                            writes and table writes around the lock, each reset alone
 ========================================== ============================================================================== ===============================
 
