@@ -621,6 +621,7 @@ module mmio
   // ---------------------------------------------------------------------------
 
   logic [23:0]     time_now;
+  logic [23:0]     timeout_cycles;
   logic [23:0]     deadline_base;
   logic [TAGS-1:0] deadline_reached;
   logic [TAGS-1:0] expire_pick;
@@ -635,8 +636,14 @@ module mmio
     end
   end
 
+  // Values below 16 are used as 16. The floor is registered so the deadline
+  // adder still starts from a flop, and a new value takes one cycle longer.
   always_ff @(posedge clk) begin
-    deadline_base <= time_now + cpl_timeout;
+    timeout_cycles <= (cpl_timeout[23:4] == 20'd0) ? 24'd16 : cpl_timeout;
+  end
+
+  always_ff @(posedge clk) begin
+    deadline_base <= time_now + timeout_cycles;
   end
 
   always_comb begin
