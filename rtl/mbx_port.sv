@@ -186,11 +186,22 @@ module mbx_port (
   // A release belongs to the oldest message still held. A message with an
   // uncorrectable word stays staged until its release and then leaves
   // without mbx_valid, so releases and messages stay paired.
-  logic accept;
-  logic apply_release;
+  //
+  // The release comes straight from order_point's fence, late in the cycle.
+  // Each register it reaches takes it through the last gates only, so the
+  // pending count selects between two sums made from flops.
+  logic       accept;
+  logic       release_ready;
+  logic       apply_release;
+  logic [6:0] pending_with_release;
+  logic [6:0] pending_without_release;
 
   assign accept        = output_valid && mbx_ready;
-  assign apply_release = stage_full && !output_valid && (release_pending != 7'd0 || mailbox_release);
+  assign release_ready = stage_full && !output_valid;
+  assign apply_release = release_ready && (release_pending != 7'd0 || mailbox_release);
+
+  assign pending_with_release    = release_pending + 7'(!release_ready);
+  assign pending_without_release = release_pending - 7'(release_ready && release_pending != 7'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -211,7 +222,7 @@ module mbx_port (
       end else if (accept) begin
         output_valid <= 1'b0;
       end
-      release_pending  <= release_pending + 7'(mailbox_release) - 7'(apply_release);
+      release_pending  <= mailbox_release ? pending_with_release : pending_without_release;
       mailbox_departed <= accept || (apply_release && stage_discard);
     end
   end

@@ -172,7 +172,7 @@ module order_point
   logic                                write_done;
   logic                                mailbox_done;
   logic                                stream_done;
-  logic [15:0]                         stream_busy;
+  logic [15:0]                         stream_done_all;
   logic [15:0][SEQUENCE_BITS-1:0]      stream_wait;
   logic                                allocate;
   logic                                table_mark;
@@ -195,7 +195,7 @@ module order_point
     .response_id        (b_id),
     .response_status    (b_response),
     .axi_error          (count_axi_error),
-    .stream_busy        (stream_busy),
+    .stream_done        (stream_done_all),
     .stream_wait        (stream_wait)
   );
 
@@ -289,7 +289,7 @@ module order_point
   // fence conditions that already hold, now or after this edge
   assign write_done   = (allocate_sequence == tail_sequence) || (allocate_sequence == tail_sequence_next);
   assign mailbox_done = (mailbox_taken == mailbox_gone) || (mailbox_taken == mailbox_gone_next);
-  assign stream_done  = !stream_busy[header.stream] || (stream_wait[header.stream] == tail_sequence_next);
+  assign stream_done  = stream_done_all[header.stream];
 
   fence_fifo #(
     .DEPTH         (READ_FENCES),
@@ -357,15 +357,18 @@ module order_point
     if (!reset_n) begin
       read_release       <= 1'b0;
       completion_release <= 1'b0;
-      mailbox_release    <= 1'b0;
       status_header_drop <= 1'b0;
     end else begin
       read_release       <= read_fence_retire;
       completion_release <= completion_fence_retire;
-      mailbox_release    <= mailbox_fence_retire;
       status_header_drop <= take && is_write && header.damaged;
     end
   end
+
+  // The mailbox release leaves unregistered, because mbx_port's output
+  // register takes it directly. A register here would only delay a decision
+  // already made from flops by one cycle.
+  assign mailbox_release = mailbox_fence_retire;
 
   // ===========================================================================
   // Data prefetch

@@ -24,8 +24,8 @@ module write_tracker #(
   input  logic [1:0]                             response_status,
   output logic                                   axi_error,
 
-  // youngest busy write of each stream
-  output logic [15:0]                            stream_busy,
+  // stream records, done as they will stand after this edge
+  output logic [15:0]                            stream_done,
   output logic [15:0][$clog2(TRACKER_ENTRIES):0] stream_wait
 );
 
@@ -101,6 +101,9 @@ module write_tracker #(
   // Stream records
   // ---------------------------------------------------------------------------
 
+  logic [15:0] stream_busy;
+  logic [15:0] stream_reached;
+
   // Entries free in allocation order, so the writes of a stream that are
   // still busy are exactly those up to its youngest one. Each stream keeps
   // the sequence after that write, and is clear once the tail reaches it.
@@ -114,7 +117,7 @@ module write_tracker #(
           stream_busy[s] <= 1'b1;
         end else if (table_mark) begin
           stream_busy[s] <= alloc_pointer != tail_pointer_next;
-        end else if (tail_pointer_next == stream_wait[s]) begin
+        end else if (stream_reached[s]) begin
           stream_busy[s] <= 1'b0;
         end
       end
@@ -130,6 +133,17 @@ module write_tracker #(
       end
     end
   end
+
+  // Every stream is compared here, so the mailbox fence selects one done
+  // bit by its stream rather than comparing after the select. That keeps
+  // its release short enough to reach mbx_port's output register.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      stream_reached[s] = tail_pointer_next == stream_wait[s];
+    end
+  end
+
+  assign stream_done = ~stream_busy | stream_reached;
 
   // ---------------------------------------------------------------------------
   // Checks
