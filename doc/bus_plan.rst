@@ -132,10 +132,11 @@ in ``order_point``, ``order_posted_return_west`` at x 180, 6 um from those in
 ``event_ecc_uncorrectable`` (x 202) and ``read_nonposted_return_west``
 (x 182) stand at about two thirds of their spans from the launch end.
 
-The mailbox release is not in the tables, because its one-cycle crossing lies
-inside ``order_point``. In run 017 the ``mailbox_release`` register is placed
-at x 39 beside the mailbox port. Its worst path, from ``order_point``'s
-header read index, meets setup at the slow corner by 65.3 ps.
+The mailbox release is not in the tables, because it is a single wire,
+decided from registers of ``order_point`` and taken in the same cycle by the
+mailbox port's ``output_valid`` register. In
+run 017 that path still ended on a ``mailbox_release`` register at x 39
+beside the mailbox port, and met setup at the slow corner by 65.3 ps.
 
 4 Layers as routed
 ------------------

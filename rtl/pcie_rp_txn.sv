@@ -862,8 +862,8 @@ module pcie_rp_txn #(
   // ---------------------------------------------------------------------------
 
   // Pulses that cross the block's length get one register near its middle.
-  // The mailbox release has none: it would put the case of DR-10 one cycle
-  // over its bound, and its single wire crosses in one cycle.
+  // The mailbox release has none, because a station would put the case of
+  // DR-10 one cycle over its bound.
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

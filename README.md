@@ -192,14 +192,6 @@ CI and in `make signoff`, and fails on a pin buried in the obstruction
 (fault `abstract_pin_buried`). The integration notes (`doc/integration.rst`)
 give what the chip must provide.
 
-The views of release 1.1 are built by `make signoff` from the ECO database
-into `build/eco/handoff/`, and its abstracts are committed under
-`abstract/release_1.1/`, labelled run 020 and written from run 020's first
-ECO database; they are written again from the ECO database that signs off. Their LEF equals release 1.0's apart from the run named in its
-header, so the pins are unchanged. The Liberty arcs differ from 1.0's by
-small amounts (run 020's record, section 4). The chip-top route check
-passed on the 1.1 LEF in run 020.
-
 ## RTL freeze
 
 The RTL is frozen at commit f56af4d. A later RTL change needs a reason from a
@@ -275,12 +267,7 @@ following table.
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
 | `make check-lef-route` | A chip-top route to every signal pin of the LEF abstract (`LEF_ROUTE_ABSTRACT`, default the committed one) |
-| `make eco-source`, `make eco-synth`, `make eco` | Release 1.1: the patched copy of the sources, its synthesis, and the ECO stage on the 1.0 final database (variant `eco`) |
-| `make eco-sim`, `make eco-model-test` | Lock, design and bench checks, and the model's tests, on the patched copy (in CI) |
-| `make check-eco-equiv`, `make check-eco-equiv-fault` | The ECO database against the patched synthesis netlist, endpoint by endpoint (`flow/eco_equiv.py`), and the same check on a synthesis netlist with one gate changed, which must fail |
-| `make eco-mutants` | The 16 hand-made mutants of the lock logic in `tests/cases/lock_mutants/` against the bench runs that set `LOCK` (`scripts/eco_mutants.py`, about 20 minutes on four cores, outside CI) |
-| `make signoff` | Release 1.0 to GDS, the ECO stage, the 1.1 hand-off views, `signoff run` on `signoff/pcie_rp_txn_eco.toml` and the own scripts on the ECO database, with each step's time in `build/stage_times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
-| `make signoff-1.0` | The same for release 1.0 alone, on `signoff/pcie_rp_txn.toml` |
+| `make signoff` | The block to GDS, its hand-off views, the chip-top route check of the new LEF, `signoff run` on `signoff/pcie_rp_txn.toml` and the own scripts on the final database, with each step's time in `build/stage_times.txt`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars |
 
 `scripts/bench_tracker32.sh` runs the workload with 32 tracker entries and
 250-cycle write responses, which the sign-off bench cannot do because it may
