@@ -82,7 +82,9 @@
       "+test=mmio,mmio_lanes",
       "+test=stress +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71",
-      "+test=lock"
+      "+test=lock",
+      "+test=rx_size,rx_kind,rx_counters",
+      "+test=timeout_floor,table_markers,unaligned_rate"
     ]
   },
   "spec": "doc/spec.rst",

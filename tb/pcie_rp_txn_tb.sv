@@ -522,6 +522,15 @@ module pcie_rp_txn_tb;
   // Workload
   // ---------------------------------------------------------------------------
 
+  // Write i starts at dword i mod 8 of a 512-byte slot, with a 3-dword header
+  // below 4 GB for the odd groups of eight and a 4-dword one above it for the
+  // even groups, so every start dword meets both header sizes.
+  function automatic bit [63:0] write_mix_address(int i);
+    bit [63:0] base;
+    base = ((i / 8) % 2) ? 64'h0000_0000_5000_0000 : 64'h0000_0001_1000_0000;
+    return base + 512 * i + 4 * (i % 8);
+  endfunction
+
   // 256-byte writes back to back, 4 KB reads, some MMIO and some window
   // writes, every transfer checked. DR-6 and DR-7: the 4 KB reads measure
   // the transmit rate at the stated read latency, and at 250 in read250.
@@ -541,7 +550,7 @@ module pcie_rp_txn_tb;
     measure_rx      = 1;
     reads           = 0;
     for (int i = 0; i < writes; i++) begin
-      void'(send_write(64'h0000_0001_1000_0000 + 256 * i, 64, (i % 3 == 0) ? REQ_B : REQ_A));
+      void'(send_write(write_mix_address(i), 64, (i % 3 == 0) ? REQ_B : REQ_A));
       if (i % read_every == read_every - 1) begin
         void'(send_read(64'h0000_0002_4000_0000 + 4096 * reads, 1024, 8'(reads), REQ_C, 4'hF, 4'hF, 3'(reads % 2), 3'(reads % 4)));
         reads++;
@@ -610,50 +619,76 @@ module pcie_rp_txn_tb;
       if (latency > posted_worst) posted_worst = latency;
     end
 
-    // mailbox: last outstanding B, then the message long before it
-    for (int shape = 0; shape < 3; shape++) begin
-      RxItem write_item;
-      RxItem message;
-      int latency;
-      b_hold = 1;
-      write_item = send_write(64'h0000_0000_1000_1000 + 64 * shape, 16, REQ_A);
-      if (shape == 2) void'(send_write(64'h0000_0000_1000_2000, 8, REQ_A));
-      wait_until_sent(write_item);
-      wait_cycles(40);
-      if (shape == 1) begin
-        // DR-10: window write's last beat and the last outstanding B on one edge
-        dword_q_t payload;
-        payload = random_payload(2);
-        message = expect_write(WINDOW + 8 * (window_slot++), REQ_A, 0, payload, 4'hF, 4'hF);
-        message.release_cycle = cycle + 6;
-        b_release_cycle       = cycle + 6;
-        void'(send(message));
-        wait_until_sent(message);
-        wait_cycles(2);
-        if (last_b_cycle != message.last_cycle) begin
-          fail($sformatf("DR-10 setup: message accepted at %0d, write response at %0d, not on one edge", message.last_cycle, last_b_cycle));
-        end
-      end else begin
-        message = send_message(REQ_A);
-        wait_until_sent(message);
+    // mailbox: to the handshake with mbx_ready high, from the last awaited
+    // B, or from the window write's last beat when nothing is awaited
+    for (int shape = 0; shape < 4; shape++) begin
+      RxItem  write_item;
+      RxItem  message;
+      ExpMsg  expected;
+      longint start;
+      int     latency;
+      string  name;
+      if (shape < 3) begin
+        b_hold = 1;
+        write_item = send_write(64'h0000_0000_1000_1000 + 64 * shape, 16, REQ_A);
+        if (shape == 2) void'(send_write(64'h0000_0000_1000_2000, 8, REQ_A));
+        wait_until_sent(write_item);
         wait_cycles(40);
-        if (exp_msgs.size() == 0 || exp_msgs[0].offered) fail("mailbox message released before its write response");
-        b_release_cycle = cycle + 3;
-        if (shape == 2) begin
-          while (b_release_cycle >= 0) @(posedge clk);
-          wait_cycles(3);
-          b_release_cycle = cycle + 3;
+      end
+      case (shape)
+        1: begin
+          // DR-10: window write's last beat and the last outstanding B on one edge
+          dword_q_t payload;
+          name    = "last B and the window write's last beat on one edge";
+          payload = random_payload(2);
+          message = expect_write(WINDOW + 8 * (window_slot++), REQ_A, 0, payload, 4'hF, 4'hF);
+          message.release_cycle = cycle + 6;
+          b_release_cycle       = cycle + 6;
+          void'(send(message));
+          expected = message_of(message);
+          wait_until_sent(message);
+          wait_cycles(2);
+          if (last_b_cycle != message.last_cycle) begin
+            fail($sformatf("DR-10 setup: message accepted at %0d, write response at %0d, not on one edge", message.last_cycle, last_b_cycle));
+          end
+          start = last_b_cycle;
         end
-      end
-      while (exp_msgs.size() > 0 && !exp_msgs[0].offered) begin
+        3: begin
+          name     = "window write with nothing to wait for";
+          message  = send_message(REQ_A);
+          expected = message_of(message);
+          wait_until_sent(message);
+          start = message.last_cycle;
+        end
+        default: begin
+          name     = (shape == 0) ? "message waiting for one B" : "message waiting for two Bs";
+          message  = send_message(REQ_A);
+          expected = message_of(message);
+          wait_until_sent(message);
+          wait_cycles(40);
+          if (expected.offered) fail("mailbox message released before its write response");
+          b_release_cycle = cycle + 3;
+          if (shape == 2) begin
+            while (b_release_cycle >= 0) @(posedge clk);
+            wait_cycles(3);
+            b_release_cycle = cycle + 3;
+          end
+          while (issued_writes.size() > 0) @(posedge clk);
+          start = last_b_cycle;
+        end
+      endcase
+      while (expected.accept_cycle < 0) begin
         @(posedge clk);
-        if (cycle > last_b_cycle + 200 && last_b_cycle > 0) fail("mailbox message not released after its write response");
+        if (cycle > start + 200) fail($sformatf("mailbox latency, %s: message not taken 200 cycles after edge 0", name));
       end
-      latency = int'(last_offer_cycle - 1 - last_b_cycle);
-      $display("mailbox latency, case %0d: %0d cycles", shape, latency);
+      if (expected.offer_cycle != expected.accept_cycle) begin
+        fail($sformatf("mailbox latency, %s: mbx_ready low when the message was offered", name));
+      end
+      latency = int'(expected.accept_cycle - start);
+      $display("mailbox latency, %s: %0d cycles", name, latency);
       if (latency > mailbox_worst) mailbox_worst = latency;
       b_hold = 0;
-      drain($sformatf("mailbox latency case %0d", shape));
+      drain($sformatf("mailbox latency, %s", name));
     end
 
     // completions: last R beat to the first beat on tx
@@ -692,11 +727,11 @@ module pcie_rp_txn_tb;
       if (latency > 23) fail($sformatf("UR completion sent %0d cycles after its request, bound 23", latency));
     end
 
+    check_counters();
     $display("FIGURE posted_latency_cycles %0d", posted_worst);
     $display("FIGURE mailbox_latency_cycles %0d", mailbox_worst);
     if (posted_worst > 11) fail($sformatf("posted latency %0d cycles, bound 11", posted_worst));
     if (mailbox_worst > 7) fail($sformatf("mailbox latency %0d cycles, bound 7", mailbox_worst));
-    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1624,6 +1659,8 @@ module pcie_rp_txn_tb;
     read_offset_cases();
     check_memory();
     check_counters();
+    $display("mailbox latency in the ordering cases: worst %0d cycles", ordering_mailbox_worst);
+    if (ordering_mailbox_worst > 7) fail($sformatf("mailbox latency %0d cycles in the ordering cases, bound 7", ordering_mailbox_worst));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1667,6 +1704,15 @@ module pcie_rp_txn_tb;
     end
   endtask
 
+  // The ordering cases hold the mailbox latency to its bound only at the end
+  // of the run, so that a late message does not hide the ordering checks.
+  int ordering_mailbox_worst;
+
+  function automatic void note_mailbox_latency(string what, longint latency);
+    $display("mailbox latency, %s: %0d cycles", what, latency);
+    if (latency > ordering_mailbox_worst) ordering_mailbox_worst = int'(latency);
+  endfunction
+
   // Requester A is on stream 5 and B on stream 7, with no table write pending.
   task automatic mailbox_stream_cases();
     ExpWrite write;
@@ -1685,13 +1731,11 @@ module pcie_rp_txn_tb;
     message = message_of(item);
     wait_until_sent(item);
     waited = 0;
-    while (!message.offered) begin
+    while (message.accept_cycle < 0) begin
       @(posedge clk);
       if (++waited > 100) fail("stream B message held behind a stream A write");
     end
-    if (message.offer_cycle - 1 - item.last_cycle > 7) begin
-      fail($sformatf("stream B message left %0d cycles after its last beat, bound 7", message.offer_cycle - 1 - item.last_cycle));
-    end
+    note_mailbox_latency("stream B message after its last beat", message.accept_cycle - item.last_cycle);
 
     // window write of stream A waits for the B of the stream A write
     item    = send_message(REQ_A);
@@ -1706,10 +1750,8 @@ module pcie_rp_txn_tb;
     while (b_release_cycle >= 0) @(posedge clk);
     wait_cycles(20);
     b_hold = 0;
-    if (!message.offered) fail("stream A message not released after the B of its stream");
-    else if (message.offer_cycle - 1 - last_b_cycle > 7) begin
-      fail($sformatf("stream A message left %0d cycles after its B, bound 7", message.offer_cycle - 1 - last_b_cycle));
-    end
+    if (message.accept_cycle < 0) fail("stream A message not released after the B of its stream");
+    note_mailbox_latency("stream A message after the B of its stream", message.accept_cycle - last_b_cycle);
     drain("mailbox streams");
   endtask
 
@@ -1750,9 +1792,9 @@ module pcie_rp_txn_tb;
         if (!same && !message.offered) begin
           fail($sformatf("stream B message held by a stream A write (B released at offset %0d)", delta));
         end
-        if (!same && message.offered && message.offer_cycle - 1 - ready > 7) begin
-          fail($sformatf("stream B message left %0d cycles after its last wait ended, bound 7 (offset %0d)",
-                         message.offer_cycle - 1 - ready, delta));
+        if (!same && message.accept_cycle >= 0) begin
+          note_mailbox_latency($sformatf("stream B message after its last wait ended, offset %0d", delta),
+                               message.accept_cycle - ready);
         end
         b_hold = 0;
         drain($sformatf("stream record sweep, offset %0d", delta));
@@ -2804,6 +2846,351 @@ module pcie_rp_txn_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Receive decode and counters
+  // ---------------------------------------------------------------------------
+
+  // +case picks one sub-case of a run, for a quick look at one rule
+  function automatic bit selected(string name);
+    string only;
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    return only == "" || only == name;
+  endfunction
+
+  function automatic byte_q_t append_payload(byte_q_t bytes, int dwords);
+    for (int i = 0; i < dwords; i++) begin
+      bit [31:0] word;
+      word = $urandom();
+      for (int b = 0; b < 4; b++) bytes.push_back(word[8*b +: 8]);
+    end
+    return bytes;
+  endfunction
+
+  // Any Fmt and Type, with the given payload dwords after the header and a
+  // good ECRC over the bytes on the stream
+  function automatic RxItem raw_request(bit [2:0] fmt, bit [4:0] kind, int length, int payload_dwords, int credit,
+                                        string name, bit [63:0] address = 64'h0000_0000_0006_0000, bit ep = 0);
+    byte_q_t bytes;
+    bytes = request_header(fmt, kind, 0, 0, ep, 10'(length), REQ_A, 8'h00, (length > 1) ? 4'hF : 4'h0, 4'hF, address);
+    return new_item(seal(append_payload(bytes, payload_dwords)), credit, name);
+  endfunction
+
+  // Completion to OWN_ID with a tag in no use, with the header size that Fmt
+  // names
+  function automatic RxItem raw_completion(bit [2:0] fmt, int length, int payload_dwords, string name);
+    byte_q_t bytes;
+    bytes = completion_header(fmt[1], 0, 0, 0, 10'(length), ENDPOINT_ID, 3'b000, 12'(4 * length), own_id, 8'h09, 7'h00);
+    bytes[0][7:5] = fmt;
+    if (fmt[0]) for (int b = 0; b < 4; b++) bytes.push_back(8'h00);
+    return new_item(seal(append_payload(bytes, payload_dwords)), CREDIT_CPL, name);
+  endfunction
+
+  // Dropped and counted in one counter, with its credit returned. The bench
+  // waits past the UR completion latency before more traffic, so anything
+  // issued for the TLP meets no expectation.
+  task automatic send_dropped(RxItem item);
+    void'(send(item));
+    wait_until_sent(item);
+    wait_cycles(60);
+    drain(item.name, 2000);
+  endtask
+
+  task automatic send_unsupported(RxItem item);
+    exp_unsupported++;
+    send_dropped(item);
+  endtask
+
+  task automatic send_poisoned(RxItem item);
+    exp_poisoned++;
+    send_dropped(item);
+  endtask
+
+  // Good traffic of every kind after the dropped TLPs, then the counters
+  task automatic traffic_after_drops(string what);
+    void'(send_write(64'h0000_0000_0006_0100, 7));
+    void'(send_write(64'h0000_0001_0006_0204, 64, REQ_B));
+    void'(send_read(64'h0000_0000_0006_0100, 7, 8'h61));
+    void'(send_message(REQ_A));
+    mmio_read_simple(4'h1, 64'h0000_0000_4000_0000, 1);
+    void'(send(expect_unsupported(3'b000, TYPE_CFG0, REQ_C, 8'h62)));
+    drain($sformatf("traffic after %s", what));
+    check_memory();
+    check_counters();
+  endtask
+
+  // A TLP whose size on the stream does not match its Length
+  task automatic run_rx_size();
+    if (selected("a")) begin
+      for (int length = 2; length <= 20; length++) begin
+        send_unsupported(raw_request(3'b010, TYPE_MEM, length, length + 1, CREDIT_P,
+                                     $sformatf("MWr of Length %0d with %0d dwords", length, length + 1)));
+      end
+      traffic_after_drops("MWr with a dword too many");
+    end
+    if (selected("b")) begin
+      for (int length = 2; length <= 20; length++) begin
+        send_unsupported(raw_request(3'b010, TYPE_MEM, length + 1, length, CREDIT_P,
+                                     $sformatf("MWr of Length %0d with %0d dwords", length + 1, length)));
+      end
+      traffic_after_drops("MWr with a dword too few");
+    end
+    if (selected("c")) begin
+      for (int length = 2; length <= 20; length++) begin
+        send_unsupported(raw_request(3'b000, TYPE_MEM, length, 1, CREDIT_NP,
+                                     $sformatf("MRd of Length %0d with a payload dword", length)));
+      end
+      traffic_after_drops("MRd with a payload dword");
+    end
+    if (selected("d")) begin
+      send_unsupported(raw_completion(3'b010, 2, 1, "CplD of Length 2 with one dword"));
+      traffic_after_drops("CplD with a dword too few");
+    end
+    if (selected("e")) begin
+      send_unsupported(raw_request(3'b010, TYPE_MEM, 2, 3, CREDIT_P, "window MWr of Length 2 with three dwords",
+                                   WINDOW + 8 * (window_slot++)));
+      traffic_after_drops("window MWr with a dword too many");
+    end
+    if (selected("f")) begin
+      send_unsupported(raw_request(3'b010, TYPE_CFG0, 1, 2, CREDIT_NP, "CfgWr0 of Length 1 with two dwords"));
+      traffic_after_drops("CfgWr0 with a dword too many");
+    end
+  endtask
+
+  // A Fmt and Type outside the table. Each returns the credit of the class
+  // that the block gives it today.
+  task automatic run_rx_kind();
+    if (selected("prefix")) begin
+      bit [4:0] kinds[$] = '{5'h00, 5'h04, 5'h10, 5'h1F};
+      foreach (kinds[i]) begin
+        send_unsupported(raw_request(3'b100, kinds[i], 1, 0, CREDIT_NP, $sformatf("Fmt 100 Type 0x%02h", kinds[i])));
+      end
+      traffic_after_drops("TLP prefixes");
+    end
+    if (selected("reserved")) begin
+      for (int kind = 0; kind < 32; kind++) begin
+        if (kind inside {0, 1, 2, 4, 5, 10, 11}) continue;
+        send_unsupported(raw_request(3'b000, 5'(kind), 1, 0, CREDIT_NP, $sformatf("Fmt 000 Type 0x%02h", kind)));
+      end
+      traffic_after_drops("reserved Types with Fmt 000");
+    end
+    if (selected("message")) begin
+      for (int route = 0; route < 8; route++) begin
+        send_unsupported(raw_request(3'b010, 5'(5'h10 + route), 1, 1, CREDIT_NP,
+                                     $sformatf("Fmt 010 Type 0x%02h", 5'h10 + route)));
+      end
+      traffic_after_drops("message Types with Fmt 010");
+    end
+    if (selected("long")) begin
+      bit [4:0] kinds[$] = '{TYPE_IO, TYPE_CFG0, 5'h05};
+      foreach (kinds[i]) begin
+        send_unsupported(raw_request(3'b001, kinds[i], 1, 0, CREDIT_NP, $sformatf("Fmt 001 Type 0x%02h", kinds[i]),
+                                     64'h0000_0001_0000_0040));
+      end
+      traffic_after_drops("IO and Cfg Types with Fmt 001");
+    end
+    if (selected("completion")) begin
+      send_unsupported(raw_completion(3'b001, 1, 0, "Fmt 001 Type 0x0A"));
+      send_unsupported(raw_completion(3'b011, 1, 1, "Fmt 011 Type 0x0A"));
+      traffic_after_drops("completion Type with Fmt 001 and 011");
+    end
+  endtask
+
+  // One counter for each dropped TLP, and the 64-dword limit in the window
+  task automatic run_rx_counters();
+    if (selected("poisoned")) begin
+      RxItem item;
+      byte_q_t bytes;
+      bytes = request_header(3'b001, TYPE_MSG, 0, 0, 1, 10'd0, REQ_A, 8'h00, 4'h0, 4'h0, 64'h0);
+      bytes[7] = 8'h7F;
+      send_poisoned(new_item(seal(bytes), CREDIT_P, "poisoned Msg"));
+      send_poisoned(raw_request(3'b011, TYPE_MSG, 2, 2, CREDIT_P, "poisoned MsgD of Length 2", 64'h0, 1));
+      check_counters();
+
+      // poisoned TLPs of the size and kind rules
+      send_poisoned(raw_request(3'b000, 5'h03, 1, 0, CREDIT_NP, "poisoned Fmt 000 Type 0x03", 64'h0000_0000_0006_0000, 1));
+      send_poisoned(raw_request(3'b010, TYPE_MEM, 4, 5, CREDIT_P, "poisoned MWr of Length 4 with 5 dwords",
+                                64'h0000_0000_0006_0000, 1));
+
+      // a poisoned UR request is answered and counted in both
+      item  = expect_unsupported(3'b000, TYPE_CFG0, REQ_C, 8'h63);
+      bytes = dwords_to_bytes(item.dwords);
+      repeat (4) void'(bytes.pop_back());
+      bytes[2][6] = 1;
+      item.dwords = seal(bytes);
+      exp_poisoned++;
+      void'(send(item));
+      traffic_after_drops("poisoned TLPs");
+    end
+    if (selected("window")) begin
+      int lengths[$] = '{65, 100, 256};
+      foreach (lengths[i]) begin
+        void'(send(expect_write(WINDOW + 64'h400 * i, REQ_A, 0, random_payload(lengths[i]), 4'hF, 4'hF)));
+        drain($sformatf("window MWr of %0d dwords", lengths[i]), 2000);
+      end
+      traffic_after_drops("window MWr above 64 dwords");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Timeout floor, table markers and unaligned write rate
+  // ---------------------------------------------------------------------------
+
+  // One MMIO read of one beat with CPL_TIMEOUT below 16, which acts as 16.
+  // With either set, the answer may beat the timeout.
+  task automatic timeout_case(int value, int policy, int delay, bit either, string what);
+    MmioRead reads[$];
+    int waited;
+    register_write(REG_CPL_TIMEOUT, value);
+    mmio_read(4'h1, 64'h0000_0000_4000_0000, 1, 3, 1, policy, reads);
+    reads[0].delay  = delay;
+    reads[0].either = either;
+    waited = 0;
+    while (host_r_expect[1].size() > 0) begin
+      @(posedge clk);
+      if (++waited > 2000) fail($sformatf("CPL_TIMEOUT %0d, %s: no R beat 2000 cycles after the AR, timeout 16", value, what));
+    end
+    $display("[%0d] CPL_TIMEOUT %0d, %s: %s", cycle, value, what, reads[0].slverr ? "SLVERR" : "OKAY");
+    if (either && reads[0].slverr) exp_cpl_timeouts++;
+    late_reads.delete();
+    drain($sformatf("CPL_TIMEOUT %0d, %s", value, what));
+    free_tag(reads[0]);
+    check_counters();
+  endtask
+
+  task automatic run_timeout_floor();
+    if (selected("0")) timeout_case(0, EP_DROP, 20, 0, "read never answered");
+    if (selected("1")) timeout_case(1, EP_NORMAL, 2, 1, "read answered 2 cycles after its MRd");
+    if (selected("1late")) timeout_case(1, EP_LOST, 40, 0, "read answered 40 cycles after its MRd");
+    if (selected("2")) timeout_case(2, EP_DROP, 20, 0, "read never answered");
+    register_write(REG_CPL_TIMEOUT, 32'h4000);
+  endtask
+
+  // Every receive credit in use and the tracker full, then table writes
+  task automatic run_table_markers();
+    MmioRead held[$];
+    RxItem   item;
+    ExpMsg   message;
+    int      waited;
+    bit      writes_done_flag;
+    bit [15:0] last_id[16];
+    b_latency_min = 20;
+    b_latency_max = 20;
+
+    // sixteen MMIO reads, answered only in step 5
+    for (int k = 0; k < 16; k++) begin
+      MmioRead reads[$];
+      mmio_read(4'(k), 64'h0000_0000_4000_0000 + 8 * k, 1, 3, 1, EP_MANUAL, reads);
+      held.push_back(reads[0]);
+    end
+    waited = 0;
+    while (exp_mmio_reads.size() > 0) begin
+      @(posedge clk);
+      if (++waited > 2000) fail("table markers: 16 MMIO reads not sent in 2000 cycles");
+    end
+
+    // one-beat writes fill the tracker, every B held
+    b_hold = 1;
+    for (int k = 0; k < tracker_entries; k++) void'(send_write(64'h0000_0001_7000_0000 + 64 * k, 1));
+    waited = 0;
+    while (issued_writes.size() < tracker_entries) begin
+      @(posedge clk);
+      if (++waited > 2000) fail($sformatf("table markers: %0d of %0d tracker entries taken", issued_writes.size(), tracker_entries));
+    end
+
+    // posted, non-posted and completion credits spent
+    for (int k = 0; k < 14; k++) void'(send_write(64'h0000_0001_7100_0000 + 256 * k, 64));
+    for (int k = 0; k < 32; k++) void'(send_read(64'h0000_0001_7200_0000 + 64 * k, 4, 8'(k), REQ_C));
+    foreach (held[k]) begin
+      item = endpoint_completion(held[k], ENDPOINT_ID);
+      held[k].cpl_seq = item.seq;
+      void'(send(item));
+      free_tag(held[k]);
+    end
+    waited = 0;
+    while (!link_idle()) begin
+      @(posedge clk);
+      if (++waited > 4000) fail("table markers: TLPs not all accepted within the credits");
+    end
+    wait_cycles(1500);
+
+    // STREAM[10] to STREAM[13] five times in turn, each read back
+    writes_done_flag = 0;
+    fork
+      begin
+        for (int round = 0; round < 5; round++) begin
+          for (int s = 10; s < 14; s++) begin
+            bit [31:0] value;
+            value = {1'b1, 12'h0, 3'd0, 16'h0A00 + 16'(16 * round + s)};
+            register_write(REG_STREAM + 16'(4 * s), value);
+            register_expect(REG_STREAM + 16'(4 * s), value);
+            last_id[s] = value[15:0];
+          end
+        end
+        writes_done_flag = 1;
+      end
+      begin
+        // The write responses are let go once the table writes are done, or
+        // after 4000 cycles in case the block holds a table write back until
+        // the queue has room.
+        waited = 0;
+        while (!writes_done_flag && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        b_hold = 0;
+      end
+    join
+    drain("table writes with every credit in use");
+    check_memory();
+
+    // the last table: a message of stream 13 waits for a write of stream 13,
+    // and a message of stream 12 does not
+    b_hold = 1;
+    void'(send_write(64'h0000_0001_7300_0000, 8, last_id[13]));
+    wait_until_issued(last_write(), "table markers");
+    item    = send_message(last_id[12]);
+    message = message_of(item);
+    wait_until_sent(item);
+    waited = 0;
+    while (message.accept_cycle < 0) begin
+      @(posedge clk);
+      if (++waited > 200) fail("table markers: stream 12 message held behind a stream 13 write");
+    end
+    item    = send_message(last_id[13]);
+    message = message_of(item);
+    wait_until_sent(item);
+    wait_cycles(200);
+    if (message.offered) fail("table markers: stream 13 message left before the B of the stream 13 write");
+    b_hold = 0;
+    drain("messages after the table writes");
+    check_counters();
+  endtask
+
+  // 256-byte writes with 3-dword headers back to back, every other one at
+  // dword 1, each B 125 cycles after its last W beat
+  task automatic run_unaligned_rate();
+    real rate;
+    b_latency_min    = 125;
+    b_latency_max    = 125;
+    rx_valid_cycles  = 0;
+    rx_beats         = 0;
+    rx_window_cycles = 0;
+    measure_rx       = 1;
+    for (int i = 0; i < 160; i++) void'(send_write(64'h0000_0000_5800_0000 + 512 * i + 4 * (i % 2), 64));
+    while (!link_idle()) @(posedge clk);
+    measure_rx = 0;
+    drain("aligned and unaligned 256-byte writes", 40000);
+    check_memory();
+    check_counters();
+    rate = 100.0 * rx_beats / rx_valid_cycles;
+    $display("rx: %0d beats accepted in %0d cycles with rx_valid high, %0.1f%%, aligned and unaligned 256-byte writes",
+             rx_beats, rx_valid_cycles, rate);
+    if (rx_beats < rx_valid_cycles) begin
+      fail($sformatf("receive rate %0.1f%% on aligned and unaligned 256-byte writes, one beat a cycle expected", rate));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -2848,6 +3235,12 @@ module pcie_rp_txn_tb;
       "lock_cfg": run_lock_cfg();
       "lock_race": run_lock_race();
       "lock_marker": run_lock_marker();
+      "rx_size":  run_rx_size();
+      "rx_kind":  run_rx_kind();
+      "rx_counters": run_rx_counters();
+      "timeout_floor": run_timeout_floor();
+      "table_markers": run_table_markers();
+      "unaligned_rate": run_unaligned_rate();
       default:    fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -312,6 +312,7 @@ package pcie_tb_pkg;
     bit        may_discard;
     bit        offered;
     longint    offer_cycle;
+    longint    accept_cycle = -1;
   endclass
 
   // MMIO read beat, from the subordinate through the endpoint and back
@@ -444,6 +445,11 @@ package pcie_tb_pkg;
   int  cpl_timeout       = 32'h4000;
   int  cpl_unexpect_extra;
 
+  // CPL_TIMEOUT as the block applies it, at least 16 cycles
+  function automatic int timeout_cycles();
+    return (cpl_timeout < 16) ? 16 : cpl_timeout;
+  endfunction
+
   // same-edge release of a held receive TLP and a held write response
   longint rx_release_cycle = -1;
   longint b_release_cycle  = -1;
@@ -455,7 +461,6 @@ package pcie_tb_pkg;
   longint   last_r_cycle;
   longint   last_cpl_cycle;
   int       last_cpl_beats;
-  longint   last_offer_cycle;
   int       endpoint_pending;
 
   // throughput windows
@@ -1231,13 +1236,13 @@ package pcie_tb_pkg;
       if (!exp_msgs[0].offered) begin
         exp_msgs[0].offered     = 1;
         exp_msgs[0].offer_cycle = cycle;
-        last_offer_cycle        = cycle;
         check_release(exp_msgs[0]);
       end
     endfunction
 
     static function void on_message_accept(bit [63:0] data);
       on_message_offer(data);
+      if (exp_msgs.size() > 0) exp_msgs[0].accept_cycle = cycle;
       void'(exp_msgs.pop_front());
       msgs_done++;
     endfunction

@@ -186,13 +186,14 @@ module tb_mmio_host (
           if (m.cpl_seq >= 0 && !(m.either && s_axi_rresp == 2'b10)) begin
             check_fence(m.cpl_seq, $sformatf("MMIO read data for 0x%0h", m.address));
           end
-          if (m.policy == EP_DROP || m.policy == EP_BADECRC || m.policy == EP_LOST) begin
+          if (m.policy == EP_DROP || m.policy == EP_BADECRC || m.policy == EP_LOST || (m.either && s_axi_rresp == 2'b10)) begin
             // the TLP enters the outbound queue between AR and the transmit stream
-            if (cycle - m.address_cycle < cpl_timeout) begin
-              fail($sformatf("MMIO read at 0x%0h answered %0d cycles after its AR, timeout is %0d", m.address, cycle - m.address_cycle, cpl_timeout));
+            if (cycle - m.address_cycle < timeout_cycles()) begin
+              fail($sformatf("MMIO read at 0x%0h answered with RRESP %0d %0d cycles after its AR, timeout is %0d (CPL_TIMEOUT %0d)",
+                             m.address, s_axi_rresp, cycle - m.address_cycle, timeout_cycles(), cpl_timeout));
             end
-            if (cycle - m.tlp_cycle > cpl_timeout + 400) begin
-              fail($sformatf("MMIO read at 0x%0h timed out only %0d cycles after its TLP, timeout is %0d", m.address, cycle - m.tlp_cycle, cpl_timeout));
+            if (m.tlp_cycle > 0 && cycle - m.tlp_cycle > timeout_cycles() + 400) begin
+              fail($sformatf("MMIO read at 0x%0h timed out only %0d cycles after its TLP, timeout is %0d", m.address, cycle - m.tlp_cycle, timeout_cycles()));
             end
           end
         end
