@@ -71,20 +71,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload,unaligned_rate",
       "+test=read250",
       "+test=latency",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=2.13",
-      "+test=ecrc",
+      "+test=ecrc,rx_size,rx_kind,rx_counters",
       "+test=sram",
       "+test=ordering",
-      "+test=mmio,mmio_lanes",
+      "+test=mmio,mmio_lanes,timeout_floor",
       "+test=stress +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71",
-      "+test=lock",
-      "+test=rx_size,rx_kind,rx_counters",
-      "+test=timeout_floor,table_markers,unaligned_rate"
+      "+test=lock,table_markers"
     ]
   },
   "spec": "doc/spec.rst",
