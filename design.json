@@ -71,7 +71,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload,unaligned_rate",
+      "+test=workload",
       "+test=read250",
       "+test=latency",
       "+test=reset_core",
@@ -80,7 +80,7 @@
       "+test=sram",
       "+test=ordering",
       "+test=mmio,mmio_lanes,timeout_floor",
-      "+test=stress +seed=1",
+      "+test=stress,unaligned_rate +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71",
       "+test=lock,table_markers"
     ]
