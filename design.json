@@ -76,13 +76,13 @@
       "+test=latency",
       "+test=reset_core",
       "+test=reset_cfg +cfg_phase=2.13",
-      "+test=ecrc",
+      "+test=ecrc,rx_size,rx_kind,rx_counters",
       "+test=sram",
       "+test=ordering",
-      "+test=mmio,mmio_lanes",
-      "+test=stress +seed=1",
+      "+test=mmio,mmio_lanes,timeout_floor",
+      "+test=stress,unaligned_rate +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71",
-      "+test=lock"
+      "+test=lock,table_markers"
     ]
   },
   "spec": "doc/spec.rst",
