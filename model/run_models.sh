@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${MODEL_BUILD:-$root/build/murphi}
-threads=4
+threads=3
 limit=300
 
 if [ $# -gt 0 ]; then
