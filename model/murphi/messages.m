@@ -97,9 +97,6 @@ var
   aw_count         : 0..ENTRIES;
   memory           : array [addr_t] of boolean;
 
-  -- release station, east to west
-  releases         : 0..MBX_DEPTH;
-
   -- mbx_port
   queued           : 0..MBX_DEPTH;
   released         : 0..MBX_DEPTH;
@@ -267,7 +264,6 @@ begin
     memory[a] := false;
     last[a] := false;
   endfor;
-  releases := 0;
   queued := 0;
   released := 0;
   departed := 0;
@@ -583,28 +579,17 @@ begin
   if !empty_mask(mbx.entry[0].older) then
     error "mailbox message released before an earlier write of its requester or stream";
   endif;
-  if releases = MBX_DEPTH then
-    error "release station overflow";
+  if released = queued then
+    error "release with no waiting mailbox message";
   endif;
   pop(mbx);
-  releases := releases + 1;
+  released := released + 1;
   fenced := fenced + 1;
 end;
 
 -- -----------------------------------------------------------------------------
 -- mbx_port
 -- -----------------------------------------------------------------------------
-
-rule "release reaches mbx_port"
-  releases > 0
-==>
-begin
-  if released = queued then
-    error "release with no waiting mailbox message";
-  endif;
-  released := released + 1;
-  releases := releases - 1;
-end;
 
 -- Accepted on mbx_ready, or discarded when poisoned, after any delay. The
 -- station register follows the count every cycle, so the east copy is never

@@ -85,7 +85,6 @@ type
     mbx              : mbx_fifo_t;
     mbx_taken        : count_t;
     departed_station : count_t;
-    release_station  : boolean;
 
     -- west
     queued           : 0..MBX_CREDITS;
@@ -127,7 +126,7 @@ end;
 function drained(now: state_t): boolean;
 begin
   return now.posted_count = 0 & now.read.count = 0 & now.mbx.count = 0
-       & now.queued = 0 & now.alloc = now.tail & !now.release_station;
+       & now.queued = 0 & now.alloc = now.tail;
 end;
 
 function stalled(now: state_t): boolean;
@@ -180,7 +179,6 @@ begin
   s.mbx.count := 0;
   s.mbx_taken := 0;
   s.departed_station := 0;
-  s.release_station := false;
   s.queued := 0;
   s.released := 0;
   s.departed := 0;
@@ -453,8 +451,8 @@ begin
     endif;
   endfor;
 
-  -- mailbox port
-  if s.release_station then
+  -- mailbox port, takes this cycle's release
+  if release then
     if s.released = s.queued then
       error "release with no waiting mailbox message";
     endif;
@@ -477,8 +475,7 @@ begin
     endfor;
   endif;
 
-  -- stations
-  n.release_station := release;
+  -- departure station
   n.departed_station := s.departed;
 
   -- arrival at the posted queue tail
