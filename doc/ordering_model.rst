@@ -33,9 +33,10 @@ class until its fence retires, and each FIFO is as deep as those credits
 (section 2.3), so the stall is reached only when the link partner exceeds its
 credits.
 
-The release of a mailbox message goes west through one station register, and
-the message then waits for ``mbx_ready``. The count of departed messages
-returns east through one station register.
+A mailbox fence drives its release to ``mbx_port`` without a register, and
+the output register of ``mbx_port`` takes it in the cycle in which the fence
+retires. The message then waits for ``mbx_ready``. The count of departed
+messages returns east through one station register.
 
 ``model/run_models.sh`` checks both models with rumur, outside CI. It fails
 on any error, deadlock, timeout or missing tool. It runs the cycle model a
@@ -119,7 +120,7 @@ exchange messages, each rule being one message taken or sent. It contains
 ``rx_parse`` (writes, reads, window writes and table changes into the posted
 queue, window payloads into the mailbox queue), ``order_point``, the tracker
 with its stream records, the AXI AW and B path of one ID, the three fence
-FIFOs, the release and departure stations, ``mbx_port``, ``read_issue``, and
+FIFOs, the departure station, ``mbx_port``, ``read_issue``, and
 ``mmio`` with one read tag, its completion timeout and a device that can
 answer after the timeout. Any message that arrives in a state that does not
 expect it stops the check with an error: a B for a free entry or for another
@@ -159,13 +160,15 @@ a cycle are chosen freely: one TLP at the posted queue tail (or none), a B
 for the oldest write, and ``mbx_ready``. The state is the posted queue, the
 tracker (allocation pointer, tail, stream records, and the stream, address
 and value of each entry), the read and mailbox fence FIFOs with their
-pointers, counts and done flags, both station registers, and the mailbox
-queue with its release and departed counters.
+pointers, counts and done flags, the departure station register, and the
+mailbox queue with its release and departed counters.
 
 The fence timing is that of the RTL. Each stored entry compares with the tail
 and departed count of the next cycle, and the head retires on its flopped done
 flags. A new fence takes done flags for the current and the next value, and
 retires in the cycle it is taken when its FIFO is empty and both flags hold.
+A retiring mailbox fence releases its message to the mailbox queue in the
+same cycle, and the message can leave from the next cycle on.
 The stream records clear when the next tail reaches them. A marker stalls the
 posted queue while its FIFO is full, and a write stalls while the tracker is
 full. An entry freed in a cycle is allocated at the earliest in the next one.
@@ -225,18 +228,18 @@ Deadlock       rumur's deadlock check. In the cycle model a checker mode stops
 6 Results
 =========
 
-The results of ``model/run_models.sh`` (rumur 2025.02.02, 4 threads) are
+The results of ``model/run_models.sh`` (rumur 2025.02.02, 3 threads) are
 given in the following table.
 
 =================  ==========  ========  ========
 Model              States      Time (s)  Result
 =================  ==========  ========  ========
-messages           18,549,720  61        No error
-order_point        626,400     35        No error
-order_point_stall  1,530,880   86        No error
+messages           15,381,840  79        No error
+order_point        597,264     46        No error
+order_point_stall  1,438,208   109       No error
 =================  ==========  ========  ========
 
-The stall run reached a full FIFO in 411,136 of its states, and every
+The stall run reached a full FIFO in 387,328 of its states, and every
 state could still drain, so the stall resolves as long as B responses and
 ``mbx_ready`` keep coming.
 
@@ -245,10 +248,10 @@ with the tail (the rule of test 8.7) made the script fail, as it must:
 
 .. code-block:: text
 
-   order_point: states 97271, 1 s, FAIL, deadlock
+   head_only: states 100568, 1 s, FAIL, deadlock
 
 A copy in which a new read fence takes its done flag for the current tail
-only passed with 629,520 states in 36 s. A write cannot be allocated and
+only passed with 599,760 states in 50 s. A write cannot be allocated and
 freed in the same cycle, so the tail rests on the pointer for at least one
 cycle and the first stored compare still sees it. The term for the next tail
 only saves a cycle of release latency.
