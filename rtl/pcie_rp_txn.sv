@@ -250,6 +250,7 @@ module pcie_rp_txn #(
 
   logic                    phdr_write_valid;
   logic [HEADER_BITS-1:0]  phdr_write_data;
+  logic [6:0]              phdr_free_count;
   logic                    phdr_read_valid;
   logic [HEADER_BITS-1:0]  phdr_read_data;
   logic [HEADER_WORDS-1:0] phdr_read_uncorrectable;
@@ -359,6 +360,7 @@ module pcie_rp_txn #(
     .nphdr_write_data       (nphdr_write_data),
     .cplhdr_write_valid     (cplhdr_write_valid),
     .cplhdr_write_data      (cplhdr_write_data),
+    .phdr_free_count        (phdr_free_count),
     .mailbox_write_valid    (mailbox_write_valid),
     .mailbox_write_data     (mailbox_write_data),
     .mailbox_write_stream   (mailbox_write_stream),
@@ -412,7 +414,7 @@ module pcie_rp_txn #(
     .scan_en             (scan_en),
     .write_valid         (phdr_write_valid),
     .write_data          (phdr_write_data),
-    .free_count          (),
+    .free_count          (phdr_free_count),
     .read_valid          (phdr_read_valid),
     .read_data           (phdr_read_data),
     .read_uncorrectable  (phdr_read_uncorrectable),

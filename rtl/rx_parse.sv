@@ -36,6 +36,7 @@ module rx_parse
   output logic [HEADER_BITS-1:0]  nphdr_write_data,
   output logic                    cplhdr_write_valid,
   output logic [HEADER_BITS-1:0]  cplhdr_write_data,
+  input  logic [6:0]              phdr_free_count,
 
   // mailbox
   output logic                    mailbox_write_valid,
@@ -76,15 +77,20 @@ module rx_parse
   logic in_packet;
   logic flush_hold;
   logic marker_due;
+  logic marker_wait;
+  logic marker_room;
   logic inject;
   logic fire;
   logic take;
 
-  // A table marker goes in between TLPs, in a cycle in which no beat is taken
-  assign inject     = marker_due && !in_packet && !flush_hold;
-  assign beat_ready = !flush_hold && !inject;
-  assign fire       = beat_valid && beat_ready;
-  assign take       = fire && (synced || beat_sop);
+  // A table marker goes in between TLPs, in a cycle in which no beat is
+  // taken. While it waits for room, no first beat is taken either, so every
+  // TLP accepted after the table write is looked up in the new table.
+  assign marker_wait = marker_due && !in_packet;
+  assign inject      = marker_wait && !flush_hold && marker_room;
+  assign beat_ready  = !flush_hold && !marker_wait;
+  assign fire        = beat_valid && beat_ready;
+  assign take        = fire && (synced || beat_sop);
 
   // ---------------------------------------------------------------------------
   // Emission plan of a posted write
@@ -92,9 +98,12 @@ module rx_parse
 
   // Payload dword i of a write with a header of h dwords and start lane a
   // goes to lane (a + i) mod 8 of output beat (a + i) / 8. Output beat j is
-  // written with input beat j + e, where e is 1 when a < h. The final beat J
-  // may need one more cycle after the last input beat (a flush), and a write
-  // that fits in input beat 0 with a < h is written early, from beat 0 alone.
+  // written with input beat j + e, where e is 1 when a < h (a late write).
+  // The final beat J may be due after the last input beat. A late write
+  // then writes it as a tail in the next cycle, from the held last beat,
+  // while the next TLP is taken. Any other write holds the stream for one
+  // flush cycle. A write that fits in input beat 0 with a < h is written
+  // early, from beat 0 alone.
   logic [2:0] front_fmt;
   logic [4:0] front_type;
   logic [9:0] front_length;
@@ -152,7 +161,9 @@ module rx_parse
   logic [3:0] now_emitted;
   logic [4:0] now_final_beat;
   logic       now_emit;
+  logic       now_short;
   logic       now_flush;
+  logic       now_tail;
 
   assign now_may_write  = beat_sop ? front_may_write : plan_may_write;
   assign now_last_index = beat_sop ? front_last_index : plan_last_index;
@@ -168,8 +179,10 @@ module rx_parse
   assign now_was_early = !beat_sop && plan_early;
   assign now_emit      = now_may_write && (now_early || (!now_was_early && 5'(now_beat) >= 5'(now_late)
                                                         && 5'(now_beat) <= now_final_beat));
-  assign now_flush     = now_may_write && beat_eop && !now_early && !now_was_early
+  assign now_short     = now_may_write && beat_eop && !now_early && !now_was_early
                          && 5'(now_beat) < now_final_beat;
+  assign now_flush     = now_short && !now_late;
+  assign now_tail      = now_short && now_late;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -202,7 +215,8 @@ module rx_parse
         plan_first_be   <= beat_data[59:56];
         plan_last_be    <= beat_data[63:60];
       end
-      plan_beat    <= now_beat + 4'd1;
+      // the count saturates, so a TLP longer than its Length never emits again
+      plan_beat    <= now_beat + 4'(now_beat != 4'hF);
       plan_emitted <= now_emitted + 4'(now_emit);
     end
   end
@@ -218,10 +232,15 @@ module rx_parse
   logic         stage1_sop;
   logic         stage1_eop;
   logic         stage1_emit;
+  logic         stage1_short;
+  logic         stage1_tail;
   logic         stage1_early;
   logic [3:0]   stage1_index;
-  logic [3:0]   stage1_beats;
   logic         stage1_long_header;
+  logic [7:0]   stage1_dwen;
+  logic [2:0]   stage1_format;
+  logic [4:0]   stage1_type;
+  logic [9:0]   stage1_length;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -249,18 +268,26 @@ module rx_parse
   end
 
   // stage1_long_header copies format bit 0 (four-dword header) for the
-  // address and payload selects, so that stage1_data[5] drives only the type
-  // decode. It is clocked by clk, so synthesis keeps it apart from the
-  // gated stage1_data.
+  // address and payload selects. Format, Type and Length are copied again
+  // for the decode and the size check, so that the first-stage data drives
+  // little beyond the realignment and the body. The copies are clocked by
+  // clk, so synthesis keeps them apart from the gated stage1_data.
   always_ff @(posedge clk) begin
     if (take) begin
       stage1_sop         <= beat_sop;
       stage1_eop         <= beat_eop;
       stage1_emit        <= now_emit;
+      stage1_short       <= now_short;
+      stage1_tail        <= now_tail;
       stage1_early       <= now_early;
       stage1_long_header <= beat_data[5];
+      stage1_dwen        <= beat_dwen;
       stage1_index       <= now_emitted;
-      stage1_beats       <= now_emitted + 4'(now_emit) + 4'(now_flush);
+      if (beat_sop) begin
+        stage1_format <= beat_data[7:5];
+        stage1_type   <= beat_data[4:0];
+        stage1_length <= {beat_data[17:16], beat_data[31:24]};
+      end
     end else if (flush_hold) begin
       stage1_index <= stage1_index + 4'(stage1_emit);
     end
@@ -332,6 +359,7 @@ module rx_parse
   logic        is_message;
   logic        is_completion;
   logic        is_posted;
+  logic        is_unsupported_request;
   logic        length_ok;
   logic        window_hit;
   logic        window_shape_ok;
@@ -340,12 +368,12 @@ module rx_parse
   logic [3:0]  stream;
   logic [63:0] two_dwords;
 
-  assign fmt           = stage1_data[7:5];
-  assign tlp_type      = stage1_data[4:0];
+  assign fmt           = stage1_format;
+  assign tlp_type      = stage1_type;
   assign traffic_class = stage1_data[14:12];
   assign attributes    = {stage1_data[10], stage1_data[21:20]};
   assign poisoned      = stage1_data[22];
-  assign length        = {stage1_data[17:16], stage1_data[31:24]};
+  assign length        = stage1_length;
   assign first_id      = {header_byte(stage1_data, 4), header_byte(stage1_data, 5)};
   assign tag           = header_byte(stage1_data, 6);
   assign first_be      = stage1_data[59:56];
@@ -365,6 +393,7 @@ module rx_parse
     end
   end
 
+  // is_completion and is_posted give the receive credit class
   assign is_write      = fmt[2:1] == 2'b01 && tlp_type == 5'b00000;
   assign is_read       = fmt[2:1] == 2'b00 && tlp_type == 5'b00000;
   assign is_message    = fmt[2] == 1'b0 && fmt[0] == 1'b1 && tlp_type[4:3] == 2'b10;
@@ -372,11 +401,25 @@ module rx_parse
   assign is_posted     = is_write || is_message;
   assign length_ok     = length != 10'd0 && length <= 10'd64;
 
+  // MRdLk, IO, Cfg and AtomicOp
+  assign is_unsupported_request = (fmt[2:1] == 2'b00 && tlp_type == 5'b00001)
+                                  || (fmt[2] == 1'b0 && fmt[0] == 1'b0
+                                      && (tlp_type == 5'b00010 || tlp_type[4:1] == 4'b0010))
+                                  || (fmt[2:1] == 2'b01 && tlp_type[4:2] == 3'b011 && tlp_type[1:0] != 2'b11);
+
   assign window_hit      = window_enable && ((address[63:12] ^ window_base) & window_mask) == '0;
   assign window_shape_ok = length == 10'd2 && first_be == 4'hF && last_be == 4'hF && !address[2];
 
-  // completions carry at most two dwords of payload here
-  assign completion_ok = tlp_type[0] == 1'b0 && (!fmt[1] || (length != 10'd0 && length <= 10'd2));
+  // Cpl or CplD, with at most two dwords of payload here
+  assign completion_ok = fmt[2] == 1'b0 && fmt[0] == 1'b0 && tlp_type == 5'b01010
+                         && (!fmt[1] || (length != 10'd0 && length <= 10'd2));
+
+  // last dword of the TLP by its header: header, payload and ECRC dword
+  logic [10:0] payload_dwords;
+  logic [11:0] expected_end;
+
+  assign payload_dwords = fmt[1] ? {length == 10'd0, length} : 11'd0;
+  assign expected_end   = {1'b0, payload_dwords + (fmt[0] ? 11'd4 : 11'd3)};
 
   // first payload dword of the beat
   assign payload_dword = stage1_long_header ? 3'd4 : 3'd3;
@@ -407,19 +450,22 @@ module rx_parse
   logic                 writing;
   logic [BODY_BITS-1:0] body;
 
+  // A dropped TLP with EP = 1 takes ACTION_DROP, so that it is counted in
+  // POISONED alone. Messages and TLPs outside the table are dropped.
   always_comb begin
     if (is_write && window_hit) begin
-      action = poisoned ? ACTION_DROP : (window_shape_ok ? ACTION_MAILBOX : ACTION_WINDOW_DROP);
+      action = poisoned ? ACTION_DROP : !length_ok ? ACTION_UNSUPPORTED
+             : window_shape_ok ? ACTION_MAILBOX : ACTION_WINDOW_DROP;
     end else if (is_write) begin
       action = poisoned ? ACTION_DROP : (length_ok ? ACTION_WRITE : ACTION_UNSUPPORTED);
-    end else if (is_message) begin
-      action = ACTION_UNSUPPORTED;
-    end else if (is_completion) begin
-      action = completion_ok ? ACTION_COMPLETION : ACTION_UNSUPPORTED;
     end else if (is_read) begin
       action = ACTION_READ;
-    end else begin
+    end else if (completion_ok) begin
+      action = ACTION_COMPLETION;
+    end else if (is_unsupported_request) begin
       action = ACTION_UR;
+    end else begin
+      action = poisoned ? ACTION_DROP : ACTION_UNSUPPORTED;
     end
   end
 
@@ -477,6 +523,7 @@ module rx_parse
   logic                 hold_posted;
   logic                 hold_completion;
   logic [3:0]           hold_stream;
+  logic [11:0]          hold_expected_end;
   logic [BODY_BITS-1:0] hold_body;
   logic                 hold_load;
   logic                 hold_clock;
@@ -485,12 +532,13 @@ module rx_parse
 
   always_ff @(posedge clk) begin
     if (hold_load) begin
-      hold_writing    <= writing;
-      hold_action     <= action;
-      hold_poisoned   <= poisoned;
-      hold_posted     <= is_posted;
-      hold_completion <= is_completion;
-      hold_stream     <= stream;
+      hold_writing      <= writing;
+      hold_action       <= action;
+      hold_poisoned     <= poisoned;
+      hold_posted       <= is_posted;
+      hold_completion   <= is_completion;
+      hold_stream       <= stream;
+      hold_expected_end <= expected_end;
     end
   end
 
@@ -550,14 +598,6 @@ module rx_parse
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pdata_write_valid <= 1'b0;
-    end else begin
-      pdata_write_valid <= write_now;
-    end
-  end
-
   posted_beat_t output_beat;
 
   always_comb begin
@@ -570,17 +610,113 @@ module rx_parse
     output_beat.data        = aligned;
   end
 
+  // ---------------------------------------------------------------------------
+  // Tail of a late write
+  // ---------------------------------------------------------------------------
+
+  // The tail's valid dwords lie in lanes 1-7 of the last beat, which
+  // previous_data holds in the next cycle, and a late shift is at most 3.
+  // Its plan is kept here, because the next TLP's first beat reloads plan_*.
+  logic       tail_due;
+  logic [3:0] tail_index;
+  logic [1:0] tail_shift;
+  logic [2:0] tail_first_lane;
+  logic [2:0] tail_last_lane;
+  logic [3:0] tail_first_be;
+  logic [3:0] tail_last_be;
+
   always_ff @(posedge clk) begin
-    pdata_write_data <= output_beat;
+    if (!reset_n) begin
+      tail_due <= 1'b0;
+    end else begin
+      tail_due <= stage1_valid && stage1_tail && (stage1_sop ? writing : hold_writing);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid && stage1_tail) begin
+      tail_index      <= stage1_index + 4'(stage1_emit);
+      tail_shift      <= plan_shift[1:0];
+      tail_first_lane <= plan_first_lane;
+      tail_last_lane  <= plan_last_lane;
+      tail_first_be   <= plan_first_be;
+      tail_last_be    <= plan_last_be;
+    end
+  end
+
+  logic [351:0] tail_window;
+  posted_beat_t tail_beat;
+
+  assign tail_window = {128'd0, previous_data};
+
+  always_comb begin
+    tail_beat          = '0;
+    tail_beat.first    = tail_index == 4'd0;
+    tail_beat.last     = 1'b1;
+    tail_beat.first_be = tail_first_be;
+    tail_beat.last_be  = tail_last_be;
+    for (int lane = 0; lane < 8; lane++) begin
+      tail_beat.dword_valid[lane]   = (tail_index != 4'd0 || 3'(lane) >= tail_first_lane)
+                                      && 3'(lane) <= tail_last_lane;
+      tail_beat.data[32*lane +: 32] = tail_window[32*(int'(tail_shift) + lane) +: 32];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Data queue writes
+  // ---------------------------------------------------------------------------
+
+  // A tail and the next TLP's first output beat can be due together. The
+  // tail is written, and the output beat waits in the spare register, as do
+  // the beats after it until a cycle without an output beat. A late write
+  // emits nothing with its first beat, so the spare is empty whenever a
+  // tail is due.
+  logic         spare_valid;
+  logic         spare_load;
+  logic         spare_clock;
+  posted_beat_t spare_beat;
+
+  assign spare_load = spare_valid || tail_due;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pdata_write_valid <= 1'b0;
+      spare_valid       <= 1'b0;
+    end else begin
+      pdata_write_valid <= spare_load || write_now;
+      spare_valid       <= spare_load && write_now;
+    end
+  end
+
+  clock_gate u_spare_clock_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clock (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_beat <= output_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    pdata_write_data <= spare_valid ? spare_beat : (tail_due ? tail_beat : output_beat);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(spare_valid && tail_due));
+    end
   end
 
   // ===========================================================================
   // Stage 3: result context, lined up with the ECRC result
   // ===========================================================================
 
-  logic stage2_last;
-  logic stage2_marker;
-  logic [3:0] stage2_beats;
+  logic        stage2_last;
+  logic        stage2_marker;
+  logic [3:0]  stage2_beats;
+  logic [11:0] stage2_end;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -592,9 +728,34 @@ module rx_parse
     end
   end
 
+  // size on the stream, as the index of the last valid dword of the last
+  // beat: the beat number saturates, and bit 11 marks a last beat without
+  // a valid dword
+  logic [7:0] stream_beats;
+  logic [7:0] stage1_number;
+  logic [2:0] stage1_last_dword;
+
+  assign stage1_number = stage1_sop ? 8'd0 : stream_beats;
+
+  always_comb begin
+    stage1_last_dword = 3'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (stage1_dwen[lane]) begin
+        stage1_last_dword = 3'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      stream_beats <= stage1_number + 8'(stage1_number != 8'hFF);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (stage1_valid && stage1_eop) begin
-      stage2_beats <= stage1_beats;
+      stage2_beats <= stage1_index + 4'(stage1_emit) + 4'(stage1_short);
+      stage2_end   <= {stage1_dwen == 8'd0, stage1_number, stage1_last_dword};
     end
   end
 
@@ -620,10 +781,15 @@ module rx_parse
     end
   end
 
+  // A TLP whose size on the stream does not match its header is dropped
+  logic size_ok;
+
+  assign size_ok = stage2_end == hold_expected_end;
+
   always_ff @(posedge clk) begin
     if (stage2_last) begin
       result_writing    <= hold_writing;
-      result_action     <= hold_action;
+      result_action     <= size_ok ? hold_action : (hold_poisoned ? ACTION_DROP : ACTION_UNSUPPORTED);
       result_poisoned   <= hold_poisoned;
       result_posted     <= hold_posted;
       result_completion <= hold_completion;
@@ -658,9 +824,10 @@ module rx_parse
   logic failed;
   logic drain_entry;
 
+  // a write whose beats are in the data queue but that is not issued
   assign good        = result_tlp && result_pass;
   assign failed      = result_tlp && !result_pass;
-  assign drain_entry = failed && result_writing;
+  assign drain_entry = result_tlp && result_writing && (!result_pass || result_action != ACTION_WRITE);
 
   header_control_t posted_control;
 
@@ -670,7 +837,7 @@ module rx_parse
     if (result_marker) begin
       posted_control.kind   = PH_TABLE;
       posted_control.stream = 4'd0;
-    end else if (!result_pass) begin
+    end else if (drain_entry) begin
       posted_control.kind  = PH_DRAIN;
       posted_control.beats = result_beats;
     end else begin
@@ -717,11 +884,13 @@ module rx_parse
   // Counters and credits of dropped TLPs
   // ---------------------------------------------------------------------------
 
+  // A drained write returns its credit from order_point. Each dropped TLP
+  // is counted once: ACTION_UNSUPPORTED and ACTION_WINDOW_DROP carry EP = 0.
   logic dropped;
 
-  assign dropped = (failed && !result_writing)
-                   || (good && (result_action == ACTION_UNSUPPORTED || result_action == ACTION_WINDOW_DROP
-                                || result_action == ACTION_DROP));
+  assign dropped = result_tlp && !result_writing
+                   && (!result_pass || result_action == ACTION_UNSUPPORTED
+                       || result_action == ACTION_WINDOW_DROP || result_action == ACTION_DROP);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -742,6 +911,60 @@ module rx_parse
       credit_nonposted_drop  <= dropped && !result_posted && !result_completion;
       credit_completion_drop <= dropped && result_completion;
       count_ecrc_stream      <= result_stream;
+    end
+  end
+
+  // ===========================================================================
+  // Table markers in the posted header queue
+  // ===========================================================================
+
+  // The receive credits bound the received TLPs in the queue to 62 of its
+  // 64 entries, so no more than two table markers may be in it or on their
+  // way to it. The entries taken by order_point follow from the queue's
+  // free count and the entries written here, and a marker has been taken
+  // once that count passes its place.
+  localparam int HEADER_ENTRIES  = 64;
+  localparam int RECEIVE_CREDITS = 14 + 32 + 16;
+  localparam int TABLE_MARKERS   = HEADER_ENTRIES - RECEIVE_CREDITS;
+
+  logic [6:0] header_written;
+  logic [6:0] header_taken;
+  logic [1:0] marker_count;
+  logic [1:0] marker_placed;
+  logic [6:0] marker_end [TABLE_MARKERS];
+  logic       marker_write_index;
+  logic       marker_read_index;
+  logic       marker_taken;
+
+  assign header_taken = header_written + phdr_free_count - 7'(HEADER_ENTRIES);
+  assign marker_taken = marker_placed != 2'd0 && header_taken == marker_end[marker_read_index];
+  assign marker_room  = marker_count < 2'(TABLE_MARKERS);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      header_written     <= '0;
+      marker_count       <= '0;
+      marker_placed      <= '0;
+      marker_write_index <= 1'b0;
+      marker_read_index  <= 1'b0;
+    end else begin
+      header_written     <= header_written + 7'(phdr_write_valid);
+      marker_count       <= marker_count + 2'(inject) - 2'(marker_taken);
+      marker_placed      <= marker_placed + 2'(result_marker) - 2'(marker_taken);
+      marker_write_index <= marker_write_index ^ result_marker;
+      marker_read_index  <= marker_read_index ^ marker_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_marker) begin
+      marker_end[marker_write_index] <= header_written + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (marker_count <= 2'(TABLE_MARKERS) && marker_placed <= marker_count);
     end
   end
 
