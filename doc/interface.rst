@@ -478,8 +478,10 @@ credit otherwise.
 
 The initial credits bound the received TLPs, each of which takes at most one
 of the 64 entries of the posted header queue (14 + 32 + 16 is below 64). A
-stream-table write also adds a table marker to that queue, and the marker
-waits for a free entry. The posted data queue holds 14 writes of 9 beats.
+stream-table write also adds a table marker to that queue. At most two
+markers are in it at once, so a further table write holds ``rx_ready`` low
+at the next TLP boundary until the oldest marker has left the queue. The
+posted data queue holds 14 writes of 9 beats.
 
 5.2 Transmit credits
 --------------------

@@ -200,8 +200,10 @@ Every received TLP takes at most one posted header entry, in receive order.
 A write entry issues AW and W. Any other entry is a marker for its item (a
 read, an inbound completion or a mailbox message) and carries its stream. A
 write to the stream table adds a table marker between the last TLP looked up
-with the old table and the first looked up with the new one, once the queue
-has a free entry. A write that failed its ECRC check, or was found bad after
+with the old table and the first looked up with the new one. At most two
+table markers are in the queue or on their way to it. A further table write
+holds ``rx_ready`` low from the next TLP boundary until ``order_point`` has
+taken the oldest marker, and the new table applies from the TLP after it. A write that failed its ECRC check, or was found bad after
 its beats were written, such as one whose size on the stream does not match
 its Length, leaves a drain entry whose beats ``order_point`` discards.
 
@@ -252,8 +254,8 @@ table that boot software set.
 
 Every received TLP takes at most one posted header entry, so the receive
 credits of the three classes (14 + 32 + 16) keep the received TLPs in the
-queue below its 64 entries. The credits do not bound table markers, which
-wait for a free entry (section 5.1). Posted credits are limited to 14 so that
+queue at 62 of its 64 entries. The credits do not bound table markers, so
+``rx_parse`` keeps at most two of them in the queue (section 5.1). Posted credits are limited to 14 so that
 14 writes of 9 beats fit in the 128-beat posted data queue. The credits and
 their return points are given in the interface specification.
 
@@ -354,9 +356,9 @@ worst as ``mailbox_latency_cycles``.
 ==================================================================== ============================= ===============
 Case                                                                 Edge 0                        Latency (edges)
 ==================================================================== ============================= ===============
-Message already waiting                                              Last B accepted               at most 7
-Window write's last beat and the last B accepted on one edge (DR-10) Last B and last beat accepted at most 7
-Window write that waits for no write response                        Last beat accepted            at most 7
+Message already waiting                                              Last B accepted               3
+Window write's last beat and the last B accepted on one edge (DR-10) Last B and last beat accepted 7
+Window write that waits for no write response                        Last beat accepted            7
 ==================================================================== ============================= ===============
 
 7.3 Completions
@@ -480,21 +482,29 @@ the design review that each covers.
 ========================================== ============================================================================== ===============================
 Run                                        Checks                                                                         Findings
 ========================================== ============================================================================== ===============================
-``+test=workload``                         256-byte writes back to back, 4 KB reads, MMIO and window writes; throughput   DR-6, DR-7
+``+test=workload``                         256-byte writes at every start dword with 3 and 4-dword headers, back to       DR-6, DR-7
+                                           back, 4 KB reads, MMIO and window writes; throughput
 ``+test=read250``                          Transmit rate at an AXI read latency of 250 cycles, reported only              DR-7
-``+test=latency``                          Posted, mailbox and completion latency with empty queues, DR-10's case         DR-10
+``+test=latency``                          Posted, mailbox and completion latency with empty queues, DR-10's case, a      DR-10
+                                           message already waiting and one that waits for no write
 ``+test=reset_core``                       ``rst_n`` alone in mid-traffic, an access on every interface right after       DR-3, DR-4
 ``+test=reset_cfg +cfg_phase=2.13``        ``cfg_rst_n`` alone with the core running, a register access right after       DR-4
-``+test=ecrc``                             ECRC failures on every TLP kind, header bit flips, counters                    DR-18
+``+test=ecrc,rx_size,rx_kind,rx_counters`` ECRC failures on every TLP kind, header bit flips, counters; then TLPs whose   DR-18
+                                           size on the stream does not match Length, Fmt and Type outside the receive
+                                           table, and the counter of each dropped TLP
 ``+test=sram``                             Single and double-bit errors in every queue through the macro models           DR-1, DR-2, DR-17
 ``+test=ordering``                         Same-address writes, fences, table rewrites, mailbox held, credit deadlock     DR-5, DR-9, DR-13, DR-14, DR-15
-``+test=mmio,mmio_lanes``                  Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
+``+test=mmio,mmio_lanes,timeout_floor``    Bursts of 1, 2 and 8 beats, read and write bursts in turn, completion          DR-8, DR-16
                                            outcomes, timeouts and tag reuse; then, after a core reset, narrow and
-                                           unaligned MMIO read bursts, byte lanes outside the beat read 0
-``+test=stress +seed=1``                   Random backpressure and gaps everywhere, tracker full, AXI error responses     \-
-``+test=stress +seed=2 +cfg_phase=3.71``   The same with another seed and clock phase                                     \-
-``+test=lock``                             Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
-                                           writes and table writes around the lock, each reset alone
+                                           unaligned MMIO read bursts, byte lanes outside the beat read 0; then
+                                           ``CPL_TIMEOUT`` values below 16
+``+test=stress,unaligned_rate +seed=1``    Random backpressure and gaps everywhere, tracker full, AXI error responses;    \-
+                                           then 64-dword writes, every other one 4 bytes above a 32-byte boundary, at
+                                           full rate
+``+test=stress +seed=2 +cfg_phase=3.71``   The same random traffic with another seed and clock phase                      \-
+``+test=lock,table_markers``               Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
+                                           writes and table writes around the lock, each reset alone; then table
+                                           writes with the posted header queue filled to its credits
 ========================================== ============================================================================== ===============================
 
 In ``sram``, a double-bit error in one word of an outbound header entry is

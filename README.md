@@ -37,44 +37,26 @@ routing 2 hours 25 minutes of it, sign-off 70 minutes, own scripts 17
 minutes). Commit 7174cfc, which follows it, changes only documents: run 018's record, the release marks in this README and the
 datasheet, and the run's figures in the integration notes and the bus plan.
 
-Release 1.1 is in progress and not signed off. It adds the window lock
-(`WIN_CTRL` bit 1, interface specification section 6.5, after the patches
-in `eco/`) as a functional ECO on the final database of release 1.0: `make
-eco-source` applies the patches to a copy under `build/eco/src`, `make
-eco-synth` synthesizes the patched RTL, and `make eco` patches the 1.0
-database and places and routes the change in the flow variant `eco`. `make
-signoff` rebuilds 1.0, runs the ECO stage, builds the 1.1 views and signs
-off `signoff/pcie_rp_txn_eco.toml`, and `make signoff-1.0` signs off
-release 1.0 alone.
+Release 1.1 is a new layout of the block from its sources, and it is not
+signed off. Its RTL adds to release 1.0 the window lock (`WIN_CTRL` bit 1,
+interface specification section 6.5) and the repairs listed under RTL
+freeze below: the receive table's decode and size check, one counter for
+each dropped TLP, the floor of 16 on `CPL_TIMEOUT`, at most two table
+markers in the posted header queue, full receive rate for 256-byte writes
+at every start dword, and a mailbox release one register shorter. The
+shift constraints hold `rst_n` and `cfg_rst_n` at 1 by case analysis.
+`make signoff` builds and signs off this layout. Run 022 is its first
+flow run (section "Targets" and its record); no sign-off of it has been
+made yet.
 
-In run 020 (commit 170684a's ECO scripts, on run 019's rebuild of the 1.0
-database) the ECO stage routed the change in 50 minutes with a peak of 10.0
-GB: 116 cells added, 49 removed, no start cell moved or resized, and the
-`frozen` check passed all seven items. Each mode and corner of the ECO
-database times as 1.0 does (setup +19.7 ps at SS, hold +2.0 ps at FF).
-`signoff run` on the ECO configuration then ended `SIGNOFF FAIL` with 22
-checks passed. The bench's reach into the design and the LVS shorts under
-new scan flops were fixed at commit 38402ce (0 shorts and 0 opens in `lvs`
-on the second ECO database of run 020).
-
-Run 021 took up the rest (its record, sections 2 and 3). `equiv` now gets a
-synthesis netlist in which the 11 registers that synthesis leaves unnamed
-carry their start names (`flow/eco_synth_names.py`): the 516 differing
-registers are gone, and 66 registers and 3 macro inputs stay undecided,
-all of them XOR trees (the ECRC terms and SEC-DED check bits) that the
-patched synthesis regrouped while the ECO kept release 1.0's. The check
-sweeps one miter with a conflict limit and cannot decide them; they stand
-in `signoff/pending` as a `tool:` item, and `make check-eco-equiv`
-(`flow/eco_equiv.py`) stands in for them: on the database of run 021's
-fourth `make eco`, stopped after its first rule check, it proved all 31,387
-endpoints, ten CRC terms by `&cec` alone. The ECO stage now checks its
-routed change with the detailed router's rule check in a box around it,
-and routes the nets of each marker again with a keep-out at the spot:
-152 markers between routed and held nets fell to 88, 46, 42, 17, 17, 4 and
-5 over eight checks, so the stage did not yet end clean and wrote no
-database. There is no 1.1 record in `runs/signoff.csv` and no 1.1 release
-run. The figures below are release 1.0's, with run 020's ECO database
-beside them.
+Release 1.1 was first made as a functional ECO on release 1.0's final
+database (runs 019 to 021), which never gave a clean route of the change.
+The scripts of that stage (`flow/eco_*`, `scripts/eco_design.py`,
+`scripts/eco_mutants.py`), its patches (`eco/`), its sign-off
+configuration (`signoff/pcie_rp_txn_eco.toml`) and its abstracts
+(`abstract/release_1.1/`) stay in the tree outside the build and CI. They
+run at commit 98ccdcb, whose `make eco` and `make signoff` call them; the
+new layout does not need them.
 
 Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
 ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
@@ -218,6 +200,10 @@ it, are given in the following table.
 | 4849811 | each port is enabled by its pin and the domain's synchronized reset together | a pin pulse of two edges ended before the logic was cleared, so an AXI handshake could pass at the third edge |
 | 6fa3f1b | `tx_build` stops the outbound queue and sets `STATUS.FATAL` on an entry with both control copies bad | bench run `sram`, new case: the entry was dropped, the completions behind it sent and only `HDR_DROP` set, against the datasheet's section 4.3 |
 | 8b81313 | `cpl_build` registers one control copy and the used 140 body bits of the outbound header and packs the rest after the register; `rx_parse` drives the address and payload selects from a copy of the four-dword format bit | run 013, `rtl` random: 17 inputs of `u_ohdr_q.g_bank[1]` differed in cycle 0, fed by constant and duplicate register bits that synthesis removed; run 013, setup at SS: -11.0 ps from `stage1_data[5]` (fanouts 33 and 19) to `hold_body` |
+| 931c879 | `reg_file` holds the window and the stream table under `WIN_CTRL.LOCK` (release 1.1's patch, folded into the sources) | release 1.1's window lock, first made as an ECO (runs 019 to 021) |
+| 7fc702f | `rx_parse` decodes the receive table exactly, drops a TLP whose size on the stream does not match its Length, counts each dropped TLP once, keeps at most two table markers in the posted header queue, and writes the last beat of a late write without a flush cycle | tests at the ports against the interface specification, sections 3.3 and 6.3, and the requirements' receive rate: UR completions for TLPs outside the table, mismatched TLPs acted on, poisoned drops counted twice, a table marker written into a full queue, 94.7% on alternating unaligned writes |
+| 26ad353 | `mmio` floors `CPL_TIMEOUT` at 16 where the deadline uses it | interface specification, section 4.6: a value of 0 left a read unanswered for 16.7 million cycles |
+| 7166bd3 | the mailbox release goes from the fence to `mbx_port`'s output register without the `mailbox_release` register | the mailbox latency counted to the handshake, as the posted latency is: 8 in DR-10's case against the bound of 7 |
 
 ## Verification
 
