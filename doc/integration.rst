@@ -300,8 +300,10 @@ it are released on that response.
 
 The rates of the datasheet, section 6, hold while write responses return within
 125 cycles (16 tracker entries, as built) and read data within 110 cycles of
-the read address. Run 015's bench measured 100% on both streams at those
-latencies and 53% of the transmit rate at a read latency of 250 cycles. A
+the read address. The bench measured 100% on both streams at those
+latencies, with 256-byte writes at every start dword and both header sizes,
+and 53% of the transmit rate at a read latency of 250 cycles (commit
+3943746). A
 response other than OKAY is counted in ``AXI_ERR``, a write is complete all the
 same, and a read's completion leaves with EP set.
 

@@ -645,21 +645,28 @@ module rx_parse
   end
 
   logic [351:0] tail_window;
+  logic [255:0] tail_data;
+  logic [7:0]   tail_dwords;
   posted_beat_t tail_beat;
 
   assign tail_window = {128'd0, previous_data};
 
   always_comb begin
-    tail_beat          = '0;
-    tail_beat.first    = tail_index == 4'd0;
-    tail_beat.last     = 1'b1;
-    tail_beat.first_be = tail_first_be;
-    tail_beat.last_be  = tail_last_be;
     for (int lane = 0; lane < 8; lane++) begin
-      tail_beat.dword_valid[lane]   = (tail_index != 4'd0 || 3'(lane) >= tail_first_lane)
-                                      && 3'(lane) <= tail_last_lane;
-      tail_beat.data[32*lane +: 32] = tail_window[32*(int'(tail_shift) + lane) +: 32];
+      tail_dwords[lane]        = (tail_index != 4'd0 || 3'(lane) >= tail_first_lane)
+                                 && 3'(lane) <= tail_last_lane;
+      tail_data[32*lane +: 32] = tail_window[32*(int'(tail_shift) + lane) +: 32];
     end
+  end
+
+  always_comb begin
+    tail_beat             = '0;
+    tail_beat.first       = tail_index == 4'd0;
+    tail_beat.last        = 1'b1;
+    tail_beat.first_be    = tail_first_be;
+    tail_beat.last_be     = tail_last_be;
+    tail_beat.dword_valid = tail_dwords;
+    tail_beat.data        = tail_data;
   end
 
   // ---------------------------------------------------------------------------
