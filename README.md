@@ -66,30 +66,32 @@ iteration of detailed routing and the same final DEF.
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run of 1.0 (commit 847fb88), and in run 020
-on the first database of the 1.1 ECO stage, which is not signed off.
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 022,
+the first flow run of release 1.1 (commit 3943746), which is not signed
+off. Run 022's layout figures are the flow's own, at the stage named.
 
-| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 020's first ECO database (scripts of commit 170684a), not signed off |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 022 (commit 3943746), not signed off |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup +19.7 ps at SS, +156.9 ps at FF (`flow/eco_timing.tcl`) |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met (func mode's figures) |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | 7 new flops on chain 3; shift setup +3,077 ps at SS; the shift simulation passes on the ECO netlist |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | +22.6 ps at SS, +2.0 ps at FF, both modes |
-| Receive throughput | one beat a cycle, 100% | 100% (16 tracker entries, write responses within 125 cycles, bench run `workload`) | 100% (bench on the patched RTL) |
-| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53% at 250 cycles (bench on the patched RTL) |
-| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 (bench on the patched RTL) |
-| Mailbox latency | at most 7 cycles, from the last awaited write response to `mbx_valid` | 7 in DR-10's case, 3 with the message already waiting (bench run `latency`) | 7 (bench on the patched RTL) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.5 ps, SS, estimated parasitics) |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met at global route |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met with the 10 ps repair margin after the tree |
+| Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh`) |
+| Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
+| Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 |
+| Mailbox latency | at most 7 cycles, from the last awaited write response accepted to the message accepted | 8 in DR-10's case counted to the handshake (7 as counted then, to the edge after which `mbx_valid` is high), 4 with the message already waiting | 7 in DR-10's case and for a window write that waits for no response, 3 with the message already waiting (bench run `latency`) |
 | Tracker entries | 16 to 48 | 16 | 16 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 134,602 placed (116 added, 49 removed) |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged (`frozen`: outline, pins, pin order) |
-| Utilization | | 59.1% of the core after routing | not measured |
-| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | 6.5% of 134,602 cells |
-| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not judged (the bench did not build for the activity) |
-| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not judged (as IR drop) |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | unchanged |
-| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | open: `drc` M2.S.6 11, M3.S.6 34, M4.S.2 2; `lvs` 7 shorts, 0 on the second ECO database |
-| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | `clocks` passed |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | changed nets only: 347 nets in windowed sessions, 34 min, peak 10.0 GB; `routing` finds 157 corner-spacing, end-of-line and spacing violations between routed and held nets (open) |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 135,588 after the tree's repair |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 50.9% |
+| Utilization | | 59.1% of the core after routing | not yet measured |
+| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | not yet measured |
+| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not yet judged |
+| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not yet judged |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | global route on M2 to M7 |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | not yet judged |
+| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | not yet judged |
+| Global route | | 34.53% of resources, no overflow (M2 55.21%) | 34.45% of resources, no overflow (M2 53.66%) |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | running |
 
 ## Closed and open
 
@@ -120,19 +122,14 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (run 021's record): the ECO stage's rule check still finds 5
-  corner-spacing and end-of-line markers between routed and held nets after
-  eight checks, so the stage stops without a database. The route session's
-  router does not apply corner spacing against the held nets, which it
-  holds as special wiring, and a route of the change on the whole
-  database grew past 42 GB in its first pass and was stopped. `equiv` leaves 66
-  registers and 3 macro inputs undecided (a `tool:` item in
-  `signoff/pending`, with `make check-eco-equiv` in its place, which proved
-  all 31,387 endpoints on run 021's unfinished ECO database). No ECO database has been through a whole
-  sign-off since run 020's first, `runs/signoff.csv` has no 1.1 record, the
-  `[[goal]]` bounds of `signoff/pcie_rp_txn_eco.toml` and the abstracts
-  under `abstract/release_1.1/` come from run 020's first ECO database, and
-  the 1.1 release run has not been made.
+- Release 1.1 (run 022's record): the new layout has run through the flow
+  only. Its sign-off, with `--record` and then the release bars from a
+  clean checkout, its hand-off views and abstracts (those under
+  `abstract/` are still release 1.0's, and sign-off's `rebuilt` check will
+  fail on them until they are written from the new database), and the
+  integration notes' and bus plan's figures for it are still to come.
+- The bench checks the receive repairs at 16 tracker entries; only the
+  workload has been run at 32 (`scripts/bench_tracker32.sh`), and none at 48.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
   on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
   route` and `make finish` now stop at their start without 58 GB of memory
@@ -220,14 +217,14 @@ every word bad. Each own script has a fault that makes it fail
 routed database run only in a release run, and run 018 planted all seven,
 each of which made its script fail with the expected line. The ECO stage's
 hold guard was seen to fail on a 400 ps margin (run 016's record).
-For release 1.1 the bench passes 16 of 16 runs on the patched RTL (run 020's
-first ECO sign-off), and `make eco-mutants` kills all 16 hand-made mutants
-of the lock logic, its unpatched baseline passing and a null mutant failing
-the runner (run 020). With the bench as it now stands, `signoff` passed
-the bench (16 of 16), mutation (96.7%, 29 of 30 caught) and coverage
-checks on the patched RTL and the gate-level runs on the patched synthesis
-netlist (run 021, section 5); the gate-level runs on an ECO netlist have
-not yet been made with it.
+For release 1.1 the bench passes its 16 runs on the RTL of commit 3943746,
+with the new cases of the receive table, the size check, the counters, the
+`CPL_TIMEOUT` floor, the table markers and the unaligned write rate. On
+release 1.0's RTL with the window lock they failed, all but one timeout
+sub-case, which either outcome passes. On commit
+22a839d the mutation check passed (96.7%, 29 of 30 caught) and coverage
+reached 100% of lines and 99.2% of branches (run 022's record, section 3).
+The gate-level runs of the new netlists have not been made yet.
 
 ## Use
 
