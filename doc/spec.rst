@@ -361,6 +361,22 @@ Window write's last beat and the last B accepted on one edge (DR-10) Last B and 
 Window write that waits for no write response                        Last beat accepted            7
 ==================================================================== ============================= ===============
 
+The steps of the first two cases are given edge by edge in the following
+table.
+
+===== ========================================================== ==========================================================
+Edge  Message already waiting                                    Window write's last beat also at edge 0 (DR-10)
+===== ========================================================== ==========================================================
+0     Last B in the east port register                           Last B in the east port register, last beat at the west port
+1     Tracker tail advanced, fence done bit set                  Tracker tail advanced
+2     Release applied, ``mbx_valid`` high                        Realignment and decode
+3     Message accepted                                           ECRC result registered
+4                                                                Marker at the head of the posted header queue, message staged
+5                                                                Marker in ``order_point``'s input stage
+6                                                                Fence compared as the marker is taken, release applied, ``mbx_valid`` high
+7                                                                Message accepted
+===== ========================================================== ==========================================================
+
 7.3 Completions
 ---------------
 
