@@ -2,9 +2,8 @@
 pcie_rp_txn datasheet
 =====================
 
-:Release: 1.1, a functional ECO on the database of release 1.0 (commit 847fb88)
-:Built and signed off: by ``make signoff``, which rebuilds release 1.0 and
-    runs the ECO stage on its final database (the runs' records give the
+:Release: 1.1, laid out from its sources, not yet signed off
+:Built and signed off: by ``make signoff`` (the runs' records give the
     figures)
 
 1 Design
@@ -584,8 +583,8 @@ or a proof shows that it changes no output.
 11 Revisions
 ============
 
-The releases are listed in the following table. Pins, clocks, port budgets,
-latencies and throughput are the same in both.
+The releases are listed in the following table. Pins, clocks and port
+budgets are the same in both.
 
 ======= ==========================================================================
 Release Change
@@ -593,6 +592,10 @@ Release Change
 1.0     First release, commit 847fb88
 1.1     ``WIN_CTRL`` bit 1 (``LOCK``) holds the window and the stream table until
         ``rst_n``, and a write to them while it is set ends with ``reg_err`` = 1.
-        ``BLOCK_ID`` reads 0x52500101. Made as a functional ECO on the final
-        database of release 1.0.
+        ``BLOCK_ID`` reads 0x52500101. TLPs outside the receive table or whose
+        size on the stream does not match their Length are dropped and counted
+        once. ``CPL_TIMEOUT`` values below 16 act as 16. At most two table
+        markers are in the posted header queue. 256-byte writes take one beat a
+        cycle at every start dword. The mailbox latency is one edge shorter (7
+        in DR-10's case, counted to the message accepted). Laid out anew.
 ======= ==========================================================================
