@@ -95,4 +95,45 @@ Floorplan with scan swap      3 min 40 s  1.5 GB
 Global placement              17 min 29 s 2.5 GB
 Detailed placement and stitch 10 min 10 s 3.7 GB
 Clock tree and its repair     18 min 20 s 3.2 GB
+Global route and repair       42 min 17 s 4.9 GB
 ============================= =========== ===========
+
+Detailed routing started at 00:01 on 14 threads. Its pin access took 9
+minutes, and iteration 0 ended after 71 minutes 44 seconds (release 1.0:
+37 minutes 9 seconds) with a peak of 46.3 GB and about as many violations
+as release 1.0's 44,134::
+
+   [INFO DRT-0199]   Number of violations = 45065.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   3292    134    811     33   1252     97    320     21    116      1     13
+   eolKeepOut           0   9957      0   1147      0   1528      0    295      0     48      0      9
+
+5 Where the run stopped
+-----------------------
+
+Global routing took as long as in run 018, but iteration 0 of detailed
+routing took nearly twice as long, with nothing else running for its first
+half hour. Clock tree synthesis, which shared the machine with the
+mutation runs, took 18 minutes against 12. At that rate for the later
+iterations, detailed routing alone would have ended after about four and a
+half hours, so the run could not reach its final database within the
+working session. It was stopped during
+iteration 1 of detailed routing. Nothing after global routing was judged:
+no extracted timing, no sign-off check on a routed database, no hand-off
+views, IR drop, power, DRC or LVS.
+
+A whole ``make signoff`` on this machine therefore takes longer than the 5
+hours 42 minutes of run 018, and a release run needs a session of its own
+from its start.
+
+6 Other probes
+--------------
+
+The bench's runs with the new cases were also built with 48 tracker entries
+outside the sign-off (a copy of the top with ``TRACKER_ENTRIES(48)``, run
+with ``+tracker=48`` and each run's own response latencies, in the manner
+of ``scripts/bench_tracker32.sh``). Every one passed: ``ecrc,rx_size,
+rx_kind,rx_counters``, ``mmio,mmio_lanes,timeout_floor``,
+``lock,table_markers``, ``stress,unaligned_rate +seed=1``, ``workload``
+with 250-cycle write responses (receive and transmit 100%), ``latency``
+(posted 8, mailbox 7) and ``ordering``.

@@ -17,7 +17,9 @@ times nothing of its own; for run 019 the figures of release 1.0's
 final database as its ECO stages read them, the stage's own hold figure
 among them, before the 1.1 route failed; for run 021 the ECO stage's own
 timing after its last rule check, with the markers between routed and held
-nets that the check left as the DRC count). A dash marks a figure that the stage reached does
+nets that the check left as the DRC count; for run 022 the figures of the
+repair at global route, with the DRC count of detailed routing's iteration
+0). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -44,6 +46,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 019 c98f263 ECO route      +19.5  0      -0.1    0        0      26,877   Release 1.0 rebuilt; first ECO stage of 1.1, route failed
 020 170684a ECO sign-off   +19.7  0      +2.0    0        157    \-       ECO stage routed; sign-off FAIL (equiv, routing, drc, lvs)
 021 f60585f ECO route      +19.6  0      +2.0    \-       5      \-       ECO rule check: 152 markers to 5 in eight checks; equiv names
+022 3943746 detailed route +15.5  0      +10.0   0        45,065 27,328   Release 1.1 laid out anew; stopped in detailed routing
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

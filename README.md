@@ -45,9 +45,12 @@ each dropped TLP, the floor of 16 on `CPL_TIMEOUT`, at most two table
 markers in the posted header queue, full receive rate for 256-byte writes
 at every start dword, and a mailbox release one register shorter. The
 shift constraints hold `rst_n` and `cfg_rst_n` at 1 by case analysis.
-`make signoff` builds and signs off this layout. Run 022 is its first
-flow run (section "Targets" and its record); no sign-off of it has been
-made yet.
+`make signoff` builds and signs off this layout. Run 022, its first flow
+run (`make finish NUM_CORES=14` at commit 3943746), reached global route
+without overflow and with setup and hold met after repair, and was stopped
+in detailed routing, whose first iteration took 72 minutes on this machine
+against 37 in run 018. No routed database of release 1.1 exists yet, and
+none has been signed off.
 
 Release 1.1 was first made as a functional ECO on release 1.0's final
 database (runs 019 to 021), which never gave a clean route of the change.
@@ -83,7 +86,7 @@ off. Run 022's layout figures are the flow's own, at the stage named.
 | Tracker entries | 16 to 48 | 16 | 16 |
 | Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 135,588 after the tree's repair |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 50.9% |
-| Utilization | | 59.1% of the core after routing | not yet measured |
+| Utilization | | 59.1% of the core after routing | 60% of the core at global route |
 | SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | not yet measured |
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not yet judged |
 | Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not yet judged |
@@ -91,7 +94,7 @@ off. Run 022's layout figures are the flow's own, at the stage named.
 | DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | not yet judged |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | not yet judged |
 | Global route | | 34.53% of resources, no overflow (M2 55.21%) | 34.45% of resources, no overflow (M2 53.66%) |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | running |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 1; iteration 0 left 45,065 violations after 72 min, peak 46.3 GB |
 
 ## Closed and open
 
@@ -122,14 +125,17 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (run 022's record): the new layout has run through the flow
-  only. Its sign-off, with `--record` and then the release bars from a
+- Release 1.1 (run 022's record): the new layout has run through global
+  route only, and a whole `make signoff` on this machine takes longer than
+  run 018's 5 hours 42 minutes. Its routed database, its sign-off, with `--record` and then the release bars from a
   clean checkout, its hand-off views and abstracts (those under
   `abstract/` are still release 1.0's, and sign-off's `rebuilt` check will
   fail on them until they are written from the new database), and the
   integration notes' and bus plan's figures for it are still to come.
-- The bench checks the receive repairs at 16 tracker entries; only the
-  workload has been run at 32 (`scripts/bench_tracker32.sh`), and none at 48.
+- The bench checks the receive repairs at 16 tracker entries. At 32 only
+  the workload runs (`scripts/bench_tracker32.sh`), and the runs with the
+  new cases passed at 48 in a probe outside the sign-off (run 022's record,
+  section 6) that is not part of CI.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
   on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
   route` and `make finish` now stop at their start without 58 GB of memory
