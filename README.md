@@ -48,7 +48,7 @@ shift constraints hold `rst_n` and `cfg_rst_n` at 1 by case analysis.
 `make signoff` builds and signs off this layout. Run 022, its first flow
 run (`make finish NUM_CORES=14` at commit 3943746), reached global route
 without overflow and with setup and hold met after repair, and was stopped
-in detailed routing, whose first iteration took 72 minutes on this machine
+in detailed routing, whose first iteration took 72 minutes on the run's machine
 against 37 in run 018. No routed database of release 1.1 exists yet, and
 none has been signed off.
 
@@ -126,7 +126,7 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 Open:
 
 - Release 1.1 (run 022's record): the new layout has run through global
-  route only, and a whole `make signoff` on this machine takes longer than
+  route only, and a whole `make signoff` on run 022's machine takes longer than
   run 018's 5 hours 42 minutes. Its routed database, its sign-off, with `--record` and then the release bars from a
   clean checkout, its hand-off views and abstracts (those under
   `abstract/` are still release 1.0's, and sign-off's `rebuilt` check will
