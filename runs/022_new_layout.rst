@@ -85,7 +85,11 @@ Global routing ended without overflow at 34.45% of the resources::
    Total          5655080       1948223           34.45%             0 /  0 /  0
 
 Its repair started at -36.1 ps on ``u_rx_parse.hold_body[32]`` and ended
-at +15.5 ps against the same 15 ps margin.
+at +15.5 ps against the same 15 ps margin. The picture shows the database
+after global routing as ``scripts/layout_image.tcl`` draws it, each unit's
+cells in its own colour and the macro outlines in white, without wires.
+
+.. image:: images/placed_022.png
 
 ============================= =========== ===========
 Stage                         Time        Peak memory
