@@ -65,7 +65,9 @@ commit; at 3943746 it failed to compile ``rx_parse``), ``mutants`` (96.7%,
 ``scripts/bench_tracker32.sh`` gave 100% on the receive stream with 32
 tracker entries and 250-cycle write responses on the new write mix (5,450
 beats in 5,450 cycles). ``signoff run --early`` on the run's globally placed
-database passed lock, placement, exceptions, constrained and sdc.
+database passed lock, placement, exceptions, constrained and sdc, and the
+floorplan check on it passed at 56.0% utilization, with eight complete
+chains of 3,414 or 3,415 flops (release 1.0: 3,362 or 3,363).
 
 4 Flow stages
 -------------
