@@ -77,7 +77,7 @@ off. Run 022's layout figures are the flow's own, at the stage named.
 |---|---|---|---|
 | Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.5 ps, SS, estimated parasitics) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met at global route |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops after placement (`scripts/check_floorplan.py`); not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
 | Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met with the 10 ps repair margin after the tree |
 | Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh`) |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
