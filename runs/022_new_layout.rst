@@ -123,12 +123,17 @@ half hour. Clock tree synthesis, which shared the machine with the
 mutation runs, took 18 minutes against 12. At that rate for the later
 iterations, detailed routing alone would have ended after about four and a
 half hours, so the run could not reach its final database within the
-working session. It was stopped during
-iteration 1 of detailed routing. Nothing after global routing was judged:
-no extracted timing, no sign-off check on a routed database, no hand-off
+working session. It was stopped at 02:02, during iteration 1 of detailed
+routing, whose last lines were::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 32833 violations.
+       elapsed time = 00:31:12, memory = 47161.27 (MB).
+
+Nothing after global routing was judged: no extracted timing, no sign-off check on a routed database, no hand-off
 views, IR drop, power, DRC or LVS.
 
-A whole ``make signoff`` on this machine therefore takes longer than the 5
+A whole ``make signoff`` on this run's machine therefore takes longer than the 5
 hours 42 minutes of run 018, and a release run needs a session of its own
 from its start.
 
