@@ -17,9 +17,9 @@ times nothing of its own; for run 019 the figures of release 1.0's
 final database as its ECO stages read them, the stage's own hold figure
 among them, before the 1.1 route failed; for run 021 the ECO stage's own
 timing after its last rule check, with the markers between routed and held
-nets that the check left as the DRC count; for run 022 the figures of the
-repair at global route, with the DRC count of detailed routing's iteration
-0). A dash marks a figure that the stage reached does
+nets that the check left as the DRC count; for runs 022 and 023 the
+figures of the repair at global route, with the DRC count of detailed
+routing's iteration 0). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -47,6 +47,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 020 170684a ECO sign-off   +19.7  0      +2.0    0        157    \-       ECO stage routed; sign-off FAIL (equiv, routing, drc, lvs)
 021 f60585f ECO route      +19.6  0      +2.0    \-       5      \-       ECO rule check: 152 markers to 5 in eight checks; equiv names
 022 3943746 detailed route +15.5  0      +10.0   0        45,065 27,328   Release 1.1 laid out anew; stopped in detailed routing
+023 c7bfacf detailed route +15.0  0      +9.95   0        46,197 27,437   Release 1.1's whole make signoff; stopped in detailed routing
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,

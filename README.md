@@ -48,9 +48,18 @@ shift constraints hold `rst_n` and `cfg_rst_n` at 1 by case analysis.
 `make signoff` builds and signs off this layout. Run 022, its first flow
 run (`make finish NUM_CORES=14` at commit 3943746), reached global route
 without overflow and with setup and hold met after repair, and was stopped
-in detailed routing, whose first iteration took 72 minutes on the run's machine
-against 37 in run 018. No routed database of release 1.1 exists yet, and
-none has been signed off.
+in detailed routing. Run 023, `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` at commit c7bfacf, repeated the flow through
+global route with the same result and was stopped in detailed routing as
+well, in iteration 2 at 08:30, when it could no longer end within its
+working session. On the machine of runs 022 and 023 the router's iterations take
+1.8 to 2.3 times as long as in run 018 with the same thread count and the
+processor busy, so detailed routing alone would take about 5 hours and a whole
+`make signoff` from an empty `build/` about 9 hours 40 minutes (an
+estimate from run 023's first iterations and run 018's times, in run
+023's record).
+No routed database of release 1.1 exists yet, and none has been signed
+off.
 
 Release 1.1 was first made as a functional ECO on release 1.0's final
 database (runs 019 to 021), which never gave a clean route of the change.
@@ -69,32 +78,34 @@ iteration of detailed routing and the same final DEF.
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run of 1.0 (commit 847fb88), and in run 022,
-the first flow run of release 1.1 (commit 3943746), which is not signed
-off. Run 022's layout figures are the flow's own, at the stage named.
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 023,
+the latest flow run of release 1.1 (commit c7bfacf), which is not signed
+off. Run 023's layout figures are the flow's own, at the stage named; its
+bench figures are those of commit 3943746 (run 022's record), whose RTL
+differs only in the form of one `rx_parse` statement.
 
-| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 022 (commit 3943746), not signed off |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 023 (commit c7bfacf), not signed off |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.5 ps, SS, estimated parasitics) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.0 ps, SS, estimated parasitics) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met at global route |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops after placement (`scripts/check_floorplan.py`); not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met with the 10 ps repair margin after the tree |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops after placement (the stitch's chain list); not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met after the tree and at global route (+9.95 ps against the 10 ps repair margin, estimated parasitics) |
 | Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh`) |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
 | Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 |
 | Mailbox latency | at most 7 cycles, from the last awaited write response accepted to the message accepted | 8 in DR-10's case counted to the handshake (7 as counted then, to the edge after which `mbx_valid` is high), 4 with the message already waiting | 7 in DR-10's case and for a window write that waits for no response, 3 with the message already waiting (bench run `latency`) |
 | Tracker entries | 16 to 48 | 16 | 16 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 135,588 after the tree's repair |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 50.9% |
-| Utilization | | 59.1% of the core after routing | 60% of the core at global route |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 144,456 at global route |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 51.1% |
+| Utilization | | 59.1% of the core after routing | 60.0% of the core at global route |
 | SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | not yet measured |
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not yet judged |
 | Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not yet judged |
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | global route on M2 to M7 |
 | DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | not yet judged |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | not yet judged |
-| Global route | | 34.53% of resources, no overflow (M2 55.21%) | 34.45% of resources, no overflow (M2 53.66%) |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 1; iteration 0 left 45,065 violations after 72 min, peak 46.3 GB |
+| Global route | | 34.53% of resources, no overflow (M2 55.21%) | 34.99% of resources, no overflow (M2 54.52%) |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 2 (60% done, 3,226 violations); iterations 0 and 1 left 46,197 and 4,761 violations after 67 and 95 min (run 018: 37 and 41), router peak 47.7 GB |
 
 ## Closed and open
 
@@ -125,13 +136,19 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (run 022's record): the new layout has run through global
-  route only, and a whole `make signoff` on run 022's machine takes longer than
-  run 018's 5 hours 42 minutes. Its routed database, its sign-off, with `--record` and then the release bars from a
+- Release 1.1 (runs 022 and 023): the new layout has run through global
+  route only. On the machine of these runs detailed routing would take
+  about 5 hours and a whole `make signoff` from an empty `build/` about 9
+  hours 40 minutes, more than a working session (an estimate, run 023's
+  record, section 4), so the release run from a clean checkout does not
+  fit in one session there. Its routed
+  database, its sign-off, with `--record` and then the release bars from a
   clean checkout, its hand-off views and abstracts (those under
   `abstract/` are still release 1.0's, and sign-off's `rebuilt` check will
   fail on them until they are written from the new database), and the
-  integration notes' and bus plan's figures for it are still to come.
+  integration notes' and bus plan's figures for it are still to come. The
+  gate-level runs of the new netlists need the final netlist and come
+  with the sign-off.
 - The bench checks the receive repairs at 16 tracker entries. At 32 only
   the workload runs (`scripts/bench_tracker32.sh`), and the runs with the
   new cases passed at 48 in a probe outside the sign-off (run 022's record,
