@@ -52,11 +52,20 @@ ROUTE_MEMORY_GB ?= 58
 check-route-memory:
 	ROUTE_MEMORY_GB=$(ROUTE_MEMORY_GB) bash flow/check_memory.sh
 
+# Each stage is matched, built and stamped in turn up to the target, so a
+# run stopped in a later stage keeps the keys of the stages that ended.
+REUSE_STAGES = synth floorplan place cts grt route finish
+
 synth floorplan place cts route finish:
-	$(REUSE) prepare $@
-	$(if $(filter route finish,$@),test -f $(FLOW_RESULTS)/5_route.odb || $(MAKE) --no-print-directory check-route-memory)
-	$(ORFS) $@
-	$(REUSE) stamp $@
+	for stage in $(REUSE_STAGES); do \
+	  $(REUSE) prepare $$stage || exit 1; \
+	  if [ $$stage = route ] && [ ! -f $(FLOW_RESULTS)/5_route.odb ]; then \
+	    $(MAKE) --no-print-directory check-route-memory || exit 1; \
+	  fi; \
+	  $(ORFS) $$stage || exit 1; \
+	  $(REUSE) stamp $$stage || exit 1; \
+	  [ $$stage = $@ ] && break; \
+	done
 
 # Global placement alone is matched by the place stage's key. Only synth and
 # floorplan are stamped, because 3_place.odb is not built, so a later run of

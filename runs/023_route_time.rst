@@ -84,7 +84,7 @@ Nothing after global routing was judged: no extracted timing, no
 sign-off check on a routed database, no hand-off views, IR drop, power,
 DRC or LVS.
 
-The flow writes a stage's key only when the whole target ends, so the
+The flow wrote a stage's key only when the whole target ended, so the
 stop left no keys for the five stages that had ended. After the stop,
 ``flow/reuse.sh stamp grt`` recorded them, once the keys it had prepared
 at the start were found equal to keys computed afresh from the checkout
@@ -110,7 +110,8 @@ no input of an earlier stage changes: about 5 hours 25 minutes to the
 final database, and then about 2 hours 30 minutes for the views and the
 sign-off in a session of their own. A release run from a clean checkout
 with an empty ``build/`` does not fit in one session on this machine.
-Because ``flow/flow.mk`` writes the keys only when a whole target ends, a
-run stopped during detailed routing keeps its earlier stages only when
-``flow/reuse.sh stamp grt`` is run after the stop, as here; writing each
-stage's key as the stage ends is not yet in the flow.
+After this run, ``flow/flow.mk`` matches, builds and stamps the stages one
+after another up to its target, so a run stopped in a later stage keeps
+the keys of those that ended. ``make cts NUM_CORES=14`` in this build
+folder then kept every stage (21 seconds) and left global route's key in
+place.
