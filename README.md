@@ -284,7 +284,9 @@ machine; in a fresh clone it is an ordinary folder. Each flow stage is keyed
 by a hash of its input files, the tool versions, the thread count and the
 previous stage's key (`flow/reuse.sh`). A stage whose key matches is kept,
 so a fresh checkout over a kept `build/` redoes only the stages whose inputs
-changed in content. Runs repeat exactly only at the same `NUM_CORES`.
+changed in content. Each stage's key is written as the stage ends, so a run
+stopped in a later stage keeps the ones before it. Runs repeat exactly only
+at the same `NUM_CORES`.
 
 ## Documents
 
