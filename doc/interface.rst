@@ -321,7 +321,8 @@ A message leaves only after every posted write received before it on its
 stream has its write response. After a write to the stream table, a message
 waits for every posted write of every stream received before that table
 write to have its response. A message also waits while an earlier posted
-write of any stream waits for a tracker entry or for ``m_axi_awready``.
+write of any stream waits for a tracker entry, or while three or more earlier
+posted writes wait for ``m_axi_awready``.
 Messages leave in the order in which they were received. A message that waits
 at the port keeps ``mbx_valid`` high and ``mbx_data`` stable until
 ``mbx_ready``, unless ``rst_n`` withdraws it (section 7).
