@@ -295,6 +295,7 @@ module pcie_rp_txn #(
   logic         beat_eop;
   logic [7:0]   beat_dwen;
   logic         beat_ready;
+  logic         first_beat_hold;
 
   logic [2:0]   credit_posted_returns;
   logic [1:0]   credit_nonposted_returns;
@@ -332,6 +333,7 @@ module pcie_rp_txn #(
     .beat_eop                  (beat_eop),
     .beat_dwen                 (beat_dwen),
     .beat_ready                (beat_ready),
+    .first_beat_hold           (first_beat_hold),
     .credit_posted_returns     (credit_posted_returns),
     .credit_nonposted_returns  (credit_nonposted_returns),
     .credit_completion_returns (credit_completion_returns)
@@ -347,6 +349,7 @@ module pcie_rp_txn #(
     .beat_eop               (beat_eop),
     .beat_dwen              (beat_dwen),
     .beat_ready             (beat_ready),
+    .first_beat_hold        (first_beat_hold),
     .stream_table           (stream_table),
     .stream_table_written   (stream_table_written),
     .window_base            (window_base),

@@ -17,6 +17,7 @@ module rx_parse
   input  logic                    beat_eop,
   input  logic [7:0]              beat_dwen,
   output logic                    beat_ready,
+  output logic                    first_beat_hold,
 
   // configuration
   input  logic [15:0][19:0]       stream_table,
@@ -84,11 +85,18 @@ module rx_parse
   logic take;
 
   // A table marker goes in between TLPs, in a cycle in which no beat is
-  // taken. While it waits for room, no first beat is taken either, so every
-  // TLP accepted after the table write is looked up in the new table.
-  assign marker_wait = marker_due && !in_packet;
-  assign inject      = marker_wait && !flush_hold && marker_room;
-  assign beat_ready  = !flush_hold && !marker_wait;
+  // taken, and the table copy changes with it. With room in the posted
+  // header queue it goes in at the next TLP boundary here. Without room,
+  // rx_port holds rx_ready low at the next TLP boundary at the pins, and the
+  // TLPs whose first beat the pins took before that are taken and looked up
+  // in the old table ahead of the marker. The marker then waits with no TLP
+  // between the pins and this unit, so a table write acknowledged while it
+  // waits changes no TLP already accepted, and every TLP accepted after the
+  // hold is looked up in the table as it stands when the marker goes in.
+  assign marker_wait     = marker_due && !in_packet && marker_room;
+  assign inject          = marker_wait && !flush_hold;
+  assign beat_ready      = !flush_hold && !marker_wait;
+  assign first_beat_hold = marker_due && !marker_room;
   assign fire        = beat_valid && beat_ready;
   assign take        = fire && (synced || beat_sop);
 

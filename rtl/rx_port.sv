@@ -26,6 +26,7 @@ module rx_port (
   output logic         beat_eop,
   output logic [7:0]   beat_dwen,
   input  logic         beat_ready,
+  input  logic         first_beat_hold,
 
   // credit pulses from the units
   input  logic [2:0]   credit_posted_returns,
@@ -46,16 +47,24 @@ module rx_port (
 
   logic take;
   logic drain;
+  logic pin_in_packet;
+  logic pin_in_packet_next;
 
   assign take  = rx_valid && ready_register;
   assign drain = beat_valid && beat_ready;
+
+  // While rx_parse asks for it, rx_ready falls at the next TLP boundary at
+  // the pins, so no first beat is taken there.
+  assign pin_in_packet_next = take ? !rx_eop : pin_in_packet;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_valid     <= 1'b0;
       skid_valid     <= 1'b0;
       ready_register <= 1'b0;
+      pin_in_packet  <= 1'b0;
     end else begin
+      pin_in_packet  <= pin_in_packet_next;
       if (skid_valid) begin
         if (drain) begin
           skid_valid <= 1'b0;
@@ -69,7 +78,8 @@ module rx_port (
       end else if (drain) begin
         beat_valid <= 1'b0;
       end
-      ready_register <= !(skid_valid ? !drain : (take && beat_valid && !drain));
+      ready_register <= !(skid_valid ? !drain : (take && beat_valid && !drain))
+                        && !(first_beat_hold && !pin_in_packet_next);
     end
   end
 
