@@ -201,10 +201,17 @@ read, an inbound completion or a mailbox message) and carries its stream. A
 write to the stream table adds a table marker between the last TLP looked up
 with the old table and the first looked up with the new one. At most two
 table markers are in the queue or on their way to it. A further table write
-holds ``rx_ready`` low from the next TLP boundary until ``order_point`` has
-taken the oldest marker, and the new table applies from the TLP after it. A write that failed its ECRC check, or was found bad after
-its beats were written, such as one whose size on the stream does not match
-its Length, leaves a drain entry whose beats ``order_point`` discards.
+holds ``rx_ready`` low from the next TLP boundary at the pins until
+``order_point`` has taken the oldest marker. The TLPs that the pins accepted
+before that boundary are looked up in the old table and enter the queue ahead
+of the marker. The marker then waits with no TLP between the pins and
+``rx_parse``, so a table write acknowledged during the wait changes no TLP
+already accepted, and the table as it stands when the marker enters the queue
+applies from the first TLP accepted after the hold.
+
+A write that failed its ECRC check, or was found bad after its beats were
+written, such as one whose size on the stream does not match its Length,
+leaves a drain entry whose beats ``order_point`` discards.
 
 5.2 Write tracker
 -----------------
