@@ -552,6 +552,82 @@ def test_table_write_applies_to_later_tlps_only(model):
     assert [burst.stream for burst in model.aw] == [0, 3]
 
 
+def msi_model():
+    block = PcieRpModel()
+    block.reg_write(0x0010, 0xFEE00000)
+    block.reg_write(0x0018, 0xFFFFF000)
+    block.reg_write(0x001C, 0xFFFFFFFF)
+    block.reg_write(0x0020, 1)
+    block.reg_write(STREAM_BASE + 4 * 4, stream_entry(0x0300))
+    return block
+
+
+def fill_and_mark(model):
+    for index in range(16):
+        model.receive(write(0x10_0000 + 0x40 * index, 1, requester_id=0x0100))
+    for index in range(6):
+        model.receive(write(0x20_0000 + 0x1000 * index, 64, requester_id=0x0100))
+    for stream in (10, 11, 12):
+        model.reg_write(STREAM_BASE + 4 * stream, stream_entry(0x0A00 + stream))
+
+
+def receive_around_table_write(model, raw, address, value):
+    beats = tlp.to_beats(raw)
+    model.receive_beat(beats[0])
+    model.reg_write(address, value)
+    for beat in beats[1:]:
+        model.receive_beat(beat)
+
+
+# A one-dword write is taken whole before the table write. A nine-dword
+# write has the table write acknowledged between its first and last beat.
+@pytest.mark.parametrize("dwords", [1, 9])
+def test_tlp_accepted_before_table_write_keeps_old_stream_and_fence(dwords):
+    model = msi_model()
+    fill_and_mark(model)
+    receive_around_table_write(model, write(0x58_0000, dwords, requester_id=0x0300),
+                               STREAM_BASE + 4 * 4, 0x8000_0200)
+    assert model.aw[22].stream == 4
+    assert model.stream_of(0x0300, 0) == 0 and model.stream_of(0x0200, 0) == 4
+
+    model.receive(window_write(0x5A, requester_id=0x0200, address=0xFEE0_0080))
+    message = model.mailbox[0]
+    assert message.stream == 4
+    assert message.waits_for_writes == tuple(range(23))
+
+    for _ in range(22):
+        model.write_response()
+    assert message.state == "waiting"
+    model.write_response()
+    assert message.state == "valid"
+    assert model.events[message.valid_event] == ("b", OKAY)
+
+
+@pytest.mark.parametrize("dwords", [1, 9])
+def test_ecrc_error_accepted_before_table_write_counts_on_old_stream(dwords):
+    model = msi_model()
+    fill_and_mark(model)
+    bad = bytearray(write(0x58_0000, dwords, requester_id=0x0300))
+    bad[-1] ^= 0xFF
+    receive_around_table_write(model, bytes(bad), STREAM_BASE + 4 * 4, 0x8000_0200)
+    model.serve(Memory())
+    assert model.reg_read(ECRC_BASE + 4 * 4) == (1, 0)
+    assert model.reg_read(ECRC_BASE) == (0, 0)
+
+
+def test_message_after_table_write_waits_for_write_begun_before_it(model):
+    model.reg_write(STREAM_BASE + 4 * 2, stream_entry(0x0222))
+    receive_around_table_write(model, write(0x1000, 9), STREAM_BASE + 4 * 6, stream_entry(0x0666))
+    assert model.aw[0].stream == 0
+
+    model.receive(window_write(0x66, requester_id=0x0222))
+    message = model.mailbox[0]
+    assert message.stream == 2 and message.waits_for_writes == (0,)
+    assert model.events[message.table_write] == ("reg_write", STREAM_BASE + 4 * 6, stream_entry(0x0666))
+    model.write_response()
+    assert message.state == "valid"
+
+
 def test_stream_lookup(model):
     model.reg_write(STREAM_BASE + 4 * 7, stream_entry(REQUESTER, tc=1))
     model.reg_write(STREAM_BASE + 4 * 9, stream_entry(REQUESTER, tc=1))
