@@ -94,6 +94,11 @@ issued before that table write, until those writes have responded. Messages
 are presented in order, and one discarded for an uncorrectable word counts
 as departed.
 
+A TLP is looked up in the stream table as it stood when its first beat was
+received, so a table write between the beats of a TLP leaves it on the old
+entry. A write whose first beat came before a table write counts as issued
+before it in the fence of a later message.
+
 Reads are split at every 256-byte address boundary, with one AR of up to 8
 beats and one CplD for each piece. Byte Count and Lower Address follow the
 PCIe rules for the request's byte enables. UR completions take their place
@@ -188,9 +193,12 @@ B responses of MMIO bursts                  Given in order of acceptance
 
 The model leaves out cycle timing and throughput, the posted and mailbox
 latency bounds, queue and tracker capacity, back-pressure on any port, the
-register port crossing, scan, and beats left half done by a reset. It
-checks the stimulus for credits but not for PCIe rules other than the 4 KB
-boundary. An error cannot be injected into a stream table marker.
+register port crossing, scan, and beats left half done by a reset. A table
+write is not a queue entry in the model, so the bound of two table markers
+in the posted header queue and the hold of ``rx_ready`` that it causes are
+left out. The model checks the stimulus for credits but not for PCIe rules
+other than the 4 KB boundary. An error cannot be injected into a stream
+table marker.
 
 8 Tests
 =======
@@ -203,10 +211,12 @@ run from the repository root with the caches kept under ``build/``:
    PYTHONPYCACHEPREFIX=build/model/pycache python3 -m pytest -q \
        -o cache_dir=build/model/pytest_cache tests/model
 
-The 94 tests cover ECRC against a bitwise CRC-32 and the check value
+The 99 tests cover ECRC against a bitwise CRC-32 and the check value
 0xCBF43926, header fields, misaligned and nine-beat writes, a 4 KB read
 split into 16 completions, a misaligned read across a 256-byte boundary,
 UR order, every drop cause with its counter and credit class, every
-ordering rule of the interface specification, sections 4.2 to 4.8, the MMIO
-tag and timeout rules with the floor of 16 cycles, SEC-DED on every single
-and double flip, each injected error effect, credits, registers and reset.
+ordering rule of the interface specification, sections 4.2 to 4.8, stream
+table writes between the beats of a TLP and behind 22 outstanding writes,
+the MMIO tag and timeout rules with the floor of 16 cycles, SEC-DED on every
+single and double flip, each injected error effect, credits, registers and
+reset.

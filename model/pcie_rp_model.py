@@ -98,12 +98,13 @@ class CreditError(RuntimeError):
 
 @dataclass
 class AxiWrite:
-    seq:      int
-    address:  int
-    beats:    list
-    stream:   int
-    event:    int
-    response: Optional[int] = None
+    seq:          int
+    address:      int
+    beats:        list
+    stream:       int
+    event:        int
+    response:     Optional[int] = None
+    table_writes: int = 0
 
     @property
     def awlen(self):
@@ -348,8 +349,7 @@ class PcieRpModel:
         self.reads_done = 0
         self.messages_received = 0
         self.messages_departed = 0
-        self.table_event = None
-        self.table_pointer = 0
+        self.table_events = []
         self.fatal_held = []
 
         self.mailbox_queue = deque()
@@ -368,6 +368,7 @@ class PcieRpModel:
         self.armed = {queue: {} for queue in QUEUES}
         self.rx_beats = []
         self.rx_resync = True
+        self.rx_view = None
 
     def reset(self):
         self._log("rst_n")
@@ -515,15 +516,14 @@ class PcieRpModel:
         # behind a fatal stop like every other posted entry.
         if self.fatal:
             return
-        self.table_event = self.event
-        self.table_pointer = len(self.aw)
+        self.table_events.append(self.event)
 
     # -------------------------------------------------------------------------
     # Stream table and window
     # -------------------------------------------------------------------------
 
-    def stream_of(self, requester_id, tc):
-        for stream, entry in enumerate(self.stream_table):
+    def stream_of(self, requester_id, tc, table=None):
+        for stream, entry in enumerate(self.stream_table if table is None else table):
             if entry & STREAM_VALID and entry & 0xFFFF == requester_id and (entry >> 16) & 0x7 == tc:
                 return stream
         return 0
@@ -541,15 +541,24 @@ class PcieRpModel:
         if self.rx_resync and not beat.sop:
             return
         self.rx_resync = False
+
+        # A TLP is ordered by the table as it stood at its first beat
         if beat.sop:
             self.rx_beats = []
+            self.rx_view = self._table_view()
         self.rx_beats.append(beat)
         if beat.eop:
             raw = tlp.from_beats(self.rx_beats)
             self.rx_beats = []
-            self.receive(raw)
+            self._receive(raw, *self.rx_view)
 
     def receive(self, raw):
+        self._receive(raw, *self._table_view())
+
+    def _table_view(self):
+        return list(self.stream_table), len(self.table_events)
+
+    def _receive(self, raw, table, table_writes):
         received = tlp.parse(raw, strict=False)
         self._log("rx", received.kind, received.fmt, received.type)
 
@@ -559,7 +568,7 @@ class PcieRpModel:
         self.link_credits[credit_class] -= 1
 
         key = received.completer_id if received.kind == "cpl" else received.requester_id
-        stream = self.stream_of(key, received.tc)
+        stream = self.stream_of(key, received.tc, table)
 
         if not received.ecrc_ok:
             self._count_ecrc(stream)
@@ -571,7 +580,7 @@ class PcieRpModel:
         if not received.sized or received.kind in (None, "msg"):
             self._drop(received, credit_class, "UNSUPPORTED")
         elif received.kind == "mwr":
-            self._receive_write(received, stream)
+            self._receive_write(received, stream, table_writes)
         elif received.kind in ("mrd", "np_other"):
             self._receive_nonposted(received, stream)
         else:
@@ -596,7 +605,7 @@ class PcieRpModel:
 
     # posted writes and window messages
 
-    def _receive_write(self, write, stream):
+    def _receive_write(self, write, stream, table_writes):
         if crosses_4k(write.address, write.length):
             raise tlp.MalformedTlp(f"write at {write.address:#x} crosses 4 KB")
         if write.ep:
@@ -606,7 +615,7 @@ class PcieRpModel:
             self._drop(write, POSTED, "UNSUPPORTED")
             return
         if self.in_window(write.address):
-            self._receive_message(write, stream)
+            self._receive_message(write, stream, table_writes)
             return
 
         header_flips = self._take_word_flips("posted_header")
@@ -624,7 +633,8 @@ class PcieRpModel:
             return
 
         beats = self._posted_data_readout(beats, write.first_be, last_be, data_flips)
-        self.aw.append(AxiWrite(len(self.aw), write.address & ~(BEAT_BYTES - 1), beats, stream, self.event))
+        self.aw.append(AxiWrite(len(self.aw), write.address & ~(BEAT_BYTES - 1), beats, stream,
+                                self.event, table_writes=table_writes))
         self._return_credit(POSTED)
 
     def _posted_data_readout(self, beats, first_be, last_be, flips):
@@ -644,7 +654,7 @@ class PcieRpModel:
             result.append((data, 0 if damaged else strobes))
         return result
 
-    def _receive_message(self, write, stream):
+    def _receive_message(self, write, stream, table_writes):
         if write.length != 2 or write.first_be != 0xF or write.last_be != 0xF or write.address % 8:
             self._drop(write, POSTED, "WIN_DROP")
             return
@@ -660,8 +670,9 @@ class PcieRpModel:
 
         outstanding = self.aw[self.writes_done:]
         waits_for = tuple(pending.seq for pending in outstanding
-                          if pending.stream == stream or pending.seq < self.table_pointer)
-        table_write = self.table_event if self.table_pointer > self.writes_done else None
+                          if pending.stream == stream or pending.table_writes < table_writes)
+        widened = any(pending.table_writes < table_writes for pending in outstanding)
+        table_write = self.table_events[table_writes - 1] if widened else None
         message = Message(
             index=len(self.mailbox),
             data=int.from_bytes(write.payload[:8], "little"),
