@@ -32,17 +32,19 @@ type
   kind_t      : enum { WRITE, READ, CPL, MBX, TABLE };
   tag_state_t : enum { FREE, WAITING, TIMED_OUT };
 
+  -- table_older, wait and wait_ahead are checker state
   posted_t : record
-    kind      : kind_t;
-    requester : requester_t;
-    stream    : stream_t;
-    addr      : addr_t;
-    tag_gen   : boolean;
+    kind        : kind_t;
+    stream      : stream_t;
+    addr        : addr_t;
+    tag_gen     : boolean;
+    table_older : boolean;
+    wait        : mask_t;
+    wait_ahead  : array [0..PQ_DEPTH-1] of boolean;
   end;
 
   slot_t : record
     busy      : boolean;
-    requester : requester_t;
     stream    : stream_t;
     addr      : addr_t;
     value     : boolean;
@@ -289,9 +291,9 @@ var
 begin
   undefine p;
   p.kind := WRITE;
-  p.requester := r;
   p.stream := table[r];
   p.addr := 0;
+  p.table_older := false;
   enqueue(p);
 end;
 end;
@@ -317,8 +319,20 @@ var
 begin
   undefine p;
   p.kind := MBX;
-  p.requester := r;
   p.stream := table[r];
+
+  -- checker, earlier writes of its stream or from before a table write
+  for i: entry_t do
+    p.wait[i] := slot[i].busy & (slot[i].stream = p.stream | table_older[i]);
+  endfor;
+  for k: 0..PQ_DEPTH-1 do
+    p.wait_ahead[k] := false;
+    if k < posted_count then
+      if posted[k].kind = WRITE then
+        p.wait_ahead[k] := posted[k].stream = p.stream | posted[k].table_older;
+      endif;
+    endif;
+  endfor;
   enqueue(p);
   queued := queued + 1;
 end;
@@ -338,13 +352,25 @@ begin
   undefine device_gen;
 end;
 
--- The block inserts the marker as the table is written
+-- The block inserts the marker as the table is written. The checker marks
+-- every write received so far at the write itself, not at the marker.
 rule "stream table moves requester 0"
   posted_count < PQ_DEPTH
 ==>
 var
   p : posted_t;
 begin
+  for i: entry_t do
+    table_older[i] := table_older[i] | slot[i].busy;
+  endfor;
+  for k: 0..PQ_DEPTH-1 do
+    if k < posted_count then
+      if posted[k].kind = WRITE then
+        posted[k].table_older := true;
+      endif;
+    endif;
+  endfor;
+
   undefine p;
   p.kind := TABLE;
   enqueue(p);
@@ -419,7 +445,6 @@ begin
       error "AW channel overflow";
     endif;
     slot[index].busy := true;
-    slot[index].requester := head.requester;
     slot[index].stream := head.stream;
     slot[index].addr := head.addr;
     slot[index].value := !last[head.addr];
@@ -431,6 +456,7 @@ begin
     aw[aw_count].value := slot[index].value;
     aw_count := aw_count + 1;
     alloc := (alloc + 1) % SEQ;
+    table_older[index] := head.table_older;
 
   case READ:
     latch(fence);
@@ -450,12 +476,7 @@ begin
     else
       fence.ptr := stream_wait[head.stream];
     endif;
-    for i: entry_t do
-      fence.older[i] := slot[i].busy
-                      & (slot[i].stream = head.stream
-                         | slot[i].requester = head.requester
-                         | table_older[i]);
-    endfor;
+    fence.older := head.wait;
     mbx_taken := (mbx_taken + 1) % COUNT_MOD;
     marked := marked + 1;
     push(mbx, fence);
@@ -470,13 +491,27 @@ begin
         undefine stream_wait[st];
       endif;
     endfor;
-    for i: entry_t do
-      table_older[i] := table_older[i] | slot[i].busy;
-    endfor;
 
   else
     error "unexpected kind at the posted queue head";
   endswitch;
+
+  -- checker, a taken write joins the waits of the messages behind it
+  for k: 0..PQ_DEPTH-2 do
+    if k < posted_count then
+      if posted[k].kind = MBX then
+        if head.kind = WRITE then
+          if posted[k].wait_ahead[0] then
+            posted[k].wait[index] := true;
+          endif;
+        endif;
+        for j: 0..PQ_DEPTH-2 do
+          posted[k].wait_ahead[j] := posted[k].wait_ahead[j + 1];
+        endfor;
+        posted[k].wait_ahead[PQ_DEPTH-1] := false;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -511,6 +546,13 @@ begin
   slot[index].busy := false;
   tail := (tail + 1) % SEQ;
   table_older[index] := false;
+  for k: 0..PQ_DEPTH-1 do
+    if k < posted_count then
+      if posted[k].kind = MBX then
+        posted[k].wait[index] := false;
+      endif;
+    endif;
+  endfor;
   for k: 0..FENCE_DEPTH-1 do
     if k < read.count then
       read.entry[k].older[index] := false;
@@ -577,7 +619,7 @@ rule "mailbox fence retires"
 ==>
 begin
   if !empty_mask(mbx.entry[0].older) then
-    error "mailbox message released before an earlier write of its requester or stream";
+    error "mailbox message released before an earlier write of its stream or from before a table write";
   endif;
   if released = queued then
     error "release with no waiting mailbox message";
@@ -645,3 +687,12 @@ invariant "every write in flight holds a tracker entry"
 
 invariant "no marker finds its fence FIFO full within its credits"
   posted_count = 0 | !fifo_full(posted[0].kind);
+
+cover "a message waits for a write of another stream from before a table write"
+  exists k: 0..PQ_DEPTH-1 do
+    k < posted_count
+    & posted[k].kind = MBX
+    & exists i: entry_t do
+        posted[k].wait[i] & slot[i].stream != posted[k].stream
+      end
+  end;

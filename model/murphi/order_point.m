@@ -33,10 +33,14 @@ type
   mask_t   : array [entry_t] of boolean;
   kind_t   : enum { IDLE, WRITE, READ, MBX, TABLE };
 
+  -- table_older, wait and wait_ahead are checker state
   posted_t : record
-    kind   : kind_t;
-    stream : stream_t;
-    addr   : addr_t;
+    kind        : kind_t;
+    stream      : stream_t;
+    addr        : addr_t;
+    table_older : boolean;
+    wait        : mask_t;
+    wait_ahead  : array [0..PQ_DEPTH-1] of boolean;
   end;
 
   slot_t : record
@@ -338,6 +342,7 @@ begin
         n.alloc := (s.alloc + 1) % SEQ;
         n.stream_busy[head.stream] := true;
         n.stream_wait[head.stream] := (s.alloc + 1) % SEQ;
+        n.table_older[index] := head.table_older;
       endif;
 
     -- A full FIFO stalls the head until a fence retires
@@ -384,8 +389,7 @@ begin
           mfence.ptr := s.stream_wait[head.stream];
         endif;
         for i: entry_t do
-          mfence.older[i] := n.slot[i].busy
-                           & (n.slot[i].stream = head.stream | n.table_older[i]);
+          mfence.older[i] := n.slot[i].busy & head.wait[i];
         endfor;
         n.mbx_taken := (s.mbx_taken + 1) % COUNT_MOD;
         n.marked := s.marked + 1;
@@ -415,9 +419,6 @@ begin
           undefine n.stream_wait[st];
         endif;
       endfor;
-      for i: entry_t do
-        n.table_older[i] := n.table_older[i] | n.slot[i].busy;
-      endfor;
 
     else
       error "unexpected kind at the posted queue head";
@@ -431,7 +432,35 @@ begin
       endfor;
       undefine n.posted[s.posted_count - 1];
       n.posted_count := s.posted_count - 1;
+
+      -- checker, a taken write joins the waits of the messages behind it
+      for k: 0..PQ_DEPTH-2 do
+        if k < n.posted_count then
+          if n.posted[k].kind = MBX then
+            if head.kind = WRITE then
+              if n.posted[k].wait_ahead[0] then
+                n.posted[k].wait[index] := true;
+              endif;
+            endif;
+            for j: 0..PQ_DEPTH-2 do
+              n.posted[k].wait_ahead[j] := n.posted[k].wait_ahead[j + 1];
+            endfor;
+            n.posted[k].wait_ahead[PQ_DEPTH-1] := false;
+          endif;
+        endif;
+      endfor;
     endif;
+  endif;
+
+  -- checker, a freed entry leaves the waits of queued messages
+  if freed then
+    for k: 0..PQ_DEPTH-1 do
+      if k < n.posted_count then
+        if n.posted[k].kind = MBX then
+          n.posted[k].wait[tail] := false;
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- A pointer or count whose compare has latched is never read again
@@ -483,6 +512,40 @@ begin
     n.posted[n.posted_count].kind := kind;
     n.posted[n.posted_count].stream := stream;
     n.posted[n.posted_count].addr := stream;
+
+    -- checker, a table write marks every write received so far
+    if kind = TABLE then
+      for i: entry_t do
+        n.table_older[i] := n.table_older[i] | n.slot[i].busy;
+      endfor;
+      for k: 0..PQ_DEPTH-1 do
+        if k < n.posted_count then
+          if n.posted[k].kind = WRITE then
+            n.posted[k].table_older := true;
+          endif;
+        endif;
+      endfor;
+    endif;
+    if kind = WRITE then
+      n.posted[n.posted_count].table_older := false;
+    endif;
+
+    -- checker, earlier writes of its stream or from before a table write
+    if kind = MBX then
+      for i: entry_t do
+        n.posted[n.posted_count].wait[i] := n.slot[i].busy
+                                          & (n.slot[i].stream = stream | n.table_older[i]);
+      endfor;
+      for k: 0..PQ_DEPTH-1 do
+        n.posted[n.posted_count].wait_ahead[k] := false;
+        if k < n.posted_count then
+          if n.posted[k].kind = WRITE then
+            n.posted[n.posted_count].wait_ahead[k] := n.posted[k].stream = stream
+                                                    | n.posted[k].table_older;
+          endif;
+        endif;
+      endfor;
+    endif;
     n.posted_count := n.posted_count + 1;
     if kind = READ then
       n.reads_open := n.reads_open + 1;
@@ -525,6 +588,15 @@ invariant "a busy stream record points between tail and alloc"
 
 invariant "no marker finds its fence FIFO full within its credits"
   EXTRA_CREDITS > 0 | !stalled(s);
+
+cover "a message waits for a write of another stream from before a table write"
+  exists k: 0..PQ_DEPTH-1 do
+    k < s.posted_count
+    & s.posted[k].kind = MBX
+    & exists i: entry_t do
+        s.posted[k].wait[i] & s.slot[i].stream != s.posted[k].stream
+      end
+  end;
 
 -- With one credit too many the stall must be reached, and the drain
 -- property then shows that it resolves.
