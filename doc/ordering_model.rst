@@ -199,7 +199,10 @@ Mailbox counts         3 values  4 values
 Both models check the properties in the following table. Checker-only state
 (a mask of older busy writes and a count of older waiting messages for each
 fence) is kept beside the design state, so the order properties do not rest
-on the sequence arithmetic that they check.
+on the sequence arithmetic that they check. The writes that a mailbox message
+waits for are marked when each stream table write and the message arrive,
+not when ``order_point`` takes the table marker, so the check does not rest
+on the marker's place in the posted queue either.
 
 =============  ============================================================
 Class          Property
@@ -213,9 +216,11 @@ Data           When no write to an address is outstanding, memory holds the
 Order          No read or completion is released before every earlier write
                of any stream has its B and every earlier mailbox message has
                left. No mailbox message is released before every earlier
-               write of its stream, and of its requester across a table
-               change, has its B. Messages leave in order and only after
-               their fence retired.
+               write of its stream, and every write received before a
+               stream table write that came before the message, has its B.
+               Messages leave in order and only after their fence retired.
+               A rumur cover requires a state in which a message waits for
+               a write of another stream received before a table write.
 Credits        With the credits equal to the depths, no marker at the posted
                queue head finds its fence FIFO full. The stall run instead
                requires that such a state is reached (a rumur cover).
@@ -234,14 +239,16 @@ given in the following table.
 =================  ==========  ========  ========
 Model              States      Time (s)  Result
 =================  ==========  ========  ========
-messages           15,381,840  79        No error
-order_point        597,264     46        No error
-order_point_stall  1,438,208   109       No error
+messages           7,189,380   45        No error
+order_point        582,000     52        No error
+order_point_stall  1,412,480   133       No error
 =================  ==========  ========  ========
 
-The stall run reached a full FIFO in 387,328 of its states, and every
+The stall run reached a full FIFO in 381,312 of its states, and every
 state could still drain, so the stall resolves as long as B responses and
-``mbx_ready`` keep coming.
+``mbx_ready`` keep coming. A message waited for a write of another stream
+received before a table write in 338,016 states of the messages model,
+16,128 of the cycle model and 120,320 of the stall run.
 
 A copy of the cycle model in which only the head of the read FIFO compares
 with the tail (the rule of test 8.7) made the script fail, as it must:
@@ -255,6 +262,16 @@ only passed with 599,760 states in 50 s. A write cannot be allocated and
 freed in the same cycle, so the tail rests on the pointer for at least one
 cycle and the first stored compare still sees it. The term for the next tail
 only saves a cycle of release latency.
+
+A copy of the messages model in which the table change lands one step after
+its marker enters the posted queue made the script fail, as it must. A write
+from requester 0 received in that step keeps the old stream and sits behind
+the marker, and a later message on the other stream is released before its
+B.
+
+.. code-block:: text
+
+   table_lag: states 3016, 0 s, FAIL, mailbox message released before an earlier write of its stream or from before a table write
 
 7 What the models leave out
 ===========================
@@ -270,6 +287,9 @@ The models are cut to fit five minutes, and leave out the following:
 * the completion FIFO in the cycle model,
 * poisoned writes and window messages (a discard leaves the mailbox port as
   an accepted message does, and a poisoned write takes no entry),
+* the bound of two table markers in the posted header queue and the hold of
+  ``rx_ready`` behind it, since in both models a table write waits while the
+  posted queue is full and puts its marker in with the same step,
 * double-bit errors in the header queues, resets, and the data beats.
 
 8 Counterexamples as tests
