@@ -3166,6 +3166,153 @@ module pcie_rp_txn_tb;
     check_counters();
   endtask
 
+  // STREAM write held to the access bound of the register port, with the
+  // clk edges at which reg_req is first seen and reg_ack last seen
+  task automatic bounded_table_write(int s, bit [31:0] value, output longint request_edge, output longint ack_edge);
+    RegAccess request;
+    request = reg_request(1, REG_STREAM + 16'(4 * s), value);
+    u_reg.access(1, request.address, value, request.rdata, request.err, request.acked, 8);
+    finish_access(request);
+    request_edge = req_rise_cycle;
+    ack_edge     = ack_last_cycle;
+  endtask
+
+  // held write responses let go one at a time, with the edge at which
+  // response number mark is accepted
+  task automatic release_responses(int count, int mark, string what, output longint mark_edge);
+    for (int k = 1; k <= count; k++) begin
+      int done;
+      int waited;
+      done = writes_done;
+      b_release_cycle = cycle + 1;
+      waited = 0;
+      while (writes_done == done) begin
+        @(posedge clk);
+        if (++waited > 2000) fail($sformatf("%s: write response %0d of %0d not accepted in 2000 cycles", what, k, count));
+      end
+      if (k == mark) mark_edge = last_b_cycle;
+    end
+  endtask
+
+  // Every tracker entry taken and six writes queued behind them, so two
+  // table markers wait in the posted header queue and a third table write
+  // waits for room. MWr A of requester C (stream 4) follows, then STREAM[4]
+  // moves requester C to stream 0 and requester B to stream 4.
+  task automatic table_hold_case(bit bad_ecrc);
+    string   what;
+    RxItem   first;
+    RxItem   item;
+    ExpWrite write;
+    ExpMsg   message;
+    longint  request_edge;
+    longint  ack_edge;
+    longint  hold_ack_edge;
+    longint  sixth_edge;
+    bit      old_entry;
+    int      waited;
+    what = bad_ecrc ? "table hold, bad ECRC" : "table hold";
+    core_reset();
+    program_block();
+    register_write(REG_STREAM + 4 * 4, STREAM_C);
+
+    // tracker full, six 256-byte writes queued
+    b_hold = 1;
+    for (int k = 0; k < tracker_entries; k++) void'(send_write(64'h0000_0001_7400_0000 + 64 * k, 1, REQ_A));
+    for (int k = 0; k < 6; k++) void'(send_write(64'h0000_0001_7500_0000 + 256 * k, 64, REQ_A));
+    waited = 0;
+    while (!link_idle() || issued_writes.size() < tracker_entries) begin
+      @(posedge clk);
+      if (++waited > 4000) fail($sformatf("%s setup: %0d of %0d tracker entries taken", what, issued_writes.size(), tracker_entries));
+    end
+    wait_cycles(100);
+    if (exp_writes.size() != 6) fail($sformatf("%s setup: %0d writes wait for a tracker entry, 6 expected", what, exp_writes.size()));
+
+    // two markers, then the table write that waits for room
+    bounded_table_write(10, 32'h8000_0A0A, request_edge, ack_edge);
+    bounded_table_write(11, 32'h8000_0A0B, request_edge, ack_edge);
+    bounded_table_write(12, 32'h8000_0A0C, request_edge, hold_ack_edge);
+
+    // MWr A, then the STREAM[4] write
+    wait_cycles(50);
+    first = send_write(64'h0000_0000_0058_0000, 1, REQ_C, 0, 4'hF, 4'hF, !bad_ecrc);
+    if (!bad_ecrc) write = last_write();
+    wait_cycles(20);
+    bounded_table_write(4, STREAM_B, request_edge, ack_edge);
+
+    // A takes the entry that stood at the edge of its first beat. While
+    // the write is in progress either entry may apply, so the case cannot
+    // order A then, and A is early for the hold in any case.
+    if (first.sent && first.first_cycle >= request_edge && first.first_cycle <= ack_edge) begin
+      fail($sformatf("%s: MWr A's first beat accepted at edge %0d, while the STREAM[4] write was in progress (edges %0d to %0d) and every write response was held since the STREAM[12] write",
+                     what, first.first_cycle, request_edge, ack_edge));
+    end
+    old_entry = first.sent && first.first_cycle < request_edge;
+    if (!old_entry) begin
+      table_fence_seq = first.seq;
+      if (bad_ecrc) begin
+        exp_ecrc_err[4]--;
+        exp_ecrc_err[stream_of(REQ_C, 0)]++;
+      end else begin
+        write.stream = stream_of(REQ_C, 0);
+      end
+    end
+
+    if (bad_ecrc) begin
+      release_responses(tracker_entries + 6, 6, what, sixth_edge);
+      b_hold = 0;
+      wait_until_sent(first);
+      drain(what);
+      check_memory();
+      check_counters();
+    end else begin
+      // window write M of requester B, on stream 4 from now on
+      item    = send_write(WINDOW + 64'h80, 2, REQ_B);
+      message = message_of(item);
+      release_responses(tracker_entries + 6, 6, what, sixth_edge);
+      wait_until_sent(first);
+      wait_until_sent(item);
+      waited = 0;
+      if (old_entry) begin
+        // the scoreboard fails an offer of M before the B of A
+        wait_cycles(200);
+        b_hold = 0;
+        while (!message.offered) begin
+          @(posedge clk);
+          if (++waited > 200) fail($sformatf("%s: message M not released after the B of MWr A", what));
+        end
+      end else begin
+        while (!message.offered) begin
+          @(posedge clk);
+          if (++waited > 200) begin
+            fail($sformatf("%s: message M of stream 4 held behind MWr A, which was accepted after the STREAM[4] write and so is on stream 0 and after the table write",
+                           what));
+          end
+        end
+        b_hold = 0;
+      end
+      drain(what);
+      check_memory();
+      check_counters();
+    end
+
+    $display("[%0d] %s: STREAM[12] acknowledged by edge %0d, STREAM[4] write edges %0d to %0d, MWr A accepted at edge %0d with the %s entry, sixth write response at edge %0d%s",
+             cycle, what, hold_ack_edge, request_edge, ack_edge, first.first_cycle, old_entry ? "old" : "new", sixth_edge,
+             bad_ecrc ? "" : $sformatf(", message M offered at edge %0d", message.offer_cycle));
+
+    // The hold is checked last, so that a block that takes A early shows
+    // first which entry it gave A. The oldest marker waits behind the six
+    // queued writes, and each of them needs a tracker entry.
+    if (first.first_cycle <= sixth_edge) begin
+      fail($sformatf("%s: MWr A's first beat accepted at edge %0d, before the oldest table marker could leave the posted header queue (sixth write response at edge %0d), although the STREAM[12] write acknowledged at edge %0d found two markers waiting",
+                     what, first.first_cycle, sixth_edge, hold_ack_edge));
+    end
+  endtask
+
+  task automatic run_table_hold();
+    if (selected("message")) table_hold_case(0);
+    if (selected("ecrc")) table_hold_case(1);
+  endtask
+
   // 256-byte writes with 3-dword headers back to back, every other one at
   // dword 1, each B 125 cycles after its last W beat
   task automatic run_unaligned_rate();
@@ -3240,6 +3387,7 @@ module pcie_rp_txn_tb;
       "rx_counters": run_rx_counters();
       "timeout_floor": run_timeout_floor();
       "table_markers": run_table_markers();
+      "table_hold": run_table_hold();
       "unaligned_rate": run_unaligned_rate();
       default:    fail($sformatf("unknown test %s", name));
     endcase
