@@ -82,7 +82,7 @@
       "+test=mmio,mmio_lanes,timeout_floor",
       "+test=stress,unaligned_rate +seed=1",
       "+test=stress +seed=2 +cfg_phase=3.71",
-      "+test=lock,table_markers"
+      "+test=lock,table_markers,table_hold"
     ]
   },
   "spec": "doc/spec.rst",
