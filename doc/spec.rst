@@ -524,9 +524,11 @@ Run                                        Checks                               
                                            then 64-dword writes, every other one 4 bytes above a 32-byte boundary, at
                                            full rate
 ``+test=stress +seed=2 +cfg_phase=3.71``   The same random traffic with another seed and clock phase                      \-
-``+test=lock,table_markers``               Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
+``+test=lock,table_markers,table_hold``    Window lock: refused writes and their responses, other registers, window       DR-34 to DR-41
                                            writes and table writes around the lock, each reset alone; then table
-                                           writes with the posted header queue filled to its credits
+                                           writes with the posted header queue filled to its credits; then a table
+                                           write while two markers wait, a TLP sent during the hold and a table
+                                           write after it, with a message and with a bad ECRC
 ========================================== ============================================================================== ===============================
 
 In ``sram``, a double-bit error in one word of an outbound header entry is
