@@ -42,24 +42,22 @@ signed off. Its RTL adds to release 1.0 the window lock (`WIN_CTRL` bit 1,
 interface specification section 6.5) and the repairs listed under RTL
 freeze below: the receive table's decode and size check, one counter for
 each dropped TLP, the floor of 16 on `CPL_TIMEOUT`, at most two table
-markers in the posted header queue, full receive rate for 256-byte writes
-at every start dword, and a mailbox release one register shorter. The
-shift constraints hold `rst_n` and `cfg_rst_n` at 1 by case analysis.
-`make signoff` builds and signs off this layout. Run 022, its first flow
-run (`make finish NUM_CORES=14` at commit 3943746), reached global route
-without overflow and with setup and hold met after repair, and was stopped
-in detailed routing. Run 023, `make signoff NUM_CORES=14
-SIGNOFF_FLAGS=--record` at commit c7bfacf, repeated the flow through
-global route with the same result and was stopped in detailed routing as
-well, in iteration 2 at 08:30, when it could no longer end within its
-working session. On the machine of runs 022 and 023 the router's iterations take
-1.8 to 2.3 times as long as in run 018 with the same thread count and the
-processor busy, so detailed routing alone would take about 5 hours and a whole
-`make signoff` from an empty `build/` about 9 hours 40 minutes (an
-estimate from run 023's first iterations and run 018's times, in run
-023's record).
-No routed database of release 1.1 exists yet, and none has been signed
-off.
+markers in the posted header queue with `rx_ready` held at the pins while a
+further marker waits, full receive rate for 256-byte writes at every start
+dword, and a mailbox release one register shorter. The shift constraints
+hold `rst_n` and `cfg_rst_n` at 1 by case analysis. `make signoff` builds
+and signs off this layout. Runs 022 and 023 laid out the RTL before the
+hold at the pins and were stopped in detailed routing. Run 024, `make
+finish NUM_CORES=14` with the RTL of commit f11fdf5, the current one,
+reached global route without overflow and with setup and hold met after
+repair, and was stopped in detailed routing in iteration 1, at 15:35, so that its
+working session could end with its work landed. On the machine of runs
+022 to 024 the router's iterations take 1.8 to 2.4 times as long as in run
+018 with the same thread count and the processor busy, so detailed routing
+alone takes about 5 hours and a whole `make signoff` from an empty
+`build/` about 9 hours 40 minutes (an estimate from run 023's first
+iterations and run 018's times, in run 023's record). No routed database
+of release 1.1 exists yet, and none has been signed off.
 
 Release 1.1 was first made as a functional ECO on release 1.0's final
 database (runs 019 to 021), which never gave a clean route of the change.
@@ -78,25 +76,26 @@ iteration of detailed routing and the same final DEF.
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run of 1.0 (commit 847fb88), and in run 023,
-the latest flow run of release 1.1 (commit c7bfacf), which is not signed
-off. Run 023's layout figures are the flow's own, at the stage named; its
-bench figures are those of commit 3943746 (run 022's record), whose RTL
-differs only in the form of one `rx_parse` statement.
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 024,
+the latest flow run of release 1.1 (RTL of commit f11fdf5), which is not
+signed off. Run 024's layout figures are the flow's own, at the stage
+named. Its bench figures are those of `signoff run --only
+lock,design,bench` at commit 677336b, whose RTL and bench are the current
+ones.
 
-| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 023 (commit c7bfacf), not signed off |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 024 (commit f11fdf5), not signed off |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.0 ps, SS, estimated parasitics) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.26 ps, SS, estimated parasitics) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met at global route |
 | Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops after placement (the stitch's chain list); not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met after the tree and at global route (+9.95 ps against the 10 ps repair margin, estimated parasitics) |
-| Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh`) |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met after the tree and at global route (+9.69 ps against the 10 ps repair margin, estimated parasitics) |
+| Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh` at commit a01810f) |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
 | Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 |
 | Mailbox latency | at most 7 cycles, from the last awaited write response accepted to the message accepted | 8 in DR-10's case counted to the handshake (7 as counted then, to the edge after which `mbx_valid` is high), 4 with the message already waiting | 7 in DR-10's case and for a window write that waits for no response, 3 with the message already waiting (bench run `latency`) |
 | Tracker entries | 16 to 48 | 16 | 16 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 144,456 at global route |
-| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 51.1% |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 144,736 at global route |
+| Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 51.0% |
 | Utilization | | 59.1% of the core after routing | 60.0% of the core at global route |
 | SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | not yet measured |
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not yet judged |
@@ -104,8 +103,8 @@ differs only in the form of one `rx_parse` statement.
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | global route on M2 to M7 |
 | DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | not yet judged |
 | Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | not yet judged |
-| Global route | | 34.53% of resources, no overflow (M2 55.21%) | 34.99% of resources, no overflow (M2 54.52%) |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 2 (60% done, 3,226 violations); iterations 0 and 1 left 46,197 and 4,761 violations after 67 and 95 min (run 018: 37 and 41), router peak 47.7 GB |
+| Global route | | 34.53% of resources, no overflow (M2 55.21%) | 35.02% of resources, no overflow (M2 54.08%) |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 1 (80% done, 12,985 violations); iteration 0 left 46,683 violations after 88 min with other jobs beside it (run 023: 46,197 after 67 min alone), router peak 47.2 GB |
 
 ## Closed and open
 
@@ -136,23 +135,29 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (runs 022 and 023): the new layout has run through global
+- Release 1.1 (runs 022 to 024): the new layout has run through global
   route only. On the machine of these runs detailed routing would take
   about 5 hours and a whole `make signoff` from an empty `build/` about 9
   hours 40 minutes, more than a working session (an estimate, run 023's
   record, section 4), so the release run from a clean checkout does not
-  fit in one session there. Its routed
-  database, its sign-off, with `--record` and then the release bars from a
-  clean checkout, its hand-off views and abstracts (those under
-  `abstract/` are still release 1.0's, and sign-off's `rebuilt` check will
-  fail on them until they are written from the new database), and the
-  integration notes' and bus plan's figures for it are still to come. The
-  gate-level runs of the new netlists need the final netlist and come
-  with the sign-off.
-- The bench checks the receive repairs at 16 tracker entries. At 32 only
-  the workload runs (`scripts/bench_tracker32.sh`), and the runs with the
-  new cases passed at 48 in a probe outside the sign-off (run 022's record,
-  section 6) that is not part of CI.
+  fit in one session there. Its routed database, its sign-off, with
+  `--record` and then the release bars from a clean checkout, its hand-off
+  views and abstracts (those under `abstract/` are still release 1.0's, and
+  sign-off's `rebuilt` check will fail on them until they are written from
+  the new database), and the integration notes' and bus plan's figures for
+  it are still to come. The gate-level runs of the new netlists need the
+  final netlist and come with the sign-off.
+- The bench checks the receive repairs and the table hold at 16 tracker
+  entries. At 32 only the workload runs (`scripts/bench_tracker32.sh`), and
+  ten of the twelve runs, the new cases among them, passed at 48 in a probe
+  outside the sign-off (run 024's record, section 2) that is not part of
+  CI.
+- The random runs (`stress`) write the stream table only before their
+  traffic, so no table write meets TLPs in flight or a waiting marker there.
+  Only the directed case `table_hold` does, and it checks the hold at the
+  pins up to the write response that frees the oldest marker's way, not to
+  the marker's exit. Neither the Python model nor the Murphi models hold
+  the bound of two markers or the hold at the pins.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
   on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
   route` and `make finish` now stop at their start without 58 GB of memory
@@ -224,6 +229,7 @@ it, are given in the following table.
 | 7fc702f | `rx_parse` decodes the receive table exactly, drops a TLP whose size on the stream does not match its Length, counts each dropped TLP once, keeps at most two table markers in the posted header queue, and writes the last beat of a late write without a flush cycle | tests at the ports against the interface specification, sections 3.3 and 6.3, and the requirements' receive rate: UR completions for TLPs outside the table, mismatched TLPs acted on, poisoned drops counted twice, a table marker written into a full queue, 94.7% on alternating unaligned writes |
 | 26ad353 | `mmio` floors `CPL_TIMEOUT` at 16 where the deadline uses it | interface specification, section 4.6: a value of 0 left a read unanswered for 16.7 million cycles |
 | 7166bd3 | the mailbox release goes from the fence to `mbx_port`'s output register without the `mailbox_release` register | the mailbox latency counted to the handshake, as the posted latency is: 8 in DR-10's case against the bound of 7 |
+| f11fdf5 | `rx_port` holds `rx_ready` low at the next TLP boundary at the pins while a table marker waits for room, and `rx_parse` takes the TLPs accepted before it ahead of the marker with the old table | tests at the ports against the interface specification, sections 4.2, 4.8 and 6.3: with two markers waiting, a TLP accepted before a table write was looked up in the new table behind the marker, and a later message passed its write |
 
 ## Verification
 
@@ -240,14 +246,18 @@ every word bad. Each own script has a fault that makes it fail
 routed database run only in a release run, and run 018 planted all seven,
 each of which made its script fail with the expected line. The ECO stage's
 hold guard was seen to fail on a 400 ps margin (run 016's record).
-For release 1.1 the bench passes its 16 runs on the RTL of commit 3943746,
-with the new cases of the receive table, the size check, the counters, the
-`CPL_TIMEOUT` floor, the table markers and the unaligned write rate. On
-release 1.0's RTL with the window lock they failed, all but one timeout
-sub-case, which either outcome passes. On commit
-22a839d the mutation check passed (96.7%, 29 of 30 caught) and coverage
-reached 100% of lines and 99.2% of branches (run 022's record, section 3).
-The gate-level runs of the new netlists have not been made yet.
+For release 1.1 the bench passes its 16 runs on the current RTL and bench
+(`signoff run --only lock,design,bench` at commit 677336b), with the new
+cases of the receive table, the size check, the counters, the
+`CPL_TIMEOUT` floor, the table markers, the unaligned write rate and the
+table hold. On release 1.0's RTL with the window lock the receive cases
+failed, all but one timeout sub-case, which either outcome passes, and on
+the RTL before the hold at the pins (commit b7f9c6f) `table_hold` fails at
+16 and 48 tracker entries (run 024's record, section 2). Coverage of the
+current RTL reaches 100% of lines and 99.2% of branches (`signoff run
+--only coverage` at commit bacc107). The mutation check passes at the same commit with the one known survivor
+(96.7%, 29 of 30 caught, control 100%). The gate-level
+runs of the new netlists have not been made yet.
 
 ## Use
 
