@@ -16,22 +16,21 @@ FLOW_RESULTS  = $(abspath $(FLOW_WORK))/results/asap7/pcie_rp_txn/$(FLOW_VARIANT
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Detailed routing runs to the router's own limit of 64 iterations and
-# stops earlier once no violation is left. A second call would start again
-# from track assignment over every net (seen on the kit's gcd), so the route
-# converges in one call, at a fixed thread count.
+# stops earlier once no violation is left, at a fixed thread count. It can
+# also be split in two calls (route-part below).
 ROUTE_END_ITERATION ?= 64
 
 # The flow's rules are serial: some files are written as a side effect of
 # another target's step (2_1_floorplan.sdc by the floorplan step), so a
 # parallel make from a caller's -j looks for them before they exist. -j1
 # keeps every flow make serial; the tools take NUM_CORES threads themselves.
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_CALL = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS = $(ORFS_CALL) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 
 # The flow's rules compare dates, so every stage is first matched against the
 # content of its inputs (flow/reuse.sh), and kept or removed.
@@ -41,7 +40,7 @@ REUSE = FLOW_WORK_DIR=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) NUM_C
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan place-gp place cts route finish check-route-memory
+.PHONY: synth floorplan place-gp place cts grt route finish check-route-memory route-part route-resume
 
 # Detailed routing peaked at 47.8 GB in the router, with 52.7 GB of memory
 # and swap in use on the machine (run 018), so routing needs 58 GB of both
@@ -56,16 +55,57 @@ check-route-memory:
 # run stopped in a later stage keeps the keys of the stages that ended.
 REUSE_STAGES = synth floorplan place cts grt route finish
 
-synth floorplan place cts route finish:
+synth floorplan place cts grt route finish:
 	for stage in $(REUSE_STAGES); do \
 	  $(REUSE) prepare $$stage || exit 1; \
 	  if [ $$stage = route ] && [ ! -f $(FLOW_RESULTS)/5_route.odb ]; then \
 	    $(MAKE) --no-print-directory check-route-memory || exit 1; \
+	    if [ ! -f $(FLOW_RESULTS)/5_2_route.odb ] && $(ROUTE_PART_MATCHES); then \
+	      $(MAKE) --no-print-directory route-resume || exit 1; \
+	    fi; \
 	  fi; \
 	  $(ORFS) $$stage || exit 1; \
 	  $(REUSE) stamp $$stage || exit 1; \
 	  [ $$stage = $@ ] && break; \
 	done
+
+# -----------------------------------------------------------------------------
+# Detailed routing in two calls
+# -----------------------------------------------------------------------------
+# On a slow machine detailed routing takes longer than a working session
+# (run 025's record). route-part routes the global route up to iteration
+# ROUTE_PART_ITERATION, without the antenna repair, and keeps the database as
+# part_5_2_route.odb with the global route's key. The route stage then goes
+# on from it while that key still matches: flow/route_resume.tcl loads it in
+# place of the global route and runs the flow's own detailed routing step to
+# ROUTE_END_ITERATION. The second call keeps the saved wires and redoes pin
+# access and track assignment (seen on the kit's gcd, run 025's record), so
+# a route in two calls is not the same route as one call of the same inputs.
+ROUTE_PART_ITERATION ?= 1
+ROUTE_PART_ODB  = $(FLOW_RESULTS)/part_5_2_route.odb
+ROUTE_PART_KEY  = $(FLOW_RESULTS)/part_5_2_route.key
+GRT_STAMP       = $(abspath $(FLOW_WORK))/stamps/$(FLOW_VARIANT)/grt
+FLOW_LOGS       = $(abspath $(FLOW_WORK))/logs/asap7/pcie_rp_txn/$(FLOW_VARIANT)
+FLOW_REPORTS    = $(abspath $(FLOW_WORK))/reports/asap7/pcie_rp_txn/$(FLOW_VARIANT)
+ROUTE_PART_MATCHES = test -f $(ROUTE_PART_ODB) -a -f $(ROUTE_PART_KEY) -a -f $(GRT_STAMP) && \
+  test "$$(head -1 $(ROUTE_PART_KEY))" = "$$(cat $(GRT_STAMP))"
+ROUTE_TIME = env time -a -o $(FLOW_LOGS)/5_2_route.log \
+  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+
+route-part: grt
+	$(MAKE) --no-print-directory check-route-memory
+	rm -f $(ROUTE_PART_ODB) $(ROUTE_PART_KEY) $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS_CALL) do-5_2_route DETAILED_ROUTE_END_ITERATION=$(ROUTE_PART_ITERATION) \
+	  SKIP_ANTENNA_REPAIR_POST_DRT=1
+	mv $(FLOW_RESULTS)/5_2_route.odb $(ROUTE_PART_ODB)
+	mv $(FLOW_LOGS)/5_2_route.log $(FLOW_LOGS)/part_5_2_route.log
+	mv $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_REPORTS)/part_5_route_drc.rpt
+	{ cat $(GRT_STAMP); echo "part_iteration $(ROUTE_PART_ITERATION)"; } > $(ROUTE_PART_KEY)
+
+route-resume:
+	$(ROUTE_PART_MATCHES) || { echo "route-resume: no part of the route for this global route" >&2; exit 1; }
+	$(ROUTE_TIME) $(ORFS) run RUN_SCRIPT=$(abspath flow/route_resume.tcl) RUN_LOG_NAME_STEM=5_2_route
+	test -f $(FLOW_RESULTS)/5_2_route.odb
 
 # Global placement alone is matched by the place stage's key. Only synth and
 # floorplan are stamped, because 3_place.odb is not built, so a later run of
