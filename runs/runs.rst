@@ -19,7 +19,8 @@ among them, before the 1.1 route failed; for run 021 the ECO stage's own
 timing after its last rule check, with the markers between routed and held
 nets that the check left as the DRC count; for runs 022 to 024 the
 figures of the repair at global route, with the DRC count of detailed
-routing's iteration 0). A dash marks a figure that the stage reached does
+routing's iteration 0; for run 025, which kept run 024's global route, that
+count alone). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -49,6 +50,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 022 3943746 detailed route +15.5  0      +10.0   0        45,065 27,328   Release 1.1 laid out anew; stopped in detailed routing
 023 c7bfacf detailed route +15.0  0      +9.95   0        46,197 27,437   Release 1.1's whole make signoff; stopped in detailed routing
 024 f11fdf5 detailed route +15.3  0      +9.69   0        46,683 27,465   Release 1.1 with the table hold at the pins; stopped in detailed routing
+025 933f5f5 detailed route \-     \-     \-      \-       46,683 \-       Run 024's route continued; cut with its machine in iteration 1
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 017's final database,
