@@ -90,7 +90,7 @@ check-buses:
 HANDOFF_DB   ?= $(FLOW_RESULTS)
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_WORK ?= build/own/handoff
-HANDOFF_RUN  ?= run 017
+HANDOFF_RUN  ?= run 026
 
 HANDOFF_ENV = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_RUN='$(HANDOFF_RUN)' LOG_DIR=$(abspath $(HANDOFF_WORK))

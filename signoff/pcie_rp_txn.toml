@@ -114,12 +114,6 @@ from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, asserted asynchronously and released through reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in shift, and the shift constraints hold both pins at 1 by case analysis, as the tester does through shift and capture"
-
 # -----------------------------------------------------------------------------
 # Faults of the own scripts
 # -----------------------------------------------------------------------------
