@@ -98,7 +98,9 @@ database, labelled run 026. Their LEF abstract differs from release 1.0's
 only in its header: the outline and the 1,775 pins are the same. The chip-top
 route of the new LEF passed (``make check-lef-route`` on
 ``build/handoff/pcie_rp_txn.lef``: 1,773 nets, 0 violations, 65 seconds of
-detailed routing).
+detailed routing). ``make check-handoff`` after the run found the two
+Liberty views' 124 port timing figures within 0.5 ps of the block timed the
+same way, and the LEF's 1,775 pins equal to the database's.
 
 ``signoff run --record`` took 4,039 seconds on 14 cores and ended::
 

@@ -46,18 +46,20 @@ markers in the posted header queue with `rx_ready` held at the pins while a
 further marker waits, full receive rate for 256-byte writes at every start
 dword, and a mailbox release one register shorter. The shift constraints
 hold `rst_n` and `cfg_rst_n` at 1 by case analysis. `make signoff` builds
-and signs off this layout. Runs 022 and 023 laid out the RTL before the
-hold at the pins and were stopped in detailed routing. Run 024, `make
-finish NUM_CORES=14` with the RTL of commit f11fdf5, the current one,
-reached global route without overflow and with setup and hold met after
-repair, and was stopped in detailed routing in iteration 1, at 15:35, so that its
-working session could end with its work landed. On the machine of runs
-022 to 024 the router's iterations take 1.8 to 2.4 times as long as in run
-018 with the same thread count and the processor busy, so detailed routing
-alone takes about 5 hours and a whole `make signoff` from an empty
-`build/` about 9 hours 40 minutes (an estimate from run 023's first
-iterations and run 018's times, in run 023's record). No routed database
-of release 1.1 exists yet, and none has been signed off.
+and signs off this layout. Run 026, `make grt NUM_CORES=14` and then `make
+signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from an empty `build/` on a new
+machine (commit 03bec4c, RTL of commit f11fdf5), routed it in one call with
+no violation left (2 h 7 min) and ran the whole sign-off, which ended
+`SIGNOFF FAIL pcie_rp_txn (not signed off): 27 passed; failed: crossings,
+clocks, rebuilt`. Two of the failures are mended since in the tree and
+judged again on run 026's database (run 026's record, section 5): the
+abstracts under `abstract/` are now run 026's views (`rebuilt` passes), and
+the crossing entry for the reset pins in shift, which matched nothing once
+the pins are held at 1 there, is removed (`crossings` 7 of 7). Clock slew at TT is a miss: 61.2
+ps against 60 ps on 4 of 27,317 clock pins, listed in `signoff/pending`.
+Release 1.1 is therefore not signed off, and no release run of it has been
+made. Runs 022 to 025 ran on a machine about twice as slow and were
+stopped or cut in detailed routing.
 
 Release 1.1 was first made as a functional ECO on release 1.0's final
 database (runs 019 to 021), which never gave a clean route of the change.
@@ -76,35 +78,34 @@ iteration of detailed routing and the same final DEF.
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run of 1.0 (commit 847fb88), and in run 024,
-the latest flow run of release 1.1 (RTL of commit f11fdf5), which is not
-signed off. Run 024's layout figures are the flow's own, at the stage
-named. Its bench figures are those of `signoff run --only
-lock,design,bench` at commit 677336b, whose RTL and bench are the current
-ones.
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 026,
+the sign-off of release 1.1's layout with `--record` (commit 03bec4c, RTL of
+commit f11fdf5), which is not signed off. Run 026's figures are those of
+`signoff run` on its final database, with extracted parasitics, and of the
+own scripts.
 
-| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 024 (commit f11fdf5), not signed off |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 026 (commit 03bec4c), not signed off |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup met with the 15 ps repair margin at global route (+15.26 ps, SS, estimated parasitics) |
-| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met at global route |
-| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops after placement (the stitch's chain list); not yet timed; `rst_n` and `cfg_rst_n` held at 1 in shift |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | met after the tree and at global route (+9.69 ps against the 10 ps repair margin, estimated parasitics) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup +19.1 ps at SS, +124.1 ps at TT, +164.9 ps at FF (extracted parasitics, converged route, after the ECO stage's 102 SLVT swaps) |
+| Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met in every corner (part of the func mode's figures) |
+| Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops; shift setup +4,555 ps at SS; the shift simulation passes through all eight chains of the final netlist; `rst_n` and `cfg_rst_n` held at 1 in shift |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | +25.4 ps at SS, +10.4 ps at TT, +2.6 ps at FF, both modes |
 | Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh` at commit a01810f) |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
 | Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 |
 | Mailbox latency | at most 7 cycles, from the last awaited write response accepted to the message accepted | 8 in DR-10's case counted to the handshake (7 as counted then, to the edge after which `mbx_valid` is high), 4 with the message already waiting | 7 in DR-10's case and for a window write that waits for no response, 3 with the message already waiting (bench run `latency`) |
 | Tracker entries | 16 to 48 | 16 | 16 |
-| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 144,736 at global route |
+| Cells | about 50,000 (estimate) | 110,351 without buffers and ties (`size` passes), 134,535 placed | 122,091 after synthesis (`size` passes), 138,544 placed |
 | Outline | about 2.5:1, 50% starting utilization | core 338.202 x 135.27 um, die 342.522 x 139.59 um (47,813 um2, 2.45:1); 50.6% of the frozen RTL (datasheet, section 9.1) | unchanged; the new RTL starts at 51.0% |
-| Utilization | | 59.1% of the core after routing | 60.0% of the core at global route |
-| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | not yet measured |
-| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | not yet judged |
-| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | not yet judged |
-| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | global route on M2 to M7 |
-| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | not yet judged |
-| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | not yet judged |
+| Utilization | | 59.1% of the core after routing | 60.0% of the core after routing |
+| SLVT share | at most 35% of cells | 6.5% of 134,535 cells (`scripts/slvt_share.py`) | 4.6% of 138,544 cells (`scripts/slvt_share.py`) |
+| Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | 1.94% (13.6 mV) (estimate, as in run 018) |
+| Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | 241.8 mW in the workload (183.8 mW of it in the register files, an estimate) |
+| Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | routed on M2 to M7, grid on M8 and M9 |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | `drc` passes the deck's rules with no database shape missing from the GDS; `lvs` passes |
+| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | **miss**: slew 61.2 ps at TT on 4 of 27,317 clock pins (`u_mmio.g_tag[5].tag_result`); port skew 33.4 ps at SS |
 | Global route | | 34.53% of resources, no overflow (M2 55.21%) | 35.02% of resources, no overflow (M2 54.08%) |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | stopped in iteration 1 (80% done, 12,985 violations); iteration 0 left 46,683 violations after 88 min with other jobs beside it (run 023: 46,197 after 67 min alone), router peak 47.2 GB |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | converged in one call on 14 threads: 46,683, 4,766, 2,766, 65, 24, 12, 12 and 0 violations over iterations 0 to 7, 2 h 7 min, router peak 47.8 GB |
 
 ## Closed and open
 
@@ -135,18 +136,16 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
 
 Open:
 
-- Release 1.1 (runs 022 to 024): the new layout has run through global
-  route only. On the machine of these runs detailed routing would take
-  about 5 hours and a whole `make signoff` from an empty `build/` about 9
-  hours 40 minutes, more than a working session (an estimate, run 023's
-  record, section 4), so the release run from a clean checkout does not
-  fit in one session there. Its routed database, its sign-off, with
-  `--record` and then the release bars from a clean checkout, its hand-off
-  views and abstracts (those under `abstract/` are still release 1.0's, and
-  sign-off's `rebuilt` check will fail on them until they are written from
-  the new database), and the integration notes' and bus plan's figures for
-  it are still to come. The gate-level runs of the new netlists need the
-  final netlist and come with the sign-off.
+- Release 1.1 (run 026): clock slew at TT is 61.2 ps against 60 ps on 4
+  of 27,317 clock pins, in both modes, and is not yet mended on the routed
+  database (`signoff/pending`). The `crossings` entry and the abstracts were
+  mended after the run and judged again on its database with `signoff run
+  --only crossings,rebuilt`; the whole sign-off has not been run since.
+  The release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` against
+  run 026's record) has not been made; on run 026's machine a whole run
+  from an empty `build/` takes about 5 hours. The integration notes, the
+  bus plan (`doc/bus_routed.rst`) and the datasheet's release figures still
+  give release 1.0's database.
 - The bench checks the receive repairs and the table hold at 16 tracker
   entries. At 32 only the workload runs (`scripts/bench_tracker32.sh`), and
   ten of the twelve runs, the new cases among them, passed at 48 in a probe
@@ -184,14 +183,16 @@ constraints resolved with `write_sdc`, a LEF abstract, and Liberty
 abstracts at the slow and fast corners in `func` mode, each written in a
 session of its own. The LEF and the two Liberty files are committed under
 `abstract/`, and sign-off's `rebuilt` check holds them to the views just
-built. They are labelled run 017 (`HANDOFF_RUN`) and were written from run
-017's final database; run 018 built them again from its own and `rebuilt`
-found them equal. The Liberty abstracts take every input undriven at a
+built. They are labelled run 026 (`HANDOFF_RUN`) and were written from run
+026's final database, release 1.1's layout; release 1.0's, from run 017,
+are in the tree at commit 847fb88. The Liberty abstracts take every input undriven at a
 transition of 30 ps, because write_timing_model would count the SDC's
 driving cell into each arc and the chip times its own driver. `make
-check-handoff` compares them with the block timed the same way: 124 port
-timing figures lie within 0.5 ps, and the LEF's 1,775 pins equal the routed
-database (run 017's record, section 4). `make check-lef-route` builds a chip
+check-handoff` compares them with the block timed the same way: on run
+017's views 124 port timing figures lay within 0.5 ps, and the LEF's 1,775
+pins equalled the routed database (run 017's record, section 4). On run 026's
+views it found the same: 124 figures within 0.5 ps and 1,775 pins equal
+(`make check-handoff` on run 026's database). `make check-lef-route` builds a chip
 top around the LEF abstract with one net from each of its 1,773 signal pins
 to the die edge, and routes it with OpenROAD on two threads: 0 violations,
 every net connected, no wire over the block, in about a minute. It runs in
@@ -256,8 +257,9 @@ the RTL before the hold at the pins (commit b7f9c6f) `table_hold` fails at
 16 and 48 tracker entries (run 024's record, section 2). Coverage of the
 current RTL reaches 100% of lines and 99.2% of branches (`signoff run
 --only coverage` at commit bacc107). The mutation check passes at the same commit with the one known survivor
-(96.7%, 29 of 30 caught, control 100%). The gate-level
-runs of the new netlists have not been made yet.
+(96.7%, 29 of 30 caught, control 100%). Run 026's sign-off
+passed the gate-level runs on its synthesized and final netlists (24 of
+24), and its bench, coverage and mutation figures equal those above.
 
 ## Use
 
@@ -278,7 +280,8 @@ following table.
 | `make model` | Murphi ordering models with `rumur` (outside CI) |
 | `make model-test` | Tests of the Python reference model |
 | `make sim` | Lock, design and bench checks of `signoff` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | Flow stages |
+| `make route-part` | Detailed routing to `ROUTE_PART_ITERATION` (default 1), kept for the route stage to go on from in a later session (`flow/route_resume.tcl`); run 025's record gives the trial on the kit's gcd, and the block has not been routed so |
 | `make early`, `make check-floorplan` | Checks of the globally placed database |
 | `make check-slvt DB=`, `make check-clock DB= SPEF=`, `make check-buses DB= SPEF=` | Own checks of a database: SLVT share, clock insertion and utilization, bus routed lengths and slack |
 | `make handoff`, `make check-handoff` | Views for the chip top in `build/handoff/` from the routed database in `HANDOFF_DB` (default the flow's results), and their comparison with the block |
