@@ -154,7 +154,12 @@ at both corners, the bus figures, and the scan shift simulation (8 chains,
 ------
 
 - Mend the clock slew at the 4 ``u_mmio`` flops on the routed database,
-  as a scripted stage, and judge it at TT.
+  as a scripted stage, and judge it at TT. The worst pin's clock net,
+  ``clknet_3_2_0_u_mmio.g_tag[5].tag_clock``, is a leaf of that tag's gated
+  tree with 11 loads (flops and one BUFx4), driven by a BUFx8 of the LVT
+  library (read from the final database after the run); its SLVT twin has
+  the same outline and pins, so a swap would keep the route. Its effect on
+  the slew and on hold at those flops has not been timed.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` against this
   record. On this machine a whole run from an empty ``build/`` takes about
   5 hours (flow 3 h 25 min to the final database, views 13 min, sign-off
