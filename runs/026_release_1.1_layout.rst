@@ -158,8 +158,13 @@ at both corners, the bus figures, and the scan shift simulation (8 chains,
   ``clknet_3_2_0_u_mmio.g_tag[5].tag_clock``, is a leaf of that tag's gated
   tree with 11 loads (flops and one BUFx4), driven by a BUFx8 of the LVT
   library (read from the final database after the run); its SLVT twin has
-  the same outline and pins, so a swap would keep the route. Its effect on
-  the slew and on hold at those flops has not been timed.
+  the same outline and pins, so a swap would keep the route. In a scratch
+  OpenROAD session outside the flow (the sign-off's TT libraries, its
+  database and TT parasitics, the func constraints), the worst slew read
+  61.23 ps as sign-off gives it, 59.71 ps with that driver swapped to
+  BUFx8_ASAP7_75t_SL, and 59.68 ps with the tree's root BUFx12 swapped as
+  well, with no clock pin left over 60 ps. That leaves 0.3 ps of margin;
+  hold and setup around those flops after the swap were not judged.
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` against this
   record. On this machine a whole run from an empty ``build/`` takes about
   5 hours (flow 3 h 25 min to the final database, views 13 min, sign-off
