@@ -24,8 +24,19 @@
 # shape from its twin, or if hold at the fast corner is left worse than before
 # the swap and below zero.
 #
+# Before the setup swaps, a first session times the clock tree at the
+# typical corner, where the clock-pin slew limit of 60 ps applies (the
+# specification's clock rules, as sign-off times them), and swaps the driver
+# of each clock net whose register or macro clock pins see more than
+# ECO_CLOCK_SLEW_TARGET (ps, set below) to its SLVT twin. A clock pin's slew
+# is set by its own net's driver and wire, so only that driver is swapped;
+# a driver without a twin is reported and left. That session also writes the
+# extracted parasitics that the setup session reads.
+#
 # Report: reports/.../6_eco.rpt, one line per swapped cell, and the slacks
-# before and after. The flow sources this file inside a procedure, so state
+# before the clock swaps, after them and after the setup swaps;
+# reports/.../6_eco_slew.rpt, the clock pins above the target and their
+# drivers, before and after. The flow sources this file inside a procedure, so state
 # that the procedures share is kept in global variables.
 
 utl::info FLW 900 "eco: threshold-voltage swap on the routed database"
@@ -35,10 +46,19 @@ proc eco_fail {message} {
   exit 1
 }
 
-set eco_script [file normalize [info script]]
-set eco_list   $::env(RESULTS_DIR)/6_eco_swaps.txt
+set eco_script     [file normalize [info script]]
+set eco_list       $::env(RESULTS_DIR)/6_eco_swaps.txt
+set eco_clock_list $::env(RESULTS_DIR)/6_eco_clock_swaps.txt
+set eco_spef       $::env(RESULTS_DIR)/6_eco.spef
 
-foreach name {ECO_SETUP_MARGIN ECO_ROUNDS RCX_RULES PLATFORM_DIR REPORTS_DIR RESULTS_DIR} {
+# Clock drivers are swapped where a clock pin's slew at the typical corner
+# exceeds this figure: 2 ps inside the 60 ps limit, so that the sign-off
+# extraction, which is made afresh, keeps to the limit.
+set eco_clock_slew_limit_ps  60.0
+set eco_clock_slew_target_ps 58.0
+
+foreach name {ECO_SETUP_MARGIN ECO_ROUNDS RCX_RULES PLATFORM_DIR REPORTS_DIR RESULTS_DIR
+              TC_NLDM_LIB_FILES ADDITIONAL_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { eco_fail "$name is not set" }
 }
 set eco_margin_ps $::env(ECO_SETUP_MARGIN)
@@ -108,6 +128,33 @@ proc eco_swappable {inst} {
   return [eco_twin $master]
 }
 
+# A buffer or inverter that drives a clock net, for the slew repair
+proc eco_clock_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} { return "" }
+  if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} { return "" }
+  return [eco_twin $master]
+}
+
+# Reads a swap list and applies it; returns the number of cells swapped
+proc eco_apply {path} {
+  if {![file exists $path]} { eco_fail "no swap list $path" }
+  set list_file [open $path]
+  set swapped 0
+  foreach line [split [string trim [read $list_file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name twin_name
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { eco_fail "no instance $name" }
+    set twin [eco_twin [$inst getMaster]]
+    if {$twin eq "" || [$twin getName] ne $twin_name} { eco_fail "$name has no twin $twin_name" }
+    $inst swapMaster $twin
+    incr swapped
+  }
+  close $list_file
+  return $swapped
+}
+
 # The technology LEF has no via resistance, so both sessions take the
 # platform's RC table, and the flow's final extraction after this step uses
 # it too.
@@ -132,29 +179,94 @@ proc eco_via_resistance {} {
 # Final report session: apply the chosen swaps
 # -----------------------------------------------------------------------------
 if {![info exists ::env(ECO_SESSION)]} {
-  file delete $eco_list
-  set ::env(ECO_SESSION) choose
-  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 $eco_script >@ stdout 2>@ stderr}]} {
-    eco_fail "the session that chooses the swaps failed"
+  file delete $eco_list $eco_clock_list $eco_spef
+  foreach session {slew choose} {
+    set ::env(ECO_SESSION) $session
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 $eco_script >@ stdout 2>@ stderr}]} {
+      eco_fail "the session '$session' of the swaps failed"
+    }
   }
   unset ::env(ECO_SESSION)
-  if {![file exists $eco_list]} { eco_fail "no swap list $eco_list" }
-  set list_file [open $eco_list]
-  set swapped 0
-  foreach line [split [string trim [read $list_file]] \n] {
-    if {$line eq ""} continue
-    lassign $line name twin_name
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { eco_fail "no instance $name" }
-    set twin [eco_twin [$inst getMaster]]
-    if {$twin eq "" || [$twin getName] ne $twin_name} { eco_fail "$name has no twin $twin_name" }
+  set clock_swapped [eco_apply $eco_clock_list]
+  set swapped [eco_apply $eco_list]
+  eco_via_resistance
+  utl::info FLW 901 "eco: $clock_swapped clock drivers and $swapped other cells swapped to SLVT"
+  return
+}
+
+# -----------------------------------------------------------------------------
+# First session: clock-pin slew at the typical corner
+# -----------------------------------------------------------------------------
+proc eco_clock_pins_over {limit_ps} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew_ps [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+    if {$slew_ps > $limit_ps} { lappend over [list $pin $slew_ps] }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+proc eco_slew_report {label over} {
+  set worst [expr {[llength $over] ? [lindex $over 0 1] : 0.0}]
+  puts $::eco_report [format "%-7s %d clock pins above %.1f ps at TT, worst %.2f ps" \
+                        $label [llength $over] $::eco_clock_slew_target_ps $worst]
+  foreach entry $over {
+    lassign $entry pin slew_ps
+    puts $::eco_report [format "        %8.2f ps  %s" $slew_ps [get_full_name $pin]]
+  }
+  puts [format "eco: %s, %d clock pins above %.1f ps at TT" $label [llength $over] $::eco_clock_slew_target_ps]
+}
+
+if {$::env(ECO_SESSION) eq "slew"} {
+  # Macro views are read last so that the units stay ps.
+  foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty $lib }
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  set_propagated_clock [all_clocks]
+  set ::eco_report [open $::env(REPORTS_DIR)/6_eco_slew.rpt w]
+
+  eco_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_spef
+  read_spef $eco_spef
+
+  set over [eco_clock_pins_over $eco_clock_slew_target_ps]
+  eco_slew_report before $over
+  set chosen [dict create]
+  foreach entry $over {
+    set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+    set driver ""
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} { set driver [$net_iterm getInst] }
+    }
+    if {$driver eq "" || [dict exists $chosen [$driver getName]]} continue
+    set twin [eco_clock_twin $driver]
+    if {$twin eq ""} {
+      puts $::eco_report [format "no twin  %-60s %s" [$driver getName] [[$driver getMaster] getName]]
+      continue
+    }
+    dict set chosen [$driver getName] [list $driver $twin]
+  }
+  set list_file [open $eco_clock_list w]
+  dict for {name pair} $chosen {
+    lassign $pair inst twin
+    puts $::eco_report [format "swap     %-60s %-28s -> %s" $name [[$inst getMaster] getName] [$twin getName]]
     $inst swapMaster $twin
-    incr swapped
+    puts $list_file [list $name [$twin getName]]
   }
   close $list_file
-  eco_via_resistance
-  utl::info FLW 901 "eco: $swapped cells swapped to SLVT"
-  return
+  set over [eco_clock_pins_over $eco_clock_slew_target_ps]
+  eco_slew_report after $over
+  set over_limit [eco_clock_pins_over $eco_clock_slew_limit_ps]
+  if {[llength $over_limit]} {
+    puts $::eco_report [format "%d clock pins stay above the %.1f ps limit" [llength $over_limit] $eco_clock_slew_limit_ps]
+    puts [format "eco: WARNING %d clock pins stay above the %.1f ps limit at TT" [llength $over_limit] $eco_clock_slew_limit_ps]
+  }
+  close $::eco_report
+  puts "eco: [dict size $chosen] clock drivers chosen for SLVT, list in $eco_clock_list"
+  exit 0
 }
 
 # -----------------------------------------------------------------------------
@@ -166,20 +278,20 @@ set_propagated_clock [all_clocks]
 set ::eco_report [open $::env(REPORTS_DIR)/6_eco.rpt w]
 
 # -----------------------------------------------------------------------------
-# Extraction with the platform's via resistances
+# Parasitics extracted by the first session, with the platform's via
+# resistances, and its clock swaps
 # -----------------------------------------------------------------------------
-eco_via_resistance
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $eco_spef
+if {![file exists $eco_spef]} { eco_fail "no parasitics $eco_spef from the first session" }
 read_spef $eco_spef
+
+set before [eco_figures start]
+set clock_swapped [eco_apply $eco_clock_list]
+puts $::eco_report "clock drivers swapped for slew: $clock_swapped"
+eco_figures clock
 
 # -----------------------------------------------------------------------------
 # Swap loop
 # -----------------------------------------------------------------------------
-set before [eco_figures before]
 set margin_s [expr {$eco_margin_ps * 1e-12}]
 set swapped_total 0
 set eco_swaps [dict create]
