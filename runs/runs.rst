@@ -20,7 +20,9 @@ timing after its last rule check, with the markers between routed and held
 nets that the check left as the DRC count; for runs 022 to 024 the
 figures of the repair at global route, with the DRC count of detailed
 routing's iteration 0; for run 025, which kept run 024's global route, that
-count alone). A dash marks a figure that the stage reached does
+count alone; for run 027, which repeats run 026's final stage on its routed
+database, the figures of ``signoff run --only timing``, with run 026's DRC
+count and area). A dash marks a figure that the stage reached does
 not give.
 
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
@@ -52,9 +54,10 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 024 f11fdf5 detailed route +15.3  0      +9.69   0        46,683 27,465   Release 1.1 with the table hold at the pins; stopped in detailed routing
 025 933f5f5 detailed route \-     \-     \-      \-       46,683 \-       Run 024's route continued; cut with its machine in iteration 1
 026 03bec4c sign-off       +19.1  0      +2.6    0        0      27,284   Release 1.1 routed from an empty build; sign-off with --record
+027 6df7123 timing checks  +19.1  0      +2.6    0        0      27,284   Clock slew at TT repaired in the ECO stage on run 026's route
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
-``runs/signoff.csv`` holds the main figures of run 017's final database,
+``runs/signoff.csv`` holds the main figures of run 026's final database,
 written by ``make signoff SIGNOFF_FLAGS=--record`` in the run's checkout.
 The sign-off's record check holds later runs to them within 2%, so the file
 is written again, by the same command, after a change that moves them.
