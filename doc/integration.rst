@@ -6,27 +6,24 @@ pcie_rp_txn integration
 ========
 
 ``pcie_rp_txn`` is the transaction and ordering block of one PCIe Gen5 x8 root
-port, hardened flat in ASAP7 at 1.0 GHz with about 134,500 placed cells
-(run 015) and 23 register-file macros. The data link layer connects on the
-west edge, the memory NoC on the east edge, host MMIO, the register port,
-scan, clocks and resets on the north edge, and the safety island's mailbox
-port at the west end of the south edge.
+port, hardened flat in ASAP7 at 1.0 GHz with 138,544 placed cells (run 028)
+and 23 register-file macros. The data link layer connects on the west edge,
+the memory NoC on the east edge, host MMIO, the register port, scan, clocks
+and resets on the north edge, and the safety island's mailbox port at the
+west end of the south edge.
 
-Release 1.0 of the block comes from run 018, ``make signoff NUM_CORES=14
-SIGNOFF_FLAGS=--release`` in a clean checkout of commit 847fb88, which ended
-``SIGNOFF PASS pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels`` with the release bars. Run 018 rebuilt the database of run 017
-(``make signoff SIGNOFF_FLAGS=--record`` at commit 10f88c5, the first
-``SIGNOFF PASS``) with the same final DEF. Their stages repeat those of runs
-015 and 016: the same placement, the converged route of run 015, and the
-ECO stage, which swapped 60 combinational cells on paths under 15 ps of
-setup slack to their SLVT twins with the same outline and pins and left the
-route as it was. Run 016 had the same database apart from wire shapes lost
-on the way to its GDS, and the figures below that name run 016 or run 015
-are equal in runs 017 and 018 wherever those runs report them (pins, slack,
-clocks, power and drop). The hand-off views committed under ``abstract/``
-were written from run 017's database, and run 018's ``rebuilt`` check found
-the views built from its own database equal to them. Section 8 lists the
-items that are still open.
+Release 1.1 of the block comes from run 028, ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--release`` in a clean checkout at commit 0f5a0c0 with an empty
+``build/``, which ended ``SIGNOFF PASS pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels`` with the release bars. Its layout is
+that of run 026, which laid the block out anew from its sources and routed
+it with no violation left, with the ECO stage of run 027, which swapped one
+clock leaf driver and 102 combinational cells to their SLVT twins with the
+same outline and pins and left the route as it was. Run 028 rebuilt that
+database (the same final DEF, netlist and parasitics as run 027), so the figures below that name run 026 or run 027 are
+those of run 028 wherever it reports them. The hand-off views committed
+under ``abstract/`` were written from run 026's database, and run 028's
+``rebuilt`` check found the views built from its own database equal to
+them. Section 8 lists the items that are still open.
 
 The behaviour at the ports is given in the interface specification, and the
 structure, rates and latencies in the datasheet. This document gives what the
@@ -38,16 +35,16 @@ chip must provide around the block.
 2.1 Outline
 -----------
 
-The die is 342.522 x 139.59 um (47,813 um2). The core of 338.202 x 135.27 um
-is inset by 2.16 um on each side, and the macros stand in two rows along its
-south and north edges. Positions in this document are in um from the die's
-south-west corner.
+The die of run 026 is 342.522 x 139.59 um (47,813 um2), as in release 1.0.
+The core of 338.202 x 135.27 um is inset by 2.16 um on each side, and the
+macros stand in two rows along its south and north edges. Positions in this
+document are in um from the die's south-west corner.
 
 2.2 Signal pins
 ---------------
 
 The signal pins are placed by interface in the following table, read from the
-final DEF of run 016. Span is the range of pin centres along the edge, x on
+final DEF of run 026. Span is the range of pin centres along the edge, x on
 the north and south edges and y on the west and east edges.
 
 ========================================== ===== ===== ===== ================== ==========
@@ -76,13 +73,13 @@ bit 1, bit 9 before bit 10) and dealt alternately to the lower and the upper
 layer of the edge, the first to the lower. Each layer's share is spread evenly
 from the low end of the span. Each pin is a rectangle of the layer's minimum
 width (0.024 um on M4 and M5, 0.032 um on M6 and M7), 0.4 um deep from the die
-edge. The place of each pin is in the final database and DEF of run 016.
+edge. The place of each pin is in the final database and DEF of run 026.
 
 2.3 Clock and reset pins
 ------------------------
 
 The clock and reset pins stand beside each other on the north edge, as the
-following table gives.
+following table gives from the final DEF of run 026.
 
 =============== ===== =========
 Port            Layer x (um)
@@ -101,25 +98,24 @@ Port            Layer x (um)
 
 The two clocks are asynchronous to each other, and the block synchronizes the
 only crossing between them, the register access. Their mean insertion delays
-over the block's registers in run 016, from the pin, are given in the
-following table.
+over the block's registers in run 026's sign-off timing, from the pin, are
+given in the following table.
 
 =========== ======= ======= ======= =======
 Clock       Period  SS (ps) TT (ps) FF (ps)
 =========== ======= ======= ======= =======
-``clk``     1.0 ns  387.9   285.8   229.1
-``cfg_clk`` 5.0 ns  93.0    67.6    54.3
+``clk``     1.0 ns  383.1   282.1   225.7
+``cfg_clk`` 5.0 ns  109.1   80.1    64.2
 =========== ======= ======= ======= =======
 
 The port budgets of section 4 count from the clock arrival at the register
 nearest that mean at each corner. The chip's clock tree must therefore treat
 each clock pin as a sink with that insertion delay, so that the partners'
-registers and the block's registers see the same edge. In run 015, whose mean
-insertion delays are those of run 016, the port registers of ``clk`` lay
-within 27.3 ps of the mean at SS (limit 50 ps), and the 46 macro clock pins
-received ``clk`` 427.6 to 464.5 ps after the pin at SS. Setup
-uncertainty is 30 ps and hold uncertainty 10 ps on both clocks, with 5%
-on-chip variation (10% on the register files).
+registers and the block's registers see the same edge. In run 026 the port
+registers of ``clk`` lay within 33.4 ps of the mean at SS (limit 50 ps), and
+the 46 macro clock pins received ``clk`` 433.8 to 464.5 ps after the pin at
+SS. Setup uncertainty is 30 ps and hold uncertainty 10 ps on both clocks,
+with 5% on-chip variation (10% on the register files).
 
 These insertion delays, like the block's own sign-off, count from a BUFx4
 that drives each clock pin. The Liberty abstracts leave that driver out,
@@ -153,13 +149,17 @@ the following order:
    and a port may take its first transfer from the fourth edge.
 6. Program ``OWN_ID``, the window and the stream table before the link carries
    traffic that depends on them. The window is disabled after reset.
+7. Write ``WIN_CTRL`` with ``LOCK`` (bit 1) set and the window enable as
+   wanted (0x3, or 0x2 for a disabled window). The lock holds the window and
+   the stream table until ``rst_n``. A later write to them ends with
+   ``reg_err`` = 1, and ``cfg_rst_n`` alone leaves the lock set.
 
 ``rst_n`` alone resets the whole core and its registers, and the register
 port holds a request made meanwhile until the core leaves reset.
 ``cfg_rst_n`` alone resets only the register port. An access caught in its
 crossing takes effect entirely or not at all and is not acknowledged, so the
 register master must be reset with ``cfg_rst_n`` or give up that access. The
-interface specification, section 7, gives the rules in full.
+interface specification, sections 6.5 and 7, gives the rules in full.
 
 3.3 Scan
 --------
@@ -177,11 +177,11 @@ falls during a scan pattern resets registers mid-pattern. The shift
 constraints hold both pins at 1 by case analysis, so the block's shift timing
 covers no reset transition.
 
-The eight chains hold 3,362 or 3,363 flops each, from ``scan_in[i]`` to
-``scan_out[i]``, and each ends on a ``clk`` flop. Chain 3 passes through the
-``cfg_clk`` registers by way of two lockup latches. The lengths and latches
-are read from the scan chain list of run 016. The shift simulation of run 015
-passed through all eight chains of its final netlist (6,758 cycles).
+The eight chains hold 3,414 or 3,415 flops each, from ``scan_in[i]`` to
+``scan_out[i]``, and each ends on a ``clk`` flop. Chain 4 passes through the
+89 ``cfg_clk`` registers by way of two lockup latches. The lengths and latches
+are read from the scan chain list of run 026. The shift simulation of run 026
+passed through all eight chains of its final netlist (6,862 cycles).
 
 4 Port timing
 =============
@@ -213,10 +213,12 @@ inputs that change at the reference edge, and the partner's own hold need at
 an output of the block is the chip's to meet. In shift each budget is 30% of
 the 10 ns period.
 
-The reset pins are asynchronous and have no budget. The path from each reset
-pin to the registers and port gates that it reaches is bounded to one period
-of its own clock, without clock latency, and was met in run 016 with 45.8 ps
-to spare on ``rst_n`` at SS (on the gating of ``m_axi_rready``).
+The reset pins are asynchronous and have no budget. In the functional mode
+the path from each reset pin to the registers and port gates that it reaches
+is bounded to one period of its own clock, without clock latency. It was met
+in run 026 with 72.8 ps to spare on ``rst_n`` at SS (on the gating of
+``m_axi_rready``) and 2,352.6 ps on ``cfg_rst_n`` (on ``reg_ack``). The shift
+constraints hold both pins at 1 (section 3.3).
 
 Each input was timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
 into 10 fF. The Liberty abstracts take the inputs undriven, at a transition
@@ -224,34 +226,35 @@ of 30 ps, and add no driver delay to their arcs. That load is about 55 um of M4 
 capacitances of the bus plan, so a longer chip route needs a buffer near the
 pin.
 
-4.2 Margins in run 016
+4.2 Margins in run 026
 ----------------------
 
 The block's worst setup slack at the ports, against those budgets at SS, is
-given in the following table. It was read with OpenSTA from run 016's final
-database and parasitics, with the functional constraints and the slow
-libraries, and the sign-off timing of the same database gives the same
-figures. No port path fails setup or hold in run 016.
+given in the following table. It was read with OpenSTA from run 026's final
+database and its sign-off SS parasitics, with the functional constraints and
+the slow libraries, in a session set up as the sign-off's. That session gives
+the sign-off's worst slack at SS (setup +19.1 ps, hold +25.4 ps), and its
+output figures equal those of the sign-off timing. No port path fails setup
+or hold in run 026.
 
 ============================ =================== ========== ==================== ==========
 Interface                    Worst input         Slack (ps) Worst output         Slack (ps)
 ============================ =================== ========== ==================== ==========
-Receive stream               ``rx_valid``        101.3      ``rx_credit_cpl``    132.1
-Transmit stream              ``tx_ready``        132.3      ``tx_valid``         150.6
-AXI4 manager, write          ``m_axi_wready``    47.9       ``m_axi_bready``     56.7
-AXI4 manager, read           ``m_axi_rvalid``    43.0       ``m_axi_rready``     37.1
-AXI4 subordinate             ``s_axi_rready``    51.5       ``s_axi_rdata[14]``  117.8
-Mailbox port                 ``mbx_ready``       34.4       ``mbx_valid``        57.5
-Register port                ``reg_req``         2,143.2    ``reg_ack``          2,258.7
-Scan                         ``scan_in[7]``      388.9      ``scan_out[7]``      290.8
+Receive stream               ``rx_valid``        97.4       ``rx_credit_cpl``    121.2
+Transmit stream              ``tx_ready``        70.6       ``tx_valid``         144.5
+AXI4 manager, write          ``m_axi_wready``    39.9       ``m_axi_awvalid``    70.5
+AXI4 manager, read           ``m_axi_rvalid``    58.4       ``m_axi_rready``     49.6
+AXI4 subordinate             ``s_axi_rready``    35.6       ``s_axi_bvalid``     71.0
+Mailbox port                 ``mbx_ready``       73.4       ``mbx_valid``        44.6
+Register port                ``reg_req``         2,054.5    ``reg_rdata[18]``    2,213.1
+Scan                         ``scan_in[5]``      365.5      ``scan_out[7]``      278.2
 ============================ =================== ========== ==================== ==========
 
-The worst output path of the stream, manager and mailbox interfaces starts at
-the second stage of the core reset synchronizer, whose output gates the valid
-and ready outputs. That of the subordinate starts at the read channel's valid
-register in ``mmio``, and that of the register port at the second stage of
-the ``cfg_clk`` reset synchronizer. The mailbox port and the manager's read
-channel have the least room.
+The worst output path of the stream, manager, subordinate and mailbox
+interfaces starts at the second stage of the core reset synchronizer, whose
+output gates the valid and ready outputs. That of the register port starts
+at its read data register. The subordinate's ``s_axi_rready``, the manager's
+write channel and ``mbx_valid`` have the least room.
 
 5 Requirements on the partners
 ==============================
@@ -271,6 +274,12 @@ Posted         14      ``rx_credit_p``
 Non-posted     32      ``rx_credit_np``
 Completion     16      ``rx_credit_cpl``
 ============== ======= ================
+
+``rx_ready`` can be low while the link layer holds credits, and beats wait
+while it is. Each stream-table write adds a marker to the posted header
+queue, which holds at most two, so a further table write holds ``rx_ready``
+low at the next TLP boundary until the oldest marker has left (the interface
+specification, section 5.1).
 
 The block holds no transmit credit after ``rst_n``. The link layer grants
 posted and non-posted transmit credits with one pulse each on ``tx_credit_p``
@@ -300,10 +309,9 @@ it are released on that response.
 
 The rates of the datasheet, section 6, hold while write responses return within
 125 cycles (16 tracker entries, as built) and read data within 110 cycles of
-the read address. The bench measured 100% on both streams at those
-latencies, with 256-byte writes at every start dword and both header sizes,
-and 53% of the transmit rate at a read latency of 250 cycles (commit
-3943746). A
+the read address. Run 026's sign-off bench measured 100% on both streams at
+those latencies, with 256-byte writes at every start dword and both header
+sizes, and 53.1% of the transmit rate at a read latency of 250 cycles. A
 response other than OKAY is counted in ``AXI_ERR``, a write is complete all the
 same, and a read's completion leaves with EP set.
 
@@ -316,10 +324,10 @@ across the die to the safety island. That route has no station, so it must
 cross the die inside the cycle. The wire from ``mbx_valid`` and ``mbx_data``
 to the island's registers, with their setup time and the clock skew beyond
 30 ps, must take at most 650 ps, and ``mbx_ready`` must reach its pin within
-650 ps of the reference edge. The block's side has 57.5 ps of margin on
-``mbx_valid`` and 34.4 ps on ``mbx_ready`` at SS in run 016 (section 4.2), so
-the output budget can grow by at most 57.5 ps and the input budget by at most
-34.4 ps.
+650 ps of the reference edge. The block's side has 44.6 ps of margin on
+``mbx_valid`` and 73.4 ps on ``mbx_ready`` at SS in run 026 (section 4.2), so
+the output budget can grow by at most 44.6 ps and the input budget by at most
+73.4 ps.
 
 A register slice on the route would keep the valid/ready protocol but add its
 cycle to each message after the port, where the mailbox latency of the
@@ -334,9 +342,10 @@ on through a reset of the block must accept this.
 The AXI4 subordinate takes INCR bursts with ``s_axi_awsize`` and
 ``s_axi_arsize`` of at most 3 and answers any other with SLVERR. A read that
 gets no completion ends with SLVERR after ``CPL_TIMEOUT`` cycles (16,384 after
-reset). The register master holds ``reg_write``, ``reg_addr`` and
-``reg_wdata`` until it samples ``reg_ack``, and an access takes at most eight
-``cfg_clk`` cycles outside resets (the interface specification, section 6.1).
+reset), and values below 16 act as 16. The register master holds
+``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack``,
+and an access takes at most eight ``cfg_clk`` cycles outside resets (the
+interface specification, section 6.1).
 
 6 Supply and power
 ==================
@@ -346,7 +355,7 @@ reset). The register master holds ``reg_write``, ``reg_addr`` and
 
 The supply pins are the M9 straps of the block's grid, 16 of each net, each
 running the height of the core from y 2.151 to 137.439 um. Their positions in
-the final DEF of run 016 are given in the following table.
+the final DEF of run 026 are given in the following table.
 
 ===== ===== ====== ================= =========== ==========
 Net   Layer Straps Centres x (um)    Pitch (um)  Width (um)
@@ -362,7 +371,7 @@ section 6.3 took each strap as an ideal source over its whole length.
 -----------------------------------
 
 The block's grid is built from the straps of the following table, read from
-the final DEF of run 016. Pitch is that of each net's straps.
+the final DEF of run 026. Pitch is that of each net's straps.
 
 ===== ========== ========== ========== ============================================
 Layer Direction  Width (um) Pitch (um) Use
@@ -387,12 +396,12 @@ The block's parasitics were extracted with nothing above its own wiring.
 ``make check-lef-route`` reads the LEF abstract into a chip top with a
 margin of 24.96 um on every side, gives each of the 1,773 signal pins one
 net to the nearest die edge on the pin's own layer and track, and routes
-them with OpenROAD's global and detailed routers on two threads. On the
-committed abstract every pin had 5 to 8 access points, and the route left 0
-violations and no wire over the block after one iteration (43,627 um of
-wire on M4 to M7, 60 s). The check fails on a copy of the abstract with
-``rx_valid`` moved 2 um into the M4 obstruction (no access point for the
-pin). Each net is a straight run from the edge, so the check shows that
+them with OpenROAD's global and detailed routers on two threads. On run
+026's abstract, which is the committed one, every pin had 5 to 8 access
+points, and the route left 0 violations and no wire over the block after one
+iteration (43,627 um of wire on M4 to M7, 65 s of detailed routing). The
+check fails on a copy of the abstract with ``rx_valid`` moved 2 um into the
+M4 obstruction (no access point for the pin). Each net is a straight run from the edge, so the check shows that
 every pin can be reached from outside the block, not that it can be reached
 from every direction or among the chip's own wiring.
 
@@ -401,19 +410,19 @@ from every direction or among the chip's own wiring.
 
 The power and static drop are given in the following table. They were taken
 at the typical corner (0.7 V) on the bench run ``workload`` (600 writes of
-256 bytes back to back, a 4 KB read after every 15th write, MMIO reads and
-writes, and window messages), simulated on the final netlist for 8,285.5 ns
-with ``clk`` at 1 ns and ``cfg_clk`` at 5 ns. The figures are those of
-run 017's sign-off, and run 015's were the same.
+256 bytes back to back at every start dword and with both header sizes, a
+4 KB read after every 15th write, MMIO reads and writes, and window
+messages), simulated on the final netlist for 8,265.5 ns with ``clk`` at 1 ns
+and ``cfg_clk`` at 5 ns. The figures are those of run 026's sign-off.
 
 ========================== ==============================================================
-Figure                     Run 017
+Figure                     Run 026
 ========================== ==============================================================
-Total power                240.0 mW (1,988.8 nJ over the workload)
+Total power                241.8 mW (1,998.3 nJ over the workload)
 Register files             183.8 mW, of which 57.0 mW is the fixed addition per macro
-Registers                  21.4 mW
-Clock tree                 17.8 mW
-Combinational logic        17.0 mW
+Registers                  21.9 mW
+Clock tree                 18.1 mW
+Combinational logic        17.9 mW
 Leakage                    3.2 mW, within the figures above
 Static drop on VDD         1.94% (13.6 mV), worst at the macro of ``u_phdr_q.g_bank[2]``
 Static drop on VSS         1.73% (12.1 mV), worst at the macro of ``u_cdata_q.g_bank[1]``
@@ -434,11 +443,11 @@ adds to it. Current density was written out but not judged.
 7.1 Checks
 ----------
 
-The checks of run 018's sign-off, the release run, are given in the
+The checks of run 028's sign-off, the release run, are given in the
 following table. The sign-off ended ``SIGNOFF PASS pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels``.
 
 =========== ==================================================================================
-Check       Run 018
+Check       Run 028
 =========== ==================================================================================
 lock        pass
 design      pass, 14 of 14 items
@@ -446,44 +455,42 @@ bench       pass, 16 of 16 runs
 coverage    pass, 100% of lines and 99.2% of branches
 mutants     pass, 96.7% (control 100%)
 gatesim     pass, 24 of 24 runs
-size        pass, 110,351 cells without buffers and ties
+size        pass, 112,862 cells without buffers and ties
 equiv       pass
 rtl         pass, 7 of 7 items
 structure   pass
-crossings   pass
+crossings   pass, 7 of 7 items
 frozen      not applicable, the configuration freezes nothing
 placement   pass
 macros      pass
 grid        pass
-routing     pass, 0 router violations, 0 shorts and 0 of 134,662 signal nets open
+routing     pass, 0 router violations, 0 shorts and 0 of 138,471 signal nets open
 antenna     not applicable, the kit has no antenna rules
-power       pass, 240.0 mW on the workload
+power       pass, 241.8 mW on the workload
 ir          pass, VDD 1.94% and VSS 1.73%
 drc         pass, the deck's 258 rules and no database shape missing from the GDS
-lvs         pass, 0 shorts and 0 of 134,664 nets open
+lvs         pass, 0 shorts and 0 of 138,473 nets open
 corners     pass
 parasitics  pass
-slack       pass, setup +19.5 ps at SS, hold +2.0 ps at FF (both modes)
-clocks      pass, slew 35.6 ps at TT and port skew 27.3 ps at SS
+slack       pass, setup +19.1 ps at SS, hold +2.6 ps at FF (both modes)
+clocks      pass, slew 59.7 ps at TT and port skew 33.4 ps at SS
 electrical  pass, 13 of 13 items
 sdc         pass
 constrained pass
 exceptions  pass
-rebuilt     pass, the LEF and both Liberty abstracts equal to those committed from run 017's database
+rebuilt     pass, the LEF and both Liberty abstracts equal to those committed from run 026's database
 levels      not applicable, no macro is a hardened block
 goals       pass
 faults      pass, all seven faults, the four that need the routed database among them
-record      pass, 19 figures within 2% of run 017's record (every one equal)
+record      pass, 19 figures within 2% of run 026's record (every one equal)
 =========== ==================================================================================
 
-The abstracts committed under ``abstract/`` were written from run 017's
-database without the inputs' driving cell (section 4.1), and run 018 built
-them again from its own database. Run 017, the non-release sign-off at
-commit 10f88c5, passed the same checks with the same figures, planted the
-two faults of its configuration that need no routed database, and wrote
-the record that run 018 was compared with. The chip-top route of the LEF
-abstract (``make check-lef-route``) passed in run 018 on the LEF that the
-run built.
+The abstracts committed under ``abstract/`` were written from run 026's
+database without the inputs' driving cell (section 4.1), and run 028 built
+them again from its own database. Run 026, the sign-off of the same layout
+with ``--record`` before the ECO stage's clock repair, wrote the record that
+run 028 was compared with. The chip-top route of the LEF abstract (``make
+check-lef-route``) passed in run 028 on the LEF that the run built.
 
 7.2 Not run
 -----------
@@ -502,25 +509,26 @@ views, because none exist.
 
 The items that are still open are listed in the following table.
 
-=============================== ========================================================================================
+=============================== ===========================================================================================
 Item                            Status
-=============================== ========================================================================================
-Detailed-route memory           peak 47.8 GB in runs 015 to 018 against the aim of 40 GB, with swap needed
-Cell count                      110,351 without buffers and ties, 2.2 times the estimate of 50,000 (run 015)
-Mutants                         one survivor, the reset pulse mutant, 96.7% with control 100% (CI run at commit d72bee1)
+=============================== ===========================================================================================
+Clock slew at TT                59.71 ps against 60 ps on the leaf of ``u_mmio.g_tag[5]``'s tree (run 028), 0.29 ps of margin
+Detailed-route memory           peak 47.7 GB in run 028 against the aim of 40 GB, with swap needed
+Cell count                      112,862 without buffers and ties, 2.3 times the estimate of 50,000 (run 028)
+Mutants                         one survivor, the reset pulse mutant, 96.7% with control 100% (run 028)
 Routing over the block          the LEF abstract obstructs M8 and M9, so no chip wire passes over the block
-=============================== ========================================================================================
+=============================== ===========================================================================================
 
 8.2 Estimates
 -------------
 
 The figures that rest on estimates are listed in the following table.
 
-=============================== ==============================================================
+=============================== =================================================================================================
 Figure                          Basis
-=============================== ==============================================================
+=============================== =================================================================================================
 Power, static drop              typical register-file views plus a fixed addition per macro, zero-delay activity of one bench run
 Timing of the register files    typical view only, derated by 10% at all corners in place of 5%
-Slow and fast corners           one set of RC rules for both (190.3 pF of wire capacitance at each in run 015)
+Slow and fast corners           one set of RC rules for both (194.6 pF of wire capacitance at each in run 026)
 Repeater spacing of the buses   BUFx4 Liberty fit and layer RC (the bus plan, section 2)
-=============================== ==============================================================
+=============================== =================================================================================================

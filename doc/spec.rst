@@ -2,7 +2,7 @@
 pcie_rp_txn datasheet
 =====================
 
-:Release: 1.1, laid out from its sources, not yet signed off
+:Release: 1.1, commit 0f5a0c0, signed off by run 028
 :Built and signed off: by ``make signoff`` (the runs' records give the
     figures)
 
@@ -606,5 +606,6 @@ Release Change
         once. ``CPL_TIMEOUT`` values below 16 act as 16. At most two table
         markers are in the posted header queue. 256-byte writes take one beat a
         cycle at every start dword. The mailbox latency is one edge shorter (7
-        in DR-10's case, counted to the message accepted). Laid out anew.
+        in DR-10's case, counted to the message accepted). Laid out anew,
+        commit 0f5a0c0.
 ======= ==========================================================================

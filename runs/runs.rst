@@ -7,7 +7,7 @@ and overflow the global-route overflow, each at the last stage reached. The
 area is that of the flow's report at that stage (for runs 005 and 006, after
 the tree and before its repair; for run 007 after its repair, with WNS and
 hold from the tree stage; for run 008 after repair at global route, with the
-DRC count of detailed routing's iteration 0; for runs 009, 010, 013, 015, 016, 017, 018 and 026 the
+DRC count of detailed routing's iteration 0; for runs 009, 010, 013, 015, 016, 017, 018, 026 and 028 the
 figures of ``signoff run`` on the final database, with extracted parasitics,
 where the DRC count is the router's and the area that of cells and macros;
 for run 011 the placement's figures with ideal clocks; for run 012, cut off
@@ -55,6 +55,7 @@ Run Commit  Stage reached  WNS ps TNS ns Hold ps Overflow DRC    Area um2 Record
 025 933f5f5 detailed route \-     \-     \-      \-       46,683 \-       Run 024's route continued; cut with its machine in iteration 1
 026 03bec4c sign-off       +19.1  0      +2.6    0        0      27,284   Release 1.1 routed from an empty build; sign-off with --record
 027 6df7123 timing checks  +19.1  0      +2.6    0        0      27,284   Clock slew at TT repaired in the ECO stage on run 026's route
+028 0f5a0c0 sign-off       +19.1  0      +2.6    0        0      27,284   Release run of 1.1: SIGNOFF PASS with the release bars
 === ======= ============== ====== ====== ======= ======== ====== ======== ==========================================
 
 ``runs/signoff.csv`` holds the main figures of run 026's final database,

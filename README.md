@@ -11,55 +11,56 @@ only after their earlier writes have completed.
 
 ![Floorplan, units in colour](doc/images/floorplan_units.png)
 
-The picture shows run 013's final database drawn by
+The picture shows run 027's final database, release 1.1's layout, drawn by
 `scripts/layout_image.tcl` with `LAYOUT_FLOORPLAN=1`, without signal wires
-or the power grid. Runs 016 and 017 have the same floorplan, placement and macro rows.
-The 23 register files are the grey-green blocks in the south and north rows,
-and each unit's registers are coloured as the legend under the die names
-them. Pin markers take their layer's colour and are labelled by group: `rx`
-and `tx` on the west edge, the AXI4 manager's write and read channels on the
-east, scan, `s_axi`, clocks and `reg` on the north, and `mbx` at the west
-end of the south edge.
+or the power grid. The 23 register files are the grey-green blocks in the
+south and north rows, and each unit's cells are coloured as the legend under
+the die names them. Pin markers take their layer's colour and are labelled
+by group: `rx` and `tx` on the west edge, the AXI4 manager's write and read
+channels on the east, scan, `s_axi`, clocks and `reg` on the north, and
+`mbx` at the west end of the south edge.
 
 ## Status
 
-Release 1.0 is commit 847fb88, built and signed off by run 018. Run 018, `make
-signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` in a clean checkout of commit
-847fb88 with an empty `build/`, ended `SIGNOFF PASS pcie_rp_txn: 31
-passed; not applicable: frozen, antenna, levels`. With the release bars the
-sign-off runs every check, plants every fault of `signoff/pcie_rp_txn.toml`
-(the four that need the routed database among them), fails on an open
-item, and compares its figures with run 017's record in
-`runs/signoff.csv`. Every own script passed on its final database, and the
-chip-top route check passed on the LEF that the run built. The whole run
-took 5 hours 42 minutes on 14 threads (flow 4 hours 8 minutes, detailed
-routing 2 hours 25 minutes of it, sign-off 70 minutes, own scripts 17
-minutes). Commit 7174cfc, which follows it, changes only documents: run 018's record, the release marks in this README and the
-datasheet, and the run's figures in the integration notes and the bus plan.
+Release 1.1 is commit 0f5a0c0, built and signed off by run 028. Run 028 is
+`make signoff NUM_CORES=14 SIGNOFF_FLAGS=--release` in a clean checkout with
+an empty `build/`, and it ended `SIGNOFF PASS pcie_rp_txn: 31 passed; not
+applicable: frozen, antenna, levels`. The checkout was made at commit
+93615ab, where `make route NUM_CORES=14` built the stages through detailed
+routing, and was brought to commit 0f5a0c0 before `make signoff`. That kept
+those stages by their keys, since no input of theirs differs between the two
+commits, and built the final stage with the ECO stage's clock-slew repair.
+With the release bars the sign-off runs every check, plants every fault of
+`signoff/pcie_rp_txn.toml` (the four that need the routed database among
+them), fails on an open item, and compares its figures with run 026's record
+in `runs/signoff.csv`. Every own script passed on its final database, and
+the chip-top route check passed on the LEF that the run built. The whole run
+took 6 hours 12 minutes (flow 4 hours 14 minutes to the final database,
+detailed routing 2 hours 47 minutes of it, views 12 minutes, sign-off 88
+minutes, own scripts 13 minutes) on 14 threads. The commits that follow it
+change only documents: run 028's record, the release marks in this README
+and the datasheet, and the run's figures in the integration notes.
 
-Release 1.1 is a new layout of the block from its sources, and it is not
-signed off. Its RTL adds to release 1.0 the window lock (`WIN_CTRL` bit 1,
-interface specification section 6.5) and the repairs listed under RTL
-freeze below: the receive table's decode and size check, one counter for
-each dropped TLP, the floor of 16 on `CPL_TIMEOUT`, at most two table
-markers in the posted header queue with `rx_ready` held at the pins while a
-further marker waits, full receive rate for 256-byte writes at every start
-dword, and a mailbox release one register shorter. The shift constraints
-hold `rst_n` and `cfg_rst_n` at 1 by case analysis. `make signoff` builds
-and signs off this layout. Run 026, `make grt NUM_CORES=14` and then `make
-signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from an empty `build/` on a new
-machine (commit 03bec4c, RTL of commit f11fdf5), routed it in one call with
-no violation left (2 h 7 min) and ran the whole sign-off, which ended
-`SIGNOFF FAIL pcie_rp_txn (not signed off): 27 passed; failed: crossings,
-clocks, rebuilt`. Two of the failures are mended since in the tree and
-judged again on run 026's database (run 026's record, section 5): the
-abstracts under `abstract/` are now run 026's views (`rebuilt` passes), and
-the crossing entry for the reset pins in shift, which matched nothing once
-the pins are held at 1 there, is removed (`crossings` 7 of 7). Clock slew at TT is a miss: 61.2
-ps against 60 ps on 4 of 27,317 clock pins, listed in `signoff/pending`.
-Release 1.1 is therefore not signed off, and no release run of it has been
-made. Runs 022 to 025 ran on a machine about twice as slow and were
-stopped or cut in detailed routing.
+Release 1.1 adds to release 1.0 the window lock (`WIN_CTRL` bit 1, interface
+specification section 6.5) and the repairs listed under RTL freeze below:
+the receive table's decode and size check, one counter for each dropped TLP,
+the floor of 16 on `CPL_TIMEOUT`, at most two table markers in the posted
+header queue with `rx_ready` held at the pins while a further marker waits,
+full receive rate for 256-byte writes at every start dword, and a mailbox
+release one register shorter. The shift constraints hold `rst_n` and
+`cfg_rst_n` at 1 by case analysis. Its layout was made anew from the
+sources. Run 026 laid it out from an empty `build/` and routed it in one
+call with no violation left, and its sign-off with `--record` wrote the
+record. Run 027 added to the ECO stage the swap of a clock leaf driver to
+its SLVT twin, which brought the clock-pin slew at TT from 61.2 ps to 59.7
+ps against 60 ps. Run 028 rebuilt the same database, with the same
+violations after each iteration of detailed routing and the same final DEF,
+netlist and parasitics as run 027.
+
+Release 1.0 is commit 847fb88, built and signed off by run 018 (`make signoff
+NUM_CORES=14 SIGNOFF_FLAGS=--release` in a clean checkout, `SIGNOFF PASS
+pcie_rp_txn: 31 passed; not applicable: frozen, antenna, levels`), after run
+017 first ended `SIGNOFF PASS` and wrote its record.
 
 Release 1.1 was first made as a functional ECO on release 1.0's final
 database (runs 019 to 021), which never gave a clean route of the change.
@@ -70,26 +71,20 @@ configuration (`signoff/pcie_rp_txn_eco.toml`) and its abstracts
 run at commit 98ccdcb, whose `make eco` and `make signoff` call them; the
 new layout does not need them.
 
-Run 017 (`make signoff SIGNOFF_FLAGS=--record` at commit 10f88c5) first
-ended `SIGNOFF PASS` and wrote the record. Run 018 rebuilt the same
-database: the same synthesized netlist, the same route after every
-iteration of detailed routing and the same final DEF.
-
 ## Targets
 
 The following table gives each target of the specification against its
-figure in run 018, the release run of 1.0 (commit 847fb88), and in run 026,
-the sign-off of release 1.1's layout with `--record` (commit 03bec4c, RTL of
-commit f11fdf5), which is not signed off. Run 026's figures are those of
+figure in run 018, the release run of 1.0 (commit 847fb88), and in run 028,
+the release run of 1.1 (commit 0f5a0c0). Run 028's figures are those of
 `signoff run` on its final database, with extracted parasitics, and of the
 own scripts.
 
-| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 026 (commit 03bec4c), not signed off |
+| Target | Specification | Release 1.0, run 018 (commit 847fb88) | Release 1.1, run 028 (commit 0f5a0c0) |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup +19.1 ps at SS, +124.1 ps at TT, +164.9 ps at FF (extracted parasitics, converged route, after the ECO stage's 102 SLVT swaps) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup +19.5 ps at SS, +112.4 ps at TT, +157.1 ps at FF (extracted parasitics, converged route) | setup +19.1 ps at SS, +121.7 ps at TT, +164.7 ps at FF (extracted parasitics, converged route, after the ECO stage's 102 SLVT swaps) |
 | Configuration clock | 200 MHz | met in every corner (part of the func mode's figures) | met in every corner (part of the func mode's figures) |
 | Scan shift | 100 MHz, eight chains | eight chains of 3,362 or 3,363 flops; shift setup +4,479 ps at SS with the two clocks timed as synchronous; the shift simulation passes through all eight chains of the final netlist | eight chains of 3,414 or 3,415 flops; shift setup +4,555 ps at SS; the shift simulation passes through all eight chains of the final netlist; `rst_n` and `cfg_rst_n` held at 1 in shift |
-| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | +25.4 ps at SS, +10.4 ps at TT, +2.6 ps at FF, both modes |
+| Hold | 10 ps uncertainty, every corner | +22.4 ps at SS, +12.2 ps at TT, +2.0 ps at FF, both modes | +25.4 ps at SS, +12.8 ps at TT, +2.6 ps at FF, both modes |
 | Receive throughput | one beat a cycle, 100% | 100% on aligned writes with 4-dword headers only (bench run `workload`); 94.7% with every other 64-dword write 4 bytes above a 32-byte boundary | 100% with 256-byte writes at every start dword and both header sizes (16 tracker entries, write responses within 125 cycles, bench run `workload`); 100% at 32 entries and 250 cycles (`scripts/bench_tracker32.sh` at commit a01810f) |
 | Transmit throughput | one beat a cycle, 100% | 100% (read latency within 110 cycles); 53% at 250 cycles (bench runs `workload`, `read250`) | 100%; 53.1% at 250 cycles |
 | Posted latency | at most 11 cycles, from the last beat of a posted TLP accepted to the first W beat of its burst accepted | 8 on each of five writes of 1 to 64 dwords (bench run `latency`) | 8 |
@@ -102,10 +97,10 @@ own scripts.
 | Static IR drop | 3% per rail | 1.94% (13.6 mV) (estimate, because the register files have typical-only views) | 1.94% (13.6 mV) (estimate, as in run 018) |
 | Power | | 240.0 mW in the workload (183.8 mW of it in the register files, an estimate) | 241.8 mW in the workload (183.8 mW of it in the register files, an estimate) |
 | Signal layers | M1 to M7, pins on M4 to M7 | routed on M2 to M7, grid on M8 and M9 | routed on M2 to M7, grid on M8 and M9 |
-| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | `drc` passes the deck's rules with no database shape missing from the GDS; `lvs` passes |
-| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | **miss**: slew 61.2 ps at TT on 4 of 27,317 clock pins (`u_mmio.g_tag[5].tag_result`); port skew 33.4 ps at SS |
+| DRC and LVS | no class beyond a stock block's | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 134,664 nets open | `drc` passes the deck's 258 rules with no database shape missing from the GDS; `lvs` 0 shorts and 0 of 138,473 nets open |
+| Clock | port-register skew at most 50 ps, slew at most 60 ps at TT | port skew 27.3 ps at SS, slew 35.6 ps at TT | slew 59.7 ps at TT (0.29 ps under the limit, on the leaf of `u_mmio.g_tag[5]`'s tree after the ECO stage's swap of its driver); port skew 33.4 ps at SS |
 | Global route | | 34.53% of resources, no overflow (M2 55.21%) | 35.02% of resources, no overflow (M2 54.08%) |
-| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | converged in one call on 14 threads: 46,683, 4,766, 2,766, 65, 24, 12, 12 and 0 violations over iterations 0 to 7, 2 h 7 min, router peak 47.8 GB |
+| Detailed routing | | converged in one call on 14 threads: 44,134, 4,408, 2,475, 50, 6, 6 and 0 violations over iterations 0 to 6, 2 h 25 min (2 h 12 min in run 017), router peak 47.8 GB | converged in one call on 14 threads: 46,683, 4,766, 2,766, 65, 24, 12, 12 and 0 violations over iterations 0 to 7, 2 h 40 min (2 h 7 min in run 026), router peak 47.7 GB |
 
 ## Closed and open
 
@@ -133,19 +128,16 @@ Closed, each at its cause (the records of runs 015 to 018 give the reports):
   (design review, DR-31), and a chip top has routed to every signal pin of
   the LEF abstract (`make check-lef-route`, DR-33).
 - The release run (run 018) and release 1.0.
+- Clock-pin slew at TT in release 1.1's layout, by the ECO stage's swap of
+  the offending leaf driver to its SLVT twin (run 027), and the release run
+  of 1.1 (run 028).
 
 Open:
 
-- Release 1.1 (run 026): clock slew at TT is 61.2 ps against 60 ps on 4
-  of 27,317 clock pins, in both modes, and is not yet mended on the routed
-  database (`signoff/pending`). The `crossings` entry and the abstracts were
-  mended after the run and judged again on its database with `signoff run
-  --only crossings,rebuilt`; the whole sign-off has not been run since.
-  The release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` against
-  run 026's record) has not been made; on run 026's machine a whole run
-  from an empty `build/` takes about 5 hours. The integration notes, the
-  bus plan (`doc/bus_routed.rst`) and the datasheet's release figures still
-  give release 1.0's database.
+- Clock-pin slew at TT keeps 0.29 ps of margin on the leaf of `u_mmio`'s
+  tag 5 tree (59.71 ps against 60 ps, run 028). Neither the constraints nor
+  the flow hold the tree to that limit, so a change to the tree or to the
+  route near these flops must be judged at TT again.
 - The bench checks the receive repairs and the table hold at 16 tracker
   entries. At 32 only the workload runs (`scripts/bench_tracker32.sh`), and
   ten of the twelve runs, the new cases among them, passed at 48 in a probe
@@ -158,15 +150,16 @@ Open:
   the marker's exit. Neither the Python model nor the Murphi models hold
   the bound of two markers or the hold at the pins.
 - Detailed routing peaks at 47.8 GB, over the aim of 40 GB, and needs swap
-  on a 47 GB machine (run 018 used up to 4.4 GB of a 16 GB swap file). `make
+  on a 47 GB machine (run 028 used up to 5.4 GB of swap). `make
   route` and `make finish` now stop at their start without 58 GB of memory
   and swap together (DR-43). The router keeps about 40 MB for each
   finished window until a quarter of the die is done (run 015's record,
   section 4.2), and no router setting changes it.
-- Hold at FF is +2.0 ps, which leaves little room for the chip's own
-  variation around the block.
-- The cell count is 2.2 times the specification's estimate of 50,000 (run
-  001 gives the causes); the `size` check passes. No function was cut.
+- Hold at FF is +2.6 ps (run 028), which leaves little room for the chip's
+  own variation around the block.
+- The cell count is 2.3 times the specification's estimate of 50,000
+  (112,862 without buffers and ties in run 028; run 001 gives the causes);
+  the `size` check passes. No function was cut.
 - One mutant survives the bench, the lost reset of `tx_build`'s freed-space
   pulses (datasheet, section 10 gives why no sequence at the ports shows it).
 - The LEF abstract obstructs M8 and M9 over the whole block, so no chip wire
@@ -192,7 +185,8 @@ check-handoff` compares them with the block timed the same way: on run
 017's views 124 port timing figures lay within 0.5 ps, and the LEF's 1,775
 pins equalled the routed database (run 017's record, section 4). On run 026's
 views it found the same: 124 figures within 0.5 ps and 1,775 pins equal
-(`make check-handoff` on run 026's database). `make check-lef-route` builds a chip
+(`make check-handoff` on run 026's database). Run 028's `rebuilt` check
+found the views built from its own database equal to them. `make check-lef-route` builds a chip
 top around the LEF abstract with one net from each of its 1,773 signal pins
 to the die edge, and routes it with OpenROAD on two threads: 0 violations,
 every net connected, no wire over the block, in about a minute. It runs in
@@ -234,32 +228,34 @@ it, are given in the following table.
 
 ## Verification
 
-The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and
-on the synthesized and final netlists from the all-ones, all-zeros and
-random starts (run 018: bench 16 of 16, gatesim 24 of 24). The mutation
-check passes with one survivor (96.7%, control 100.0%, run 018), and
-coverage reaches 100% of the RTL's lines and 99.2% of its branches.
-The four-state simulation finds no control output unknown after reset. The
-`sram` run injects single and double-bit errors into every queue, the
-outbound header queue included, and the case of an outbound entry with
-every word bad. Each own script has a fault that makes it fail
-(`[[fault]]` entries of `signoff/pcie_rp_txn.toml`); the four that need the
-routed database run only in a release run, and run 018 planted all seven,
-each of which made its script fail with the expected line. The ECO stage's
-hold guard was seen to fail on a 400 ps margin (run 016's record).
-For release 1.1 the bench passes its 16 runs on the current RTL and bench
-(`signoff run --only lock,design,bench` at commit 677336b), with the new
-cases of the receive table, the size check, the counters, the
-`CPL_TIMEOUT` floor, the table markers, the unaligned write rate and the
-table hold. On release 1.0's RTL with the window lock the receive cases
-failed, all but one timeout sub-case, which either outcome passes, and on
-the RTL before the hold at the pins (commit b7f9c6f) `table_hold` fails at
-16 and 48 tracker entries (run 024's record, section 2). Coverage of the
-current RTL reaches 100% of lines and 99.2% of branches (`signoff run
---only coverage` at commit bacc107). The mutation check passes at the same commit with the one known survivor
-(96.7%, 29 of 30 caught, control 100%). Run 026's sign-off
-passed the gate-level runs on its synthesized and final netlists (24 of
-24), and its bench, coverage and mutation figures equal those above.
+The bench's twelve runs pass on the RTL, on the RTL as Yosys reads it and on
+the synthesized and final netlists from the all-ones, all-zeros and random
+starts (run 018: bench 16 of 16, gatesim 24 of 24). The mutation check
+passes with one survivor (96.7%, control 100.0%, run 018), and coverage
+reaches 100% of the RTL's lines and 99.2% of its branches. The four-state
+simulation finds no control output unknown after reset. The `sram` run
+injects single and double-bit errors into every queue, the outbound header
+queue included, and the case of an outbound entry with every word bad. Each
+own script has a fault that makes it fail (`[[fault]]` entries of
+`signoff/pcie_rp_txn.toml`); the four that need the routed database run only
+in a release run, and run 018 planted all seven, each of which made its
+script fail with the expected line. The ECO stage's hold guard was seen to
+fail on a 400 ps margin (run 016's record). For release 1.1 the bench passes
+its 16 runs on the current RTL and bench (`signoff run --only
+lock,design,bench` at commit 677336b), with the new cases of the receive
+table, the size check, the counters, the `CPL_TIMEOUT` floor, the table
+markers, the unaligned write rate and the table hold. On release 1.0's RTL
+with the window lock the receive cases failed, all but one timeout sub-case,
+which either outcome passes, and on the RTL before the hold at the pins
+(commit b7f9c6f) `table_hold` fails at 16 and 48 tracker entries (run 024's
+record, section 2). Coverage of the current RTL reaches 100% of lines and
+99.2% of branches (`signoff run --only coverage` at commit bacc107). The
+mutation check passes at the same commit with the one known survivor (96.7%,
+29 of 30 caught, control 100%). Run 028's sign-off, the release run, passed
+the gate-level runs on its synthesized and final netlists (24 of 24), and
+its bench, coverage and mutation figures equal those above (bench 16 of 16,
+coverage 100% of lines and 99.2% of branches, mutants 96.7% with control
+100%).
 
 ## Use
 
@@ -305,8 +301,9 @@ at the same `NUM_CORES`.
 
 The specification is in `doc/`: the datasheet, the interface specification,
 the floorplan, the bus plan, the integration notes for the chip, the
-ordering models, the reference model and the design review table. `runs/` holds the table of flow runs and a record of
-each run that decided something.
+ordering models, the reference model and the design review table. `runs/`
+holds the table of flow runs and a record of each run that decided
+something.
 
 ## Tools
 
